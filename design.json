@@ -18,8 +18,12 @@
     "rtl/deskew_buffer.sv",
     "rtl/deskew_control.sv",
     "rtl/lane_crossbar.sv",
+    "rtl/descrambler_history.sv",
     "rtl/descrambler.sv",
     "rtl/block_decoder.sv",
+    "rtl/ring_node.sv",
+    "rtl/config_transfer.sv",
+    "rtl/status_transfer.sv",
     "rtl/register_ring.sv",
     "rtl/pcs_rx.sv"
   ],
