@@ -83,8 +83,12 @@ Block lock follows IEEE 802.3 Clause 49, section 49.2.13 (lock state
 diagram). Out of lock, each invalid header causes a slip of one bit,
 and 64 consecutive valid headers assert block lock. In lock, the
 headers are counted in windows of 64 blocks, and 16 invalid headers in
-one window drop lock and cause a slip. Blocks reach the alignment logic
-only while block lock is asserted.
+one window drop lock and cause a slip. A slip moves the block boundary
+one bit later. A block reaches the alignment logic when block lock was
+asserted as its header was tested, so the block that completes lock is
+not passed on and the block whose header drops lock is. BAD_HEADER
+counts every invalid header tested while block lock is asserted,
+including the one that drops lock.
 
 2.3 Alignment markers
 ---------------------
@@ -112,10 +116,12 @@ Identity M0   M1   M2
 A marker is sent on every lane once in MARKER_PERIOD blocks, the marker
 included, at the same point of the transmitter's stream on all lanes.
 
-Marker lock. Out of lock, a lane takes a block that matches any row
-above (with valid M4 to M6) as a candidate. A matching marker with the
+Marker lock. Out of lock, a lane takes a control block that matches
+any row above, with valid M4 to M6, as a candidate. BIP7 is not used
+to detect a marker. A matching marker with the
 same identity exactly MARKER_PERIOD blocks later asserts marker lock,
-and any other block at that position returns the lane to search. In
+and any other block at that position returns the lane to search
+without becoming a candidate itself. In
 lock, the block at each expected marker position is removed from the
 stream whatever it holds. If it is not a marker of the locked identity
 it is a miss, and four consecutive misses drop marker lock. A good
@@ -127,8 +133,11 @@ BIP. BIP3 bit k is the even parity of block bits 8m+k+2 (m = 0 to 7)
 of every block from the previous marker, included, to the current
 marker, excluded. Bit 3 also covers block bit 0 and bit 4 also covers
 block bit 1 (IEEE 802.3 section 82.2.8, Table 82-4). A marker that
-arrives while marker lock is already asserted is checked, and a mismatch
-of any bit counts one BIP error for the lane.
+arrives at its expected position while marker lock is already asserted
+is checked, and a mismatch of any bit counts one BIP error for the
+lane. The marker that asserts lock is not checked. The sum restarts at
+every expected marker position, so a marker damaged on the line is
+summed into the next check and counts one error there.
 
 2.4 Ports, logical lanes and block order
 ----------------------------------------
@@ -161,13 +170,23 @@ Payload blocks are numbered continuously from the marker on which the
 port aligned. Later markers are removed and do not restart the count,
 so the stream's order is kept across them.
 
-An aligned port drops alignment when any of its lanes is disabled,
+An aligned port drops alignment when any of its lanes is disabled
+(within two clk_div4 cycles of the load),
 loses block lock or loses marker lock, when two of its lanes report one
 identity or a lane reports an identity outside the port, when a lane's
 buffer would hold more than 120 blocks, on a configuration load that
 changes the port, and on a realign request. Its slots then go invalid
 in the next clk_div4 cycle, its buffered blocks are discarded, the cause
-is recorded in PORT_STATUS, and the port aligns again as above.
+is recorded in PORT_STATUS, and the port aligns again as above. A
+duplicated identity or an identity outside the port found while the
+port waits to align stops the attempt and records cause 4 or 5. A
+capture that misses the 64-cycle window records cause 8, and a lane
+that fills beyond 120 blocks during the capture records cause 6. A
+cause is recorded only for these failed attempts and for drops of an
+aligned port, and only drops of an aligned port with causes 1 to 6 are
+counted in ALIGN_LOSSES. When several causes meet in one cycle the
+recorded one is the first of 7, 3, 1, 2, 4, 5, 6. A lane start that no
+longer begins a port after a load reads cause 0.
 
 2.6 Descrambling and the first block
 ------------------------------------
@@ -175,7 +194,13 @@ is recorded in PORT_STATUS, and the port aligns again as above.
 The payload is descrambled by x^58 + x^39 + 1 (IEEE 802.3 section
 49.2.6), over the port's block stream in transmitter order:
 out[j] = in[j] ^ in[j-39] ^ in[j-58], where in[] runs over the payload
-bits of consecutive blocks of the port and markers are left out. After
+bits of consecutive blocks of the port and markers are left out. In
+the numbering of "Dual bases and bit-serial multiplication in F_q^n"
+(Gollmann), section on the Fibonacci LFSR, 1 + x^39 + x^58 is the
+reciprocal f*(x) of the transmitter register's characteristic
+polynomial f(x) = x^58 + x^19 + 1. Reading x^58 + x^39 + 1 as f(x)
+gives delays 58 and 19 instead, which the reference model's tap test
+rejects. After
 each alignment the port's first block (round 0 of logical lane 0) has no
 history. It is used only to load the descrambler and is not delivered.
 Delivery starts with round 0 of logical lane 1, or with round 1 in a
@@ -222,8 +247,9 @@ in Figure 49-7. In 0x33 and 0x66 the four unused bits before the start
 are ignored, as are the unused bits of the terminate blocks. An invalid
 sync header, any other type, or a control or O code not in the table
 gives an error block: all eight characters 0xFE with mac_control 0xFF,
-and one count in the slot's decode error counter. The decoder keeps no
-state between blocks.
+and one count in the slot's decode error counter. Error characters sent
+by the transmitter (control code 0x1E) decode to 0xFE without a count.
+The decoder keeps no state between blocks.
 
 When mac_valid[s] is low, slot s's mac_data and mac_control are 0.
 
@@ -262,12 +288,15 @@ block decrements the hop count by one, modulo 256. The block that
 receives a hop count of 0 with the done bit clear performs the command
 and sets the done bit. A read replaces bytes 3 and 4 with the register's
 value. A write takes effect only once its fifth byte has arrived, so a
-frame that ends early performs nothing. Bytes after the fifth are
-forwarded unchanged and never performed.
+frame that ends early performs nothing, although its done bit may
+already have been set. Bytes after the fifth are forwarded unchanged and
+never performed. ring_out_data is 0 whenever ring_out_frame is low.
 
 After ring_rst_n ends, a block ignores frames and holds ring_out_frame
 low until ring_in_frame has been seen low for at least one cycle. It
-then forwards and performs only frames that start after that.
+then forwards and performs only frames that start after that. A frame
+whose first byte is seen no later than the first ring_clk edge at which
+the block is out of reset is ignored whole.
 
 4.2 Registers
 -------------
@@ -315,8 +344,8 @@ Cause Meaning
 ===== =======================================================
 
 Skew is the number of blocks by which the lane's round 0 arrived ahead
-of the latest lane of its port, measured when the port aligned, within
-plus or minus two blocks.
+of the latest lane of its port, measured when the port aligned, with an
+error of 0 to +2 blocks.
 
 4.3 Counters
 ------------
@@ -336,7 +365,9 @@ before or after the clear, never a mix.
 The ring node holds the configuration registers on ring_clk. The
 datapath works from a copy on clk_div4, which is loaded after every
 write that changes LANE_ENABLE, PORT_START, MARKER_PERIOD or CONTROL,
-and whenever either side leaves reset. A load reaches the datapath
+and whenever either side leaves reset. Every performed write to 0x01
+to 0x04 starts a load, even one that leaves the value unchanged. A load
+reaches the datapath
 within 400 ns of the write's fifth byte. Writes that arrive while a load
 is under way are collected and sent by the next load, so the datapath
 always ends on the ring's last written values. A load realigns each port
@@ -344,8 +375,9 @@ whose lanes, start or MARKER_PERIOD it changes, and leaves other ports
 aligned. After rst_n every port stays unaligned until the first load has
 arrived.
 
-Disabling a lane drops its port's alignment in the same clk_div4 cycle
-as the load, resets the lane's logic, and then stops its three clocks.
+Disabling a lane drops its port's alignment within two clk_div4 cycles
+of the load, resets the lane's logic for four clk_div4 cycles, and then
+stops its three clocks.
 Enabling a lane starts its clocks and holds the lane in reset for four
 clk_div4 cycles before it starts to search for block lock.
 

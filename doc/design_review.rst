@@ -1,0 +1,149 @@
+=======================================
+pcs_rx Design Review Findings
+=======================================
+
+The plan was read against the requirements in independent passes that
+worked concrete cases through it, and a second pass added five cases
+(S1 to S5). Each finding below names its failing case, its severity, the
+fix that the specification now carries and the bench run or flow run
+that covers it. Bench runs are named by their +test value.
+
+1. Findings
+===========
+
+The findings and their coverage are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - BIP over the blocks between markers alone misses the previous
+       marker's control header, so a clean lane counts one error per
+       marker period.
+     - serious
+     - BIP runs from the previous marker, included, to the current one.
+     - errors (zero BIP errors on a clean stream over three periods,
+       exact counts with single-bit errors), vectors errors_x8
+   * - R2
+     - Even and odd macros chosen by clk_div2 half put blocks 16 and 17
+       of a lane in one macro at 32 Gb/s, and an 8-lane port sustains
+       one round per cycle against 1.5625 needed.
+     - serious
+     - Parity is the block number, counted continuously.
+     - mixes (180 ns skew at line rate and with pma_valid always high)
+   * - R3
+     - One header flag per entry turns a bad control header into data.
+     - serious
+     - Both header bits pass through the deskew flops, crossbar and
+       descrambler register.
+     - errors (single bad headers on locked lanes: error block in the
+       right slot, exact BAD_HEADER count)
+   * - R4
+     - Gray counts stepped by two, pulses lost between clocks and
+       one-sided resets corrupt the ring's error counts.
+     - serious
+     - Counters count in their own domain, values move synchronously into
+       clk_div4, the ring reads snapshots by handshake, and a clear is a
+       ring write.
+     - errors (two errored blocks per clk_div4 cycle on every lane),
+       resets (counter reads before, during and after each reset)
+   * - R5
+     - rst_n holding the divider stops clk_div2 and clk_div4, so their
+       registers keep old values and mac_valid stays high.
+     - serious
+     - The divider is cleared at the start of rst_n and runs, clock gates
+       are open in reset, an enabled lane gets its own reset.
+     - resets (rst_n alone at 32 cycles in traffic, lane disabled across
+       a reset), reset_cycles (strobe phase after every reset)
+   * - R6
+     - A toggle-coded configuration transfer makes one reset's outcome
+       depend on the parity of earlier writes.
+     - serious
+     - Configuration moves by request and acknowledge after every write
+       and whenever either side leaves reset.
+     - resets (each reset alone after one and after two writes)
+   * - R7
+     - A frame that starts as ring_rst_n ends has its third byte taken as
+       the hop count and writes a register.
+     - serious
+     - After reset the node accepts only a frame that starts after
+       ring_in_frame has been low.
+     - ring (a frame started in each cycle around the release)
+   * - R8
+     - A tree within 80 ps skew can still put port registers 80 ps apart
+       from their clock's mean, beyond sign-off's 50 ps.
+     - serious
+     - Port registers within 25 ps of their clock's mean, the strobe
+       register behind a gate of the PMA registers' depth.
+     - clock tree run and sign-off clock check (not run yet)
+   * - R9
+     - 5,400 um2 for 49,000 cells is below the smallest inverter's area
+       per cell.
+     - serious
+     - The outline is set from the first synthesis.
+     - first synthesis and the floorplan check
+   * - R10
+     - A 14.6 um channel beside the macros runs at 63% density and more
+       after growth.
+     - serious
+     - Lane pitch about 24.75 um, lane logic may spill north of the
+       macros, channels below about 65%.
+     - placement density and global route congestion (global route not
+       run yet)
+   * - R11
+     - The aligned-start rule forbade the valid mix 1+2+4+1.
+     - minor
+     - Ports start at any lane.
+     - mixes, vectors mix_1241
+   * - R12
+     - A macro at y = 28 um puts its first pin 16 nm off the M4 tracks.
+     - minor
+     - Macro origins on multiples of 0.048 um in y.
+     - floorplan check
+   * - R13
+     - A lane that fails in traffic lets the port's other lanes overwrite
+       unread rounds, and two lanes with one identity merge blocks.
+     - serious
+     - The port drops alignment, empties its buffers, records the cause
+       and realigns.
+     - lock (lock loss on one lane and a duplicated identity in traffic)
+   * - S1
+     - Insertion delay capped but not matched lets the block sign off
+       while the PMA wrappers and MAC on the same root see other edges.
+     - serious
+     - Insertion is a two-sided target.
+     - clock tree run (not run yet)
+   * - S2
+     - The first block after alignment has no descrambler history and
+       was delivered with up to 58 wrong bits.
+     - serious
+     - The port's first block only loads the history and is not
+       delivered.
+     - mixes, lock (every realignment), vectors
+   * - S3
+     - A disabled lane's gated clocks freeze its lock flags, so its port
+       never drops and repeats a stale block.
+     - serious
+     - A disabled lane counts as loss of lock in the ungated clk_div4
+       logic, and the lane is reset before its gates close.
+     - lock (lane disabled in traffic)
+   * - S4
+     - A node released in mid-frame forwards the tail, which the next
+       node takes as a new frame.
+     - serious
+     - After reset the node holds ring_out_frame low until ring_in_frame
+       has been low, and writes take effect only after a whole frame.
+     - ring (two nodes in series, one reset in mid-frame)
+   * - S5
+     - Numbering restarted at every marker puts the last block of a
+       period and the first of the next in one macro.
+     - serious
+     - Blocks are numbered continuously from the aligning marker.
+     - workload and mixes with MARKER_PERIOD 16384, Murphi
+       deskew_pipeline model
