@@ -81,8 +81,9 @@ rst_core           1     out  clk_core, synchronous reset
 rst_div2           1     out  clk_div2, synchronous reset
 rst_div4           1     out  clk_div4, synchronous reset
 ring_rst           1     out  ring_clk, synchronous reset
-div4_phase         1     out  clk_core register equal to the level of clk_div4
-                              in the current clk_core cycle
+div4_phase         1     out  clk_core register, read 0 at a clk_div2 edge
+                              exactly when clk_div4 rises there; it changes
+                              only on clk_core edges where clk_div2 falls
 mac_strobe         1     out  port, behind a clock gate of the same depth as the
                               PMA registers
 ================== ===== ==== ====================================================

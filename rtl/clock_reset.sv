@@ -33,6 +33,7 @@ module clock_reset (
     logic div4_phase_q;
     logic div2_phase_next;
     logic div4_phase_next;
+    logic div4_level_q;
     logic reset_seen_q;
     logic divider_run;
     logic strobe_enable_q;
@@ -133,17 +134,25 @@ module clock_reset (
                 div2_phase_q    <= div2_phase_next;
                 div4_phase_q    <= div4_phase_next;
                 strobe_enable_q <= ~div4_phase_next;
+                if (div2_phase_q) begin
+                    div4_level_q <= div4_phase_q;
+                end
             end else begin
                 div2_q          <= 1'b0;
                 div4_q          <= 1'b0;
                 div2_phase_q    <= 1'b0;
                 div4_phase_q    <= 1'b0;
+                div4_level_q    <= 1'b0;
                 strobe_enable_q <= 1'b1;
             end
         end
     end
 
-    assign div4_phase = div4_phase_q;
+    // The divided domains sample div4_phase at their own edges, so it
+    // changes only on the clk_core edges where clk_div2 falls. A register
+    // that changed on a shared edge would be read one cycle early by
+    // simulators that clock the divided domains after the clk_core flops.
+    assign div4_phase = div4_level_q;
 
     // ------------------------------------------------------------------
     // Phase strobe
