@@ -1,0 +1,105 @@
+# ----------------------------------------------------------------------
+# flow.mk : pcs_rx stages from synthesis to placed timing repair
+# ----------------------------------------------------------------------
+
+THREADS         ?= 8
+FLOW_HOME       ?= /opt/orfs/flow
+FLOW_RESULTS    ?= build/pcs_rx
+FLOW_DESIGN     ?= design.json
+FLOW_PLACED_ODB := $(FLOW_RESULTS)/place.odb
+
+export FLOW_HOME FLOW_RESULTS THREADS
+
+FLOW_SOURCES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FLOW_DESIGN))
+export FLOW_SOURCES
+
+FLOW_STAMPS   := $(FLOW_RESULTS)/stamps
+FLOW_COMMON   := flow/settings.tcl flow/common.tcl
+FLOW_OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+
+.PHONY: synth floorplan pdn place dplace repair check-floorplan flow-image FORCE
+
+synth:     $(FLOW_RESULTS)/synth.v
+floorplan: $(FLOW_RESULTS)/floorplan.odb
+pdn:       $(FLOW_RESULTS)/pdn.odb
+place:     $(FLOW_RESULTS)/place.odb
+dplace:    $(FLOW_RESULTS)/dplace.odb
+repair:    $(FLOW_RESULTS)/repair.odb
+
+# ======================================================================
+# Content stamps
+# ======================================================================
+
+# Checkout dates are new in every session, so each stage depends on a
+# stamp that holds the hashes of its source files and is rewritten only
+# when one of them changes.
+define flow_stamp
+$(FLOW_STAMPS)/$(1).sha: FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call flow_stamp,synth,$(FLOW_SOURCES) flow/synth.tcl flow/settings.tcl))
+$(eval $(call flow_stamp,floorplan,flow/floorplan.tcl flow/pin_order.cfg $(FLOW_COMMON)))
+$(eval $(call flow_stamp,pdn,flow/pdn.tcl $(FLOW_COMMON)))
+$(eval $(call flow_stamp,place,flow/place.tcl constraints/func.sdc $(FLOW_COMMON)))
+$(eval $(call flow_stamp,dplace,flow/dplace.tcl constraints/func.sdc $(FLOW_COMMON)))
+$(eval $(call flow_stamp,repair,flow/repair.tcl flow/report.tcl constraints/func.sdc $(FLOW_COMMON)))
+
+# ======================================================================
+# Stages
+# ======================================================================
+
+# Each stage logs to its own file and records its run time
+define flow_run
+	@mkdir -p $(FLOW_RESULTS)/logs
+	@start=$$(date +%s); \
+	if ! $(1) > $(FLOW_RESULTS)/logs/$(2).log 2>&1; then \
+	    tail -40 $(FLOW_RESULTS)/logs/$(2).log; echo "$(2) failed, see $(FLOW_RESULTS)/logs/$(2).log"; exit 1; \
+	fi; \
+	echo "$(2): $$(( $$(date +%s) - start )) s" | tee $(FLOW_RESULTS)/logs/$(2).time
+endef
+
+$(FLOW_RESULTS)/synth.v: $(FLOW_STAMPS)/synth.sha
+	$(call flow_run,yosys -c flow/synth.tcl,synth)
+	@grep -E "Number of cells|Chip area" $(FLOW_RESULTS)/synth_stat.rpt | tail -2
+
+$(FLOW_RESULTS)/floorplan.odb: $(FLOW_RESULTS)/synth.v $(FLOW_STAMPS)/floorplan.sha
+	$(call flow_run,$(FLOW_OPENROAD) flow/floorplan.tcl,floorplan)
+	@grep -E "^(scan flops|cells|utilization)" $(FLOW_RESULTS)/logs/floorplan.log
+
+$(FLOW_RESULTS)/pdn.odb: $(FLOW_RESULTS)/floorplan.odb $(FLOW_STAMPS)/pdn.sha
+	$(call flow_run,$(FLOW_OPENROAD) flow/pdn.tcl,pdn)
+
+$(FLOW_RESULTS)/place.odb: $(FLOW_RESULTS)/pdn.odb $(FLOW_STAMPS)/place.sha
+	$(call flow_run,$(FLOW_OPENROAD) flow/place.tcl,place)
+
+$(FLOW_RESULTS)/dplace.odb: $(FLOW_RESULTS)/place.odb $(FLOW_STAMPS)/dplace.sha
+	$(call flow_run,$(FLOW_OPENROAD) flow/dplace.tcl,dplace)
+	@sed -n '/^Setup at SS/,/^ *bounded/p' $(FLOW_RESULTS)/logs/dplace.log
+
+# Setup is repaired at SS, and hold is reported at SS and FF, each
+# corner in a session of its own.
+$(FLOW_RESULTS)/repair.odb: $(FLOW_RESULTS)/dplace.odb $(FLOW_STAMPS)/repair.sha
+	$(call flow_run,$(FLOW_OPENROAD) flow/repair.tcl,repair)
+	$(call flow_run,env FLOW_CORNER=SS FLOW_STAGE=repair $(FLOW_OPENROAD) flow/report.tcl,report_ss)
+	$(call flow_run,env FLOW_CORNER=FF FLOW_STAGE=repair $(FLOW_OPENROAD) flow/report.tcl,report_ff)
+	@cat $(FLOW_RESULTS)/repair_ss.rpt $(FLOW_RESULTS)/repair_ff.rpt
+
+# ======================================================================
+# Checks and pictures
+# ======================================================================
+
+check-floorplan: $(FLOW_PLACED_ODB)
+	$(call flow_run,env FLOW_ODB=$(FLOW_PLACED_ODB) $(FLOW_OPENROAD) scripts/check_floorplan.tcl,check_floorplan)
+	@sed -n '/^Floorplan check/,$$p' $(FLOW_RESULTS)/logs/check_floorplan.log
+
+# The picture is drawn at a scale that shows every cell, then reduced to
+# 16 colours to stay small
+flow-image: $(FLOW_RESULTS)/repair.odb
+	$(call flow_run,env FLOW_ODB=$(FLOW_RESULTS)/repair.odb QT_QPA_PLATFORM=offscreen $(FLOW_OPENROAD) flow/image.tcl,image)
+	convert $(FLOW_RESULTS)/placed_full.png -resize 70% -colors 16 PNG8:$(FLOW_RESULTS)/placed.png
+	@ls -l $(FLOW_RESULTS)/placed.png
+
+FORCE:

@@ -1,0 +1,76 @@
+# ----------------------------------------------------------------------
+# synth.tcl : Yosys synthesis of pcs_rx at the slow corner
+# ----------------------------------------------------------------------
+
+yosys -import
+source [file join [file dirname [info script]] settings.tcl]
+
+# ======================================================================
+# Libraries and sources
+# ======================================================================
+
+set libs [concat [corner_libs SS $synth_vts] [list $macro_lib]]
+foreach lib $libs {
+    read_liberty -overwrite -setattr liberty_cell -lib $lib
+}
+
+set sources [lmap file $::env(FLOW_SOURCES) { file join $project_dir $file }]
+read_slang -D SYNTHESIS --keep-hierarchy --ignore-assertions --top $design {*}$sources
+setattr -unset init
+hierarchy -check -top $design
+
+# ======================================================================
+# Generic synthesis
+# ======================================================================
+
+# The stock adder map (FAx1, HAxp5) is slow at 1 GHz on this kit, so
+# adders are left to the carry-lookahead map and to ABC.
+set lookahead $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+synth -flatten -top $design -run :fine -extra-map $lookahead
+synth -top $design -run fine: -noabc -extra-map $lookahead
+chformal -remove
+opt -purge
+
+# Flops are named after the register bit they hold, so that the
+# equivalence check and the constraints find them by their RTL names.
+splitnets
+yosys rename -wire -move-to-cell t:\$_*DFF* t:\$_*DLATCH* t:\$_SR*
+
+# ======================================================================
+# Mapping
+# ======================================================================
+
+set dont_use_args {}
+foreach pattern $dont_use {
+    lappend dont_use_args -dont_use $pattern
+}
+
+set primary_seq [lsearch -inline -glob [corner_libs SS [lindex $synth_vts 0]] *SEQ*]
+dfflibmap -liberty $primary_seq {*}$dont_use_args
+opt
+setundef -zero
+
+set lib_args {}
+foreach lib $libs {
+    lappend lib_args -liberty $lib
+}
+set constraints $results/abc.constr
+set file [open $constraints w]
+puts $file "set_driving_cell BUFx2_ASAP7_75t_$primary"
+puts $file "set_load 3.898"
+close $file
+abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$lib_args {*}$dont_use_args \
+    -constr $constraints -D $synth_period_ps
+
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell $tie_high H -locell $tie_low L
+
+# ======================================================================
+# Netlist and reports
+# ======================================================================
+
+tee -o $results/synth_check.rpt check
+check -assert -mapped
+tee -o $results/synth_stat.rpt stat {*}$lib_args
+write_verilog -noattr -noexpr -nohex -nodec $results/synth.v

@@ -1,0 +1,319 @@
+# ----------------------------------------------------------------------
+# check_floorplan.tcl : placed pcs_rx against its floorplan targets
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow common.tcl]
+read_views
+read_db $::env(FLOW_ODB)
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+
+set results_list {}
+proc item {name passed detail} {
+    lappend ::results_list [list $name $passed $detail]
+}
+
+proc um {dbu} { expr {$dbu / 1000.0} }
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set width [um [$die dx]]
+set height [um [$die dy]]
+set keepout_dbu [lmap value [list 0 0 $keepout_size $keepout_size] { expr {round($value * 1000)} }]
+
+proc overlaps {box area} {
+    lassign $area x1 y1 x2 y2
+    expr {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1}
+}
+
+# ======================================================================
+# Outline and utilization
+# ======================================================================
+
+set ratio [expr {$width / $height}]
+item "outline about twice as wide as tall" [expr {$ratio >= 1.8 && $ratio <= 2.2}] \
+    [format "%.3f x %.3f um, ratio %.2f" $width $height $ratio]
+
+set core_area [expr {[$core dx] * [$core dy] / 1e6}]
+set used 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set used [expr {$used + [$master getWidth] * [$master getHeight] / 1e6}]
+}
+set percent [expr {100.0 * $used / $core_area}]
+item "utilization near [expr {round($utilization * 100)}]%" [expr {abs($percent - 100 * $utilization) <= 1.0}] \
+    [format "%.2f%% of %.1f um2 (cells, taps and macros)" $percent $core_area]
+
+# ======================================================================
+# Keep-out
+# ======================================================================
+
+set intruders {}
+foreach inst [$block getInsts] {
+    if {[overlaps [$inst getBBox] $keepout_dbu]} { lappend intruders [$inst getName] }
+}
+item "no cell in the keep-out" [expr {![llength $intruders]}] "[llength $intruders] cells [lrange $intruders 0 4]"
+
+set rows {}
+foreach row [$block getRows] {
+    if {[overlaps [$row getBBox] $keepout_dbu]} { lappend rows [$row getName] }
+}
+item "no row in the keep-out" [expr {![llength $rows]}] "[llength $rows] rows"
+
+set wires {}
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach shape [$swire getWires] {
+            if {[overlaps $shape $keepout_dbu]} { lappend wires "[$net getName] [[$shape getTechLayer] getName]" }
+        }
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        set box [$wire getBBox]
+        if {$box ne "NULL" && [overlaps $box $keepout_dbu]} { lappend wires "[$net getName] route" }
+    }
+}
+item "no wire or strap in the keep-out" [expr {![llength $wires]}] "[llength $wires] shapes [lrange $wires 0 2]"
+
+set blocked {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box xMin] <= 0 && [$box yMin] <= 0 && [$box xMax] >= [lindex $keepout_dbu 2] && [$box yMax] >= [lindex $keepout_dbu 3]} {
+        lappend blocked [[$box getTechLayer] getName]
+    }
+}
+set missing {}
+foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getName] ni $blocked} { lappend missing [$layer getName] }
+}
+item "routing blocked in the keep-out on every layer" [expr {![llength $missing]}] "open on: $missing"
+
+set placement_blocked 0
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMin] <= 0 && [$box yMin] <= 0 && [$box xMax] >= [lindex $keepout_dbu 2] && [$box yMax] >= [lindex $keepout_dbu 3]} {
+        set placement_blocked 1
+    }
+}
+item "placement blocked in the keep-out" $placement_blocked ""
+
+# ======================================================================
+# Macros
+# ======================================================================
+
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+item "16 macros" [expr {[llength $macros] == 16}] "[llength $macros] found"
+
+set column_pitch [expr {($width - $keepout_size) / 8.0}]
+set site_dbu [expr {round($site_width * 1000)}]
+set grid_dbu [expr {round($macro_y_grid * 1000)}]
+set faults {}
+foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getOrient] ne "MY"} { lappend faults "$name orientation [$inst getOrient]" }
+    if {[$box yMin] % $grid_dbu} { lappend faults "$name y [um [$box yMin]] off the [um $grid_dbu] um grid" }
+    if {([$box xMin] - [$core xMin]) % $site_dbu} { lappend faults "$name x [um [$box xMin]] off the site grid" }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        lappend faults "$name outside the core"
+    }
+    foreach other $macros {
+        if {$other ne $inst && [overlaps [$other getBBox] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]} {
+            lappend faults "$name overlaps [$other getName]"
+        }
+    }
+    # Signal pins face east, into the lane's channel
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+        set pin [$iterm getBBox]
+        if {[$pin xMax] != [$box xMax]} {
+            lappend faults "$name pin [[$iterm getMTerm] getName] not on the east edge"
+            break
+        }
+    }
+    # Lane i in column i, even below odd
+    set path [split $name .]
+    if {[regexp {(\d+)\D*$} [join [lrange $path 0 end-2] .] -> lane] && [regexp {even|odd} [lindex $path end-1] parity]} {
+        set left [expr {$keepout_size + $lane * $column_pitch}]
+        set x [um [$box xMin]]
+        if {$x < $left - 0.001 || $x > $left + $site_width} { lappend faults "$name at x $x, not in lane $lane's column at $left um" }
+        set expected [expr {$parity eq "even" ? 0.0 : 28.032}]
+        if {abs([um [$box yMin]] - $expected) > 0.001} { lappend faults "$name at y [um [$box yMin]], not $expected" }
+    } else {
+        lappend faults "$name has no lane and parity in its name"
+    }
+}
+item "macros mirrored, on grid, in their lane columns, legal" [expr {![llength $faults]}] [join [lrange $faults 0 5] "; "]
+
+# ======================================================================
+# Pins
+# ======================================================================
+
+proc edge_of {box} {
+    global die
+    if {[$box yMin] == [$die yMin]} { return south }
+    if {[$box yMax] == [$die yMax]} { return north }
+    if {[$box xMin] == [$die xMin]} { return west }
+    if {[$box xMax] == [$die xMax]} { return east }
+    return inside
+}
+
+proc pin_box {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL"} { return "" }
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] { return $box }
+    }
+    return ""
+}
+
+set lines {}
+set file [open $pin_order]
+foreach line [split [read $file] \n] {
+    set line [string trim $line]
+    if {$line ne "" && [string index $line 0] ne "#"} { lappend lines $line }
+}
+close $file
+
+set faults {}
+set listed {}
+foreach line $lines {
+    set edge [lindex $line 0]
+    set words [lrange $line 1 end]
+    set region [lindex $words 0]
+    if {$region eq "channel" || $region eq "slot"} {
+        set region [lrange $words 0 1]
+        set words [lrange $words 2 end]
+    } else {
+        set words [lrange $words 1 end]
+        if {$region eq "centre" && [string is double -strict [lindex $words 0]]} {
+            set words [lassign $words offset]
+        }
+    }
+    set names {}
+    foreach word $words {
+        if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $word -> base first last]} {
+            for {set bit $first} {$bit <= $last} {incr bit} { lappend names "$base\[$bit\]" }
+        } else {
+            lappend names $word
+        }
+    }
+    set along {}
+    foreach name $names {
+        lappend listed $name
+        set box [pin_box $name]
+        if {$box eq ""} { lappend faults "$name is not placed"; continue }
+        if {[edge_of $box] ne $edge} { lappend faults "$name on [edge_of $box], not $edge"; continue }
+        set layer [[$box getTechLayer] getName]
+        if {$layer ni {M1 M2 M3 M4 M5 M6 M7}} { lappend faults "$name on $layer" }
+        lappend along [expr {$edge in {north south} ? [um [expr {([$box xMin] + [$box xMax]) / 2}]] : [um [expr {([$box yMin] + [$box yMax]) / 2}]]}]
+    }
+    if {[llength $along] != [llength $names]} continue
+    if {$along ne [lsort -real $along]} { lappend faults "$edge $region pins out of order" }
+    lassign [list [tcl::mathfunc::min {*}$along] [tcl::mathfunc::max {*}$along]] low high
+    switch -glob -- $region {
+        "channel *" {
+            set left [expr {$keepout_size + [lindex $region 1] * $column_pitch + $column_width}]
+            set right [expr {$left + $column_pitch - $column_width}]
+            if {$low < $left || $high > $right} { lappend faults "lane [lindex $region 1] pins span $low to $high um, outside its channel $left to $right" }
+        }
+        "slot *" {
+            set left [expr {[lindex $region 1] * $width / 16.0}]
+            set right [expr {$left + $width / 16.0}]
+            if {$low < $left || $high > $right} { lappend faults "slot [lindex $region 1] pins span $low to $high um, outside $left to $right" }
+        }
+        centre {
+            if {[string match "*centre" $line] || ![info exists offset]} { set offset 0 }
+            set middle [expr {($edge in {north south} ? $width : $height) / 2.0}]
+            if {$offset == 0 && (abs($low - $middle) > 0.5 || abs($high - $middle) > 0.5)} {
+                lappend faults "[join $names] at $low um, not at the centre $middle um"
+            }
+            unset -nocomplain offset
+        }
+    }
+}
+foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    if {[$bterm getName] ni $listed} { lappend faults "[$bterm getName] missing from the pin order" }
+}
+item "pins on their edges in the order of [file tail $pin_order]" [expr {![llength $faults]}] [join [lrange $faults 0 5] "; "]
+
+# ======================================================================
+# Layers
+# ======================================================================
+
+item "signal routing set to M1 to M7" [expr {$max_signal_layer eq "M7"}] "settings give $min_signal_layer to $max_signal_layer"
+
+set high {}
+set strap_layers {}
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach shape [$swire getWires] {
+            set layer [$shape getTechLayer]
+            if {[$shape isVia]} continue
+            if {max([$shape getDX], [$shape getDY]) > 1000} { dict set strap_layers [$layer getName] 1 }
+            if {[$layer getName] in {M8 M9 Pad}} { lappend high "[$net getName] strap on [$layer getName]" }
+        }
+    }
+}
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getName] in {M8 M9 Pad}} { lappend high "pin [$bterm getName] on [[$box getTechLayer] getName]" }
+        }
+    }
+}
+item "nothing on M8 or M9" [expr {![llength $high]}] [join [lrange $high 0 3] "; "]
+
+set grid_layers [lsort [dict keys $strap_layers]]
+item "grid on M1, M2, M5, M6 and M7" [expr {$grid_layers eq {M1 M2 M5 M6 M7}}] "straps on $grid_layers"
+
+set supply_pins {}
+foreach name {VDD VSS} {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} continue
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] { dict set supply_pins $name [[$box getTechLayer] getName] 1 }
+    }
+}
+set supply_ok [expr {[dict exists $supply_pins VDD] && [dict exists $supply_pins VSS] && [dict keys [dict get $supply_pins VDD]] eq "M7" && [dict keys [dict get $supply_pins VSS]] eq "M7"}]
+item "supply pins on M7 only" $supply_ok $supply_pins
+
+# ======================================================================
+# Scan flops
+# ======================================================================
+
+set plain {}
+set scan 0
+set loose {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^DFFH} $master]} { lappend plain [$inst getName] }
+    if {[regexp {^SDFH} $master]} {
+        incr scan
+        set enable [[$inst findITerm SE] getNet]
+        if {$enable eq "NULL" || [$enable getName] ne "scan_en"} { lappend loose [$inst getName] }
+    }
+}
+item "every flop without asynchronous reset is a scan flop on scan_en" [expr {![llength $plain] && ![llength $loose] && $scan > 0}] \
+    "$scan scan flops, [llength $plain] plain [lrange $plain 0 2], [llength $loose] not on scan_en"
+
+# ======================================================================
+# Verdict
+# ======================================================================
+
+puts "\nFloorplan check of [file tail $::env(FLOW_ODB)]"
+set failed 0
+foreach entry $results_list {
+    lassign $entry name passed detail
+    puts [format "  %-4s %-58s %s" [expr {$passed ? "ok" : "FAIL"}] $name $detail]
+    if {!$passed} { incr failed }
+}
+if {$failed} {
+    puts "FLOORPLAN CHECK FAILED: $failed of [llength $results_list] items"
+    exit 1
+}
+puts "FLOORPLAN CHECK PASSED: [llength $results_list] items"
