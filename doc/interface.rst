@@ -53,6 +53,15 @@ edge of clk_div4 coincides with a rising edge of clk_div2. After every
 reset the first rising edge of clk_div2 and of clk_div4 fall on the same
 clk_core edge. ring_clk is asynchronous to clk_core.
 
+The block's clock insertion delay is a two-sided target, so that its
+port registers see the same edges as the PMA wrappers and the MAC that
+sit on the same chip root: 350 ps for clk_core and 420 ps for clk_div2
+and clk_div4 at SS, each within 25 ps. Port budgets are counted from the
+mean arrival at the block's port registers, which the target puts at
+the wrappers' and the MAC's latency. At FF the insertion is reported for
+each clock, and the chip's own FF latency of the wrappers and the MAC is
+to be matched within the same 25 ps once integration states it.
+
 mac_strobe is high during the clk_core cycle that ends a clk_div4
 cycle, so the clk_core edge at which mac_strobe is seen high is also a
 rising edge of clk_div4, at which the mac_ outputs change. mac_strobe is
