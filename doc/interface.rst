@@ -432,5 +432,8 @@ release is free.
 ============
 
 In shift mode test_mode and scan_en are 1. Every register is clocked by
-scan_clk, the clock divider holds its state, and the synchronized resets
-are held inactive. The 16 chains run from scan_in[c] to scan_out[c].
+scan_clk and shifts along its chain, the divider drives no clock, and
+the synchronized resets are held inactive. The 16 chains run from
+scan_in[c] to scan_out[c]. test_mode and scan_en are static in
+functional operation, and both resets must be applied after test_mode
+returns to 0.

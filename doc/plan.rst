@@ -2,15 +2,93 @@
 pcs_rx Design Plan
 =======================================
 
-pcs_rx is an eight-lane 64b/66b PCS receive block for a switch chip,
-built flat in ASAP7 with clk_core at 1.0 GHz. Each lane has its own
-front end, alignment unit and deskew buffer on clk_core, clk_div2 and
-clk_div4. The shared units after the deskew read reorder the lanes of
-each port, descramble and decode 16 blocks per clk_div4 cycle. The
-external behaviour is given in the interface specification.
+pcs_rx is an eight-lane 64b/66b PCS receive block for a 12.8 Tb/s switch
+chip, built flat in ASAP7 with clk_core at 1.0 GHz. The chip places 64
+copies, one for every eight 25.78125 Gb/s SerDes lanes. Each lane has
+its own front end, alignment unit and deskew buffer on clk_core,
+clk_div2 and clk_div4. The units after the deskew read reorder the lanes
+of each port, descramble and decode up to 16 blocks per clk_div4 cycle
+for the MAC. A register ring on ring_clk configures the ports and reads
+status and error counters. The behaviour at the ports and registers is
+given in the pcs_rx Interface Specification, and the integration rules
+in the pcs_rx Integration Notes.
 
-1. Units
-========
+Measured figures in this plan come from the runs below. Figures that
+rest on the macro's typical-only view are marked as estimates.
+
+============== ====================================================
+Run            Content
+============== ====================================================
+flow fbe922a   first synthesis to placed setup repair, flow run of
+               commit fbe922a, eight threads
+bench 1e5cad5  testbench runs on Verilator, commit 1e5cad5
+make model     Murphi runs of model/murphi, two threads
+============== ====================================================
+
+The clock tree, routing, extraction, the power and IR drop analysis,
+DRC, LVS and sign-off have not been run. No figure in this plan comes
+from them.
+
+1. Design and rates
+===================
+
+1.1 Rates
+---------
+
+The pipeline widths follow from the line rate. A block is 66 bits, so a
+lane at 25.78125 Gb/s delivers 390.625 M blocks/s. The block must also
+accept pma_valid high on every cycle, which is 32 Gb/s per lane. The
+rates per clock cycle are listed below.
+
+================================ ============ ============ ============
+Quantity                         per clk_core per clk_div2 per clk_div4
+================================ ============ ============ ============
+Blocks per lane, line rate       0.391        0.781        1.5625
+Blocks per lane, 32 Gb/s         0.485        0.970        1.94
+Blocks of eight lanes, line rate 3.125        6.25         12.5
+Output slots                                               16
+================================ ============ ============ ============
+
+At line rate pma_valid is high on 825 of every 1024 clk_core cycles
+(25.78125 / 32). A block needs at least 66 / 32 = 2.06 words, so at most
+one block of a lane completes in any two clk_core cycles, at most one in
+a clk_div2 cycle and at most two in a clk_div4 cycle. Two slots per lane
+and cycle therefore carry 32 Gb/s per lane. The eight lanes together
+carry 206.25 Gb/s at line rate.
+
+1.2 Skew and storage
+--------------------
+
+The block absorbs 180 ns of lane skew. The skew in blocks and the
+storage that holds it are derived below.
+
+================================ ===================================
+Quantity                         Value
+================================ ===================================
+Skew in clk_div4 cycles          180 ns / 4 ns = 45
+Skew at line rate                180 ns x 390.625 M/s = 70.3, so 71
+                                 blocks
+Skew at 32 Gb/s                  180 ns x 484.8 M/s = 87.3, so 88
+                                 blocks
+Blocks held by a lane at most    skew + 4 = 92 (bound from the
+                                 deskew pipeline model, section 7.3)
+Overflow limit                   120 blocks, alignment drops beyond
+Storage per lane                 128 blocks, two macros of 64 words
+Payload storage, 16 macros       65,536 bits
+Header flops, 8 lanes            2,048 (two bits for each of 128
+                                 entries per lane)
+================================ ===================================
+
+The limit of 120 leaves 28 blocks above the worst lane's 92. The deskew
+pipeline model shows that a limit is safe up to the storage size, so a
+limit of 120 in 128 entries lets no write land on an unread entry before
+the drop.
+
+2. Units and pipeline
+=====================
+
+2.1 Units
+---------
 
 The units and their files are listed below. Every module is in a file
 of its own name under rtl/.
@@ -33,9 +111,13 @@ lane_pairing        both       block numbering, even and odd slots into clk_div4
 deskew_buffer       clk_div4   two sram_64x64 and 256 header flops for one lane
 deskew_control      clk_div4   port alignment, round reads, skew, port status
 lane_crossbar       clk_div4   16 registered slots from the 16 read outputs
+descrambler_history clk_div4   port history register and history selection
 descrambler         clk_div4   one slot's descrambler register
 block_decoder       clk_div4   one slot's decoder, output register and counter
 register_ring       ring_clk   ring node, configuration, status snapshots
+ring_node           ring_clk   frame forwarding, hop count and commands
+config_transfer     both       configuration loads from ring_clk into clk_div4
+status_transfer     both       clk_div4 status snapshots into ring_clk
 sram_64x64          clk_div4   wrapper of fakeregfile_64x64
 clock_mux           none       wrapper of the clock multiplexer cell
 clock_gate          none       wrapper of the ICG cell
@@ -43,10 +125,42 @@ reset_synchronizer  any        two-stage reset synchronizer
 synchronizer        any        two-flop synchronizer for one bit
 =================== ========== ==================================================
 
-2. Unit interfaces
+2.2 Pipeline and latency
+------------------------
+
+The latest lane of a port must reach the mac\_ pins within 40 clk_core
+cycles, counted from the clk_core edge that captures the PMA word
+holding a block's last bit to the clk_div4 edge that launches that
+block. Every stage is registered. The stages, their budget and the
+measured figures are listed below.
+
+=============================================== ======== ===================
+Stage                                           Budget   Measured
+                                                (cycles) (bench 1e5cad5)
+=============================================== ======== ===================
+PMA input register, two gearbox stages, lock    4
+Handoff to clk_div2                             up to 2
+Marker compare, BIP and removal (two clk_div2)  4
+Pairing and capture in clk_div4                 up to 6
+Front end, PMA capture to clk_div4 slot         16       12 to 15
+E1 read request register                        4
+E2 macro read                                   4
+E3 crossbar register                            4
+E4 descrambler register                         4
+E5 decoder and output register                  4
+Deskew read to MAC pins, latest lane            20       20 (5 clk_div4)
+Total, latest lane                              36       34
+=============================================== ======== ===================
+
+The total leaves 4 cycles of the 40 in reserve, and the measured worst
+case leaves 6. The bench prints it as FIGURE latency_cycles. The
+workload run of bench 1e5cad5 checked 301,311 blocks and measured
+FIGURE throughput_gbps 206.25, the full line rate of eight lanes.
+
+3. Unit interfaces
 ==================
 
-2.1 Conventions
+3.1 Conventions
 ---------------
 
 Resets inside the datapath are synchronous and high active, one per
@@ -56,7 +170,7 @@ signal between units is registered at its source unless stated.
 Arrays of lanes or slots are packed vectors with lane or slot i at
 the i-th field.
 
-2.2 clock_reset
+3.2 clock_reset
 ---------------
 
 clock_reset builds the roots and the resets. The divider is two
@@ -88,7 +202,7 @@ mac_strobe         1     out  port, behind a clock gate of the same depth as the
                               PMA registers
 ================== ===== ==== ====================================================
 
-2.3 pcs_lane
+3.3 pcs_lane
 ------------
 
 pcs_lane takes one lane's PMA port and delivers at most one even and
@@ -129,7 +243,7 @@ bad_header_count   16    out  clk_div4 copy of the clk_core counter
 bip_error_count    16    out  clk_div4 copy of the clk_div2 counter
 ================== ===== ==== ====================================================
 
-2.4 deskew_buffer
+3.4 deskew_buffer
 -----------------
 
 One per lane, on the lane's clk_div4. Block number n is stored in the
@@ -139,7 +253,7 @@ address n[6:1]. The read data of a request appears in the next cycle.
 ================== ===== ==== ====================================================
 Signal             Width Dir  Meaning
 ================== ===== ==== ====================================================
-write slots        \     in   the even_ and odd_ outputs of pcs_lane
+write slots        \     in   the even\_ and odd\_ outputs of pcs_lane
 even_read_enable   1     in   from deskew_control
 even_read_address  6     in
 odd_read_enable    1     in
@@ -150,7 +264,7 @@ odd_read_header    2     out
 odd_read_payload   64    out
 ================== ===== ==== ====================================================
 
-2.5 deskew_control, lane_crossbar, descrambler, block_decoder
+3.5 deskew_control, lane_crossbar, descrambler, block_decoder
 --------------------------------------------------------------
 
 deskew_control runs on the ungated clk_div4. It receives every lane's
@@ -161,7 +275,7 @@ every slot. lane_crossbar registers 16 slots of header and payload.
 descrambler registers each slot one cycle later, taking history from
 the previous slot of the port or from the port's history register.
 block_decoder decodes each slot into the output register that drives
-the mac_ ports, and counts decode errors.
+the mac\_ ports, and counts decode errors.
 
 deskew_control gives these status outputs on clk_div4.
 
@@ -175,7 +289,7 @@ port_status        64    out  8 bits per port start: bit 0 aligned, bit 1 size
 align_loss_count   128   out  16 bits per port start
 ================== ===== ==== ====================================================
 
-2.6 register_ring
+3.6 register_ring
 -----------------
 
 register_ring holds the ring node and the configuration registers on
@@ -207,7 +321,7 @@ decode_error_count 256   in   clk_div4
 align_loss_count   128   in   clk_div4
 ================== ===== ==== ====================================================
 
-2.7 lane_enable_control
+3.7 lane_enable_control
 -----------------------
 
 lane_enable_control runs on the ungated clk_div4 and turns LANE_ENABLE
@@ -217,3 +331,575 @@ and then its clock enable falls. A lane that is enabled gets its clock
 enable at once, stays in lane_reset for four cycles, and then becomes
 active. Before the first configuration load after rst_n, every lane is
 inactive.
+
+4. Memories
+===========
+
+Each lane stores its blocks in two fakeregfile_64x64 macros of the kit
+(64 words of 64 bits, one write port and one read port, 8.36 x 28.0 um).
+Block number n goes to the even macro when n is even and to the odd
+macro when n is odd, at address n[6:1]. Consecutive blocks therefore
+alternate between the macros, and each macro takes at most one write and
+one read per clk_div4 cycle. Both ports are on the lane's clk_div4.
+wmask_in is tied to all ones.
+
+The macro word holds the 64-bit scrambled payload. Both sync-header
+bits of each entry are held in flops beside the macros, 256 flops per
+lane, so that a bad header reaches the decoder. Each macro sits behind
+the wrapper sram_64x64, whose simulation model is written from the
+macro's LEF pins because the kit's model has other ports.
+
+The macro has only a typical Liberty view. It is timed at every corner
+with a derate of 0.90 early and 1.10 late on its cells, against 0.95 and
+1.05 for the kit's cells. Every timing figure that passes through a
+macro pin is therefore an estimate, which includes the deskew read
+paths and the 482 hold endpoints at the write pins (section 12). The
+0.8 mW per macro that the IR drop target assumes is an estimate too.
+
+5. Clocks
+=========
+
+5.1 Clocks
+----------
+
+The block has the clocks below. Their SDC names are fixed.
+
+========= ========================================= ====== ===== =========
+SDC name  Source                                    Period Mode  Insertion
+========= ========================================= ====== ===== =========
+clk_core  port clk_core, south edge                 1.0 ns func  350 ps
+clk_div2  divide by 2 of clk_core, at the output of 2.0 ns func  420 ps
+          its clock multiplexer
+clk_div4  divide by 4 of clk_core, likewise         4.0 ns func  420 ps
+ring_clk  port ring_clk, west edge                  5.0 ns func  none
+scan_clk  port scan_clk, west edge                  10 ns  shift none
+========= ========================================= ====== ===== =========
+
+clk_core, clk_div2 and clk_div4 are synchronous and are timed against
+each other with no false or multicycle path. ring_clk is asynchronous
+to them. Its only crossings are with clk_div4, through held registers
+qualified by a request and acknowledge handshake over two-flop
+synchronizers (config_transfer and status_transfer). Status and counter
+values from clk_core and clk_div2 first move synchronously into clk_div4
+as values, not as one-cycle pulses.
+
+5.2 Clock structure
+-------------------
+
+The elements of the clock structure, all in clock_reset, are listed
+below.
+
+====================== ===== ============ =====================================
+Element                Count Cell         Function
+====================== ===== ============ =====================================
+divider flops          2     scan flop    div2_q and div4_q on clk_core, drive
+                                          the clk_div2 and clk_div4 roots only
+phase flops            3     scan flop    the same sequence for the logic, and
+                                          div4_phase
+clock multiplexers     4     AO22x2       scan_clk onto every root when
+                                          test_mode is 1
+lane clock gates       24    ICGx1        three domains of each lane
+strobe clock gate      1     ICGx1        the mac_strobe register
+reset synchronizers    4     two flops    clk_core, clk_div2, clk_div4 from
+                                          rst_n, ring_clk from ring_rst_n
+====================== ===== ============ =====================================
+
+The kit has no 2:1 multiplexer, so the clock multiplexer wrapper uses an
+AO22 cell with complementary selects. Its select is test_mode, which is
+static in each mode. The divider is cleared on the first clk_core edge
+of a datapath reset and runs freely from the next edge, so clk_div2 and
+clk_div4 keep running while reset is held. Their rising edges coincide
+with a clk_core rising edge, and after every reset the first rising
+edges of clk_div2 and clk_div4 fall on the same clk_core edge.
+
+A lane clock gate is enabled by the lane's lane_clock_enable or by the
+reset of its domain, so the gates are open during a datapath reset. Its
+test enable is test_mode. The PMA input registers sit behind the lane
+gates of clk_core. The mac_strobe register therefore sits behind a gate
+of the same depth, enabled for the low half of clk_div4, so that both
+kinds of port register on clk_core see the same clock depth. The macros'
+clock pins join the register tree of their lane's clk_div4.
+
+5.3 Phase signal
+----------------
+
+div4_phase tells the clk_core and clk_div2 logic where a clk_div4 cycle
+stands. It is read 0 at a clk_div2 edge when clk_div4 rises at that
+edge, and it changes only on clk_core edges where clk_div2 falls. The
+divided clocks come from divider flops, so a simulator clocks the
+divided domains after the clk_core flops have updated at a common edge.
+A clk_core signal that changed on a common edge would then be read one
+cycle early. In the netlist the same path would be a hold race against
+the 70 ps by which the divided clocks arrive later. A change on an edge
+where clk_div2 falls is held for a full clk_core cycle on each side of
+the divided edges. The core-to-div2 handoff, whose block is held for two
+clk_core cycles, and the counter values tolerate either value and need
+no such rule.
+
+5.4 Tree targets
+----------------
+
+The targets of the clock tree are listed below. The insertion targets
+are two-sided because the PMA wrappers and the MAC are clocked from the
+same root at these insertions.
+
+==================================== ======================================
+Target                               Value
+==================================== ======================================
+Insertion of clk_core                350 ps +/- 25 ps at SS and FF
+Insertion of clk_div2 and clk_div4   420 ps +/- 25 ps at SS and FF, from
+                                     the clk_core pin, divider included
+Skew within each domain              at most 80 ps
+Skew at each crossing register pair  at most 80 ps
+Port registers against their clock's within 25 ps at SS and FF
+mean arrival
+==================================== ======================================
+
+Sign-off holds port registers within 50 ps (5% of clk_core) of their
+clock's mean. The 25 ps window and the 25 ps insertion tolerance share
+that 50 ps, so a port register lies within 50 ps of the edge that the
+wrappers and the MAC use. The mean insertions differ by 70 ps, which
+leaves 10 ps of the 80 ps crossing target if both registers of a pair
+sat at their domain's mean. The divided trees are built shorter after
+the divider stage, and clk_core registers that feed a divided domain
+are to be balanced later in the clk_core tree. The clock tree has not
+been built, so none of these targets has been measured.
+
+6. Resets and modes
+===================
+
+6.1 Resets
+----------
+
+Both resets assert asynchronously and release through a two-flop
+reset_synchronizer in each domain. All other registers reset
+synchronously or not at all, so that each can be a scan flop. Inside the
+datapath the resets are rst_core, rst_div2 and rst_div4, and a lane's
+resets add its lane_reset. The resets are listed below.
+
+=========== ============== ============================ ===========================
+Reset       Minimum length Clears                       Release
+=========== ============== ============================ ===========================
+rst_n       32 clk_core    lock state, buffers,         each domain within three
+            cycles         alignment, datapath counters of its own cycles, PMA
+                           and configuration copy       words from the 12th
+                                                        clk_core cycle
+ring_rst_n  8 ring_clk     ring node and configuration  reload of the configuration
+            cycles         registers                    into the datapath
+lane_reset  4 clk_div4     one lane's logic             lane becomes active, or its
+            cycles                                      clocks stop
+=========== ============== ============================ ===========================
+
+The minimum lengths cover the synchronizers, the handshakes and at least
+four clk_div4 cycles of reset. The bench measured the margins below,
+which is why they must not be shortened.
+
+=========================================== ==================== ===============
+Case                                        Margin               Source
+=========================================== ==================== ===============
+Stale acknowledge after one side resets     settles in about     bench 1e5cad5
+                                            28 ns
+rst_n of 32 clk_core cycles                 about 35 ns before   bench 1e5cad5
+                                            clk_div4 acts
+ring_rst_n of 8 ring_clk cycles             about 45 ns against  bench 1e5cad5
+                                            about 31 ns needed
+=========================================== ==================== ===============
+
+lane_enable_control sequences each lane on the ungated clk_div4. A lane
+that is disabled goes inactive at once, so its port drops within two
+clk_div4 cycles, then stays in lane_reset for four cycles with its
+clocks running, and only then are its gates closed. A lane that is
+enabled gets its clocks at once, stays in lane_reset for four cycles and
+then becomes active. Before the first configuration load after rst_n
+every lane is inactive.
+
+6.2 Modes
+---------
+
+The block has two modes, set by two static pins as listed below.
+
+====== ========= ======= ==============================================
+Mode   test_mode scan_en Clocks
+====== ========= ======= ==============================================
+func   0         0       clk_core, divided clocks and ring_clk
+shift  1         1       scan_clk on every root, synchronized
+                         resets inactive
+====== ========= ======= ==============================================
+
+Every flop without an asynchronous reset becomes a scan flop at the
+floorplan stage, with SE on scan_en. There are 16 chains, scan_in[15:0]
+on the west edge and scan_out[15:0] on the east edge. The divider's
+flops are on the chains too, so the divider does not keep its state
+through a shift, and both resets are applied before functional use. The
+chains are not stitched yet. Until they are, each scan flop's SI is tied
+to one of the 16 scan_in ports in name order and scan_out is driven low.
+The flops of the reset synchronizers have no scan twin and stay off the
+chains.
+
+7. Port alignment and read scheduling
+=====================================
+
+7.1 Alignment state machine
+---------------------------
+
+deskew_control keeps one state machine for each lane that can start a
+port. Its states, as built, are listed below.
+
+========= ==================================== ==============================
+State     Action                               Leaves for
+========= ==================================== ==============================
+IDLE      waits for a valid port with every    QUIET when ready
+          lane active, block locked and marker
+          locked, with distinct identities
+          inside the port
+QUIET     counts 64 clk_div4 cycles without a  CAPTURE after 64 quiet cycles,
+          marker on any lane of the port, and  IDLE when no longer ready
+          restarts on every marker
+CAPTURE   takes each lane's next after_marker  ALIGNED when every lane is
+          block as its round 0, within 64      captured, QUIET with cause 8
+          cycles of the first capture          or 6, IDLE when not ready
+ALIGNED   reads rounds and delivers them       IDLE on any loss, with its
+                                               cause
+========= ==================================== ==============================
+
+When several losses meet in one cycle, the recorded cause is the first
+of 7, 3, 1, 2, 4, 5, 6. A drop invalidates the port's slots in the next
+cycle and discards its buffered blocks. A start lane that no longer
+begins a port is held in IDLE with cause 0. Blocks are numbered by a
+free-running seven-bit count of payload blocks in each lane, which
+markers do not restart, so the even and odd macros alternate across
+markers.
+
+7.2 Read scheduling
+-------------------
+
+In ALIGNED a port reads two rounds in a cycle when every lane of the
+port holds two, one round when every lane holds one, and none
+otherwise. Round r of a lane is block read_base + r, so rounds r and r + 1
+are always in different macros and one read per macro serves both. A
+lane captured in this cycle can already be read, so the reads start in
+the cycle that completes the capture. The pipeline is E1 (read request
+register), E2 (macro read), E3 (crossbar register), E4 (descrambler
+register) and E5 (decoder and output register). The descrambler takes
+its history from the previous slot of the port in the same cycle or
+from the port's history register. The first block after each alignment
+(round 0 of logical lane 0) only loads the history and is not
+delivered.
+
+7.3 Models
+----------
+
+Two Murphi models in model/murphi check how a port restores its block
+order, at the smallest size at which requests meet. ``make model`` runs
+both with rumur on two threads, compiled with ``cc -O2 -mcx16``, under a
+limit of 300 s, outside CI. A model fails on any error, on a cover that
+is never hit and on the time limit.
+
+alignment.m is a model of the messages. Markers, payload blocks, lock
+gain and loss, lane disable and enable and realign requests arrive in
+any order between two lanes, and a message that the port's state does
+not expect is an error. deskew_pipeline.m follows one port cycle by
+cycle on clk_div4, with the write pointers, starts, occupancy and read
+pointer, the one-cycle macro read, the crossbar register and the
+descrambler history. Together they check ownership of every entry, the
+data and order of every round across markers, descrambler history,
+the buffer limit within the stated skew, and deadlock and liveness. The
+results are listed below.
+
+================== ======== ========== ====== ==========
+Model              States   Rules      Time   Result
+================== ======== ========== ====== ==========
+alignment.m        105,246  761,374    2 s    no error
+deskew_pipeline.m  201,684  3,370,680  22 s   no error
+================== ======== ========== ====== ==========
+
+Variants of the models with a fault gave the counterexamples below,
+which the specification now excludes.
+
+============================================= =============================
+Variant                                       Counterexample
+============================================= =============================
+numbering restarted at every marker           a block written over an
+                                              unread entry
+macro chosen by round number                  read of an entry not written
+quiet gap or window shorter than the skew     attempts end with cause 8 or
+                                              6 and repeat
+MARKER_PERIOD below 2 x (gap + 1) + skew      no alignment at full rate
+                                              (about 218 blocks at design
+                                              size, below the 256 minimum)
+buffer limit below skew + 4                   drop within the stated skew
+============================================= =============================
+
+The models cover two lanes, a buffer of a few blocks and a marker period
+of a few blocks. They leave out more than one port, the crossbar
+between ports, PORT_START changes other than as a realign request, the
+recorded causes and loss counts, and lock counters, which are single
+events. The alignment model has no pipeline delay. The deskew model
+replaces alignment by one event and leaves out the decoder and output
+register. A payload count of 5 per period gives the same result as 4 but
+runs 409 s, so it is left out of ``make model``. The model README in
+model/murphi gives the scaled sizes.
+
+8. Size
+=======
+
+The first synthesis is far above the planned 49,000 cells. Its figures
+and the placed figures are listed below against the plan.
+
+=================== ========= ======================= ==========================
+Quantity            Planned   First synthesis         Placed, after setup repair
+                              (flow fbe922a)          (flow fbe922a)
+=================== ========= ======================= ==========================
+Cells               49,000    89,801                  93,525
+Cell area           7,500 um2 11,776 um2              13,840 um2
+Macro area          3,745 um2 3,745 um2               3,745 um2
+Flops               11,200    16,742
+Inverters                     10,514
+Buffers                       7,381
+Tie cells                                             1,063
+Taps and endcaps                                      1,480 and 4,170
+=================== ========= ======================= ==========================
+
+The flops of the first synthesis are divided among the units as below.
+
+=========================================== ================
+Unit                                        Flops
+=========================================== ================
+Lane front end                              about 780 each
+Deskew buffer (256 header flops and reads)  340 each
+Crossbar register                           about 1,000
+Descrambler slot registers                  about 1,000
+Output registers                            1,024
+Register ring (two 896-bit snapshot copies) about 1,700
+=========================================== ================
+
+The first synthesis has 49% more flops than the estimate of 11,200, in
+the units shown above. The kit's flops have only a QN output, which adds
+10,514 inverters, and ABC's speed script at 1,000 ps adds 7,381 buffers.
+ABC's area script gives 90,932 cells with 2% less area, so the count is
+set by the RTL and not by the mapping. The planned size is therefore
+corrected to about 90,000 synthesized cells and 93,525 placed cells
+before the clock tree. No function was added or removed. The sign-off
+limit of 98,000 cells leaves 4,475 cells (4.8%) for the clock tree and
+hold repair.
+
+The placed design uses 30.4% LVT and 69.6% RVT cells and no SLVT cell
+(flow fbe922a). Synthesis maps to LVT and RVT only, and SLVT can enter
+only by timing repair, against the cap of 25%.
+
+9. Floorplan
+============
+
+9.1 Outline
+-----------
+
+The outline is sized from the cells and macros at 46% utilization with
+a width of twice the height. The core area is the sum of cell, tap and
+macro area over 0.46. The height is rounded to 2.16 um (eight rows and
+45 M4 tracks) and the width to 0.432 um (eight sites and nine M5
+tracks). The figures are listed below.
+
+=============================== =====================================
+Quantity                        Value (flow fbe922a)
+=============================== =====================================
+Outline                         272.160 x 136.080 um, ratio 2.00
+Core area                       37,036 um2
+Utilization at the floorplan    45.98%
+Cells and taps                  0.4598 x 37,036 - 3,745 = 13,284 um2
+Macros                          16 x 8.36 x 28.0 = 3,745 um2
+First estimate                  222 x 111 um from 7,500 um2 of cells
+=============================== =====================================
+
+9.2 Macros and lane columns
+---------------------------
+
+Data flows from south to north. Each lane owns a column east of the
+keep-out, holding its two macros stacked from the south edge and its
+channel to their east. The macros are mirrored (MY) so that their pins
+face east into the channel. The column sizes are derived below.
+
+=============================== =====================================
+Quantity                        Value
+=============================== =====================================
+Column pitch                    (272.16 - 24) / 8 = 31.02 um
+Macro x of lane i               24 + 31.02 i, rounded up to the
+                                0.054 um site grid
+Even macro y                    0
+Odd macro y                     28.032 um, the first multiple of
+                                0.048 um above 28.0
+Column height                   56.032 um, 56.572 um with the halo
+Halo                            1.08 um in x, 0.54 um in y
+Channel between macros          31.02 - 8.36 = 22.66 um
+Channel rows                    22.66 - 2 x 1.08 = 20.50 um
+North band                      136.08 - 56.57 = 79.5 um
+=============================== =====================================
+
+The macro positions that follow are listed below.
+
+==== ========== ==== ========== ==== ========== ==== ==========
+Lane x (um)     Lane x (um)     Lane x (um)     Lane x (um)
+==== ========== ==== ========== ==== ========== ==== ==========
+0    24.030     2    86.076     4    148.122    6    210.168
+1    55.026     3    117.072    5    179.118    7    241.164
+==== ========== ==== ========== ==== ========== ==== ==========
+
+Macro origins on multiples of 0.048 um in y keep every M4 macro pin on a
+track. The channel holds the lane's front end next to its PMA pins, then
+alignment and the deskew logic beside the macro pins, and the lane's
+logic may spill north of its macros. The channel of 20.5 um is wider
+than the 16.4 um of the first plan.
+The band north of the macros holds the crossbar across the width, then
+the descramblers, decoders and output registers of each slot under its
+pins. The ring node sits west of lane 0 above the keep-out, and the
+divider and clock multiplexers at the south centre next to clk_core. No
+placement region is imposed, and the timing-driven placer is left to
+arrange the logic from the pin and macro positions at a target density
+of 0.52.
+
+9.3 Keep-out, rows and taps
+---------------------------
+
+The chip's process and thermal monitor takes a 24 x 24 um square at the
+south-west corner. The square carries a placement blockage and a
+routing obstruction on every routing layer, and holds no row or strap. The row and
+tap rules are listed below.
+
+=============================== =====================================
+Item                            Rule
+=============================== =====================================
+Rows                            0.27 um, cut round each macro halo
+Bottom row                      removed, its outer rail lies on the
+                                die edge, where the grid has no via
+Rows west of x = 24 um          from y = 24.57 um, the first row at
+                                least 0.54 um above the keep-out
+Row segments beside the macros  up to nine, between and beside the 8
+                                columns
+Taps                            every 25 um, against the kit's 30 um
+Endcaps                         at both ends of every row segment
+=============================== =====================================
+
+9.4 Pins
+--------
+
+The pins follow the data flow. flow/pin_order.cfg holds the pin order,
+and the floorplan puts each pin on a track, at least two tracks from
+the next. Regions
+on the west and east edges are scaled by 136.08 / 111 from the first
+estimate. The edges are listed below.
+
+===== ===== =========================================================
+Edge  Layer Pins
+===== ===== =========================================================
+south M5    pma_data and pma_valid of lane i inside channel i, lanes 0
+            to 7 west to east, 33 pins over 22.62 um (0.69 um), and
+            clk_core at the centre with rst_n 2.45 um west of it
+north M5    16 slots of 73 pins west to east, 17.01 um each, 1,169
+            pins at about 0.23 um, and mac_strobe at the centre
+west  M4    ring_clk and ring_rst_n at 30.7 to 36.8 um, ring_in at
+            36.8 to 68.6 um, scan_in at 73.6 to 122.6 um, scan_clk,
+            scan_en and test_mode at 122.6 to 134.9 um
+east  M4    ring_out at 36.8 to 68.6 um and scan_out at 73.6 to
+            122.6 um, at the heights of ring_in and scan_in
+===== ===== =========================================================
+
+The centre of the south edge lies in the channel of lane 3, so clk_core
+and rst_n sit among lane 3's PMA pins. The north centre is the boundary
+between slots 7 and 8.
+
+10. Power grid
+==============
+
+The grid runs from M1 to M7. M8 and M9 carry nothing in the block and
+are the chip's. The layers are listed below.
+
+====== ========== ======== ======== ======= ===========================
+Layer  Direction  Width    Spacing  Pitch   Use
+====== ========== ======== ======== ======= ===========================
+M1, M2 horizontal 0.018 um                  rails along the cell rows
+M5     vertical   0.12 um  0.072 um 5.4 um  core straps
+M5     vertical   0.12 um  0.072 um 2.7 um  three pairs over each macro
+M6     horizontal 0.288 um 0.096 um 5.4 um  core straps
+M7     vertical   0.544 um 0.192 um 10.8 um straps and supply pins
+====== ========== ======== ======== ======= ===========================
+
+The M7 straps start 2.0 um from the west edge, which gives 25 pairs
+across the 272.16 um width, since a 26th at 272.0 um would cross the
+east edge. They are the block's only supply pins, and the chip's M8
+straps land on them. The macro supply pins are M4 bars, tied to the
+macro's own M5 straps and through them to M6. The M6 to M7 vias are cut
+at 0.078 um pitch because the grid generator would space the cuts 34 nm
+apart and the DRC deck wants 45 nm.
+
+Static IR drop is held to 3% per rail with 0.8 mW per macro, measured
+from the M7 pins. The chip's own drop down to those pins adds to it. The
+IR drop analysis has not been run.
+
+11. Constraints
+===============
+
+constraints/func.sdc and constraints/shift.sdc hold the two modes in ps
+and fF. Both apply 5% OCV (derates 0.95 and 1.05 on cells and nets), 10%
+on the macro, BUFx4_ASAP7_75t_R on every input and 5 fF on every output.
+Port budgets count from the mean clock arrival at the block's registers.
+The constraints of the functional mode are listed below by clock and
+interface.
+
+================== ============================================================
+Clock or interface Constraint
+================== ============================================================
+clk_core           1,000 ps, setup uncertainty 30 ps
+clk_div2, clk_div4 generated on the multiplexer outputs, 2,000 and 4,000 ps,
+                   setup uncertainty 60 and 120 ps
+ring_clk           5,000 ps, setup uncertainty 150 ps
+all clocks         hold uncertainty 10 ps
+PMA                input 450 ps max and 30 ps min on clk_core
+MAC slots          output 1,800 ps max and 0 min on clk_div4
+mac_strobe         output 450 ps max and 0 min on clk_core
+ring               input and output 2,000 ps on ring_clk
+rst_n, ring_rst_n  at most 1,000 ps to the synchronizers, no hold check
+ring_clk, clk_div4 crossings bounded at 4,000 ps without clock latency, no
+                   hold check
+scan_in            static in func, bounded at 4,000 ps, no hold check
+test_mode, scan_en case analysis 0
+================== ============================================================
+
+There is no exception among clk_core, clk_div2 and clk_div4. The shift
+mode has scan_clk at 10,000 ps with 300 ps setup uncertainty, test_mode
+and scan_en at 1, and every timed port at 4,000 ps on scan_clk.
+
+12. Targets and status
+======================
+
+The design is held to the targets below. Figures from placement use
+ideal clocks and placement parasitics, and those through macro pins are
+estimates. The design is not signed off.
+
+=============================== ================ ================================ ==============
+Target                          Limit            Measured                         Source
+=============================== ================ ================================ ==============
+Throughput, eight lanes         206.25 Gb/s      206.25 Gb/s                      bench 1e5cad5
+Latency, latest lane            40 clk_core      34                               bench 1e5cad5
+Setup at SS, 0.63 V, 100 C      0 ps             clk_core 165.3, clk_div2 602.5,  flow fbe922a
+                                                 clk_div4 575.5, ring_clk 2,526
+Hold at SS                      0 ps             38.3, 38.7, 22.5, 39.9 (same     flow fbe922a
+                                                 order)
+Hold at FF                      0 ps             clk_div4 -17.4 at 482 macro      flow fbe922a
+                                                 write pins, to repair after the
+                                                 clock tree
+Skew, domains and crossings     80 ps            not measured, no clock tree
+Insertion                       350 and 420 ps   not measured, no clock tree
+Port registers to clock mean    25 ps            not measured, no clock tree
+Utilization                     46%              45.98%                           flow fbe922a
+Outline ratio                   2                2.00                             flow fbe922a
+Keep-out                        24 x 24 um       no cell, row, wire or strap      flow fbe922a
+Signal layers                   M1 to M7         M2 to M7 set, not routed         flow fbe922a
+SLVT share                      25% of cells     0%                               flow fbe922a
+Cells                           98,000           93,525 placed                    flow fbe922a
+Static IR drop                  3% per rail      not run
+Model checks                    no error         no error, 2 s and 22 s           make model
+=============================== ================ ================================ ==============
+
+The worst clk_core path is the 16-bit saturating bad-header counter in
+block_lock, with 13 logic levels. The clock tree, routing, extraction,
+timing with parasitics, IR drop, DRC, LVS, the crossing report and the
+scan shift simulation are still to run.
