@@ -1,0 +1,42 @@
+=======================================
+pcs_rx Run Records
+=======================================
+
+Every run that decided something has a row below and a short record in
+this folder. Timing is in ps at the SS corner for setup and at SS and FF
+for hold, with ideal clocks until a clock tree is built. Area is
+standard-cell area without taps, in um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS setup
+     - TNS setup
+     - Worst hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - bench-1
+     - 945d4bb
+     - RTL bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench-1.rst
+   * - place-1
+     - fbe922a
+     - placed repair
+     - +165.3 (clk_core)
+     - 0
+     - -17.4 at FF (clk_div4)
+     - not run
+     - not run
+     - 13,840
+     - place-1.rst

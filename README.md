@@ -1,0 +1,73 @@
+# pcs_rx
+
+pcs_rx is an eight-lane 64b/66b PCS receive block for a 12.8 Tb/s switch
+chip, built flat in ASAP7 with clk_core at 1.0 GHz. It takes eight
+25.78125 Gb/s lanes from the PMA wrappers as 32-bit words, locks to the
+sync headers and alignment markers, removes up to 180 ns of lane skew in
+16 fakeregfile_64x64 macros, reorders lanes within ports of 1, 2, 4 or 8
+lanes, descrambles in port order and delivers up to 16 decoded blocks
+per clk_div4 cycle to the MAC. A register ring on ring_clk configures the
+ports and reads status and error counters. The chip places 64 copies.
+
+![Placed layout, run place-1](runs/place-1/placed.png)
+
+The figures below come from commit fbe922a (flow) and 1e5cad5 (bench).
+The design is **not signed off**: the clock tree, routing and the full
+sign-off run have not been made yet.
+
+## Targets and results
+
+| Target | Limit | Result | Source |
+|---|---|---|---|
+| Throughput, eight lanes at line rate | at least 206.25 Gb/s | 206.25 Gb/s | bench workload, bench-1 after fix (1e5cad5) |
+| Latency, latest lane, PMA to MAC pins | at most 40 clk_core cycles | 34 | bench workload (1e5cad5) |
+| clk_core setup at SS, placed, ideal clocks | within 5% (-50 ps) | +165.3 ps | place-1 (fbe922a) |
+| clk_div2 setup at SS, placed | within 5% (-100 ps) | +602.5 ps | place-1 |
+| clk_div4 setup at SS, placed | within 5% (-200 ps) | +575.5 ps | place-1 |
+| Hold at FF, placed, ideal clocks | 0 ps | -17.4 ps at the macro write pins | place-1 |
+| Utilization at the floorplan | 46% | 45.98% | place-1 |
+| Outline | about twice as wide as tall | 272.160 x 136.080 um | place-1 |
+| SLVT share | at most 25% of cells | 0% | place-1 |
+| Cells | 98,000 planned by the limits | 89,801 synthesized | place-1 |
+| Keep-out, pin sides, macro grid, layers | floorplan rules | 15 of 15 items pass | check_floorplan, place-1 |
+| Insertion, skew, IR drop, DRC, LVS | see the specification | not measured yet | |
+
+## Closed and open
+
+Closed in this state:
+
+- Interface specification, design plan, design review table and integration notes in doc/.
+- Reference model and generated vector cases, with a round-trip self-check.
+- Murphi models of port alignment and of the deskew pipeline (`make model`, outside CI).
+- The full RTL at size: 8 lanes, 16 macros, 16 slots.
+- Constraints for the func and shift modes, and the flow through placed timing repair.
+
+Open:
+
+- Two bench runs fail (lock and ring); they are listed in signoff/pending.
+- Mutants and coverage are not in CI yet, since mutants need every bench run to pass.
+- Scan chains are not stitched, so scan_out is driven low.
+- Clock tree, routing, GDS and the full sign-off run.
+- Hold at FF at the macro write pins waits for the clock tree and hold repair.
+
+## Use
+
+The test command, which CI runs through `.ci/run`, is
+
+    make test
+
+It runs the reference model's self-check, `signoff run signoff/pcs_rx.toml
+--only lock,design,bench`, the flow through global placement, the
+floorplan check and the sign-off early check on the placed database.
+Other targets: `make repair` (placed timing repair), `make model` (the
+Murphi models), `make vectors` (checks the committed vector cases
+against their generator).
+
+`build/` holds every result. Make it a link to a folder under /var/cache
+to keep results between sessions.
+
+## Tools
+
+The project needs the machine's `signoff` command, which is its sign-off,
+and Yosys with read_slang, OpenROAD, Verilator, KLayout, Python 3 and
+GNU make. `make model` needs rumur (Debian package rumur).
