@@ -33,3 +33,13 @@ sdc  = ["constraints/shift.sdc"]
 [[macro]]
 name  = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.sv"]
+
+# ======================================================================
+# Scan
+# ======================================================================
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in at the floorplan and chains stitched in the layout"
