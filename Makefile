@@ -27,7 +27,7 @@ include model/murphi/murphi.mk
 # ======================================================================
 
 ci-bench:
-	$(SIGNOFF) run signoff/pcs_rx.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/pcs_rx.toml --only lock,design,bench,mutants
 
 # ======================================================================
 # CI entry point

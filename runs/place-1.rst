@@ -60,3 +60,11 @@ which leaves a band along the north edge nearly empty.
 
 Global routing, the clock tree and every later stage were not run in
 this record, so there is no congestion figure yet.
+
+5. Floorplan check on a bad input
+=================================
+
+The floorplan check was run once on a copy of the placed database with
+one macro moved up by 10 nm and mac_strobe moved to the west edge. It
+reported "macro y 28.042 off the 0.048 um grid" and "mac_strobe on west,
+not north" and exited with code 1.

@@ -37,6 +37,7 @@ sign-off run have not been made yet.
 Closed in this state:
 
 - Interface specification, design plan, design review table and integration notes in doc/.
+- The top-level bench: all eight runs pass, and mutants pass their bar (run on commit 4363f5d).
 - Reference model and generated vector cases, with a round-trip self-check.
 - Murphi models of port alignment and of the deskew pipeline (`make model`, outside CI).
 - The full RTL at size: 8 lanes, 16 macros, 16 slots.
@@ -44,8 +45,8 @@ Closed in this state:
 
 Open:
 
-- Two bench runs fail (lock and ring); they are listed in signoff/pending.
-- Mutants and coverage are not in CI yet, since mutants need every bench run to pass.
+- Five mutants survive the bench (the bar of 26 of 30 and 14 of 20 is met); each needs a better test: a stuck bit of block_lock's invalid count, the reset value of the handoff's held valid, one crossbar history select bit, a lane's odd write enable stuck at 1, and marker_lock's compare valid stuck at 1.
+- Coverage is not in CI yet; it joins at RTL freeze.
 - Scan chains are not stitched, so scan_out is driven low.
 - Clock tree, routing, GDS and the full sign-off run.
 - Hold at FF at the macro write pins waits for the clock tree and hold repair.
@@ -57,7 +58,7 @@ The test command, which CI runs through `.ci/run`, is
     make test
 
 It runs the reference model's self-check, `signoff run signoff/pcs_rx.toml
---only lock,design,bench`, the flow through global placement, the
+--only lock,design,bench,mutants`, the flow through global placement, the
 floorplan check and the sign-off early check on the placed database.
 Other targets: `make repair` (placed timing repair), `make model` (the
 Murphi models), `make vectors` (checks the committed vector cases
