@@ -36,7 +36,8 @@ The findings and their coverage are listed in the table below.
        one round per cycle against 1.5625 needed.
      - serious
      - Parity is the block number, counted continuously.
-     - mixes (180 ns skew at line rate and with pma_valid always high)
+     - mixes (180 ns skew at line rate and with pma_valid always high),
+       vectors errors_x8
    * - R3
      - One header flag per entry turns a bad control header into data.
      - serious
@@ -74,7 +75,8 @@ The findings and their coverage are listed in the table below.
      - serious
      - After reset the node accepts only a frame that starts after
        ring_in_frame has been low.
-     - ring (a frame started in each cycle around the release)
+     - reset_cycles (a write frame started in each cycle from 6 before
+       to 12 after the release)
    * - R8
      - A tree within 80 ps skew can still put port registers 80 ps apart
        from their clock's mean, beyond sign-off's 50 ps.
@@ -125,7 +127,8 @@ The findings and their coverage are listed in the table below.
      - serious
      - The port's first block only loads the history and is not
        delivered.
-     - mixes, lock (every realignment), vectors
+     - the scoreboard in every run checks the first delivered block of
+       each alignment; vectors
    * - S3
      - A disabled lane's gated clocks freeze its lock flags, so its port
        never drops and repeats a stale block.
@@ -139,11 +142,14 @@ The findings and their coverage are listed in the table below.
      - serious
      - After reset the node holds ring_out_frame low until ring_in_frame
        has been low, and writes take effect only after a whole frame.
-     - ring (two nodes in series, one reset in mid-frame)
+     - reset_cycles (frames around the release and a reset in
+       mid-frame), and in every run a check that ring_out_frame is high
+       only three edges after a frame byte on ring_in
    * - S5
      - Numbering restarted at every marker puts the last block of a
        period and the first of the next in one macro.
      - serious
      - Blocks are numbered continuously from the aligning marker.
-     - workload and mixes with MARKER_PERIOD 16384, Murphi
-       deskew_pipeline model
+     - workload (MARKER_PERIOD 16384 over two periods), Murphi
+       deskew_pipeline model (fails with numbering restarted at every
+       marker)

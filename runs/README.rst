@@ -40,3 +40,13 @@ standard-cell area without taps, in um2.
      - not run
      - 13,840
      - place-1.rst
+   * - bench-2
+     - 4363f5d
+     - RTL bench and mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench-2.rst
