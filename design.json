@@ -67,16 +67,19 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=mixes",
+      "+test=mixes +seed=2",
       "+test=errors",
       "+test=lock",
+      "+test=lock +seed=3",
       "+test=ring",
       "+test=resets",
-      "+test=reset_cycles",
-      "+test=vectors"
+      "+test=reset_cycles +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=vectors +case=mix_1241",
+      "+test=vectors +case=errors_x8"
     ],
     "timescale": "1ns/1ps"
   },

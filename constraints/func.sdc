@@ -105,6 +105,13 @@ set scan_inputs [get_ports {scan_in[*]}]
 set_max_delay 4000 -ignore_clock_latency -from $scan_inputs
 set_false_path -hold -from $scan_inputs
 
+# scan_out carries the QN of each chain's last flop, a functional flop of
+# any domain, which nothing outside reads in this mode. It is bounded by
+# one clk_div4 period, without a hold check.
+set scan_outputs [get_ports {scan_out[*]}]
+set_max_delay 4000 -ignore_clock_latency -to $scan_outputs
+set_false_path -hold -to $scan_outputs
+
 # ======================================================================
 # Crossings between ring_clk and clk_div4
 # ======================================================================

@@ -173,7 +173,9 @@ the port starts again. The first payload block after the marker on
 every lane is round 0, and round r holds block r after the marker on
 each lane. The block restores rounds in order. Lane skew of up to
 180 ns is absorbed at line rate and with pma_valid high on every cycle.
-MARKER_PERIOD must be at least 256 blocks for this procedure.
+MARKER_PERIOD must be at least 256 blocks for this procedure, and the
+lane skew plus 64 clk_div4 cycles must stay below one marker period,
+since markers carry no round number.
 
 Payload blocks are numbered continuously from the marker on which the
 port aligned. Later markers are removed and do not restart the count,
@@ -386,7 +388,9 @@ arrived.
 
 Disabling a lane drops its port's alignment within two clk_div4 cycles
 of the load, resets the lane's logic for four clk_div4 cycles, and then
-stops its three clocks.
+stops its three clocks. The lane reset clears the lane's BAD_HEADER and
+BIP_ERRORS counters and its lock state, so LANE_STATUS of a disabled
+lane reads 0.
 Enabling a lane starts its clocks and holds the lane in reset for four
 clk_div4 cycles before it starts to search for block lock.
 

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# flow.mk : pcs_rx stages from synthesis to placed timing repair
+# flow.mk : pcs_rx stages from synthesis to the GDS
 # ----------------------------------------------------------------------
 
 THREADS         ?= 8
@@ -17,7 +17,8 @@ FLOW_STAMPS   := $(FLOW_RESULTS)/stamps
 FLOW_COMMON   := flow/settings.tcl flow/common.tcl
 FLOW_OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: synth floorplan pdn place dplace repair check-floorplan flow-image FORCE
+.PHONY: synth floorplan pdn place dplace repair scan cts hold grt drt gds check-floorplan
+.PHONY: scan-check clock-report flow-image FORCE
 
 synth:     $(FLOW_RESULTS)/synth.v
 floorplan: $(FLOW_RESULTS)/floorplan.odb
@@ -25,6 +26,12 @@ pdn:       $(FLOW_RESULTS)/pdn.odb
 place:     $(FLOW_RESULTS)/place.odb
 dplace:    $(FLOW_RESULTS)/dplace.odb
 repair:    $(FLOW_RESULTS)/repair.odb
+scan:      $(FLOW_RESULTS)/scan.odb
+cts:       $(FLOW_RESULTS)/cts.odb
+hold:      $(FLOW_RESULTS)/hold.odb
+grt:       $(FLOW_RESULTS)/grt.odb
+drt:       $(FLOW_RESULTS)/final.odb
+gds:       $(FLOW_RESULTS)/final.gds
 
 # ======================================================================
 # Content stamps
@@ -46,6 +53,12 @@ $(eval $(call flow_stamp,pdn,flow/pdn.tcl $(FLOW_COMMON)))
 $(eval $(call flow_stamp,place,flow/place.tcl constraints/func.sdc $(FLOW_COMMON)))
 $(eval $(call flow_stamp,dplace,flow/dplace.tcl constraints/func.sdc $(FLOW_COMMON)))
 $(eval $(call flow_stamp,repair,flow/repair.tcl flow/report.tcl constraints/func.sdc $(FLOW_COMMON)))
+$(eval $(call flow_stamp,scan,flow/scan.tcl constraints/func.sdc $(FLOW_COMMON)))
+$(eval $(call flow_stamp,cts,flow/cts.tcl flow/clocks.tcl constraints/func.sdc $(FLOW_COMMON)))
+$(eval $(call flow_stamp,hold,flow/hold.tcl flow/clocks.tcl constraints/func.sdc constraints/shift.sdc $(FLOW_COMMON)))
+$(eval $(call flow_stamp,grt,flow/grt.tcl constraints/func.sdc $(FLOW_COMMON)))
+$(eval $(call flow_stamp,drt,flow/drt.tcl $(FLOW_COMMON)))
+$(eval $(call flow_stamp,gds,flow/gds.py))
 
 # ======================================================================
 # Stages
@@ -87,6 +100,39 @@ $(FLOW_RESULTS)/repair.odb: $(FLOW_RESULTS)/dplace.odb $(FLOW_STAMPS)/repair.sha
 	$(call flow_run,env FLOW_CORNER=FF FLOW_STAGE=repair $(FLOW_OPENROAD) flow/report.tcl,report_ff)
 	@cat $(FLOW_RESULTS)/repair_ss.rpt $(FLOW_RESULTS)/repair_ff.rpt
 
+# Chains are stitched on the repaired placement, and the netlist is
+# written for the shift simulation.
+$(FLOW_RESULTS)/scan.odb: $(FLOW_RESULTS)/repair.odb $(FLOW_STAMPS)/scan.sha
+	$(call flow_run,$(FLOW_OPENROAD) flow/scan.tcl,scan)
+	@grep -E "^scan chains" $(FLOW_RESULTS)/logs/scan.log
+
+# The tree, its padding to the insertion targets and repair at SS
+$(FLOW_RESULTS)/cts.odb: $(FLOW_RESULTS)/scan.odb $(FLOW_STAMPS)/cts.sha
+	$(call flow_run,$(FLOW_OPENROAD) flow/cts.tcl,cts)
+	@sed -n '/^Clock arrival at SS after repair/,$$p' $(FLOW_RESULTS)/logs/cts.log
+
+# Hold at FF and in shift, each corner and mode in a session of its own,
+# because a divided clock takes the slow corner's latency to its divider
+# when several corners share a session.
+$(FLOW_RESULTS)/hold.odb: $(FLOW_RESULTS)/cts.odb $(FLOW_STAMPS)/hold.sha
+	$(call flow_run,env FLOW_CORNER=FF FLOW_MODE=func FLOW_FROM=cts FLOW_TO=hold_func_ff $(FLOW_OPENROAD) flow/hold.tcl,hold_func_ff)
+	$(call flow_run,env FLOW_CORNER=SS FLOW_MODE=shift FLOW_FROM=hold_func_ff FLOW_TO=hold_shift_ss $(FLOW_OPENROAD) flow/hold.tcl,hold_shift_ss)
+	$(call flow_run,env FLOW_CORNER=FF FLOW_MODE=shift FLOW_FROM=hold_shift_ss FLOW_TO=hold_shift_ff $(FLOW_OPENROAD) flow/hold.tcl,hold_shift_ff)
+	$(call flow_run,env FLOW_CORNER=SS FLOW_MODE=func FLOW_FROM=hold_shift_ff FLOW_TO=hold $(FLOW_OPENROAD) flow/hold.tcl,hold_func_ss)
+	@for pass in func_ff shift_ss shift_ff func_ss; do sed -n '/after repair/,/^$$/p' $(FLOW_RESULTS)/logs/hold_$$pass.log; done
+
+$(FLOW_RESULTS)/grt.odb: $(FLOW_RESULTS)/hold.odb $(FLOW_STAMPS)/grt.sha
+	$(call flow_run,$(FLOW_OPENROAD) flow/grt.tcl,grt)
+	@sed -n '/^Global route/,$$p' $(FLOW_RESULTS)/logs/grt.log
+
+# The routed database and its DEF are written before any extraction
+$(FLOW_RESULTS)/final.odb: $(FLOW_RESULTS)/grt.odb $(FLOW_STAMPS)/drt.sha
+	$(call flow_run,$(FLOW_OPENROAD) flow/drt.tcl,drt)
+	@grep -E "^(Detailed route|violations|fill)" $(FLOW_RESULTS)/logs/drt.log
+
+$(FLOW_RESULTS)/final.gds: $(FLOW_RESULTS)/final.odb $(FLOW_STAMPS)/gds.sha
+	$(call flow_run,klayout -zz -r flow/gds.py -rd results=$(FLOW_RESULTS) -rd platform=$(FLOW_HOME)/platforms/asap7,gds)
+
 # ======================================================================
 # Checks and pictures
 # ======================================================================
@@ -101,5 +147,18 @@ flow-image: $(FLOW_RESULTS)/repair.odb
 	$(call flow_run,env FLOW_ODB=$(FLOW_RESULTS)/repair.odb QT_QPA_PLATFORM=offscreen $(FLOW_OPENROAD) flow/image.tcl,image)
 	convert $(FLOW_RESULTS)/placed_full.png -resize 70% -colors 16 PNG8:$(FLOW_RESULTS)/placed.png
 	@ls -l $(FLOW_RESULTS)/placed.png
+
+# Shift through every chain of the netlist written from the database
+FLOW_SCAN_NETLIST ?= $(FLOW_RESULTS)/final.v
+scan-check: $(FLOW_SCAN_NETLIST)
+	$(call flow_run,$(PYTHON) scripts/scan_shift_check.py $(FLOW_SCAN_NETLIST) $(FLOW_RESULTS)/scan_chains.rpt,scan_check)
+	@tail -20 $(FLOW_RESULTS)/logs/scan_check.log
+
+# Insertion, skew and crossing slack at SS and FF
+FLOW_CLOCK_ODB ?= $(FLOW_RESULTS)/final.odb
+clock-report: $(FLOW_CLOCK_ODB)
+	$(call flow_run,env FLOW_ODB=$(FLOW_CLOCK_ODB) FLOW_CORNER=SS $(FLOW_OPENROAD) scripts/clock_report.tcl,clock_report_ss)
+	$(call flow_run,env FLOW_ODB=$(FLOW_CLOCK_ODB) FLOW_CORNER=FF $(FLOW_OPENROAD) scripts/clock_report.tcl,clock_report_ff)
+	@cat $(FLOW_RESULTS)/clock_report_ss.rpt $(FLOW_RESULTS)/clock_report_ff.rpt
 
 FORCE:

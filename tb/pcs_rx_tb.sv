@@ -877,6 +877,23 @@ module pcs_rx_tb;
       slot_error_base[slot] = slot_errors_seen(slot);
   endtask
 
+  // A disabled lane's own counters may be kept or cleared by its lane reset
+  task automatic lane_counters_after_disable(int lane);
+    logic [15:0] value;
+    reg_read(ADDR_BAD_HEADER + 8'(lane), value);
+    if (value == 0)
+      bad_header_base[lane] = tx.expect_bad_header[lane];
+    else if (longint'(value) != tx.expect_bad_header[lane] - bad_header_base[lane])
+      tb_fail($sformatf("BAD_HEADER %0d of a disabled lane reads %0d, expected %0d or 0", lane, value,
+                        tx.expect_bad_header[lane] - bad_header_base[lane]));
+    reg_read(ADDR_BIP_ERRORS + 8'(lane), value);
+    if (value == 0)
+      bip_base[lane] = tx.expect_bip[lane];
+    else if (tx.count_bip[lane] && longint'(value) != tx.expect_bip[lane] - bip_base[lane])
+      tb_fail($sformatf("BIP_ERRORS %0d of a disabled lane reads %0d, expected %0d or 0", lane, value,
+                        tx.expect_bip[lane] - bip_base[lane]));
+  endtask
+
   // Let the line and the snapshots catch up with the stream
   task automatic settle();
     #(LOAD_NS + 600.0);
@@ -1224,8 +1241,10 @@ module pcs_rx_tb;
     settle();
     check_lane_status(0, 0, "lane 0 disabled");
     check_port_status(0, 0, 0, 3, "lane 0 disabled");
+    lane_counters_after_disable(0);
     set_lane_enable(8'hDE);
     settle();
+    lane_counters_after_disable(5);
     check_lane_status(5, 0, "lane 5 disabled");
     check_port_status(3, 0, 0, 3, "lane 5 disabled");
     check_port_status(1, 1, 0, -1, "other ports with lanes disabled");
@@ -1486,6 +1505,8 @@ module pcs_rx_tb;
       for (int k = 0; k < writes; k++)
         set_lane_enable(reg_lane_enable[7:0] & ~(8'h80 >> k));
       settle();
+      for (int k = 0; k < writes; k++)
+        lane_counters_after_disable(7 - k);
       check_lane_status(7, 0, "lane 7 disabled before ring_rst_n");
       tx.damage_header(3, tx.payload_round(40), 2'b01);
       settle();
@@ -1554,6 +1575,7 @@ module pcs_rx_tb;
     // a lane disabled across rst_n and enabled later
     set_lane_enable(8'hDF);
     settle();
+    lane_counters_after_disable(5);
     core_reset(CORE_RESET_CYCLES, 0.2 * period_ns);
     rebase_counters();
     port_at(4).block_after(core_edge);

@@ -1,0 +1,184 @@
+# ----------------------------------------------------------------------
+# clocks.tcl : clock tree settings and procedures
+# ----------------------------------------------------------------------
+
+# ======================================================================
+# Settings
+# ======================================================================
+
+set clock_rc_layer         M5
+set clock_root_buffer      BUFx16f_ASAP7_75t_$primary
+set clock_buffers          [list BUFx8_ASAP7_75t_$primary BUFx12_ASAP7_75t_$primary BUFx16f_ASAP7_75t_$primary]
+set clock_pad_buffer       BUFx4_ASAP7_75t_$primary
+set clock_cluster_size     40
+set clock_cluster_diameter 60
+set clock_divider_flop     SDFHx4
+set clock_divider_inverter INVx4
+set clock_gate_size        ICGx3
+set hold_margin_ps         5
+
+# The wrappers and the MAC sit at 350 ps and 420 ps on the same root, so
+# the targets are two-sided, within 25 ps at SS. Each domain aims 20 ps
+# inside its window towards the other, which leaves the crossing pairs
+# 30 ps of offset within their 80 ps.
+set clock_targets_ps [dict create clk_core 370 clk_div2 400 clk_div4 400]
+set clock_roots [list \
+    clk_core u_clock_reset.u_core_mux.u_cell \
+    clk_div2 u_clock_reset.u_div2_mux.u_cell \
+    clk_div4 u_clock_reset.u_div4_mux.u_cell]
+
+# Flops that make the divided clocks
+set divider_flops {u_clock_reset.div2_q u_clock_reset.div4_q}
+
+# ======================================================================
+# Tree structure
+# ======================================================================
+
+proc clock_root_net {cell} {
+    [[[ord::get_db_block] findInst $cell] findITerm Y] getNet
+}
+
+proc is_register {inst} {
+    regexp {^(SDFH|DFF|ASYNC)} [[$inst getMaster] getName]
+}
+
+# Nets below a clock net, through buffers, that clock registers
+proc leaf_nets {net} {
+    set leaves {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue current]
+        set is_leaf 0
+        foreach iterm [$current getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master] && [[$iterm getMTerm] getName] eq "A"} {
+                set below [[$inst findITerm Y] getNet]
+                if {$below ne "NULL"} { lappend queue $below }
+            } elseif {[is_register $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
+                set is_leaf 1
+            }
+        }
+        if {$is_leaf} { lappend leaves $current }
+    }
+    return $leaves
+}
+
+# Another drive strength of the same cell and threshold flavour
+proc swap_size {inst size} {
+    set name [[$inst getMaster] getName]
+    regsub {^[A-Za-z0-9]+x[0-9p]+(DC)?_} $name "${size}_" name
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} {
+        utl::error FLW 41 "no cell $name for [$inst getName]"
+    }
+    $inst swapMaster $master
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+# The leaf net below net whose driver is nearest to iterm
+proc nearest_leaf {net iterm} {
+    set box [$iterm getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    set best_distance 1e18
+    foreach leaf [leaf_nets $net] {
+        set driver [net_driver $leaf]
+        if {$driver eq ""} continue
+        lassign [$driver getLocation] x y
+        set distance [expr {abs($x - $px) + abs($y - $py)}]
+        if {$distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} { return $net }
+    return $best
+}
+
+# ======================================================================
+# Arrival
+# ======================================================================
+
+# Mean, least and greatest arrival in ps of each clock at its register
+# clock pins, at the loaded corner, from the same measure as the port
+# budgets. Macro clock pins are given apart.
+proc clock_arrivals {} {
+    set macros [::clock_arrival::macros]
+    set found {}
+    dict for {clock pins} [::clock_arrival::latencies] {
+        dict for {pin corners} $pins {
+            set cell [[[$pin instance] cell] name]
+            set kind [expr {$cell in $macros ? "macro" : "register"}]
+            dict for {corner seconds} $corners {
+                dict lappend found [list $clock $kind] [expr {$seconds * 1e12}]
+            }
+        }
+    }
+    return $found
+}
+
+proc clock_mean_ps {clock} {
+    set arrivals [clock_arrivals]
+    set values [dict get $arrivals [list $clock register]]
+    expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+
+proc report_clock_means {title} {
+    puts "\n$title"
+    puts [format "  %-10s %-9s %7s %9s %9s %9s %9s" clock pins count "mean" least greatest spread]
+    dict for {key values} [clock_arrivals] {
+        lassign $key clock kind
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        set least [tcl::mathfunc::min {*}$values]
+        set greatest [tcl::mathfunc::max {*}$values]
+        puts [format "  %-10s %-9s %7d %9.1f %9.1f %9.1f %9.1f" $clock $kind [llength $values] $mean $least $greatest [expr {$greatest - $least}]]
+    }
+}
+
+# ======================================================================
+# Padding
+# ======================================================================
+
+# Buffers go between the root cell and its tree until the mean arrival
+# is within a few ps of the target. The divider flops stay on the root,
+# ahead of the padding.
+proc pad_root {clock root_cell target} {
+    set net [clock_root_net $root_cell]
+    set root [[ord::get_db_block] findInst $root_cell]
+    for {set step 0} {$step < 12} {incr step} {
+        set mean [clock_mean_ps $clock]
+        puts [format "  %s: mean arrival %.1f ps, target %d ps" $clock $mean $target]
+        if {$mean >= $target - 6} break
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            if {[[$iterm getInst] getName] in $::divider_flops} continue
+            lappend loads $iterm
+        }
+        set block [ord::get_db_block]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_pad_buffer] ${clock}_pad_$step]
+        set padded [odb::dbNet_create $block ${clock}_pad_net_$step]
+        $padded setSigType CLOCK
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $padded
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $padded
+        $buffer setLocation {*}[$root getLocation]
+        $buffer setPlacementStatus PLACED
+        estimate_parasitics -placement
+    }
+    if {$mean > $target + 20} {
+        utl::warn FLW 40 [format "%s arrives at %.1f ps, over its target of %d ps" $clock $mean $target]
+    }
+}

@@ -1,0 +1,138 @@
+# ----------------------------------------------------------------------
+# cts.tcl : clock trees to the insertion targets, then SS repair
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] clocks.tcl]
+open_stage $results/scan.odb
+read_constraints $func_sdc
+set_dont_use $dont_use
+set block [ord::get_db_block]
+
+# ======================================================================
+# Macro clock pins
+# ======================================================================
+
+# The tree builder puts macros on a tree of their own, clocked well
+# before the flops beside them. Their clock pins are taken off before
+# the tree and joined to the register tree of their lane afterwards.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin {wclk rclk} {
+        set iterm [$inst findITerm $pin]
+        lappend macro_clocks $iterm [$iterm getNet]
+        $iterm disconnect
+    }
+}
+
+# ======================================================================
+# Clock roots
+# ======================================================================
+
+# The divided clocks start behind the divider flop, its output inverter
+# and their multiplexer. These are sized up and moved beside the clk_core
+# multiplexer, where the divider takes its clock, and the lane clock
+# gates are sized up too. That keeps the divided trees near their target.
+set core_mux [$block findInst [lindex $clock_roots 1]]
+lassign [$core_mux getLocation] root_x root_y
+set offset 2160
+foreach {clock cell} [lrange $clock_roots 2 end] {
+    set mux [$block findInst $cell]
+    set inverter [net_driver [[$mux findITerm A1] getNet]]
+    set flop [net_driver [[$inverter findITerm A] getNet]]
+    swap_size $inverter $clock_divider_inverter
+    swap_size $flop $clock_divider_flop
+    $flop setLocation [expr {$root_x + $offset}] $root_y
+    $inverter setLocation [expr {$root_x + $offset}] [expr {$root_y + 270}]
+    $mux setLocation [expr {$root_x + $offset}] [expr {$root_y - 270}]
+    incr offset 2160
+}
+foreach inst [$block getInsts] {
+    if {[string match ICGx1_* [[$inst getMaster] getName]]} {
+        swap_size $inst $clock_gate_size
+    }
+}
+detailed_placement
+
+# ======================================================================
+# Tree
+# ======================================================================
+
+# Clock wires are estimated on M5, whose resistance is a third of the
+# platform's default for clocks.
+set_wire_rc -clock -layer $clock_rc_layer
+estimate_parasitics -placement
+
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter \
+    -apply_ndr none -repair_clock_nets
+detailed_placement
+
+# ======================================================================
+# Divider
+# ======================================================================
+
+# The divider flops start the divided trees, so they take clk_core from
+# the root of its tree, ahead of the clk_core leaves. The divided trees
+# then reach their target with no more depth than the clk_core tree.
+set core_root [clock_root_net u_clock_reset.u_core_mux.u_cell]
+foreach name $divider_flops {
+    set iterm [[$block findInst $name] findITerm CLK]
+    $iterm disconnect
+    $iterm connect $core_root
+}
+
+# ======================================================================
+# Macros on the register tree
+# ======================================================================
+
+foreach {iterm net} $macro_clocks {
+    $iterm connect [nearest_leaf $net $iterm]
+}
+
+write_db $results/cts_tree.odb
+
+# ======================================================================
+# Insertion delay
+# ======================================================================
+
+set ::clock_tree_built 1
+read_constraints $func_sdc
+estimate_parasitics -placement
+report_clock_means "Clock arrival at SS after the tree"
+
+# Each root is lengthened by buffers until the mean arrival of its
+# registers reaches the target, so that the ports meet the wrappers and
+# the MAC on their own latency.
+foreach {clock root_cell} $clock_roots {
+    pad_root $clock $root_cell [dict get $clock_targets_ps $clock]
+}
+detailed_placement
+global_connect
+report_clock_means "Clock arrival at SS after padding"
+
+# ======================================================================
+# Timing repair at SS
+# ======================================================================
+
+set_propagated_clock [all_clocks]
+read_constraints $func_sdc
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $setup_margin_ps
+global_connect
+detailed_placement
+check_placement -verbose
+
+# ======================================================================
+# Reports and checkpoint
+# ======================================================================
+
+estimate_parasitics -placement
+report_clock_means "Clock arrival at SS after repair"
+report_clocks_slack "Setup at SS after the tree"
+report_clocks_slack "Hold at SS after the tree" min
+save_stage cts

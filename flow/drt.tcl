@@ -1,0 +1,45 @@
+# ----------------------------------------------------------------------
+# drt.tcl : detailed route, fill and the final views
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] common.tcl]
+open_stage $results/grt.odb
+
+# ======================================================================
+# Detailed route
+# ======================================================================
+
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
+    -output_drc $results/drt_violations.rpt -verbose 1
+
+# ======================================================================
+# Fill
+# ======================================================================
+
+# Plain fill only: decap cells placed after routing can break spacing
+# to the wires above them.
+set fill_cells [lmap vt $repair_vts { format FILLERxp5_ASAP7_75t_%s [vt_tag $vt] }]
+foreach vt $repair_vts {
+    lappend fill_cells FILLER_ASAP7_75t_[vt_tag $vt]
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# ======================================================================
+# Views
+# ======================================================================
+
+# The database and its DEF are written before any extraction, which
+# would drop the router's patches.
+set violations 0
+if {[file exists $results/drt_violations.rpt]} {
+    set file [open $results/drt_violations.rpt]
+    set violations [regexp -all -line {^violation type} [read $file]]
+    close $file
+}
+puts "Detailed route: $violations violations"
+save_stage final
+write_def $results/final.def
+write_verilog $results/final.v

@@ -1,0 +1,156 @@
+# ----------------------------------------------------------------------
+# clock_report.tcl : insertion, skew and crossing slack at one corner
+# ----------------------------------------------------------------------
+
+set project_dir [file dirname [file dirname [file normalize [info script]]]]
+source $project_dir/flow/common.tcl
+source $project_dir/flow/clocks.tcl
+set corner $::env(FLOW_CORNER)
+open_stage $::env(FLOW_ODB) $corner
+set ::clock_tree_built 1
+read_constraints $func_sdc
+
+# Routed layouts are timed on their extracted wires, placed ones on the
+# placement estimate.
+set block [ord::get_db_block]
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} { set routed 1; break }
+}
+if {$routed} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    set source "extracted wires"
+} else {
+    set_wire_rc -clock -layer $clock_rc_layer
+    estimate_parasitics -placement
+    set source "placement estimate, clock wires on $clock_rc_layer"
+}
+
+set report $results/clock_report_[string tolower $corner].rpt
+utl::teeFileBegin $report
+puts "Clock report of [file tail $::env(FLOW_ODB)] at $corner ($source)"
+
+# ======================================================================
+# Insertion and skew in each domain
+# ======================================================================
+
+# Arrival is taken midway between early and late at every register
+# clock pin, as sign-off takes it for the port budgets.
+set arrival {}
+# The divider flops take clk_core from the root and the macros are
+# listed apart, so neither counts in a domain's skew.
+set macros [::clock_arrival::macros]
+dict for {clock pins} [::clock_arrival::latencies] {
+    dict for {pin corners} $pins {
+        dict for {name seconds} $corners {
+            set pin_name [sta::get_full_name $pin]
+            set ps [expr {$seconds * 1e12}]
+            dict set arrival $pin_name $ps
+            regsub {/[^/]+$} $pin_name {} cell_name
+            if {[[[$pin instance] cell] name] in $macros} {
+                dict lappend macro_pins $clock $ps
+            } elseif {$cell_name ni $divider_flops} {
+                dict lappend domain $clock $ps
+            }
+        }
+    }
+}
+
+puts "\nInsertion delay and skew (ps)"
+puts [format "  %-10s %7s %9s %9s %9s %9s %9s" clock pins mean least greatest skew target]
+foreach clock {clk_core clk_div2 clk_div4 ring_clk} {
+    set values [dict get $domain $clock]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set least [tcl::mathfunc::min {*}$values]
+    set greatest [tcl::mathfunc::max {*}$values]
+    set target [expr {[dict exists $clock_targets_ps $clock] ? [dict get {clk_core 350 clk_div2 420 clk_div4 420} $clock] : "-"}]
+    dict set means $clock $mean
+    puts [format "  %-10s %7d %9.1f %9.1f %9.1f %9.1f %9s" $clock [llength $values] $mean $least $greatest [expr {$greatest - $least}] $target]
+}
+dict for {clock values} $macro_pins {
+    puts [format "  %-10s %7d macro clock pins from %.1f to %.1f, %.1f to %.1f from the register mean" $clock [llength $values] \
+        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+        [expr {[tcl::mathfunc::min {*}$values] - [dict get $means $clock]}] [expr {[tcl::mathfunc::max {*}$values] - [dict get $means $clock]}]]
+}
+
+# ======================================================================
+# Port registers
+# ======================================================================
+
+# Registers that launch to or capture from a port, against their
+# clock's mean
+puts "\nPort registers against their clock's mean (ps)"
+puts [format "  %-10s %-8s %7s %9s %9s" clock side pins earliest latest]
+foreach {clock side ports} {
+    clk_core input  {pma_data[*] pma_valid[*]}
+    clk_core output {mac_strobe}
+    clk_div4 output {mac_data[*] mac_control[*] mac_valid[*]}
+    ring_clk input  {ring_in_data[*] ring_in_frame}
+    ring_clk output {ring_out_data[*] ring_out_frame}
+} {
+    set offsets {}
+    set direction [expr {$side eq "input" ? "-from" : "-to"}]
+    foreach path [find_timing_paths $direction [get_ports $ports] -path_delay max \
+            -group_path_count 100000 -endpoint_path_count 1 -slack_max 1e9] {
+        set pin [get_full_name [get_property $path [expr {$side eq "input" ? "endpoint" : "startpoint"}]]]
+        regsub {/[^/]+$} $pin {} name
+        foreach clock_pin {CLK wclk rclk} {
+            if {[dict exists $arrival $name/$clock_pin]} {
+                lappend offsets [expr {[dict get $arrival $name/$clock_pin] - [dict get $means $clock]}]
+                break
+            }
+        }
+    }
+    if {![llength $offsets]} {
+        puts [format "  %-10s %-8s %7s" $clock $side none]
+        continue
+    }
+    puts [format "  %-10s %-8s %7d %9.1f %9.1f" $clock $side [llength $offsets] \
+        [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+}
+
+# ======================================================================
+# Crossings
+# ======================================================================
+
+# For every pair of synchronous clocks and each direction: the worst
+# setup and hold slack, and the clock skew (capture minus launch) over
+# the register pairs of the worst paths to every endpoint.
+puts "\nCrossings (ps)"
+puts [format "  %-10s %-10s %9s %9s %7s %9s %9s" from to setup hold pairs "skew min" "skew max"]
+foreach from {clk_core clk_div2 clk_div4} {
+    foreach to {clk_core clk_div2 clk_div4} {
+        if {$from eq $to} continue
+        set slacks {}
+        set skews {}
+        foreach side {max min} {
+            set worst ""
+            foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $side \
+                    -group_path_count 50000 -endpoint_path_count 4 -unique_paths_to_endpoint -slack_max 1e9] {
+                set slack [get_property $path slack]
+                if {$worst eq "" || $slack < $worst} { set worst $slack }
+                if {$side eq "max"} {
+                    set ends {}
+                    foreach point {startpoint endpoint} {
+                        regsub {/[^/]+$} [get_full_name [get_property $path $point]] {} cell
+                        foreach pin {CLK wclk rclk} {
+                            if {[dict exists $arrival $cell/$pin]} { lappend ends [dict get $arrival $cell/$pin]; break }
+                        }
+                    }
+                    if {[llength $ends] == 2} {
+                        lappend skews [expr {[lindex $ends 1] - [lindex $ends 0]}]
+                    }
+                }
+            }
+            lappend slacks [expr {$worst eq "" ? "-" : [format %.1f $worst]}]
+        }
+        if {[llength $skews]} {
+            set low [format %.1f [tcl::mathfunc::min {*}$skews]]
+            set high [format %.1f [tcl::mathfunc::max {*}$skews]]
+        } else {
+            lassign {- -} low high
+        }
+        puts [format "  %-10s %-10s %9s %9s %7d %9s %9s" $from $to {*}$slacks [llength $skews] $low $high]
+    }
+}
+utl::teeFileEnd
