@@ -50,3 +50,13 @@ standard-cell area without taps, in um2.
      - n/a
      - n/a
      - bench-2.rst
+   * - grt-1
+     - 6fdef2f
+     - global route, not converged
+     - +75.8 (clk_core, after the tree)
+     - 0
+     - -22.1 at SS (clk_div4, 16 endpoints)
+     - 51,190
+     - not run
+     - 15,101
+     - grt-1.rst

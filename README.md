@@ -11,9 +11,10 @@ ports and reads status and error counters. The chip places 64 copies.
 
 ![Placed layout, run place-1](runs/place-1/placed.png)
 
-The figures below come from commit fbe922a (flow) and 1e5cad5 (bench).
-The design is **not signed off**: the clock tree, routing and the full
-sign-off run have not been made yet.
+The figures below come from commit fbe922a (placement, run place-1),
+6fdef2f (clock tree and global route, run grt-1) and 4363f5d (bench).
+The design is **not signed off**: global routing does not converge yet,
+so there is no routed database, GDS or full sign-off run.
 
 ## Targets and results
 
@@ -30,7 +31,15 @@ sign-off run have not been made yet.
 | SLVT share | at most 25% of cells | 0% | place-1 |
 | Cells | 98,000 planned by the limits | 89,801 synthesized | place-1 |
 | Keep-out, pin sides, macro grid, layers | floorplan rules | 15 of 15 items pass | check_floorplan, place-1 |
-| Insertion, skew, IR drop, DRC, LVS | see the specification | not measured yet | |
+| Insertion delay at SS | 350 ps (clk_core), 420 ps (divided), within 25 ps | 387.5, 479.5, 503.5 ps | clock_report, grt-1 (6fdef2f) |
+| Skew within each domain at SS | at most 80 ps | 40, 32, 60 ps | grt-1 |
+| Skew at crossing pairs at SS | at most 80 ps | up to 113 ps (clk_div2), 139 ps (clk_div4) | grt-1 |
+| Port registers from their clock's mean | within 25 ps at SS and FF | -14 to +25.1 ps | grt-1 |
+| Setup at SS after the tree | 0 ps | +75.8 ps | grt-1 |
+| Hold at SS after repair | 0 ps | -22.1 ps | grt-1 |
+| Global route overflow | 0 | 51,190 | grt-1 |
+| Scan chains | 16, balanced | 16 of 1,045 or 1,046 flops, shift check passes | grt-1 |
+| IR drop, DRC, LVS, extracted timing | see the specification | not measured yet | |
 
 ## Closed and open
 
@@ -41,15 +50,17 @@ Closed in this state:
 - Reference model and generated vector cases, with a round-trip self-check.
 - Murphi models of port alignment and of the deskew pipeline (`make model`, outside CI).
 - The full RTL at size: 8 lanes, 16 macros, 16 slots.
-- Constraints for the func and shift modes, and the flow through placed timing repair.
+- Constraints for the func and shift modes, and the flow through placed timing repair, scan stitching, clock tree and hold repair.
 
 Open:
 
 - Five mutants survive the bench (the bar of 26 of 30 and 14 of 20 is met); each needs a better test: a stuck bit of block_lock's invalid count, the reset value of the handoff's held valid, one crossbar history select bit, a lane's odd write enable stuck at 1, and marker_lock's compare valid stuck at 1.
 - Coverage is not in CI yet; it joins at RTL freeze.
-- Scan chains are not stitched, so scan_out is driven low.
-- Clock tree, routing, GDS and the full sign-off run.
-- Hold at FF at the macro write pins waits for the clock tree and hold repair.
+- Global route overflows in the lane area beside the macro columns (run grt-1); the floorplan must change before detailed routing.
+- Clock insertion misses its two-sided targets and the crossing skew exceeds 80 ps (run grt-1); the divided clocks need a shorter path ahead of their trees.
+- The floorplan blocks M8 and M9 over the keep-out as well; only M1 to M7 should be blocked.
+- Detailed routing, GDS, the hand-off views and the full sign-off run.
+- Each open item stands in signoff/pending with its figure.
 
 ## Use
 
