@@ -35,8 +35,10 @@ ci-bench:
 
 test: check-model ci-bench place check-floorplan early
 
-early: place
-	$(SIGNOFF) run signoff/pcs_rx.toml --early $(FLOW_PLACED_ODB)
+# The early check reads the placed database after scan stitching, since
+# the scan_out bounds of func.sdc match paths only once chains exist
+early: scan
+	$(SIGNOFF) run signoff/pcs_rx.toml --early $(FLOW_RESULTS)/scan.odb
 
 clean:
 	rm -rf $(BUILD)/pcs_rx $(BUILD)/signoff

@@ -70,7 +70,8 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the reference model's self-check, `signoff run signoff/pcs_rx.toml
 --only lock,design,bench,mutants`, the flow through global placement, the
-floorplan check and the sign-off early check on the placed database.
+floorplan check, and, after placed repair and scan stitching, the
+sign-off early check on that placed database.
 Other targets: `make repair` (placed timing repair), `make model` (the
 Murphi models), `make vectors` (checks the committed vector cases
 against their generator).
