@@ -60,3 +60,13 @@ standard-cell area without taps, in um2.
      - not run
      - 15,101
      - grt-1.rst
+   * - ci-1
+     - 6fdef2f
+     - CI on a clean clone
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci-1.rst

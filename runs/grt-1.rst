@@ -16,6 +16,11 @@ functional-mode SI paths and left setup at -32.8 ps, so the chains are
 grouped by clock domain within each band. The figures below are from
 that second attempt, on 6 threads.
 
+The picture shows the database after the clock tree and FF hold repair
+(hold.odb), before global route.
+
+.. image:: grt-1/hold.png
+
 2. Figures
 ==========
 
