@@ -65,7 +65,10 @@ global_route -end_incremental
 
 if {[dict size $touched]} {
     set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
-    detailed_route -output_drc $results/eco_[string tolower $corner]_violations.rpt -verbose 1
+    # As many passes as the route stage allows, since violations that it
+    # left are worked on again
+    detailed_route -output_drc $results/eco_[string tolower $corner]_violations.rpt \
+        -droute_end_iter 20 -verbose 1
 }
 place_fill
 
