@@ -17,6 +17,7 @@ set block [ord::get_db_block]
 # before the flops beside them. Their clock pins are taken off before
 # the tree and joined to the register tree of their lane afterwards.
 set macro_clocks {}
+set macro_nets [dict create]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach pin {wclk rclk} {
@@ -64,7 +65,7 @@ estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter \
-    -apply_ndr none -repair_clock_nets
+    -balance_levels -apply_ndr none -repair_clock_nets
 detailed_placement
 
 # ======================================================================
@@ -82,12 +83,95 @@ foreach name $root_gates {
 }
 
 # ======================================================================
+# Registers on branch nets
+# ======================================================================
+
+# The tree builder hangs a few registers on branch nets above the
+# leaves, where they are clocked one or two buffers early. Each goes to
+# the nearest leaf below its net.
+set moved 0
+foreach net [$block getNets] {
+    set registers {}
+    set buffers 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "CLK" && [is_register $inst]} {
+            lappend registers $iterm
+        } elseif {$pin eq "A" && [string match BUF* [[$inst getMaster] getName]]} {
+            incr buffers
+        }
+    }
+    if {!$buffers || ![llength $registers]} continue
+    set leaves [lsearch -all -inline -not -exact [leaf_nets $net] $net]
+    foreach iterm $registers {
+        set box [$iterm getBBox]
+        set best ""
+        set best_distance 1e18
+        foreach leaf $leaves {
+            lassign [[net_driver $leaf] getLocation] x y
+            set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+            if {$distance < $best_distance} {
+                set best $leaf
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} continue
+        $iterm disconnect
+        $iterm connect $best
+        incr moved
+    }
+}
+puts "Registers moved from branch nets to leaves: $moved"
+
+# ======================================================================
 # Macros on the register tree
 # ======================================================================
 
+# Each macro takes both clock pins, 50 fF, from a buffer of its own,
+# the size of the nearest register leaf's buffer and fed from the same
+# branch, so that the registers of that leaf are not slowed by it.
+set macro_buffers 0
 foreach {iterm net} $macro_clocks {
-    $iterm connect [nearest_leaf $net $iterm]
+    set inst [$iterm getInst]
+    if {[dict exists $macro_nets [$inst getName]]} {
+        $iterm connect [dict get $macro_nets [$inst getName]]
+        continue
+    }
+    set leaf [nearest_leaf $net $iterm]
+    set driver [net_driver $leaf]
+    set branch ""
+    if {$driver ne ""} {
+        foreach input [$driver getITerms] {
+            if {[$input isInputSignal]} { set branch [$input getNet] }
+        }
+    }
+    if {$branch eq "" || $branch eq "NULL"} {
+        $iterm connect $leaf
+        dict set macro_nets [$inst getName] $leaf
+        continue
+    }
+    set name [$inst getName]
+    regsub -all {[^A-Za-z0-9_]} $name _ tag
+    set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_macro_$tag]
+    set output [odb::dbNet_create $block clknet_macro_$tag]
+    $output setSigType CLOCK
+    foreach pin [$buffer getITerms] {
+        set mterm [$pin getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        if {[$pin isInputSignal]} { $pin connect $branch } else { $pin connect $output }
+    }
+    set box [$iterm getBBox]
+    $buffer setLocation [expr {[[$inst getBBox] xMax] + round($macro_halo_x * 1000)}] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    $iterm connect $output
+    dict set macro_nets $name $output
+    incr macro_buffers
 }
+puts "Macro clock buffers: $macro_buffers"
+detailed_placement
+global_connect
 
 write_db $results/cts_tree.odb
 
