@@ -443,8 +443,21 @@ test enable is test_mode. The PMA input registers sit behind the lane
 gates of clk_core. The mac_strobe register therefore sits behind a gate
 of the same depth, which passes only the edge before each clk_div4 edge
 and that edge, so that both
-kinds of port register on clk_core see the same clock depth. The macros'
-clock pins join the register tree of their lane's clk_div4.
+kinds of port register on clk_core see the same clock depth.
+
+The tree builder would put the macros on a tree of their own, clocked
+well before the registers beside them. Their clock pins are therefore
+taken off before the tree and joined to their lane's clk_div4 tree
+after it. Each macro's two clock pins load 50 fF, as much as about a
+hundred register clock pins. Hung on a register leaf, as in run
+route-2, they made that leaf's registers up to 50 ps late, so each macro
+now has a clock buffer of its own, of the nearest leaf buffer's size
+and fed from that leaf's branch. The few registers that the tree builder
+leaves on branch nets, one or two buffers early, are moved to the
+nearest leaf below, and the tree builder keeps the number of levels even
+across the lane clock gates. The clk_div2 and clk_div4 spreads fell
+from 80.2 and 95.4 ps (route-2) to 62.0 and 68.6 ps after repair on the
+placement estimate (route-4).
 
 5.3 Phase signal
 ----------------
@@ -837,6 +850,16 @@ east  M4    ring_out at 36.8 to 68.6 um and scan_out at 73.6 to
 The centre of the south edge lies in the channel of lane 3, so clk_core
 and rst_n sit among lane 3's PMA pins. The north centre is the boundary
 between slots 7 and 8.
+
+The pins are placed before the power grid exists. A pin on an M5 track
+at a supply strap, or on an M4 track beside the via stacks that feed
+the straps, cannot be reached without a short: in run route-3 such pins
+gave 240 of the 244 violations that detailed routing left. Before
+global route, every pin within 96 nm of a supply shape therefore moves
+to a clear track. The pins of an edge keep their order and the two
+track spacing, each line of the pin order stays within its region, and
+the total movement is the least that meets these rules. In run route-4,
+201 pins moved, by at most 0.336 um.
 
 10. Power grid
 ==============

@@ -16,8 +16,7 @@ set_dont_use $dont_use
 # route-3 the router could not reach pins that lay on an M5 track at a
 # supply strap (north and south edges) or on an M4 track beside the via
 # stacks that feed the straps (west and east edges), and those gave most
-# of its lasting violations. Each such pin moves to the nearest track of
-# its edge that is clear of the grid and two tracks from the next pin.
+# of its lasting violations.
 set pin_clearance 96
 
 # Supply shapes on a layer: wires, and the vias that reach it
@@ -53,19 +52,91 @@ proc box_clear {box boxes clearance} {
     return 1
 }
 
+# Pins of each line of the pin order, in order along their edge. Words
+# of a line that are no port (edge, region) are passed over.
+proc pin_order_lines {} {
+    set block [ord::get_db_block]
+    set lines {}
+    set file [open $::pin_order]
+    foreach line [split [read $file] \n] {
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        set names {}
+        foreach word [lrange $line 1 end] {
+            if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $word -> base low high]} {
+                for {set bit $low} {$bit <= $high} {incr bit} { lappend names "$base\[$bit\]" }
+            } elseif {[$block findBTerm $word] ne "NULL"} {
+                lappend names $word
+            }
+        }
+        lappend lines [list [lindex $line 0] $names]
+    }
+    return $lines
+}
+
+# Tracks for pins in order along an edge, two apart, each within its
+# own bounds and at most 30 tracks from its own, clear of the grid, with
+# the least total movement (dynamic programming over the candidate
+# tracks of each pin). Empty when they do not fit.
+proc assign_tracks {pins near clearance across pitch} {
+    set previous {}
+    set layers {}
+    foreach pin $pins {
+        lassign $pin name track shape low high
+        lassign $shape x0 y0 x1 y1
+        set candidates {}
+        for {set c [expr {max($low, $track - 30)}]} {$c <= min($high, $track + 30)} {incr c} {
+            set shift [expr {($c - $track) * $pitch}]
+            set moved_shape [expr {$across ? [list [expr {$x0 + $shift}] $y0 [expr {$x1 + $shift}] $y1] : [list $x0 [expr {$y0 + $shift}] $x1 [expr {$y1 + $shift}]]}]
+            if {![box_clear $moved_shape $near $clearance]} continue
+            # Least cost of the pins before, with this pin here
+            set best ""
+            set from ""
+            if {![llength $previous]} {
+                set best 0
+            } else {
+                foreach {q cost} $previous {
+                    if {$q > $c - 2} break
+                    if {$best eq "" || $cost < $best} { set best $cost; set from $q }
+                }
+            }
+            if {$best eq ""} continue
+            lappend candidates $c [expr {$best + abs($c - $track)}] $from
+        }
+        if {![llength $candidates]} { return "" }
+        lappend layers $candidates
+        set previous {}
+        foreach {c cost from} $candidates { lappend previous $c $cost }
+    }
+    # Back from the cheapest place of the last pin
+    set best ""
+    foreach {c cost from} [lindex $layers end] {
+        if {$best eq "" || $cost < $best} { set best $cost; set at $c }
+    }
+    set chosen [list $at]
+    for {set i [expr {[llength $layers] - 1}]} {$i > 0} {incr i -1} {
+        foreach {c cost from} [lindex $layers $i] {
+            if {$c == $at} { set at $from; break }
+        }
+        set chosen [linsert $chosen 0 $at]
+    }
+    return $chosen
+}
+
+# The pins of an edge keep their order along it. The pins of a line stay
+# within their region, half a pin step beyond the line's outer pins.
 proc clear_pins_of_grid {clearance} {
     set block [ord::get_db_block]
     set tech [[ord::get_db] getTech]
     set die [$block getDieArea]
     set moved 0
-    foreach layer_name [list $::pin_layer_north_south $::pin_layer_west_east] {
-        set layer [$tech findLayer $layer_name]
-        set grid [$block findTrackGrid $layer]
-        set across [expr {$layer_name eq $::pin_layer_north_south}]
+    foreach edge {north south west east} {
+        set across [expr {$edge in {north south}}]
+        set layer_name [expr {$across ? $::pin_layer_north_south : $::pin_layer_west_east}]
+        set grid [$block findTrackGrid [$tech findLayer $layer_name]]
         set tracks [expr {$across ? [$grid getGridX] : [$grid getGridY]}]
         set first [lindex $tracks 0]
         set pitch [expr {[lindex $tracks 1] - $first}]
-        # Supply shapes within 2 um of the die edge
         set near {}
         foreach box [supply_boxes $layer_name] {
             lassign $box x0 y0 x1 y1
@@ -73,50 +144,34 @@ proc clear_pins_of_grid {clearance} {
                 lappend near $box
             }
         }
-        # Pins of this layer by edge, with their tracks
+        # Pins of this edge with their tracks, shapes and the bounds of
+        # their line's region
         set pins {}
-        set taken [dict create north {} south {} west {} east {}]
-        foreach bterm [$block getBTerms] {
-            foreach bpin [$bterm getBPins] {
-                foreach box [$bpin getBoxes] {
-                    if {[[$box getTechLayer] getName] ne $layer_name} continue
-                    if {[$box yMax] == [$die yMax]} {
-                        set edge north
-                    } elseif {[$box yMin] == [$die yMin]} {
-                        set edge south
-                    } elseif {[$box xMin] == [$die xMin]} {
-                        set edge west
-                    } else {
-                        set edge east
-                    }
-                    set centre [expr {$across ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
-                    set track [expr {round(($centre - $first) / double($pitch))}]
-                    set shape [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-                    lappend pins [list [$bterm getName] $edge $track $shape]
-                    dict lappend taken $edge $track
-                }
+        foreach line [pin_order_lines] {
+            lassign $line line_edge names
+            if {$line_edge ne $edge || ![llength $names]} continue
+            set line_pins {}
+            foreach name $names {
+                set box [lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0]
+                set centre [expr {$across ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
+                lappend line_pins [list $name [expr {round(($centre - $first) / double($pitch))}] \
+                    [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+            }
+            set low [lindex $line_pins 0 1]
+            set high [lindex $line_pins end 1]
+            set half [expr {[llength $line_pins] > 1 ? int(($high - $low) / double([llength $line_pins] - 1) / 2) : 20}]
+            foreach pin $line_pins {
+                lappend pins [concat $pin [expr {$low - $half}] [expr {$high + $half}]]
             }
         }
-        foreach pin $pins {
-            lassign $pin name edge track shape
-            if {[box_clear $shape $near $clearance]} continue
-            lassign $shape x0 y0 x1 y1
-            set others [lsearch -all -inline -not -exact [dict get $taken $edge] $track]
-            set found ""
-            for {set step 1} {$step < 200 && $found eq ""} {incr step} {
-                foreach candidate [list [expr {$track + $step}] [expr {$track - $step}]] {
-                    set shift [expr {($candidate - $track) * $pitch}]
-                    set moved_shape [expr {$across ? [list [expr {$x0 + $shift}] $y0 [expr {$x1 + $shift}] $y1] : [list $x0 [expr {$y0 + $shift}] $x1 [expr {$y1 + $shift}]]}]
-                    set free [box_clear $moved_shape $near $clearance]
-                    foreach other $others {
-                        if {abs($other - $candidate) < 2} { set free 0; break }
-                    }
-                    if {$free} { set found $candidate; break }
-                }
-            }
-            if {$found eq ""} {
-                utl::error FLW 60 "no free track for pin $name on the $edge edge"
-            }
+        set pins [lsort -integer -index 1 $pins]
+        set chosen [assign_tracks $pins $near $clearance $across $pitch]
+        if {$chosen eq ""} {
+            utl::error FLW 60 "no clear tracks for the pins of the $edge edge"
+        }
+        foreach pin $pins found $chosen {
+            lassign $pin name track
+            if {$found == $track} continue
             set position [expr {($first + $found * $pitch) / 1000.0}]
             switch $edge {
                 north { set location [list $position [expr {[$die yMax] / 1000.0}]] }
@@ -126,7 +181,6 @@ proc clear_pins_of_grid {clearance} {
             }
             set size [expr {$across ? [list 0.024 0.288] : [list 0.288 0.024]}]
             place_pin -pin_name $name -layer $layer_name -location $location -pin_size $size -force_to_die_boundary -placed_status
-            dict set taken $edge [concat $others $found]
             incr moved
             puts "pin $name moved [expr {($found - $track) * $pitch / 1000.0}] um along the $edge edge"
         }
