@@ -9,10 +9,15 @@ design  = "design.json"
 # Implementation files
 # ======================================================================
 
+# The flow's results folder; another build is judged with
+# -D results=FOLDER
+[vars]
+results = "build/pcs_rx"
+
 [files]
-synth = "build/pcs_rx/synth.v"
-odb   = "build/pcs_rx/final.odb"
-gds   = "build/pcs_rx/final.gds"
+synth = "$results/synth.v"
+odb   = "$results/final.odb"
+gds   = "$results/final.gds"
 
 # ======================================================================
 # Modes
