@@ -75,17 +75,22 @@ proc pin_order_lines {} {
 }
 
 # Tracks for pins in order along an edge, two apart, each within its
-# own bounds and at most 30 tracks from its own, clear of the grid, with
+# own bounds and at most 30 tracks from its own, clear of the grid and
+# of the die corners, with
 # the least total movement (dynamic programming over the candidate
 # tracks of each pin). Empty when they do not fit.
-proc assign_tracks {pins near clearance across pitch} {
+proc assign_tracks {pins near clearance across pitch first length} {
+    # Tracks at least 192 nm from the die corners: a pin moved into the
+    # corner of route-4's first try could not be reached at all
+    set lowest [expr {int(ceil((192 - $first) / double($pitch)))}]
+    set highest [expr {int(floor(($length - 192 - $first) / double($pitch)))}]
     set previous {}
     set layers {}
     foreach pin $pins {
         lassign $pin name track shape low high
         lassign $shape x0 y0 x1 y1
         set candidates {}
-        for {set c [expr {max($low, $track - 30)}]} {$c <= min($high, $track + 30)} {incr c} {
+        for {set c [expr {max($low, $lowest, $track - 30)}]} {$c <= min($high, $highest, $track + 30)} {incr c} {
             set shift [expr {($c - $track) * $pitch}]
             set moved_shape [expr {$across ? [list [expr {$x0 + $shift}] $y0 [expr {$x1 + $shift}] $y1] : [list $x0 [expr {$y0 + $shift}] $x1 [expr {$y1 + $shift}]]}]
             if {![box_clear $moved_shape $near $clearance]} continue
@@ -165,7 +170,8 @@ proc clear_pins_of_grid {clearance} {
             }
         }
         set pins [lsort -integer -index 1 $pins]
-        set chosen [assign_tracks $pins $near $clearance $across $pitch]
+        set length [expr {$across ? [$die xMax] : [$die yMax]}]
+        set chosen [assign_tracks $pins $near $clearance $across $pitch $first $length]
         if {$chosen eq ""} {
             utl::error FLW 60 "no clear tracks for the pins of the $edge edge"
         }
