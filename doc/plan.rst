@@ -853,13 +853,14 @@ between slots 7 and 8.
 
 The pins are placed before the power grid exists. A pin on an M5 track
 at a supply strap, or on an M4 track beside the via stacks that feed
-the straps, cannot be reached without a short: in run route-3 such pins
-gave 240 of the 244 violations that detailed routing left. Before
-global route, every pin within 96 nm of a supply shape therefore moves
-to a clear track. The pins of an edge keep their order and the two
-track spacing, each line of the pin order stays within its region, and
-the total movement is the least that meets these rules. In run route-4,
-201 pins moved, by at most 0.336 um.
+the straps, cannot be reached without a short. In run route-3 all 244
+violations that detailed routing left lay within 1 um of the north and
+south edges, each against a supply net. Before global route, every pin
+within 96 nm of a supply shape therefore moves to a clear track. The
+pins of an edge keep their order and the two track spacing, each line
+of the pin order stays within its region, no pin comes within 192 nm
+of a die corner, and the total movement is the least that meets these
+rules. In run route-4, 203 pins moved, by at most 0.576 um.
 
 10. Power grid
 ==============

@@ -36,7 +36,24 @@ if {$corner eq "SS"} {
     repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 }
 repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $setup_margin_ps
+
+# Cells that the repair left alone are locked while the new and resized
+# ones are legalized. In route-3's FF pass, legalizing 34 hold buffers
+# among free cells moved neighbours by 1,377 um in all and gave 9,103
+# nets to route again.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+    if {[dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 set touched {}

@@ -5,6 +5,10 @@
 include = "signoff/pcs_rx.limits.toml"
 design  = "design.json"
 
+# About 100,000 cells and 600,000 fill cells: every tool gets four times
+# its usual time
+patience = 4
+
 # ======================================================================
 # Implementation files
 # ======================================================================
