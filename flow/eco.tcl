@@ -84,8 +84,27 @@ if {[dict size $touched]} {
     set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
     # As many passes as the route stage allows, since violations that it
     # left are worked on again
-    detailed_route -output_drc $results/eco_[string tolower $corner]_violations.rpt \
-        -droute_end_iter 20 -verbose 1
+    # The router can stop with DRT-1231 on a pin of an untouched net whose
+    # access a new neighbour took (route-3's FF pass). That net's wires
+    # are then removed too and the route is tried again, up to five times.
+    for {set attempt 1} {1} {incr attempt} {
+        set failed [catch {
+            detailed_route -output_drc $results/eco_[string tolower $corner]_violations.rpt \
+                -droute_end_iter 20 -verbose 1
+        } message]
+        if {!$failed} break
+        if {$attempt >= 5 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+            error $message
+        }
+        regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} $inst_name]] }
+        set net [[$inst findITerm $term_name] getNet]
+        puts "ECO route: $pin_name has no access point, rerouting [$net getName]"
+        global_route -start_incremental
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        global_route -end_incremental
+    }
 }
 place_fill
 
