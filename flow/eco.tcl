@@ -88,12 +88,20 @@ if {[dict size $touched]} {
     # access a new neighbour took (route-3's FF pass). That net's wires
     # are then removed too and the route is tried again, up to five times.
     for {set attempt 1} {1} {incr attempt} {
+        # The error names only its code, so the router's messages are
+        # kept in a file of their own, from which the pin is read
+        set router_log $results/eco_[string tolower $corner]_route_$attempt.log
+        utl::teeFileBegin $router_log
         set failed [catch {
             detailed_route -output_drc $results/eco_[string tolower $corner]_violations.rpt \
                 -droute_end_iter 20 -verbose 1
         } message]
+        utl::teeFileEnd
         if {!$failed} break
-        if {$attempt >= 5 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+        set file [open $router_log]
+        set text [read $file]
+        close $file
+        if {$attempt >= 5 || ![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
             error $message
         }
         regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name
