@@ -446,3 +446,10 @@ the synchronized resets are held inactive. The 16 chains run from
 scan_in[c] to scan_out[c]. test_mode and scan_en are static in
 functional operation, and both resets must be applied after test_mode
 returns to 0.
+
+7. Revision status
+==================
+
+The RTL that this specification describes is frozen at commit 38bcccc.
+A later RTL change needs a reason from a report, a review or a failing
+test, and is listed here with it.

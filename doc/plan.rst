@@ -927,9 +927,15 @@ and scan_en at 1, and every timed port at 4,000 ps on scan_clk.
 12. Targets and status
 ======================
 
-The design is held to the targets below. Clock figures of run route-1
+The design is held to the targets below. The table gives run route-1,
+on the RTL before the divider was held through reset; clock figures
 come from its global route database with the placement estimate, and
-those through macro pins are estimates. The design is not signed off.
+those through macro pins are estimates. Run route-4, on the frozen RTL
+of commit 38bcccc, routed without violation; before its ECO, setup at
+SS on extracted wires was +19.8 ps and hold -23.9 ps, and its clock
+spreads after the tree were 46.0, 62.0 and 68.6 ps on the placement
+estimate. Its ECO had not finished when these figures were written.
+The design is not signed off.
 
 =============================== ================ ================================ ==============
 Target                          Limit            Measured                         Source
@@ -957,7 +963,8 @@ Model checks                    no error         no error, 2 s and 22 s         
 =============================== ================ ================================ ==============
 
 The worst clk_core path after the clock tree is the fan-out of rst_core
-from its synchronizer to the lane front ends, about 890 ps of buffered
-wire across the block. Detailed routing, extraction, timing with
-parasitics, IR drop, DRC, LVS and the scan shift simulation of the
-final netlist are still to run.
+from its synchronizer to the lane front ends, about 950 ps of buffered
+wire across the block. It missed by 92.6 ps on route-3's extracted
+wires and met by 19.8 ps on route-4's, whose clock trees differ. The
+ECO, IR drop, DRC, LVS and the scan shift simulation of the final
+netlist are still to run on route-4.

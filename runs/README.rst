@@ -110,6 +110,26 @@ standard-cell area without taps, in um2.
      - not run
      - not measured
      - route-2.rst
+   * - route-3
+     - 38bcccc (RTL), 7db4346 (flow)
+     - detailed route to pass 20, ECO SS pass; FF pass stopped (DRT-1231)
+     - -92.6 (clk_core, extracted, before the ECO)
+     - -326.9
+     - -205.4 at SS, -107.1 at FF (before the ECO)
+     - 55 (route-2)
+     - 244 router violations after pass 20, all at edge pins
+     - 107,420 cells after the SS ECO
+     - route-3.rst
+   * - route-4
+     - 38bcccc (RTL), de2c692 (flow to route), cdaec41 and later (ECO)
+     - detailed route clean; ECO in progress at landing
+     - +19.8 (clk_core, extracted, before the ECO)
+     - 0
+     - -23.9 at SS (before the ECO)
+     - 44
+     - 0 router violations after pass 13
+     - 107,353 instances before fill
+     - route-4.rst
    * - ci-2
      - 06344c9
      - CI on a clean clone, passed in 1,475 s

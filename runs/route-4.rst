@@ -1,0 +1,75 @@
+=======================================
+route-4: clock buffers for the macros, pins clear of the grid, clean route
+=======================================
+
+1. Result
+=========
+
+The RTL of commit 38bcccc was taken from the scan database of run
+route-2 (synthesis to scan stitching on 6 threads, flow 1dfc75e, whose
+stage inputs equal these but for two procedures that only the route
+and ECO stages call) through the clock tree and hold repair on 4
+threads (flow 9523be6), global route on 8 threads and detailed route on
+8 threads (flow de2c692). Detailed routing ended clean, with no
+violation, after pass 13, in 5,742 s at a peak of 18.5 GB.
+
+.. image:: route-4/route.png
+
+The picture shows the routed database before the ECO, supplies hidden.
+
+The ECO stage (flow cdaec41 and the commit after it, 14 threads) was
+still running when these figures were landed. No final database, GDS,
+sign-off run, views or own check on a final database exist from this
+run yet.
+
+2. Clock trees
+==============
+
+The flow of commit 9523be6 gives each macro a clock buffer of its own,
+moves registers off branch nets (3 moved) and keeps the tree levels
+even across the lane clock gates. Arrival at SS after repair, on the
+placement estimate with clock wires on M5 (build log cts.log), in ps:
+
+========= ======== ======= ======== ======== =====================
+Clock     Pins     Mean    Least    Greatest Spread (route-2)
+========= ======== ======= ======== ======== =====================
+clk_core  2,799    354.9   341.6    387.6    46.0 (46.0)
+clk_div2  3,386    410.8   381.2    443.2    62.0 (80.2)
+clk_div4  9,603    408.4   378.3    446.9    68.6 (95.4)
+macros    16       414.8   391.0    439.3    48.4 (39.3)
+ring_clk  952      214.8   206.9    220.0    13.1 (13.1)
+========= ======== ======= ======== ======== =====================
+
+3. Hold repair and global route
+===============================
+
+After the four hold passes, setup at SS was +14.4 ps (clk_core) and
+hold +5.9 ps at SS and +3.1 ps at FF (clk_div4, worst). Before global
+route 203 pins moved clear of the supply grid (at most 0.576 um), and
+the floorplan check's pin order item passed on the moved pins. Global
+route left 44 overflow (route-2: 55), with setup +4.7 ps and hold
+-9.0 ps (clk_core, 40 endpoints), -11.8 ps (clk_div4) and -9.4 ps
+(ring_clk) at SS on its parasitics.
+
+4. Detailed route
+=================
+
+Violations after each pass, from the stage log:
+
+    43,729  12,847  12,844  1,466  230  98  32  30  26  25  19  14  14  0
+
+Run route-3 held 244 violations at the edge pins after 20 passes; with
+the pins moved none were left.
+
+5. ECO, first try
+=================
+
+The SS pass read the extracted wires of the routed database. Before
+repair, setup at SS was +19.8 ps (clk_core) and hold at SS -23.9 ps
+(clk_core, 81 endpoints), -16.9 ps (clk_div4, 12) and -6.7 ps
+(ring_clk, 1). The repair inserted 131 hold buffers and 262 nets were
+routed again. The router stopped with DRT-1231 on
+g_slot[10].descrambled_payload[5]/SE, whose net the ECO had not
+touched; the retry of commit cdaec41 did not run, since the error
+carries only its code. The next commit reads the pin from the router's
+own log, and the ECO was started again.

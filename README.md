@@ -9,16 +9,16 @@ lanes, descrambles in port order and delivers up to 16 decoded blocks
 per clk_div4 cycle to the MAC. A register ring on ring_clk configures the
 ports and reads status and error counters. The chip places 64 copies.
 
-![Layout after global route, run route-1](runs/route-1/grt.png)
+![Routed layout before the ECO, run route-4](runs/route-4/route.png)
 
-The design is **not signed off**. There is no routed database, GDS or
-full sign-off run yet. The layout figures below come from run route-1:
-the RTL of commit dc2e85a taken through the flow of commit 1dfc75e to
-global route and into detailed routing, which did not converge and was
-stopped. The RTL changed once more after that run (commit 38bcccc,
-the divider held through reset), and that RTL has been taken to global
-route (run route-2). Bench figures come from commit be7d72d (run
-bench-3). Run records are in runs/.
+The design is **not signed off**. The RTL is frozen at commit 38bcccc.
+Run route-4 routed that RTL with no router violation (flow of commit
+de2c692); its ECO stage was still running when these figures were
+landed, so there is no final database, GDS or full sign-off run yet.
+Figures marked route-4 come from that run's stage logs; clock figures
+are on the placement estimate, and timing before the ECO on extracted
+wires. Bench figures come from commit be7d72d (run bench-3). Run
+records are in runs/.
 
 ## Targets and results
 
@@ -28,21 +28,21 @@ bench-3). Run records are in runs/.
 | Latency, latest lane, PMA to MAC pins | at most 40 clk_core cycles | 35 | bench-3 |
 | Mutants | the bars of sign-off | 29 of 30 and 19 of 20 caught | bench-3 |
 | Coverage | 90% of lines and branches | 99.5% and 99.0% | bench-3 |
-| Utilization at the floorplan | 46% | 45.99% | route-1 |
-| Outline | about twice as wide as tall | 272.160 x 136.080 um | route-1 |
-| Cells | 98,000 planned by the limits | 89,801 synthesized, 103,845 after repair | route-1 |
-| SLVT share | at most 25% of cells | 0.68% | route-1, after global route |
-| Insertion at SS | 350 ps (clk_core), 420 ps (divided), within 25 ps | 350.7, 400.0, 401.2 ps | route-1, global route, placement estimate |
-| Skew within each domain at SS | at most 80 ps | 31.7, 39.2, 68.4 ps | route-1, same |
-| Skew at crossing pairs | at most 80 ps | at most 73.7 ps at SS, 62.9 ps at FF | route-1, same |
-| Port registers from their clock's mean | within 25 ps at SS and FF | -9.9 to +24.4 ps | route-1, same |
-| Setup at SS | 0 ps | +24.9 ps after hold repair, +38.5 ps on global route parasitics | route-1 |
-| Hold at SS and FF | 0 ps | +13.0 ps at SS after repair; -27.9 ps at SS on global route parasitics | route-1 |
-| Global route overflow | 0 | 40 | route-1 (51,190 in grt-1) |
-| Detailed route | no violation | 229 after 23 iterations, stopped | route-1 |
+| Utilization at the floorplan | 46% | 45.99% | route-2 floorplan, used by route-4 |
+| Outline | about twice as wide as tall | 272.160 x 136.080 um | route-2, route-4 |
+| Cells | 98,000 planned by the limits | 89,837 synthesized; 107,353 instances at detailed route, taps included | route-2, route-4 |
+| SLVT share | at most 25% of cells | 0.68% | route-1, after global route; not measured on route-4 |
+| Insertion at SS | 350 ps (clk_core), 420 ps (divided), within 25 ps | 354.9, 410.8, 408.4 ps | route-4, after the tree, placement estimate |
+| Skew within each domain at SS (spread of all registers) | at most 80 ps | 46.0, 62.0, 68.6 ps | route-4, same |
+| Skew at crossing pairs | at most 80 ps | at most 73.7 ps at SS, 62.9 ps at FF | route-1, global route, placement estimate; not measured on route-4 |
+| Port registers from their clock's mean | within 25 ps at SS and FF | -9.9 to +24.4 ps | route-1, same; not measured on route-4 |
+| Setup at SS | 0 ps | +19.8 ps on extracted wires before the ECO (route-3: -92.6 ps) | route-4 |
+| Hold at SS and FF | 0 ps | -23.9 ps at SS on extracted wires before the ECO; FF not measured; ECO not finished | route-4 |
+| Global route overflow | 0 | 44 | route-4 (51,190 in grt-1) |
+| Detailed route | no violation | none after pass 13 (route-3: 244 at the edge pins) | route-4 |
 | Scan chains | 16, balanced | 16 of 1,045 or 1,046 flops | route-1 |
 | Four-state simulation, no unknown control output | none after reset | RTL passes; synthesized netlist of 38bcccc passes; placed netlist of route-1's RTL fails | bench-3 |
-| Keep-out, pin sides, macros, layers | floorplan rules | 17 of 18 items pass on the global route database | route-1 |
+| Keep-out, pin sides, macros, layers | floorplan rules | 17 of 18 items pass on route-1's global route database; the pin order item passes on route-4's moved pins | route-1, route-4 |
 | IR drop, DRC, LVS, extracted timing | see the specification | not measured yet | |
 
 ## Closed and open
@@ -55,24 +55,28 @@ Closed:
 - The full RTL at size. The divided clocks are gates on the clk_core root, and the divider is held through reset.
 - Constraints for the func and shift modes, and the flow from synthesis to the GDS, with an ECO stage on the routed database and the hand-off views.
 - The floorplan change that brought global route overflow from 51,190 to 40 (place-2, route-1).
-- Clock insertion, domain skew and crossing skew on the placement estimate (route-1).
-- Own checks: floorplan (18 items), scan shift, clock and crossing report, SLVT share, four-state simulation, each seen to fail once.
+- Detailed routing without violation (route-4): pins are moved clear of the supply grid before global route, keeping their order.
+- Divided tree spread within 80 ps on the placement estimate (route-4): each macro has a clock buffer of its own.
+- The clk_core setup path on the rst_core fan-out: -92.6 ps on route-3's extracted wires, +19.8 ps on route-4's, before the ECO.
+- Own checks: floorplan (18 items), scan shift, clock and crossing report, SLVT share, four-state simulation, router report count, each seen to fail once.
 
 Open (each stands in signoff/pending with its figure, or below):
 
-- Detailed routing of route-1 did not converge and was stopped (229 violations after iteration 23); the ECO stage, GDS and the full sign-off run have not run on any routed database.
-- The RTL of 38bcccc (divider held through reset) has been laid out to global route only; its divided trees spread 80.2 and 95.4 ps, over the 80 ps target, for a cause not yet read.
-- The clk_core setup margin rests on the fan-out of rst_core across the block (about 890 ps of wire); a reset register in each lane would cut it.
+- The ECO stage of route-4 was still running at landing; there is no final database or GDS, and `signoff run signoff/pcs_rx.toml` in full, the views, IR drop and the own checks (scan shift, clock report, routed floorplan check, SLVT share, four-state simulation of the final netlist) have not run on a routed layout.
+- Hold at SS is -23.9 ps on route-4's extracted wires before the ECO, and hold at FF on extracted wires is not measured; route-3's FF pass left -56.1 ps after its repair.
+- Clock insertion, skew and crossing skew are measured on the placement estimate only.
 - The Liberty views have no arcs for the mac_ outputs, which launch on the internal clk_div4, and the abstract obstructs the keep-out square, which the chip must clear itself (integration notes, section 7).
 - The FF corner has no absolute insertion target until integration gives the wrappers' FF latency.
 
 ## RTL freeze
 
-The RTL is not frozen. The last change (commit 38bcccc) came from the
-four-state simulation of the placed netlist, and it has not yet been
-taken through routing and sign-off. The outline that the floorplan uses
-is 272.160 x 136.080 um (37,035.5 um2) at 45.99% utilization, from the
-89,837 cells that this RTL synthesizes to.
+The RTL is frozen at commit 38bcccc, the RTL of runs route-2 to route-4.
+Later RTL changes need a reason from a report, a review or a failing
+test. The reset register per lane that route-1 to route-3 suggested for
+the rst_core fan-out is not made: route-4 meets that path by +19.8 ps
+on extracted wires before the ECO. The outline that the floorplan uses
+is 272.160 x 136.080 um (die_area_um2 37,035.5) at 45.99% utilization,
+from the 89,837 cells that this RTL synthesizes to.
 
 ## Use
 
