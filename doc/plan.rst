@@ -934,7 +934,7 @@ those through macro pins are estimates. Run route-4, on the frozen RTL
 of commit 38bcccc, routed without violation; before its ECO, setup at
 SS on extracted wires was +19.8 ps and hold -23.9 ps, and its clock
 spreads after the tree were 46.0, 62.0 and 68.6 ps on the placement
-estimate. Its ECO had not finished when these figures were written.
+estimate. Its ECO was stopped in its first pass, so it has no final database.
 The design is not signed off.
 
 =============================== ================ ================================ ==============

@@ -121,8 +121,8 @@ standard-cell area without taps, in um2.
      - 107,420 cells after the SS ECO
      - route-3.rst
    * - route-4
-     - 38bcccc (RTL), de2c692 (flow to route), cdaec41 and later (ECO)
-     - detailed route clean; ECO in progress at landing
+     - 38bcccc (RTL), de2c692 (flow to route), cdaec41 and c32764c (ECO)
+     - detailed route clean; ECO stopped in its SS pass (second try) to land
      - +19.8 (clk_core, extracted, before the ECO)
      - 0
      - -23.9 at SS (before the ECO)
@@ -140,3 +140,13 @@ standard-cell area without taps, in um2.
      - n/a
      - n/a
      - ci-2.rst
+   * - ci-3
+     - c69d8ab
+     - CI on a clean clone, passed in 2,446 s beside the route-4 ECO
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci-3.rst

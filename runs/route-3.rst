@@ -19,6 +19,10 @@ pass (3,883 s) and stopped in its FF pass with DRT-1231. No final
 database or GDS was made from this run, and sign-off did not run on
 it. Its findings went into run route-4.
 
+.. image:: route-3/route.png
+
+The picture shows the routed database before the ECO, supplies hidden.
+
 2. Detailed routing
 ===================
 

@@ -17,10 +17,9 @@ violation, after pass 13, in 5,742 s at a peak of 18.5 GB.
 
 The picture shows the routed database before the ECO, supplies hidden.
 
-The ECO stage (flow cdaec41 and the commit after it, 14 threads) was
-still running when these figures were landed. No final database, GDS,
-sign-off run, views or own check on a final database exist from this
-run yet.
+The ECO stage (flow c32764c, 14 threads) was stopped in its SS pass
+before landing, so no final database, GDS, sign-off run, views or own
+check on a final database exist from this run.
 
 2. Clock trees
 ==============
@@ -73,3 +72,16 @@ g_slot[10].descrambled_payload[5]/SE, whose net the ECO had not
 touched; the retry of commit cdaec41 did not run, since the error
 carries only its code. The next commit reads the pin from the router's
 own log, and the ECO was started again.
+
+6. ECO, second try
+==================
+
+On flow c32764c the SS pass repaired as before, the router stopped
+with DRT-1231 on the same pin, and the retry removed the wires of that
+pin's net (net2763) and routed again. The second detailed route in the
+same session started from 45,026 violations after its first pass, as a
+fresh route of the whole die would, and had 646 after its eighth pass.
+It was stopped in its ninth pass, after about 50 minutes, to land. The
+retry therefore works but costs a whole route. Clearing the wires of
+such nets before the first detailed route, or retrying in a new
+session, is the next change.

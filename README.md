@@ -13,8 +13,9 @@ ports and reads status and error counters. The chip places 64 copies.
 
 The design is **not signed off**. The RTL is frozen at commit 38bcccc.
 Run route-4 routed that RTL with no router violation (flow of commit
-de2c692); its ECO stage was still running when these figures were
-landed, so there is no final database, GDS or full sign-off run yet.
+de2c692); its ECO stage (commit c32764c) was stopped in its first
+pass to land, so there is no final database, GDS or full sign-off run
+yet.
 Figures marked route-4 come from that run's stage logs; clock figures
 are on the placement estimate, and timing before the ECO on extracted
 wires. Bench figures come from commit be7d72d (run bench-3). Run
@@ -62,7 +63,7 @@ Closed:
 
 Open (each stands in signoff/pending with its figure, or below):
 
-- The ECO stage of route-4 was still running at landing; there is no final database or GDS, and `signoff run signoff/pcs_rx.toml` in full, the views, IR drop and the own checks (scan shift, clock report, routed floorplan check, SLVT share, four-state simulation of the final netlist) have not run on a routed layout.
+- The ECO stage of route-4 was stopped in its SS pass: its retry after a pin without access point routes the whole die again (runs/route-4.rst, section 6). There is no final database or GDS, and `signoff run signoff/pcs_rx.toml` in full, the views, IR drop and the own checks (scan shift, clock report, routed floorplan check, SLVT share, four-state simulation of the final netlist) have not run on a routed layout.
 - Hold at SS is -23.9 ps on route-4's extracted wires before the ECO, and hold at FF on extracted wires is not measured; route-3's FF pass left -56.1 ps after its repair.
 - Clock insertion, skew and crossing skew are measured on the placement estimate only.
 - The Liberty views have no arcs for the mac_ outputs, which launch on the internal clk_div4, and the abstract obstructs the keep-out square, which the chip must clear itself (integration notes, section 7).
