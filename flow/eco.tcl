@@ -1,5 +1,6 @@
 # ----------------------------------------------------------------------
-# eco.tcl : timing repair on the routed database at one corner
+# eco.tcl : timing repair on the routed database at one corner; the
+# touched nets are routed by eco_route.tcl in a session of its own
 # ----------------------------------------------------------------------
 
 source [file join [file dirname [info script]] common.tcl]
@@ -68,7 +69,42 @@ foreach inst [$block getInsts] {
         }
     }
 }
-puts "ECO touched [dict size $touched] nets"
+# A neighbour's pin can lose the access point that its wire ends on
+# when a new or moved cell abuts it: route-4's SS pass stopped with
+# DRT-1231 on g_slot[10].descrambled_payload[5]/SE, an untouched pin.
+# The signal nets of cells that abut a changed cell in its row are
+# therefore routed again too. Clock nets are left alone, since their
+# wires set the tree's delays; a stop on one of them is handled by the
+# retry of the route step.
+set rows {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller]} continue
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set neighbours 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    set box [$inst getBBox]
+    if {![dict exists $rows [$box yMin]]} continue
+    foreach entry [dict get $rows [$box yMin]] {
+        lassign $entry x0 x1 other
+        if {$other eq $inst} continue
+        if {$x1 < [$box xMin] - $site_width || $x0 > [$box xMax] + $site_width} continue
+        foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+            if {![dict exists $touched [$net getName]]} {
+                dict set touched [$net getName] $net
+                incr neighbours
+            }
+        }
+    }
+}
+puts "ECO touched [dict size $touched] nets, $neighbours of them on abutting cells"
 foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -77,51 +113,10 @@ foreach net [dict values $touched] {
 global_route -end_incremental
 
 # ======================================================================
-# Route and fill
+# Checkpoint
 # ======================================================================
 
-if {[dict size $touched]} {
-    set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
-    # As many passes as the route stage allows, since violations that it
-    # left are worked on again
-    # The router can stop with DRT-1231 on a pin of an untouched net whose
-    # access a new neighbour took (route-3's FF pass). That net's wires
-    # are then removed too and the route is tried again, up to five times.
-    for {set attempt 1} {1} {incr attempt} {
-        # The error names only its code, so the router's messages are
-        # kept in a file of their own, from which the pin is read
-        set router_log $results/eco_[string tolower $corner]_route_$attempt.log
-        utl::teeFileBegin $router_log
-        set failed [catch {
-            detailed_route -output_drc $results/eco_[string tolower $corner]_violations.rpt \
-                -droute_end_iter 20 -verbose 1
-        } message]
-        utl::teeFileEnd
-        if {!$failed} break
-        set file [open $router_log]
-        set text [read $file]
-        close $file
-        if {$attempt >= 5 || ![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
-            error $message
-        }
-        regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} $inst_name]] }
-        set net [[$inst findITerm $term_name] getNet]
-        puts "ECO route: $pin_name has no access point, rerouting [$net getName]"
-        global_route -start_incremental
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-        global_route -end_incremental
-    }
-}
-place_fill
-
-# ======================================================================
-# Reports and checkpoint
-# ======================================================================
-
-set violations [expr {[dict size $touched] ? [router_violations $results/eco_[string tolower $corner]_violations.rpt] : 0}]
-puts "ECO route: $violations violations"
-save_stage $::env(FLOW_TO)
-write_def $results/$::env(FLOW_TO).def
-write_verilog $results/$::env(FLOW_TO).v
+# The route runs in a session of its own (eco_route.tcl): a second
+# detailed_route in the session of a failed one started from the whole
+# die again in route-4 (45,026 violations after its first pass).
+save_stage $::env(FLOW_TO)_placed

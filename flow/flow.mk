@@ -59,7 +59,7 @@ $(eval $(call flow_stamp,cts,flow/cts.tcl flow/clocks.tcl constraints/func.sdc $
 $(eval $(call flow_stamp,hold,flow/hold.tcl flow/clocks.tcl constraints/func.sdc constraints/shift.sdc $(FLOW_COMMON)))
 $(eval $(call flow_stamp,grt,flow/grt.tcl constraints/func.sdc $(FLOW_COMMON)))
 $(eval $(call flow_stamp,drt,flow/drt.tcl $(FLOW_COMMON)))
-$(eval $(call flow_stamp,eco,flow/eco.tcl flow/extract.tcl flow/clocks.tcl constraints/func.sdc $(FLOW_COMMON)))
+$(eval $(call flow_stamp,eco,flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/extract.tcl flow/clocks.tcl constraints/func.sdc $(FLOW_COMMON)))
 $(eval $(call flow_stamp,gds,flow/gds.py))
 
 # ======================================================================
@@ -137,9 +137,11 @@ $(FLOW_RESULTS)/route.odb: $(FLOW_RESULTS)/grt.odb $(FLOW_STAMPS)/drt.sha
 $(FLOW_RESULTS)/final.odb: $(FLOW_RESULTS)/route.odb $(FLOW_STAMPS)/eco.sha
 	$(call flow_run,env FLOW_CORNER=SS FLOW_FROM=route $(FLOW_OPENROAD) flow/extract.tcl,extract_route_ss)
 	$(call flow_run,env FLOW_CORNER=SS FLOW_FROM=route FLOW_TO=eco_ss $(FLOW_OPENROAD) flow/eco.tcl,eco_ss)
+	$(call flow_run,env FLOW_CORNER=SS FLOW_TO=eco_ss flow/eco_route.sh $(FLOW_OPENROAD),eco_route_ss)
 	$(call flow_run,env FLOW_CORNER=FF FLOW_FROM=eco_ss $(FLOW_OPENROAD) flow/extract.tcl,extract_eco_ff)
 	$(call flow_run,env FLOW_CORNER=FF FLOW_FROM=eco_ss FLOW_TO=final $(FLOW_OPENROAD) flow/eco.tcl,eco_ff)
-	@for pass in ss ff; do grep -E "^(ECO|  clk|  ring|  bounded|Setup|Hold)" $(FLOW_RESULTS)/logs/eco_$$pass.log; done
+	$(call flow_run,env FLOW_CORNER=FF FLOW_TO=final flow/eco_route.sh $(FLOW_OPENROAD),eco_route_ff)
+	@for pass in ss ff; do grep -hE "^(ECO|  clk|  ring|  bounded|Setup|Hold)" $(FLOW_RESULTS)/logs/eco_$$pass.log $(FLOW_RESULTS)/logs/eco_route_$$pass.log; done
 
 $(FLOW_RESULTS)/final.gds: $(FLOW_RESULTS)/final.odb $(FLOW_STAMPS)/gds.sha
 	$(call flow_run,klayout -zz -r flow/gds.py -rd results=$(FLOW_RESULTS) -rd platform=$(FLOW_HOME)/platforms/asap7,gds)
