@@ -5,7 +5,6 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] clocks.tcl]
-source [file join [file dirname [info script]] clock_split.tcl]
 set corner $::env(FLOW_CORNER)
 open_stage $results/$::env(FLOW_FROM).odb $corner
 set ::clock_tree_built 1
@@ -34,12 +33,6 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-# Clock nets whose extracted sink slews are far above the tree's are
-# split first, in the SS pass, so that the repairs see the new tree
-set clock_split {}
-if {$corner eq "SS"} {
-    set clock_split [split_wide_clock_nets $clock_split_slew_ps $clock_split_span_um]
-}
 if {$corner eq "SS"} {
     repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 }
@@ -76,10 +69,6 @@ foreach inst [$block getInsts] {
         }
     }
 }
-foreach net $clock_split {
-    dict set touched [$net getName] $net
-}
-
 # A neighbour's pin can lose the access point that its wire ends on
 # when a new or moved cell abuts it: route-4's SS pass stopped with
 # DRT-1231 on g_slot[10].descrambled_payload[5]/SE, an untouched pin.
