@@ -85,3 +85,59 @@ It was stopped in its ninth pass, after about 50 minutes, to land. The
 retry therefore works but costs a whole route. Clearing the wires of
 such nets before the first detailed route, or retrying in a new
 session, is the next change.
+
+7. ECO, third try
+=================
+
+Flow 37db4be (14 threads) routes the ECO in a session of its own
+(flow/eco_route.tcl): eco.tcl saves the repaired and legalized
+database with the wires of the touched nets removed, and also those of
+the signal nets of cells that abut a new or moved cell in its row. A
+DRT-1231 stop lists that pin's net and starts a new session
+(flow/eco_route.sh, at most five tries). Stage times from the build
+logs:
+
+============== ====== =================================================
+Step           Time   Result
+============== ====== =================================================
+extract SS     114 s  route_ss.spef
+ECO SS         203 s  131 hold buffers; 444 nets to route, 182 of them
+                      on abutting cells
+route SS       1883 s first try: DRT-1231 on
+                      g_slot[10].descrambled_payload[5]/SE again, in
+                      pass 0; second try (net2763 added): 2,484, 62,
+                      44, 1, 1, 0 violations
+extract FF     97 s   eco_ss_ff.spef
+ECO FF         373 s  see below; 6,203 nets to route, 2,419 on
+                      abutting cells
+route FF       3254 s first try: DRT-1231 on
+                      g_slot[10].descrambled_payload[50]/SI in pass 2;
+                      second try: 10,345, 1,315, 837, 57, 7, 5, 5, 0
+GDS            38 s   final.gds written with KLayout
+============== ====== =================================================
+
+Hold at FF before the FF pass, on extracted wires (ps):
+
+========= ======== ========= ========
+Group     WNS      TNS       Failing
+========= ======== ========= ========
+clk_core  -14.7    -349.8    45
+clk_div2  -33.6    -638.8    108
+clk_div4  -58.1    -4,769.5  560
+ring_clk  -3.7     -6.4      2
+========= ======== ========= ========
+
+The repair reported 1,584 endpoints inside the 5 ps margin and ended
+at -12.1 ps with RSZ-0064 (it could not repair all within the margin);
+1,953 cells were new or changed. The worst path, from
+g_slot[15].descrambled_payload[5] to crossbar_payload[964]/SI, had its
+capture clock 59 ps late on the last wire: the leaf net
+clknet_leaf_126_clk_div4_root_regs drives 40 registers over 72 x 24 um
+from one BUFx16f, and its extracted sink slew was 187 ps at FF and
+186 ps at SS. On route.odb at SS nine clock nets had a register clock
+pin above 60 ps, the worst four being clk_div4 leaves 72 to 108 um
+wide. The tree of the placement estimate did not show this. This led
+to the clock split of run route-5.
+
+The full sign-off run and the own checks on this final database are in
+section 8.

@@ -36,6 +36,40 @@ name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
 # ======================================================================
+# Crossings
+# ======================================================================
+
+# ring_clk is asynchronous to the clk_core family, and its only
+# crossings are the two register-ring transfers (design plan, section
+# 5.1): a request and acknowledge handshake over two-flop synchronizers,
+# with the data held in the sending domain while the request is up and
+# loaded on the receiving side only when the synchronized request
+# arrives. rst_n and ring_rst_n are asynchronous inputs that reach only
+# the reset synchronizers (design plan, section 5.2).
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_ring.u_config_transfer.request_q", "u_register_ring.u_config_transfer.acknowledge_q",
+        "u_register_ring.u_config_transfer.ready_q",
+        "u_register_ring.u_status_transfer.request_q", "u_register_ring.u_status_transfer.acknowledge_q"]
+reason = "handshake flags of config_transfer and status_transfer, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_ring.u_config_transfer.hold_*"]
+reason = "configuration held on ring_clk from the request until the acknowledge; clk_div4 loads it only on accept, which follows from u_request_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_ring.u_status_transfer.hold_q*"]
+reason = "status held on clk_div4 from the request until the acknowledge; ring_clk loads the snapshot only on accept, which follows from u_request_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+reason = "asynchronous reset inputs, asserted asynchronously and released through the reset synchronizers of each domain"
+
+# ======================================================================
 # Macros
 # ======================================================================
 
