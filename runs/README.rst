@@ -121,15 +121,25 @@ standard-cell area without taps, in um2.
      - 107,420 cells after the SS ECO
      - route-3.rst
    * - route-4
-     - 38bcccc (RTL), de2c692 (flow to route), cdaec41 and c32764c (ECO)
-     - detailed route clean; ECO stopped in its SS pass (second try) to land
-     - +19.8 (clk_core, extracted, before the ECO)
+     - 38bcccc (RTL), de2c692 (flow to route), 37db4be (ECO, third try)
+     - final database and GDS; full sign-off run (FAIL: 15 stale pending rows, 10 checks open on the design)
+     - +18.6 at SS (sign-off, final database)
      - 0
-     - -23.9 at SS (before the ECO)
+     - -5.0 at FF (func, 2 endpoints); -198.1 at SS in shift (43 endpoints)
      - 44
-     - 0 router violations after pass 13
-     - 107,353 instances before fill
+     - 0 router violations (route and both ECO reroutes); DRC deck passes on 79 of 392 windows
+     - 103,771 logic cells after the ECO
      - route-4.rst
+   * - route-5
+     - 2d922ec (clock split in the ECO), from route-4's routed database
+     - ECO FF pass stopped by GRT-0116; split dropped (9322b07)
+     - not timed after the split
+     - n/a
+     - -71.3 at FF before the FF pass (clk_div4, 1,349 endpoints)
+     - GRT-0116
+     - SS reroute clean
+     - n/a
+     - route-5.rst
    * - ci-2
      - 06344c9
      - CI on a clean clone, passed in 1,475 s

@@ -141,3 +141,86 @@ to the clock split of run route-5.
 
 The full sign-off run and the own checks on this final database are in
 section 8.
+
+8. Sign-off and own checks on the final database
+================================================
+
+``signoff run signoff/pcs_rx.toml -D results=build/exp_cts -j 6``
+(the final database of flow 37db4be, with the configuration and
+pending list of commit 1e633f6) ran every check in 3,945 s. Its
+verdict was SIGNOFF FAIL: fifteen checks failed only because their
+pending rows were stale (each such check passed every other item), and
+ten were open or failed on the design. Results by check (build/signoff/route-4/):
+
+=========== ======== ====================================================
+Check       Result   Figure or cause
+=========== ======== ====================================================
+lock        pass
+design      pass     14 items
+bench       pass     17 items
+mutants     pass
+coverage    pass
+size,       pass     but for the stale pending row
+structure,
+equiv,
+placement,
+macros,
+grid,
+routing,
+antenna,
+lvs,
+corners,
+sdc,
+constrained,
+exceptions,
+goals
+drc         pass     but for the stale pending row; the deck ran on 79
+                     of the die's 392 windows; 51,817 markers in 17 rules
+                     that stock blocks break too are not judged
+crossings   fail     845 crossings had no entry (none were listed); with
+                     the entries of commit bbba112, ``--only crossings``
+                     on the same netlist passes every item
+gatesim     fail     6 of 24 items; BIP_ERRORS one below the bench's
+                     count after the first marker on both netlists from
+                     random and all-ones starts; the RTL bench fails the
+                     same way from those starts
+rtl         fail     963 of 16,603 registers' next states differ from
+                     the RTL; 497 RTL registers have no partner
+parasitics  fail     1,160 port nets partly unannotated (SPEF node
+                     mac_control[4]:90 not found)
+power, ir   fail     the power run stops on the same SPEF node
+slack       fail     setup met (SS +18.6, TT +239.2, FF +357.6 ps);
+                     hold func SS +9.6, TT +9.0, FF -5.0 ps (2
+                     endpoints); hold shift SS -198.1 ps (43
+                     endpoints), output hold shift -130.9 ps
+clocks      fail     clock slew 187.6 ps at TT against 60 (78 of 16,740
+                     clock pins)
+electrical  fail     slew over 320 ps on 5,651 pins at SS (test_mode and
+                     scan_en nets unbuffered, 1.86 ns at the lane clock
+                     gates' SE pins); 2 to 4 outputs over 46.08 fF
+record      fail     runs/signoff.csv had no row (no --record run yet)
+=========== ======== ====================================================
+
+Own checks on the same database (THREADS=1 or 2, build logs):
+
+=============================== =========================================
+Check                           Result
+=============================== =========================================
+scan shift (scan-check)         SCAN SHIFT CHECK PASSED: 16 chains,
+                                16,732 scan flops, 1,246 shift cycles on
+                                final.v (1,062 s)
+SLVT share (check-slvt)         0.73% of 103,771 logic cells, limit 25%
+floorplan on the routed         17 of 18 items pass; utilization is
+database                        judged on the placed database only
+four-state (final netlist)      FOURSTATE PASS, 200 cycles, no unknown
+                                control output
+clock report (SS and FF)        ran, but its figures are in doubt: means
+                                of 198.0, 243.4 and 247.5 ps at SS and a
+                                ring_clk spread of 0.2 ps over 952 pins,
+                                where sign-off's paths put ring_clk's
+                                register clock pins at 191 ps at SS
+=============================== =========================================
+
+The routed picture of the final database, supplies hidden:
+
+.. image:: route-4/final.png

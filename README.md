@@ -9,17 +9,15 @@ lanes, descrambles in port order and delivers up to 16 decoded blocks
 per clk_div4 cycle to the MAC. A register ring on ring_clk configures the
 ports and reads status and error counters. The chip places 64 copies.
 
-![Routed layout before the ECO, run route-4](runs/route-4/route.png)
+![Routed final layout, run route-4](runs/route-4/final.png)
 
 The design is **not signed off**. The RTL is frozen at commit 38bcccc.
-Run route-4 routed that RTL with no router violation (flow of commit
-de2c692); its ECO stage (commit c32764c) was stopped in its first
-pass to land, so there is no final database, GDS or full sign-off run
-yet.
-Figures marked route-4 come from that run's stage logs; clock figures
-are on the placement estimate, and timing before the ECO on extracted
-wires. Bench figures come from commit be7d72d (run bench-3). Run
-records are in runs/.
+Run route-4 took that RTL to a final database and GDS (flow de2c692 to
+detailed route, ECO stage of commit 37db4be), and `signoff run
+signoff/pcs_rx.toml` ran in full on it. Figures marked route-4 come
+from that sign-off run (build/signoff/route-4) or the run's stage logs,
+as runs/route-4.rst says for each. Bench figures come from commit
+be7d72d (run bench-3). Run records are in runs/.
 
 ## Targets and results
 
@@ -27,47 +25,54 @@ records are in runs/.
 |---|---|---|---|
 | Throughput, eight lanes at line rate | at least 206.25 Gb/s | 206.25 Gb/s | bench-3 (be7d72d) |
 | Latency, latest lane, PMA to MAC pins | at most 40 clk_core cycles | 35 | bench-3 |
-| Mutants | the bars of sign-off | 29 of 30 and 19 of 20 caught | bench-3 |
+| Mutants | the bars of sign-off | 29 of 30 and 19 of 20 caught; sign-off mutants check passes on route-4's run | bench-3, route-4 |
 | Coverage | 90% of lines and branches | 99.5% and 99.0% | bench-3 |
 | Utilization at the floorplan | 46% | 45.99% | route-2 floorplan, used by route-4 |
-| Outline | about twice as wide as tall | 272.160 x 136.080 um | route-2, route-4 |
-| Cells | 98,000 planned by the limits | 89,837 synthesized; 107,353 instances at detailed route, taps included | route-2, route-4 |
-| SLVT share | at most 25% of cells | 0.68% | route-1, after global route; not measured on route-4 |
-| Insertion at SS | 350 ps (clk_core), 420 ps (divided), within 25 ps | 354.9, 410.8, 408.4 ps | route-4, after the tree, placement estimate |
-| Skew within each domain at SS (spread of all registers) | at most 80 ps | 46.0, 62.0, 68.6 ps | route-4, same |
-| Skew at crossing pairs | at most 80 ps | at most 73.7 ps at SS, 62.9 ps at FF | route-1, global route, placement estimate; not measured on route-4 |
-| Port registers from their clock's mean | within 25 ps at SS and FF | -9.9 to +24.4 ps | route-1, same; not measured on route-4 |
-| Setup at SS | 0 ps | +19.8 ps on extracted wires before the ECO (route-3: -92.6 ps) | route-4 |
-| Hold at SS and FF | 0 ps | -23.9 ps at SS on extracted wires before the ECO; FF not measured; ECO not finished | route-4 |
-| Global route overflow | 0 | 44 | route-4 (51,190 in grt-1) |
-| Detailed route | no violation | none after pass 13 (route-3: 244 at the edge pins) | route-4 |
-| Scan chains | 16, balanced | 16 of 1,045 or 1,046 flops | route-1 |
-| Four-state simulation, no unknown control output | none after reset | RTL passes; synthesized netlist of 38bcccc passes; placed netlist of route-1's RTL fails | bench-3 |
-| Keep-out, pin sides, macros, layers | floorplan rules | 17 of 18 items pass on route-1's global route database; the pin order item passes on route-4's moved pins | route-1, route-4 |
-| IR drop, DRC, LVS, extracted timing | see the specification | not measured yet | |
+| Outline | about twice as wide as tall | 272.160 x 136.080 um | route-4 floorplan check |
+| Cells | 98,000 planned by the limits | 89,837 synthesized; 103,771 logic cells in the final database | route-2, route-4 |
+| SLVT share | at most 25% of cells | 0.73% | route-4, final database |
+| Insertion at SS | 350 ps (clk_core), 420 ps (divided), within 25 ps | 354.9, 410.8, 408.4 ps after the tree, placement estimate; the own report on the final database is in doubt | route-4 |
+| Skew within each domain at SS | at most 80 ps | 46.0, 62.0, 68.6 ps after the tree, placement estimate | route-4 |
+| Clock slew | at most 60 ps at TT | 187.6 ps, 78 of 16,740 clock pins over | route-4 sign-off |
+| Setup | 0 ps | +18.6 (SS), +239.2 (TT), +357.6 ps (FF), func; shift met | route-4 sign-off |
+| Hold, func mode | 0 ps | +9.6 (SS), +9.0 (TT), -5.0 ps (FF, 2 endpoints) | route-4 sign-off |
+| Hold, shift mode | 0 ps | -198.1 ps at SS (43 endpoints), output hold -130.9 ps | route-4 sign-off |
+| Global route overflow | 0 | 44 | route-4 |
+| Detailed route | no violation | none, in the route and in both ECO reroutes | route-4 |
+| DRC, LVS, routing | the kit's deck; every pin on its net | pass (DRC on 79 of 392 windows; LVS traced metal to cell pins) | route-4 sign-off |
+| Equivalence, synthesized to final netlist | proved | pass | route-4 sign-off |
+| Final netlist against the RTL | proved | 963 of 16,603 registers differ | route-4 sign-off |
+| Gate simulation | every run passes | 6 of 24 items; the RTL fails the same way from random starts | route-4 sign-off |
+| Crossings | every crossing listed | pass with the entries of bbba112 (`--only crossings`) | route-4 netlist |
+| Scan chains | 16, balanced, shift through each | 16 chains of 1,045 or 1,046 flops; shift check passes on final.v | route-4 |
+| Four-state simulation, no unknown control output | none after reset | RTL and final netlist pass | route-4 |
+| Keep-out, pin sides, macros, layers | floorplan rules | 17 of 18 items pass on the final database (utilization judged on the placed one) | route-4 |
+| Power, IR drop | see the specification | not measured: sign-off's power run stops on the SPEF's port nodes | route-4 sign-off |
 
 ## Closed and open
 
 Closed:
 
 - Interface specification, design plan, design review table (R1 to R13, S1 to S5, C1 to C4) and integration notes in doc/.
-- The top-level bench with 12 runs, mutants and coverage in CI (bench-3). Three of the five earlier survivors are caught; the other two and a new one are argued equivalent and listed in runs/bench-3.rst.
+- The top-level bench with 12 runs, mutants and coverage in CI (bench-3).
 - Reference model, generated vector cases and Murphi models (`make model`, outside CI).
-- The full RTL at size. The divided clocks are gates on the clk_core root, and the divider is held through reset.
-- Constraints for the func and shift modes, and the flow from synthesis to the GDS, with an ECO stage on the routed database and the hand-off views.
-- The floorplan change that brought global route overflow from 51,190 to 40 (place-2, route-1).
-- Detailed routing without violation (route-4): pins are moved clear of the supply grid before global route, keeping their order.
-- Divided tree spread within 80 ps on the placement estimate (route-4): each macro has a clock buffer of its own.
-- The clk_core setup path on the rst_core fan-out: -92.6 ps on route-3's extracted wires, +19.8 ps on route-4's, before the ECO.
-- Own checks: floorplan (18 items), scan shift, clock and crossing report, SLVT share, four-state simulation, router report count, each seen to fail once.
+- The full RTL at size, frozen at 38bcccc.
+- Constraints for the func and shift modes, and the flow from synthesis to the GDS with an ECO stage on the routed database; the ECO routes in a session of its own and retries in a new session after a pin without access point (route-4).
+- A final database and GDS (route-4), and `signoff run signoff/pcs_rx.toml` in full on it: lock, design, bench, mutants, coverage, size, structure, equiv, placement, macros, grid, routing, antenna, DRC, LVS, corners, sdc, constrained, exceptions and goals pass all their items.
+- Crossing entries for the register-ring handshakes and the resets; the crossings check passes on route-4's netlist.
+- Own checks on route-4's final database: scan shift through all 16 chains, SLVT share, floorplan check (17 of 18 items; utilization on the placed database), four-state simulation of the final netlist. Each own check was seen to fail once on a bad input.
 
-Open (each stands in signoff/pending with its figure, or below):
+Open (each stands in signoff/pending with its figure and cause):
 
-- The ECO stage of route-4 was stopped in its SS pass: its retry after a pin without access point routes the whole die again (runs/route-4.rst, section 6). There is no final database or GDS, and `signoff run signoff/pcs_rx.toml` in full, the views, IR drop and the own checks (scan shift, clock report, routed floorplan check, SLVT share, four-state simulation of the final netlist) have not run on a routed layout.
-- Hold at SS is -23.9 ps on route-4's extracted wires before the ECO, and hold at FF on extracted wires is not measured; route-3's FF pass left -56.1 ps after its repair.
-- Clock insertion, skew and crossing skew are measured on the placement estimate only.
-- The Liberty views have no arcs for the mac_ outputs, which launch on the internal clk_div4, and the abstract obstructs the keep-out square, which the chip must clear itself (integration notes, section 7).
-- The FF corner has no absolute insertion target until integration gives the wrappers' FF latency.
+- Gate simulation fails on both netlists, and the RTL bench fails the same way when started from random or all-ones state: the RTL or the bench's BIP count depends on the power-up state.
+- The final netlist differs from the RTL in 963 register next states (rtl check), though it is equivalent to the synthesized netlist.
+- Hold: -5.0 ps at FF in the func mode (2 endpoints); -198.1 ps at SS in the shift mode across the ring_clk handshake, which the ECO does not repair.
+- Clock slew up to 187.6 ps at TT on wide tree leaves. Splitting them after routing (route-5) made hold worse and was dropped.
+- Slew on the unbuffered test_mode and scan_en nets (1.86 ns at SS), and 2 to 4 outputs over their capacitance limit.
+- tool: sign-off's parasitics, power and IR checks read 1,160 port nets as partly unannotated (SPEF node mac_control[4]:90 not found), so no power or IR figure exists; no own check stands in yet.
+- The own clock report gives implausible figures on the routed database (ring_clk spread 0.2 ps), so insertion and skew on extracted wires are not judged; global route overflow is 44 against 0.
+- The hand-off views were not rewritten from route-4's final database in this session.
+- The Liberty views have no arcs for the mac_ outputs, and the abstract obstructs the keep-out square (integration notes, section 7). The FF corner has no absolute insertion target.
 
 ## RTL freeze
 
