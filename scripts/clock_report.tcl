@@ -18,7 +18,14 @@ foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} { set routed 1; break }
 }
 if {$routed} {
+    # The extracted wires reach the timer only through a SPEF: without it
+    # route-4's final database read ring_clk's 952 pins within 0.2 ps, on
+    # cell delays alone. This session saves no database, so the router's
+    # patches that extraction drops are not lost.
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    set spef $results/clock_report_[string tolower $corner].spef
+    write_spef $spef
+    read_spef $spef
     set source "extracted wires"
 } else {
     set_wire_rc -clock -layer $clock_rc_layer
