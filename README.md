@@ -31,8 +31,10 @@ be7d72d (run bench-3). Run records are in runs/.
 | Outline | about twice as wide as tall | 272.160 x 136.080 um | route-4 floorplan check |
 | Cells | 98,000 planned by the limits | 89,837 synthesized; 103,771 logic cells in the final database | route-2, route-4 |
 | SLVT share | at most 25% of cells | 0.73% | route-4, final database |
-| Insertion at SS | 350 ps (clk_core), 420 ps (divided), within 25 ps | 354.9, 410.8, 408.4 ps after the tree, placement estimate; the own report on the final database is in doubt | route-4 |
-| Skew within each domain at SS | at most 80 ps | 46.0, 62.0, 68.6 ps after the tree, placement estimate | route-4 |
+| Insertion at SS | 350 ps (clk_core), 420 ps (divided), within 25 ps | means 348.6, 404.6, 405.6 ps (FF: 227.1, 265.3, 265.7) | route-4 final, extracted, own clock report |
+| Skew within each domain at SS | at most 80 ps | 56.8, 94.9, 122.8 ps (FF: 51.6, 82.2, 116.9) | route-4 final, same |
+| Skew at crossing register pairs | at most 80 ps | up to 124.0 ps at SS, 102.8 ps at FF (clk_core to clk_div2) | route-4 final, same |
+| Port registers from their clock's mean | within 25 ps | -20.2 to +35.8 (clk_core), -22.4 to +52.3 ps (clk_div4) at SS | route-4 final, same |
 | Clock slew | at most 60 ps at TT | 187.6 ps, 78 of 16,740 clock pins over | route-4 sign-off |
 | Setup | 0 ps | +18.6 (SS), +239.2 (TT), +357.6 ps (FF), func; shift met | route-4 sign-off |
 | Hold, func mode | 0 ps | +9.6 (SS), +9.0 (TT), -5.0 ps (FF, 2 endpoints) | route-4 sign-off |
@@ -60,7 +62,7 @@ Closed:
 - Constraints for the func and shift modes, and the flow from synthesis to the GDS with an ECO stage on the routed database; the ECO routes in a session of its own and retries in a new session after a pin without access point (route-4).
 - A final database and GDS (route-4), and `signoff run signoff/pcs_rx.toml` in full on it: lock, design, bench, mutants, coverage, size, structure, equiv, placement, macros, grid, routing, antenna, DRC, LVS, corners, sdc, constrained, exceptions and goals pass all their items.
 - Crossing entries for the register-ring handshakes and the resets; the crossings check passes on route-4's netlist.
-- Own checks on route-4's final database: scan shift through all 16 chains, SLVT share, floorplan check (17 of 18 items; utilization on the placed database), four-state simulation of the final netlist. Each own check was seen to fail once on a bad input.
+- Own checks on route-4's final database: scan shift through all 16 chains, SLVT share, floorplan check (17 of 18 items; utilization on the placed database), four-state simulation of the final netlist, and the clock report at SS and FF (after commit 11d05da: before it, the report timed a routed database without its extracted wires). Each own check was seen to fail once on a bad input in an earlier session.
 
 Open (each stands in signoff/pending with its figure and cause):
 
@@ -70,7 +72,7 @@ Open (each stands in signoff/pending with its figure and cause):
 - Clock slew up to 187.6 ps at TT on wide tree leaves. Splitting them after routing (route-5) made hold worse and was dropped.
 - Slew on the unbuffered test_mode and scan_en nets (1.86 ns at SS), and 2 to 4 outputs over their capacitance limit.
 - tool: sign-off's parasitics, power and IR checks read 1,160 port nets as partly unannotated (SPEF node mac_control[4]:90 not found), so no power or IR figure exists; no own check stands in yet.
-- The own clock report gives implausible figures on the routed database (ring_clk spread 0.2 ps), so insertion and skew on extracted wires are not judged; global route overflow is 44 against 0.
+- Skew on extracted wires: 94.9 and 122.8 ps within clk_div2 and clk_div4, up to 124.0 ps at the crossing pairs, and port registers up to 52.3 ps from their clock's mean, all from the same wide leaves. Insertion means meet their targets. Global route overflow is 44 against 0.
 - The hand-off views were not rewritten from route-4's final database in this session.
 - The Liberty views have no arcs for the mac_ outputs, and the abstract obstructs the keep-out square (integration notes, section 7). The FF corner has no absolute insertion target.
 
