@@ -214,12 +214,36 @@ floorplan on the routed         17 of 18 items pass; utilization is
 database                        judged on the placed database only
 four-state (final netlist)      FOURSTATE PASS, 200 cycles, no unknown
                                 control output
-clock report (SS and FF)        ran, but its figures are in doubt: means
-                                of 198.0, 243.4 and 247.5 ps at SS and a
-                                ring_clk spread of 0.2 ps over 952 pins,
-                                where sign-off's paths put ring_clk's
-                                register clock pins at 191 ps at SS
+clock report (SS and FF)        first run: means of 198.0, 243.4 and
+                                247.5 ps at SS and a ring_clk spread of
+                                0.2 ps over 952 pins, against sign-off's
+                                191 ps at ring_clk's register clock pins;
+                                the script had extracted the wires
+                                without handing them to the timer. Fixed
+                                in commit 11d05da and run again: see
+                                below
 =============================== =========================================
+
+Clock report of commit 11d05da on the final database, extracted wires
+(build/pcs_rx/clock_report_ss.rpt and _ff.rpt), in ps:
+
+========= ===== ===== ====== ======= ===== ====== ======
+Clock     Pins  Mean  Least  Most    Skew  FF     FF
+                SS    SS     SS      SS    mean   skew
+========= ===== ===== ====== ======= ===== ====== ======
+clk_core  2,799 348.6 327.5  384.3   56.8  227.1  51.6
+clk_div2  3,386 404.6 376.3  471.2   94.9  265.3  82.2
+clk_div4  9,603 405.6 377.6  500.4   122.8 265.7  116.9
+ring_clk  952   186.7 174.1  193.5   19.4  122.9  21.5
+========= ===== ===== ====== ======= ===== ====== ======
+
+The 16 macro clock pins lie 390.2 to 434.2 ps at SS (-15.4 to +28.6
+from the clk_div4 mean). Registers on port paths lie -20.2 to +35.8 ps
+from clk_core's mean and -22.4 to +52.3 ps from clk_div4's at SS.
+Skew at crossing register pairs is at most 124.0 ps at SS and 102.8 ps
+at FF (clk_core to clk_div2); the worst crossing hold in the report is
++2.6 ps at FF (clk_div2 to clk_div4). The divided domains' most
+arrivals (471.2 and 500.4 ps) are on the wide leaves of section 7.
 
 The routed picture of the final database, supplies hidden:
 
