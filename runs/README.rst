@@ -160,3 +160,13 @@ standard-cell area without taps, in um2.
      - n/a
      - n/a
      - ci-3.rst
+   * - ci-4
+     - bbba112
+     - CI on a clean clone, passed in 2,116 s beside a full sign-off run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci-4.rst
