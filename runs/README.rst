@@ -5,7 +5,9 @@ pcs_rx Run Records
 Every run that decided something has a row below and a short record in
 this folder. Timing is in ps at the SS corner for setup and at SS and FF
 for hold, with ideal clocks until a clock tree is built. Area is
-standard-cell area without taps, in um2.
+standard-cell area without taps, in um2. signoff.csv is written by
+`signoff run signoff/pcs_rx.toml --record` (run route-4, section 9) and
+is not edited by hand.
 
 .. list-table::
    :header-rows: 1

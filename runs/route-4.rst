@@ -248,3 +248,29 @@ arrivals (471.2 and 500.4 ps) are on the wide leaves of section 7.
 The routed picture of the final database, supplies hidden:
 
 .. image:: route-4/final.png
+
+9. Second full sign-off run, with --record
+==========================================
+
+After the crossing entries and the pending list of commits bbba112 and
+afb1ed9, ``signoff run signoff/pcs_rx.toml -j 10 --record`` (results in
+build/pcs_rx, logs in build/signoff/pcs_rx) ran every check on the same
+final database in about 3,500 s. Twenty checks passed every item:
+lock, size, design, structure, bench, placement, coverage, crossings,
+equiv, lvs, grid, corners, macros, mutants, drc, exceptions,
+constrained, sdc, routing and goals; antenna, frozen, rebuilt, levels
+and faults had nothing to judge. Open, each under its pending row with
+the figures of section 8 unchanged: gatesim, rtl, power, ir,
+parasitics, slack, clocks and electrical. The record check failed only
+because its pending row was stale once the run wrote runs/signoff.csv
+(16 figures, among them setup_slack_ns 0.018555 and hold_slack_ns
+-0.1981); the row was then removed, so the verdict of the next full
+run should be SIGNOFF OPEN. That run was not made this session.
+
+The hand-off views were then written from this database (make views:
+abstract LEF, netlists, SPEF from the sign-off extraction and Liberty
+at SS, TT and FF, each corner in a session of its own) and checked with
+make check-views: the abstract has 1,490 signal pins and the supply
+straps, the SPEF files match the database, and every modelled port has
+arcs at SS, TT and FF. clk_core to mac_strobe reads 413.3, 316.8 and
+265.4 ps; pma_valid[0] setup -196.0, -156.3 and -135.3 ps.

@@ -14,8 +14,9 @@ ports and reads status and error counters. The chip places 64 copies.
 The design is **not signed off**. The RTL is frozen at commit 38bcccc.
 Run route-4 took that RTL to a final database and GDS (flow de2c692 to
 detailed route, ECO stage of commit 37db4be), and `signoff run
-signoff/pcs_rx.toml` ran in full on it. Figures marked route-4 come
-from that sign-off run (build/signoff/route-4) or the run's stage logs,
+signoff/pcs_rx.toml` ran in full on it twice (runs/route-4.rst,
+sections 8 and 9). Figures marked route-4 come from those runs or the
+run's stage logs,
 as runs/route-4.rst says for each. Bench figures come from commit
 be7d72d (run bench-3). Run records are in runs/.
 
@@ -60,7 +61,8 @@ Closed:
 - Reference model, generated vector cases and Murphi models (`make model`, outside CI).
 - The full RTL at size, frozen at 38bcccc.
 - Constraints for the func and shift modes, and the flow from synthesis to the GDS with an ECO stage on the routed database; the ECO routes in a session of its own and retries in a new session after a pin without access point (route-4).
-- A final database and GDS (route-4), and `signoff run signoff/pcs_rx.toml` in full on it: lock, design, bench, mutants, coverage, size, structure, equiv, placement, macros, grid, routing, antenna, DRC, LVS, corners, sdc, constrained, exceptions and goals pass all their items.
+- A final database and GDS (route-4), and `signoff run signoff/pcs_rx.toml --record` in full on it (runs/signoff.csv, written by that run): lock, design, bench, mutants, coverage, size, structure, crossings, equiv, placement, macros, grid, routing, DRC, LVS, corners, sdc, constrained, exceptions and goals pass all their items; gatesim, rtl, power, ir, parasitics, slack, clocks and electrical are open.
+- Hand-off views written from route-4's final database and checked (`make views check-views`).
 - Crossing entries for the register-ring handshakes and the resets; the crossings check passes on route-4's netlist.
 - Own checks on route-4's final database: scan shift through all 16 chains, SLVT share, floorplan check (17 of 18 items; utilization on the placed database), four-state simulation of the final netlist, and the clock report at SS and FF (after commit 11d05da: before it, the report timed a routed database without its extracted wires). Each own check was seen to fail once on a bad input in an earlier session.
 
@@ -73,7 +75,6 @@ Open (each stands in signoff/pending with its figure and cause):
 - Slew on the unbuffered test_mode and scan_en nets (1.86 ns at SS), and 2 to 4 outputs over their capacitance limit.
 - tool: sign-off's parasitics, power and IR checks read 1,160 port nets as partly unannotated (SPEF node mac_control[4]:90 not found), so no power or IR figure exists; no own check stands in yet.
 - Skew on extracted wires: 94.9 and 122.8 ps within clk_div2 and clk_div4, up to 124.0 ps at the crossing pairs, and port registers up to 52.3 ps from their clock's mean, all from the same wide leaves. Insertion means meet their targets. Global route overflow is 44 against 0.
-- The hand-off views were not rewritten from route-4's final database in this session.
 - The Liberty views have no arcs for the mac_ outputs, and the abstract obstructs the keep-out square (integration notes, section 7). The FF corner has no absolute insertion target.
 
 ## RTL freeze
