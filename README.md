@@ -46,7 +46,7 @@ be7d72d (run bench-3). Run records are in runs/.
 | Equivalence, synthesized to final netlist | proved | pass | route-4 sign-off |
 | Final netlist against the RTL | proved | 963 of 16,603 registers differ | route-4 sign-off |
 | Gate simulation | every run passes | 6 of 24 items; the RTL fails the same way from random starts | route-4 sign-off |
-| Crossings | every crossing listed | pass with the entries of bbba112 (`--only crossings`) | route-4 netlist |
+| Crossings | every crossing listed | pass, with the entries of bbba112 | route-4 sign-off, second run |
 | Scan chains | 16, balanced, shift through each | 16 chains of 1,045 or 1,046 flops; shift check passes on final.v | route-4 |
 | Four-state simulation, no unknown control output | none after reset | RTL and final netlist pass | route-4 |
 | Keep-out, pin sides, macros, layers | floorplan rules | 17 of 18 items pass on the final database (utilization judged on the placed one) | route-4 |
