@@ -27,3 +27,8 @@ cores were shared; run ci-2 took 1,439 s alone.
 
 The commits after bbba112 change records, documents, the pending list
 and scripts/clock_report.tcl, which `make test` does not run.
+
+A second clean clone, of commit 2454513, was run the same way but with
+PATH alone in the environment and no other job on the machine: it
+exited 0 after 1,916 s with the same summary lines. The commit after it
+changes only the README.
