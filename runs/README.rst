@@ -164,7 +164,7 @@ is not edited by hand.
      - ci-3.rst
    * - ci-4
      - bbba112
-     - CI on a clean clone, passed in 2,116 s beside a full sign-off run
+     - CI on clean clones: bbba112 passed in 2,116 s beside a full sign-off run; 2454513 passed in 1,916 s alone
      - n/a
      - n/a
      - n/a

@@ -18,7 +18,10 @@ signoff/pcs_rx.toml` ran in full on it twice (runs/route-4.rst,
 sections 8 and 9). Figures marked route-4 come from those runs or the
 run's stage logs,
 as runs/route-4.rst says for each. Bench figures come from commit
-be7d72d (run bench-3). Run records are in runs/.
+be7d72d (run bench-3). Clock figures come from the clock report of
+commit 11d05da; the sign-off figures from the runs of section 8
+(configuration of 1e633f6) and section 9 (configuration of afb1ed9) of
+runs/route-4.rst. Run records are in runs/.
 
 ## Targets and results
 
