@@ -744,6 +744,9 @@ package pcs_tb_pkg;
       window_start = -1;
       window_end = -1;
       for (int lane = 0; lane < 8; lane++) begin
+        shifter[lane] = '0;
+        bip_sent[lane] = '0;
+        bip_damage[lane] = '0;
         identity_override[lane] = -1;
         count_bip[lane] = 1;
         last_marker_round[lane] = -1;
