@@ -16,9 +16,16 @@ set clock_pad_buffer       BUFx4_ASAP7_75t_$clock_vt
 set clock_pad_sizes        {BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f}
 set clock_cluster_size     40
 set clock_cluster_diameter 60
+set clock_leaf_limit_um     50
 set clock_root_gate_size   ICGx5
 set clock_gate_size        ICGx3
 set hold_margin_ps         5
+# Shift runs at 100 MHz, so its hold repair can take a wider margin
+# against the routed wires. The ECO's margin covers the difference
+# between its extraction and sign-off's on the wires it reroutes, where
+# route-4 ended 5.0 ps short at FF.
+set shift_hold_margin_ps   20
+set eco_hold_margin_ps     10
 
 # The wrappers and the MAC sit at 350 ps and 420 ps on the same root, so
 # the targets are two-sided, within 25 ps at SS. clk_core aims 10 ps
@@ -109,6 +116,107 @@ proc nearest_leaf {net iterm} {
     }
     if {$best eq ""} { return $net }
     return $best
+}
+
+# ======================================================================
+# Leaf width
+# ======================================================================
+
+# A leaf net whose registers' box has a half perimeter above limit_um is
+# split along its longer side into groups of equal count, each getting a
+# buffer of the leaf driver's cell at its centre, fed from the driver's
+# input, so that every group stays at the same depth. The driver keeps
+# the group nearest to it. In route-4 a BUFx16f leaf of 40 registers
+# over 72 x 24 um had a clock slew of 187.6 ps at TT, on the resistive
+# lower layers, and the greatest arrivals of clk_div4 were on such
+# leaves.
+proc split_wide_leaves {limit_um} {
+    set block [ord::get_db_block]
+    set limit [expr {round($limit_um * [$block getDbUnitsPerMicron])}]
+    set added 0
+    set split 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [net_driver $net]
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+        set sinks {}
+        set xs {}
+        set ys {}
+        set registers 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            if {[is_register [$iterm getInst]]} { incr registers }
+            set box [$iterm getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            lappend sinks [list $iterm $x $y]
+            lappend xs $x
+            lappend ys $y
+        }
+        if {$registers == 0 || $registers != [llength $sinks]} continue
+        set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {$width + $height <= $limit} continue
+        set longer [expr {max($width, $height)}]
+        set shorter [expr {min($width, $height)}]
+        set length [expr {max($limit - $shorter, $limit / 2)}]
+        set groups [expr {min([llength $sinks], int(ceil(double($longer) / $length)))}]
+        if {$groups < 2} continue
+
+        # Groups of equal count along the longer side
+        set axis [expr {$width >= $height ? 1 : 2}]
+        set sinks [lsort -integer -index $axis $sinks]
+        set size [expr {int(ceil(double([llength $sinks]) / $groups))}]
+        set parts {}
+        for {set i 0} {$i < [llength $sinks]} {incr i $size} {
+            lappend parts [lrange $sinks $i [expr {$i + $size - 1}]]
+        }
+        lassign [$driver getLocation] dx dy
+        set centres {}
+        set keep 0
+        set best 1e18
+        foreach part $parts {
+            set cx 0
+            set cy 0
+            foreach sink $part {
+                incr cx [lindex $sink 1]
+                incr cy [lindex $sink 2]
+            }
+            set cx [expr {$cx / [llength $part]}]
+            set cy [expr {$cy / [llength $part]}]
+            set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
+            if {$distance < $best} {
+                set best $distance
+                set keep [llength $centres]
+            }
+            lappend centres [list $cx $cy]
+        }
+
+        # A buffer for every group but the driver's
+        set input [[$driver findITerm A] getNet]
+        set master [$driver getMaster]
+        for {set index 0} {$index < [llength $parts]} {incr index} {
+            if {$index == $keep} continue
+            set inst [odb::dbInst_create $block $master "[$driver getName]_split$index"]
+            set group_net [odb::dbNet_create $block "[$net getName]_split$index"]
+            $group_net setSigType CLOCK
+            lassign [lindex $centres $index] cx cy
+            $inst setLocation [expr {$cx - [$master getWidth] / 2}] $cy
+            $inst setPlacementStatus PLACED
+            [$inst findITerm A] connect $input
+            [$inst findITerm Y] connect $group_net
+            foreach sink [lindex $parts $index] {
+                set iterm [lindex $sink 0]
+                $iterm disconnect
+                $iterm connect $group_net
+            }
+            incr added
+        }
+        incr split
+        puts [format "leaf split: %s, %d registers over %.1f x %.1f um, %d groups" \
+            [$net getName] [llength $sinks] [expr {$width / 1000.0}] [expr {$height / 1000.0}] [llength $parts]]
+    }
+    puts "Leaves split: $split, buffers added: $added"
 }
 
 # ======================================================================

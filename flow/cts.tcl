@@ -170,6 +170,12 @@ foreach {iterm net} $macro_clocks {
     incr macro_buffers
 }
 puts "Macro clock buffers: $macro_buffers"
+
+# ======================================================================
+# Leaf width
+# ======================================================================
+
+split_wide_leaves $clock_leaf_limit_um
 detailed_placement
 global_connect
 

@@ -33,10 +33,12 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+# Capacitance and slew on the extracted wires, then timing
 if {$corner eq "SS"} {
+    repair_design
     repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 }
-repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $setup_margin_ps
+repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin $setup_margin_ps
 
 # Cells that the repair left alone are locked while the new and resized
 # ones are legalized. In route-3's FF pass, legalizing 34 hold buffers

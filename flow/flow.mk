@@ -14,7 +14,7 @@ FLOW_SOURCES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(o
 export FLOW_SOURCES
 
 FLOW_STAMPS   := $(FLOW_RESULTS)/stamps
-FLOW_COMMON   := flow/settings.tcl flow/common.tcl
+FLOW_COMMON   := flow/settings.tcl flow/common.tcl flow/gate_libs.py
 FLOW_OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 
 .PHONY: synth floorplan pdn place dplace repair scan cts hold grt drt eco gds check-floorplan
@@ -48,7 +48,7 @@ $(FLOW_STAMPS)/$(1).sha: FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call flow_stamp,synth,$(FLOW_SOURCES) flow/synth.tcl flow/settings.tcl))
+$(eval $(call flow_stamp,synth,$(FLOW_SOURCES) flow/synth.tcl flow/settings.tcl flow/gate_libs.py))
 $(eval $(call flow_stamp,floorplan,flow/floorplan.tcl flow/pin_order.cfg $(FLOW_COMMON)))
 $(eval $(call flow_stamp,pdn,flow/pdn.tcl $(FLOW_COMMON)))
 $(eval $(call flow_stamp,place,flow/place.tcl constraints/func.sdc $(FLOW_COMMON)))

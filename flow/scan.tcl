@@ -188,11 +188,13 @@ puts "scan chains: $chain_count, $flop_count flops, $shortest to $longest a chai
 # Buffering and legalization
 # ======================================================================
 
-# The chain nets are new, so they get their electrical repair here. As at
-# detailed placement, scan_en is freed from its case analysis.
+# The chain nets are new, so they get their electrical repair here.
+# scan_en and test_mode are freed from their case analysis, because a
+# constant net is left unbuffered and route-4 had slews up to 1.86 ns at
+# the clock gates' SE pins.
 global_connect
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 global_connect
 detailed_placement

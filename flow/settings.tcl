@@ -38,9 +38,21 @@ proc corner_libs {corner vts} {
             set date [expr {$group eq "INVBUF" ? "220122" : "211120"}]
             lappend files $dir/asap7sc7p5t_${group}_${tag}VT_${corner}_nldm_${date}.lib.gz
         }
-        lappend files $dir/asap7sc7p5t_SEQ_${tag}VT_${corner}_nldm_220123.lib
+        lappend files [gate_lib asap7sc7p5t_SEQ_${tag}VT_${corner}_nldm_220123.lib]
     }
     return $files
+}
+
+# Sequential Liberty as sign-off times the clock gates, written once
+# into a folder named after the generator's content
+proc gate_lib {name} {
+    set script $::flow_dir/gate_libs.py
+    set digest [string range [lindex [exec sha256sum $script] 0] 0 11]
+    set dir $::results/liberty/$digest
+    if {![file exists $dir/$name]} {
+        exec python3 $script $::platform/lib/NLDM $dir $name
+    }
+    return $dir/$name
 }
 
 set macro_lib   $platform/lib/NLDM/$macro_name.lib

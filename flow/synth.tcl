@@ -19,6 +19,21 @@ read_slang -D SYNTHESIS --keep-hierarchy --ignore-assertions --top $design {*}$s
 setattr -unset init
 hierarchy -check -top $design
 
+# Arrays become flops one word per entry before synthesis can widen
+# them, so that each flop keeps the name of its RTL entry and the RTL
+# comparison pairs it by name.
+yosys proc
+flatten
+memory_collect
+memory_map
+opt_clean
+
+# A flop's output net has many names after flattening, and the cleanup
+# keeps the first in alphabetical order, often a port of the parent
+# (align_loss_count for u_deskew_control.loss_count_q). Marking the
+# register variables makes the cleanup keep those instead.
+setattr -set rtl_register 1 {t:$*dff*} {%co:+[Q]} {w:*} %i
+
 # ======================================================================
 # Generic synthesis
 # ======================================================================
