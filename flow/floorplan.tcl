@@ -100,8 +100,19 @@ set area [expr {($cell_area + $macro_area + $taps * $tap_area) / $utilization}]
 set height [expr {sqrt($area / $aspect_ratio)}]
 set height [expr {round($height / 2.16) * 2.16}]
 set width [expr {round($area / $height / 0.432) * 0.432}]
-puts [format "cells %.1f um2, macros %.1f um2, about %d taps, outline %.3f x %.3f um" \
+puts [format "cells %.1f um2, macros %.1f um2, about %d taps, sized outline %.3f x %.3f um" \
     $cell_area $macro_area [expr {round($taps)}] $width $height]
+
+# The outline was frozen with the RTL, so the sized one only has to stay
+# within a site and a row of it
+set frozen_width  272.160
+set frozen_height 136.080
+if {abs($width - $frozen_width) > 0.432 + 1e-6 || abs($height - $frozen_height) > 2.16 + 1e-6} {
+    utl::error FLW 44 "sized outline $width x $height um is off the frozen $frozen_width x $frozen_height um"
+}
+set width  $frozen_width
+set height $frozen_height
+puts [format "outline %.3f x %.3f um" $width $height]
 
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site $site_name
 source $platform/openRoad/make_tracks.tcl
