@@ -51,6 +51,38 @@ opt -purge
 splitnets
 yosys rename -wire -move-to-cell t:\$_*DFF* t:\$_*DLATCH* t:\$_SR*
 
+# A flop named exactly as a port bit makes the SPEF reader take the
+# port net's nodes (mac_control[4]:90) for pins of the flop. Such flops
+# keep the cell type as a suffix, as Yosys names flops that drive a port.
+proc selected {pattern} {
+    set file $::results/selection.lst
+    tee -q -o $file select -list $pattern
+    set names {}
+    foreach line [split [read [set channel [open $file]]] \n] {
+        if {$line ne ""} { lappend names [lindex [split $line /] end] }
+    }
+    close $channel
+    file delete $file
+    return $names
+}
+set outputs [selected o:*]
+tee -q -o $results/selection.lst stat
+set channel [open $results/selection.lst]
+set types [lsort -unique [regexp -all -inline {\$_[A-Z0-9]*DFF[A-Z0-9]*_[A-Z0-9]*_} [read $channel]]]
+close $channel
+set renamed 0
+yosys cd $design
+foreach type $types {
+    foreach cell [selected t:$type] {
+        if {[regexp {^\\?([^\[]+)\[[0-9]+\]$} $cell -> base] && $base in $outputs} {
+            yosys rename "\\[string trimleft $cell \\]" "\\[string trimleft $cell \\]$type"
+            incr renamed
+        }
+    }
+}
+yosys cd ..
+puts "Flops renamed apart from their port: $renamed"
+
 # ======================================================================
 # Mapping
 # ======================================================================
