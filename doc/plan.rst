@@ -459,6 +459,15 @@ across the lane clock gates. The clk_div2 and clk_div4 spreads fell
 from 80.2 and 95.4 ps (route-2) to 62.0 and 68.6 ps after repair on the
 placement estimate (route-4).
 
+The tree builder clusters up to 40 registers within 60 um, which on the
+resistive lower layers still left leaves too wide. In route-4 a BUFx16f
+leaf of 40 registers over 72 x 24 um had 187.6 ps of clock slew at TT
+against 60 ps, and the latest clk_div2 and clk_div4 registers were on
+such leaves. After the tree, every leaf whose registers span more than
+50 um in half perimeter is therefore split along its longer side. Each
+group gets a buffer of the leaf driver's cell at its centre, fed from
+the driver's input, so the number of levels stays the same.
+
 5.3 Phase signal
 ----------------
 
@@ -742,7 +751,12 @@ The outline is sized from the cells and macros at 46% utilization with
 a width of twice the height. The core area is the sum of cell, tap and
 macro area over 0.46. The height is rounded to 2.16 um (eight rows and
 45 M4 tracks) and the width to 0.432 um (eight sites and nine M5
-tracks). The figures are listed below.
+tracks). The outline was frozen with the RTL at 272.160 x 136.080 um.
+The floorplan stage still sizes the outline and stops if the sized one
+is more than a site or a row away from the frozen one, which the
+netlist of commit 8a0e500 came within (271.728 um, one site narrower,
+at 45.92% utilization). The figures of the frozen outline are listed
+below.
 
 =============================== =====================================
 Quantity                        Value (flow fbe922a)
