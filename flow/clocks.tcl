@@ -20,8 +20,10 @@ set clock_leaf_limit_um     50
 set clock_root_gate_size   ICGx5
 set clock_gate_size        ICGx3
 set hold_margin_ps         5
-# Shift runs at 100 MHz, so its hold repair can take a wider margin
-# against the routed wires. The ECO's margin covers the difference
+# Shift runs at 100 MHz, so its hold repair at SS can take a wider
+# margin against the routed wires. At FF the same margin put a hold
+# buffer on nearly every scan path in route-6 (14,759 buffers), so FF
+# keeps the common margin. The ECO's margin covers the difference
 # between its extraction and sign-off's on the wires it reroutes, where
 # route-4 ended 5.0 ps short at FF.
 set shift_hold_margin_ps   20

@@ -25,7 +25,7 @@ report_clocks_slack "Hold at $corner in $mode before repair" min
 if {$corner eq "SS" && $mode eq "func"} {
     repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 }
-set margin [expr {$mode eq "shift" ? $shift_hold_margin_ps : $hold_margin_ps}]
+set margin [expr {$mode eq "shift" && $corner eq "SS" ? $shift_hold_margin_ps : $hold_margin_ps}]
 repair_timing -hold -hold_margin $margin -setup_margin $setup_margin_ps
 global_connect
 detailed_placement
