@@ -172,3 +172,23 @@ is not edited by hand.
      - n/a
      - n/a
      - ci-4.rst
+   * - route-6
+     - 67935d2 (RTL 38bcccc)
+     - detailed route (in progress at landing)
+     - -7.0 after global route (clk_core, 1 endpoint)
+     - -7.0
+     - -77.6 at SS after global route (clk_div4, 37 endpoints)
+     - 572
+     - see route-6.rst
+     - 15,499 synthesized
+     - route-6.rst
+   * - ci-5
+     - d71965e
+     - CI on a clean clone, passed in 2,474 s beside the route-6 routing
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci-5.rst

@@ -23,6 +23,15 @@ commit 11d05da; the sign-off figures from the runs of section 8
 (configuration of 1e633f6) and section 9 (configuration of afb1ed9) of
 runs/route-4.rst. Run records are in runs/.
 
+Run route-6 (runs/route-6.rst) rebuilds the same RTL with the flow of
+commit 67935d2, which answers route-4's misses: register names that the
+RTL comparison pairs, flops no longer named as their port bit (the
+cause of the parasitics, power and IR drop stops, which had been taken
+for a fault of the command), shift-mode hold timed as sign-off times it,
+test_mode buffered and wide clock leaves split. It has reached detailed
+routing; its figures in this README are marked route-6. The bench fix
+of commit 43cfa34 removed the gate simulation's only miss.
+
 ## Targets and results
 
 | Target | Limit | Result | Source |
@@ -47,13 +56,13 @@ runs/route-4.rst. Run records are in runs/.
 | Detailed route | no violation | none, in the route and in both ECO reroutes | route-4 |
 | DRC, LVS, routing | the kit's deck; every pin on its net | pass (DRC on 79 of 392 windows; LVS traced metal to cell pins) | route-4 sign-off |
 | Equivalence, synthesized to final netlist | proved | pass | route-4 sign-off |
-| Final netlist against the RTL | proved | 963 of 16,603 registers differ | route-4 sign-off |
-| Gate simulation | every run passes | 6 of 24 items; the RTL fails the same way from random starts | route-4 sign-off |
+| Final netlist against the RTL | proved | 963 of 16,603 registers differ (route-6 netlist at the floorplan: 554 of 16,996) | route-4 sign-off, route-6 |
+| Gate simulation | every run passes | 24 of 24 items on route-6's synthesized and floorplanned netlists with the bench of 43cfa34 (route-4: 6 of 24) | route-6 |
 | Crossings | every crossing listed | pass, with the entries of bbba112 | route-4 sign-off, second run |
 | Scan chains | 16, balanced, shift through each | 16 chains of 1,045 or 1,046 flops; shift check passes on final.v | route-4 |
 | Four-state simulation, no unknown control output | none after reset | RTL and final netlist pass | route-4 |
 | Keep-out, pin sides, macros, layers | floorplan rules | 17 of 18 items pass on the final database (utilization judged on the placed one) | route-4 |
-| Power, IR drop | see the specification | not measured: sign-off's power run stops on the SPEF's port nodes | route-4 sign-off |
+| Power, IR drop | see the specification | not measured: sign-off's power run stopped on the SPEF's port nodes, from flops named as their port bit (renamed in 8a0e500) | route-4 sign-off |
 
 ## Closed and open
 
@@ -67,16 +76,17 @@ Closed:
 - A final database and GDS (route-4), and `signoff run signoff/pcs_rx.toml --record` in full on it (runs/signoff.csv, written by that run): lock, design, bench, mutants, coverage, size, structure, crossings, equiv, placement, macros, grid, routing, DRC, LVS, corners, sdc, constrained, exceptions and goals pass all their items; gatesim, rtl, power, ir, parasitics, slack, clocks and electrical are open.
 - Hand-off views written from route-4's final database and checked (`make views check-views`).
 - Crossing entries for the register-ring handshakes and the resets; the crossings check passes on route-4's netlist.
+- Gate simulation: the bench's transmitter model left its BIP state at power-up values, which added one expected BIP error from random and all-ones starts (fixed in 43cfa34); sign-off's gatesim check passes all 24 items on route-6's synthesized and floorplanned netlists.
 - Own checks on route-4's final database: scan shift through all 16 chains, SLVT share, floorplan check (17 of 18 items; utilization on the placed database), four-state simulation of the final netlist, and the clock report at SS and FF (after commit 11d05da: before it, the report timed a routed database without its extracted wires). Each own check was seen to fail once on a bad input in an earlier session.
 
 Open (each stands in signoff/pending with its figure and cause):
 
-- Gate simulation fails on both netlists, and the RTL bench fails the same way when started from random or all-ones state: the RTL or the bench's BIP count depends on the power-up state.
-- The final netlist differs from the RTL in 963 register next states (rtl check), though it is equivalent to the synthesized netlist.
-- Hold: -5.0 ps at FF in the func mode (2 endpoints); -198.1 ps at SS in the shift mode across the ring_clk handshake, which the ECO does not repair.
-- Clock slew up to 187.6 ps at TT on wide tree leaves. Splitting them after routing (route-5) made hold worse and was dropped.
-- Slew on the unbuffered test_mode and scan_en nets (1.86 ns at SS), and 2 to 4 outputs over their capacitance limit.
-- tool: sign-off's parasitics, power and IR checks read 1,160 port nets as partly unannotated (SPEF node mac_control[4]:90 not found), so no power or IR figure exists; no own check stands in yet.
+- The final netlist differs from the RTL in register next states: 963 of 16,603 on route-4, 554 of 16,996 on route-6's netlist at the floorplan. The arrays now pair by name; 64 of the 89 unpartnered RTL registers are marker payload bits that synthesis merged into their twins in the BIP check.
+- Hold: -5.0 ps at FF in the func mode (2 endpoints); -198.1 ps at SS in the shift mode across the ring_clk handshake. The flow did not time those paths (the kit's conditional clock gate arcs); route-6 repairs them before routing.
+- Clock slew up to 187.6 ps at TT on wide tree leaves. Splitting them after routing (route-5) made hold worse and was dropped; route-6 splits them after the tree.
+- Slew on the unbuffered test_mode and scan_en nets (1.86 ns at SS), and 2 to 4 outputs over their capacitance limit; route-6 buffers test_mode at the scan stage and runs repair_design in the ECO.
+- Parasitics, power and IR drop: sign-off's checks read 1,160 port nets as partly unannotated (SPEF node mac_control[4]:90 not found), so no power or IR figure exists. The cause is the project's: the flop driving each such port had the port bit's own name. The fix (8a0e500) is not yet confirmed on a routed database.
+- Route-6's shift hold pass at FF put 14,759 hold buffers on scan paths (20 ps margin at FF, fixed in 2d88f64), and its global route ended with 572 overflow.
 - Skew on extracted wires: 94.9 and 122.8 ps within clk_div2 and clk_div4, up to 124.0 ps at the crossing pairs, and port registers up to 52.3 ps from their clock's mean, all from the same wide leaves. Insertion means meet their targets. Global route overflow is 44 against 0.
 - The Liberty views have no arcs for the mac_ outputs, and the abstract obstructs the keep-out square (integration notes, section 7). The FF corner has no absolute insertion target.
 
