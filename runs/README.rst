@@ -174,12 +174,12 @@ is not edited by hand.
      - ci-4.rst
    * - route-6
      - 67935d2 (RTL 38bcccc)
-     - detailed route (in progress at landing)
+     - detailed route, 9 violations after pass 20; ECO not finished at landing
      - -7.0 after global route (clk_core, 1 endpoint)
      - -7.0
      - -77.6 at SS after global route (clk_div4, 37 endpoints)
      - 572
-     - see route-6.rst
+     - 9 router violations
      - 15,499 synthesized
      - route-6.rst
    * - ci-5

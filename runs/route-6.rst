@@ -81,10 +81,16 @@ regions.
 4. Detailed route
 =================
 
-Violations after each pass, from the stage log, up to the landing of
-this record (route-4 reached 0 after pass 13):
+Detailed routing stopped after pass 20, in 8,668 s, with 9 violations
+left (route-4: 0 after pass 13, in 5,742 s). Violations after each
+pass, from the stage log:
 
-    52,735  17,293  17,057  3,060  1,107  529  392  315  273  215  134
+    52,735  17,293  17,057  3,060  1,107  529  392  315  273  215
+    134  111  106  104  90  37  36  36  10  10  9
 
-The route, the ECO stage and the sign-off run on its final database
-had not finished when this record landed.
+Eight are metal spacing on M1 and M3 and one an end-of-line keep-out
+on M4, all within about 5 um of the east edge of lane 5's odd macro
+(near x = 179 um, y = 55 to 63 um). Their cause was not examined. The
+ECO stage started on this database; it and
+the sign-off run on its final database had not finished when this
+record landed.

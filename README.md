@@ -28,8 +28,9 @@ commit 67935d2, which answers route-4's misses: register names that the
 RTL comparison pairs, flops no longer named as their port bit (the
 cause of the parasitics, power and IR drop stops, which had been taken
 for a fault of the command), shift-mode hold timed as sign-off times it,
-test_mode buffered and wide clock leaves split. It has reached detailed
-routing; its figures in this README are marked route-6. The bench fix
+test_mode buffered and wide clock leaves split. Its detailed route
+ended with 9 violations and its ECO had not finished at landing; its
+figures in this README are marked route-6. The bench fix
 of commit 43cfa34 removed the gate simulation's only miss.
 
 ## Targets and results
