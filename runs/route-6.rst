@@ -78,7 +78,34 @@ hold -77.6 ps (clk_div4, 37 endpoints), -70.8 ps (clk_div2, 29) and
 no hold path missed, so the misses come from the routes of congested
 regions.
 
-4. Detailed route
+4. Function checks on the new netlists
+======================================
+
+Two sign-off runs with --only judged the new netlists before routing,
+each in an out folder of its own:
+
+================================ ==========================================
+Run                              Result
+================================ ==========================================
+bench, RTL, bench of 43cfa34     pass, 17 of 17 items, 183 s
+rtl and gatesim, -D results on   gatesim 24 of 24 items pass (the item
+route-6's synth.v and            that failed was the stale pending row,
+floorplan.odb (synthesis of      since removed); rtl open: 554 of 16,996
+8a0e500)                         next states differ, 89 RTL registers
+                                 without partner, in 1,801 s
+================================ ==========================================
+
+The gate simulation's netlist at the floorplan has no scan chains and
+no tree, so the final netlist's gate simulation is still to run. Of the
+89 registers without a partner, 64 are the marker payload bits
+g_lane[*].u_lane.marker_lock_fsm.payload[31:24], which synthesis merged
+with bip.marker_bip, loaded from the same block bits on the same clock.
+Synthesis with -keepdc on every optimization, tried in a scratch build
+and not committed, kept all 17,082 registers apart, but its 398 um2 of
+extra cells sized the outline at 273.888 x 138.240 um, off the frozen
+one, and the floorplan stopped.
+
+5. Detailed route
 =================
 
 Detailed routing stopped after pass 20, in 8,668 s, with 9 violations
@@ -94,3 +121,8 @@ on M4, all within about 5 um of the east edge of lane 5's odd macro
 ECO stage started on this database; it and
 the sign-off run on its final database had not finished when this
 record landed.
+
+.. image:: route-6/route.png
+
+The picture shows route-6's routed database before the ECO, supplies
+hidden (flow/image.tcl, scaled to 800 pixels).

@@ -30,8 +30,12 @@ cause of the parasitics, power and IR drop stops, which had been taken
 for a fault of the command), shift-mode hold timed as sign-off times it,
 test_mode buffered and wide clock leaves split. Its detailed route
 ended with 9 violations and its ECO had not finished at landing; its
-figures in this README are marked route-6. The bench fix
-of commit 43cfa34 removed the gate simulation's only miss.
+figures in this README are marked route-6. Its stage figures come from
+the build logs of that flow, and its gatesim and rtl figures from
+`signoff run --only` on its synthesized and floorplanned netlists
+(synthesis of commit 8a0e500, runs/route-6.rst, section 4). The bench
+fix of commit 43cfa34 removed the gate simulation's only miss. The
+routed picture of route-6 is runs/route-6/route.png.
 
 ## Targets and results
 
