@@ -174,7 +174,7 @@ is not edited by hand.
      - ci-4.rst
    * - route-6
      - 67935d2 (RTL 38bcccc)
-     - detailed route, 9 violations after pass 20; ECO not finished at landing
+     - detailed route, 9 violations after pass 20; ECO stopped in its first extraction to land
      - -7.0 after global route (clk_core, 1 endpoint)
      - -7.0
      - -77.6 at SS after global route (clk_div4, 37 endpoints)

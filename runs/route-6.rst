@@ -118,9 +118,9 @@ pass, from the stage log:
 Eight are metal spacing on M1 and M3 and one an end-of-line keep-out
 on M4, all within about 5 um of the east edge of lane 5's odd macro
 (near x = 179 um, y = 55 to 63 um). Their cause was not examined. The
-ECO stage started on this database; it and
-the sign-off run on its final database had not finished when this
-record landed.
+ECO stage started on this database and was stopped in its first
+extraction, to land, so route-6 has no final database, GDS or sign-off
+run.
 
 .. image:: route-6/route.png
 

@@ -29,7 +29,8 @@ RTL comparison pairs, flops no longer named as their port bit (the
 cause of the parasitics, power and IR drop stops, which had been taken
 for a fault of the command), shift-mode hold timed as sign-off times it,
 test_mode buffered and wide clock leaves split. Its detailed route
-ended with 9 violations and its ECO had not finished at landing; its
+ended with 9 violations and its ECO was stopped to land, so it has no
+final database; its
 figures in this README are marked route-6. Its stage figures come from
 the build logs of that flow, and its gatesim and rtl figures from
 `signoff run --only` on its synthesized and floorplanned netlists
