@@ -184,7 +184,7 @@ is not edited by hand.
      - route-6.rst
    * - ci-5
      - d71965e
-     - CI on a clean clone, passed in 2,474 s beside the route-6 routing
+     - CI on clean clones: d71965e passed in 2,474 s beside the route-6 routing; 38a4127 passed in 1,907 s
      - n/a
      - n/a
      - n/a

@@ -24,3 +24,8 @@ It exited 0 after 2,474 s. The log's summary lines:
 The lock check was not applicable, since the clone has no lock folder
 beside it. The time is over the 20 minutes aimed at because the cores
 were shared with the routing run, as in ci-4.
+
+A second clean clone, of commit 38a4127, was run the same way and
+exited 0 after 1,907 s with the same summary lines (the routing run was
+stopped during it). The commits after 38a4127 change only records and
+the README.
