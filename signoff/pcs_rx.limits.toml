@@ -3,7 +3,8 @@
 kind = "block"
 kit  = "asap7"
 
-# Planned 49,000 placed cells, with room for synthesis settings
+# Planned 49,000 placed cells at first; the first synthesis gave about
+# 90,000, which this bar still holds
 cells = 98000
 
 [limits]
@@ -95,3 +96,8 @@ min    = 206.25
 [[goal]]
 figure = "bench_latency_cycles"
 max    = 40
+
+# Outline frozen with the RTL: 272.160 x 136.080 um at 46% utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 37036
