@@ -6,7 +6,8 @@ The plan was read against the requirements in independent passes that
 worked concrete cases through it, and a second pass added five cases
 (S1 to S5). The clock structure was changed after run grt-1, so that the
 divided clocks are gated from the clk_core root, and that change was
-read in the same way (C1 to C3). Each finding below names its failing
+read in the same way (C1 to C3). C5 and C6 came from the clock report
+and the sign-off RTL comparison of later runs. Each finding below names its failing
 case, its severity, the
 fix that the specification now carries and the bench run or flow run
 that covers it. Bench runs are named by their +test value.
@@ -192,3 +193,24 @@ The findings and their coverage are listed in the table below.
        the divided reset synchronizers release after clk_core's.
      - four-state simulation (RTL and netlist); reset_cycles checks one
        phase against the release over every reset
+   * - C5
+     - The insertion windows of 350 +/- 25 ps and 420 +/- 25 ps let both
+       families arrive after the wrappers and the MAC, although their
+       insertions are caps. Route-6's tree aimed clk_core at 360 ps and
+       gave a mean of 354.5 ps.
+     - serious
+     - Each window lies at or below its cap (325 to 350 ps and 395 to
+       420 ps, SS means). The flow aims at 345 and 400 ps and stops
+       when a padded mean leaves its window.
+     - clock report at SS, which fails a mean outside its window
+       (route-7)
+   * - C6
+     - The BIP check kept its own copy of the marker's BIP field, the
+       same byte that the marker lock registers in its payload on the
+       same edge. Synthesis merged the two, and the sign-off RTL
+       comparison then found 64 registers without a partner.
+     - minor
+     - The BIP check reads the field from the marker lock's payload
+       register and holds no copy.
+     - bench, mutants and coverage (all passing on the change), rtl
+       comparison on route-7's netlist

@@ -10,13 +10,15 @@ module bip_check (
     input  logic        block_valid,
     input  logic        marker_slot,
     input  logic        marker_good,
+    // BIP-8 field of the block before, as the marker lock registers it
+    // in its payload; the check keeps no copy of its own
+    input  logic [7:0]  marker_bip,
     output logic [15:0] bip_error_count
 );
 
     logic [7:0] parity;
     logic [7:0] block_parity;
     logic       parity_valid;
-    logic [7:0] marker_bip;
     logic [7:0] accumulated;
     logic       bip_error;
 
@@ -34,7 +36,6 @@ module bip_check (
 
     always_ff @(posedge clk_div2) begin
         block_parity <= parity;
-        marker_bip <= block[33:26];
     end
 
     always_ff @(posedge clk_div2) begin

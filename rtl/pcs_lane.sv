@@ -132,6 +132,7 @@ module pcs_lane (
         .block_valid     (compare_valid),
         .marker_slot     (marker_slot),
         .marker_good     (marker_good),
+        .marker_bip      (payload[31:24]),
         .bip_error_count (div2_bip_error_count)
     );
 
