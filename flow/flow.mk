@@ -18,7 +18,7 @@ FLOW_COMMON   := flow/settings.tcl flow/common.tcl flow/gate_libs.py
 FLOW_OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 
 .PHONY: synth floorplan pdn place dplace repair scan cts hold grt drt eco gds check-floorplan
-.PHONY: scan-check clock-report flow-image FORCE
+.PHONY: scan-check clock-report flow-image unit-image FORCE
 
 synth:     $(FLOW_RESULTS)/synth.v
 floorplan: $(FLOW_RESULTS)/floorplan.odb
@@ -160,6 +160,12 @@ flow-image: $(FLOW_RESULTS)/repair.odb
 	$(call flow_run,env FLOW_ODB=$(FLOW_RESULTS)/repair.odb QT_QPA_PLATFORM=offscreen $(FLOW_OPENROAD) flow/image.tcl,image)
 	convert $(FLOW_RESULTS)/placed_full.png -resize 70% -colors 16 PNG8:$(FLOW_RESULTS)/placed.png
 	@ls -l $(FLOW_RESULTS)/placed.png
+
+# Cells coloured by unit, with the macros and the keep-out, without wires
+FLOW_UNIT_ODB ?= $(FLOW_RESULTS)/final.odb
+unit-image: $(FLOW_UNIT_ODB)
+	$(call flow_run,env FLOW_ODB=$(FLOW_UNIT_ODB) FLOW_IMAGE_CSV=$(FLOW_RESULTS)/units.csv $(FLOW_OPENROAD) flow/unit_image.tcl,unit_image)
+	$(PYTHON) flow/unit_image.py $(FLOW_RESULTS)/units.csv $(FLOW_RESULTS)/units.png
 
 # Shift through every chain of the netlist written from the database
 FLOW_SCAN_NETLIST ?= $(FLOW_RESULTS)/final.v

@@ -61,16 +61,30 @@ dict for {clock pins} [::clock_arrival::latencies] {
     }
 }
 
+# Insertion windows apply to the SS means only
+set skew_limit_ps 80
+set port_limit_ps 25
+set failures {}
 puts "\nInsertion delay and skew (ps)"
-puts [format "  %-10s %7s %9s %9s %9s %9s %9s" clock pins mean least greatest skew target]
+puts [format "  %-10s %7s %9s %9s %9s %9s %9s" clock pins mean least greatest skew window]
 foreach clock {clk_core clk_div2 clk_div4 ring_clk} {
     set values [dict get $domain $clock]
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     set least [tcl::mathfunc::min {*}$values]
     set greatest [tcl::mathfunc::max {*}$values]
-    set target [expr {[dict exists $clock_targets_ps $clock] ? [dict get {clk_core 350 clk_div2 420 clk_div4 420} $clock] : "-"}]
+    set window "-"
+    if {[dict exists $clock_windows_ps $clock]} {
+        lassign [dict get $clock_windows_ps $clock] low high
+        set window "$low-$high"
+        if {$corner eq "SS" && ($mean < $low || $mean > $high)} {
+            lappend failures [format "%s mean insertion %.1f ps outside %s ps" $clock $mean $window]
+        }
+    }
+    if {$greatest - $least > $skew_limit_ps} {
+        lappend failures [format "%s skew %.1f ps over %d ps" $clock [expr {$greatest - $least}] $skew_limit_ps]
+    }
     dict set means $clock $mean
-    puts [format "  %-10s %7d %9.1f %9.1f %9.1f %9.1f %9s" $clock [llength $values] $mean $least $greatest [expr {$greatest - $least}] $target]
+    puts [format "  %-10s %7d %9.1f %9.1f %9.1f %9.1f %9s" $clock [llength $values] $mean $least $greatest [expr {$greatest - $least}] $window]
 }
 dict for {clock values} $macro_pins {
     puts [format "  %-10s %7d macro clock pins from %.1f to %.1f, %.1f to %.1f from the register mean" $clock [llength $values] \
@@ -110,8 +124,12 @@ foreach {clock side ports} {
         puts [format "  %-10s %-8s %7s" $clock $side none]
         continue
     }
-    puts [format "  %-10s %-8s %7d %9.1f %9.1f" $clock $side [llength $offsets] \
-        [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+    set earliest [tcl::mathfunc::min {*}$offsets]
+    set latest [tcl::mathfunc::max {*}$offsets]
+    puts [format "  %-10s %-8s %7d %9.1f %9.1f" $clock $side [llength $offsets] $earliest $latest]
+    if {max(-$earliest, $latest) > $port_limit_ps} {
+        lappend failures [format "%s %s registers from %.1f to %.1f ps of the mean, over %d ps" $clock $side $earliest $latest $port_limit_ps]
+    }
 }
 
 # ======================================================================
@@ -156,6 +174,26 @@ foreach from {clk_core clk_div2 clk_div4} {
             lassign {- -} low high
         }
         puts [format "  %-10s %-10s %9s %9s %7d %9s %9s" $from $to {*}$slacks [llength $skews] $low $high]
+        if {![llength $skews] && [lindex $slacks 0] ne "-"} {
+            lappend failures "$from to $to: paths without a measured register pair"
+        } elseif {[llength $skews] && max(-$low, $high) > $skew_limit_ps} {
+            lappend failures [format "%s to %s skew from %s to %s ps, over %d ps" $from $to $low $high $skew_limit_ps]
+        }
     }
 }
+
+# ======================================================================
+# Verdict
+# ======================================================================
+
+puts ""
+foreach failure $failures {
+    puts "  miss: $failure"
+}
+if {[llength $failures]} {
+    puts "CLOCK REPORT FAIL at $corner: [llength $failures] misses"
+} else {
+    puts "CLOCK REPORT PASS at $corner"
+}
 utl::teeFileEnd
+if {[llength $failures]} { exit 1 }
