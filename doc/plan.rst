@@ -451,22 +451,47 @@ taken off before the tree and joined to their lane's clk_div4 tree
 after it. Each macro's two clock pins load 50 fF, as much as about a
 hundred register clock pins. Hung on a register leaf, as in run
 route-2, they made that leaf's registers up to 50 ps late, so each macro
-now has a clock buffer of its own, of the nearest leaf buffer's size
-and fed from that leaf's branch. The few registers that the tree builder
+now has a clock buffer of its own, of the nearest leaf buffer's size.
+Fed from that leaf's branch, the macros were clocked about 20 ps after
+the lane's registers, and their 50 ps input hold took 2,093 of route-6's
+6,433 FF hold buffers. The buffer is therefore fed one level above the
+branch, which clocks the macros about one buffer earlier. Their outputs
+keep over 200 ps of hold slack at FF and their inputs over 700 ps of
+setup slack. The few registers that the tree builder
 leaves on branch nets, one or two buffers early, are moved to the
 nearest leaf below, and the tree builder keeps the number of levels even
 across the lane clock gates. The clk_div2 and clk_div4 spreads fell
 from 80.2 and 95.4 ps (route-2) to 62.0 and 68.6 ps after repair on the
 placement estimate (route-4).
 
-The tree builder clusters up to 40 registers within 60 um, which on the
-resistive lower layers still left leaves too wide. In route-4 a BUFx16f
-leaf of 40 registers over 72 x 24 um had 187.6 ps of clock slew at TT
-against 60 ps, and the latest clk_div2 and clk_div4 registers were on
-such leaves. After the tree, every leaf whose registers span more than
-50 um in half perimeter is therefore split along its longer side. Each
-group gets a buffer of the leaf driver's cell at its centre, fed from
-the driver's input, so the number of levels stays the same.
+Placement leaves the 24 lane clock gates beside their enables in the
+middle of the die, up to 90 um from their registers (route-6), so each
+lane hung on a long tree of its own below its gate. The three gates of
+each lane are therefore placed side by side at the centre of the lane's
+registers before the tree is built. The trunks from the roots to the
+gates are then built alike for the three clocks, and only short trees
+lie below the gates. Gating the divided clocks from clk_core in each
+lane, so that the pairs share the whole trunk, would need a change to
+clock_reset and the divided clocks' definitions, and is not done.
+
+The tree is built and padded on an estimate of the clock wires. On
+route-4's final database the M5 estimate read every clock 6 to 10 ps
+early against extraction, with the branch nets routed 16% longer than
+their pin boxes. An M4 estimate brings each clock's mean within 8 ps of
+extraction (run clock-cal-1), and the flow uses it. The per-pin scatter
+of 8 to 14 ps at the last branch level remains, with every model.
+
+Leaves are sized for 50 ps of clock slew at TT on extracted wires, 10 ps
+under the limit. With 40 registers, route-4's wires allow a half
+perimeter of 20 um on a BUFx8 driver, 30 um on BUFx12 and 50 um on
+BUFx16f (run clock-cal-1). The tree builder clusters up to 40 registers
+within 40 um. After the tree, a leaf driver whose registers span more
+than its cell allows is sized up to BUFx16f, and a leaf wider than
+50 um is split along its longer side. Each group gets a buffer of the
+leaf driver's cell at its centre, fed from the driver's input, so the
+number of levels stays the same. In route-4, before either step, a
+BUFx16f leaf of 40 registers over 72 x 24 um had 187.6 ps of clock slew
+at TT.
 
 5.3 Phase signal
 ----------------
@@ -486,16 +511,17 @@ no such rule.
 5.4 Tree targets
 ----------------
 
-The targets of the clock tree are listed below. The insertion targets
-are two-sided because the PMA wrappers and the MAC are clocked from the
-same root at these insertions.
+The targets of the clock tree are listed below. The insertion figures
+are caps, because the PMA wrappers and the MAC are clocked from the same
+root at these insertions and a later block clock would eat into their
+port budgets. Each window therefore lies at or below its cap.
 
 ==================================== ======================================
 Target                               Value
 ==================================== ======================================
-Insertion of clk_core                350 ps +/- 25 ps at SS
-Insertion of clk_div2 and clk_div4   420 ps +/- 25 ps at SS, from the
-                                     clk_core pin, root gate included
+Insertion of clk_core                325 ps to 350 ps, mean at SS
+Insertion of clk_div2 and clk_div4   395 ps to 420 ps, mean at SS, from
+                                     the clk_core pin, root gate included
 Skew within each domain              at most 80 ps
 Skew at each crossing register pair  at most 80 ps
 Port registers against their clock's within 25 ps at SS and FF
@@ -503,15 +529,15 @@ mean arrival
 ==================================== ======================================
 
 Sign-off holds port registers within 50 ps (5% of clk_core) of their
-clock's mean. The 25 ps window and the 25 ps insertion tolerance share
-that 50 ps, so a port register lies within 50 ps of the edge that the
-wrappers and the MAC use. The nominal insertions differ by 70 ps,
-which would leave only 10 ps of the 80 ps crossing target for the
-spread of both trees. The flow therefore aims clk_core at 360 ps and the
-divided clocks at 405 ps, inside each window towards the other, which
-leaves 35 ps for the spread. The divided trees start one root gate
-after clk_core and otherwise match its tree, so the offset comes from
-that gate and from padding at the roots.
+clock's mean, and the plan keeps half of that for the registers' own
+spread. The windows keep the two families at least 45 ps apart, which
+counts against the 80 ps crossing target. The flow aims clk_core at
+345 ps and the divided clocks at 400 ps, each near the end of its window
+towards the other, with room for the padding step of about 6 ps. That
+leaves 25 ps of the crossing target for the spread of both trees. The
+divided trees start one root gate after clk_core and otherwise match
+its tree, so the offset comes from that gate and from padding at the
+roots. The clock report fails a mean outside its window.
 
 The FF corner has no absolute insertion target. The wrappers and the
 MAC are clocked through cells of the same kit on the same root, so

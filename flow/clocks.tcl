@@ -6,7 +6,9 @@
 # Settings
 # ======================================================================
 
-set clock_rc_layer         M5
+# Route-4's extracted clock arrivals agreed best with an M4 estimate
+# (means within 8 ps), M5 read its branch nets short by 6 to 10 ps
+set clock_rc_layer         M4
 # Clock cells are SLVT, because the insertion targets leave no room for
 # the LVT tree. They are under 2% of the cells.
 set clock_vt               SL
@@ -15,8 +17,11 @@ set clock_buffers          [list BUFx8_ASAP7_75t_$clock_vt BUFx12_ASAP7_75t_$clo
 set clock_pad_buffer       BUFx4_ASAP7_75t_$clock_vt
 set clock_pad_sizes        {BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f}
 set clock_cluster_size     40
-set clock_cluster_diameter 60
+set clock_cluster_diameter 40
 set clock_leaf_limit_um     50
+# Widest leaf, half perimeter in um, that keeps 50 ps of clock slew at TT
+# on route-4's extracted wires for 40 registers on each driver
+set clock_leaf_span_um     [dict create BUFx8 20 BUFx12 30 BUFx16f 50]
 set clock_root_gate_size   ICGx5
 set clock_gate_size        ICGx3
 set hold_margin_ps         5
@@ -29,11 +34,18 @@ set hold_margin_ps         5
 set shift_hold_margin_ps   20
 set eco_hold_margin_ps     10
 
-# The wrappers and the MAC sit at 350 ps and 420 ps on the same root, so
-# the targets are two-sided, within 25 ps at SS. clk_core aims 10 ps
-# above 350 and the divided clocks 15 ps below 420, which leaves the
-# crossing pairs 45 ps of offset within their 80 ps.
-set clock_targets_ps [dict create clk_core 360 clk_div2 405 clk_div4 405]
+# Expected hold buffers a pass. In route-6 functional FF took 6,433:
+# 2,093 on macro inputs, 1,911 on clk_div2 to clk_div4 paths in the lane
+# pairing, 1,380 on clk_core to divided-clock paths and 1,011 on scan
+# inputs, which are timed in this mode too.
+set hold_buffer_limits [dict create func,FF 7500 func,SS 500 shift,SS 1000 shift,FF 1000]
+
+# The wrappers and the MAC sit at 350 ps and 420 ps on the same root, and
+# these are caps. Each window lies at or below its cap, and each target
+# sits near the end of its window towards the other family, to keep the
+# offset at the crossing pairs small.
+set clock_windows_ps [dict create clk_core {325 350} clk_div2 {395 420} clk_div4 {395 420}]
+set clock_targets_ps [dict create clk_core 345 clk_div2 400 clk_div4 400]
 set clock_roots [list \
     clk_core u_clock_reset.u_core_mux.u_cell \
     clk_div2 u_clock_reset.u_div2_root_gate.u_cell \
@@ -134,9 +146,11 @@ proc nearest_leaf {net iterm} {
 # leaves.
 proc split_wide_leaves {limit_um} {
     set block [ord::get_db_block]
-    set limit [expr {round($limit_um * [$block getDbUnitsPerMicron])}]
+    set micron [$block getDbUnitsPerMicron]
+    set limit [expr {round($limit_um * $micron)}]
     set added 0
     set split 0
+    set upsized 0
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK"} continue
         set driver [net_driver $net]
@@ -158,6 +172,11 @@ proc split_wide_leaves {limit_um} {
         if {$registers == 0 || $registers != [llength $sinks]} continue
         set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
         set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set drive [lindex [split [[$driver getMaster] getName] _] 0]
+        if {[dict exists $::clock_leaf_span_um $drive] && $width + $height > [dict get $::clock_leaf_span_um $drive] * $micron} {
+            swap_size $driver BUFx16f
+            incr upsized
+        }
         if {$width + $height <= $limit} continue
         set longer [expr {max($width, $height)}]
         set shorter [expr {min($width, $height)}]
@@ -218,6 +237,7 @@ proc split_wide_leaves {limit_um} {
         puts [format "leaf split: %s, %d registers over %.1f x %.1f um, %d groups" \
             [$net getName] [llength $sinks] [expr {$width / 1000.0}] [expr {$height / 1000.0}] [llength $parts]]
     }
+    puts "Leaf drivers sized up for their span: $upsized"
     puts "Leaves split: $split, buffers added: $added"
 }
 
@@ -314,7 +334,8 @@ proc pad_root {clock root_cell target} {
         set mean [clock_mean_ps $clock]
         puts [format "  %s: last pad %s, mean arrival %.1f ps" $clock $best_size $mean]
     }
-    if {abs($mean - $target) > 20} {
-        utl::warn FLW 40 [format "%s arrives at %.1f ps, against its target of %d ps" $clock $mean $target]
+    lassign [dict get $::clock_windows_ps $clock] low high
+    if {$mean < $low || $mean > $high} {
+        utl::error FLW 40 [format "%s arrives at %.1f ps, outside its window of %d to %d ps" $clock $mean $low $high]
     }
 }

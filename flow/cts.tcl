@@ -43,6 +43,39 @@ foreach cell $root_gates {
     $gate setLocation [expr {$root_x + $offset}] $root_y
     incr offset 2160
 }
+# Placement leaves the lane gates beside their enables at the middle of
+# the die, up to 90 um from their registers, so each whole lane hangs
+# on a long tree of its own below the gate. Each lane's three gates go
+# side by side at the centre of the lane's registers instead: the trunks
+# to them are then built alike, and only short trees lie below them.
+for {set lane 0} {$lane < 8} {incr lane} {
+    set gates {}
+    set sum_x 0
+    set sum_y 0
+    set sinks 0
+    foreach clock {core div2 div4} {
+        set gate [$block findInst "u_clock_reset.g_lane\\\[$lane\\\].u_${clock}_gate.u_cell"]
+        if {$gate eq "NULL"} {
+            utl::error FLW 47 "no $clock clock gate for lane $lane"
+        }
+        lappend gates $gate
+        foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lassign [[$iterm getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+            incr sinks
+        }
+    }
+    set x [expr {$sum_x / $sinks}]
+    set y [expr {$sum_y / $sinks}]
+    foreach gate $gates {
+        $gate setLocation $x $y
+        incr x 2160
+    }
+    puts [format "lane %d clock gates at (%.1f, %.1f) um, %d registers" $lane [expr {$sum_x / $sinks / 1e3}] [expr {$y / 1e3}] $sinks]
+}
+
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match ICGx1_* $master] && [$inst getName] ni $root_gates} {
@@ -130,8 +163,12 @@ puts "Registers moved from branch nets to leaves: $moved"
 # ======================================================================
 
 # Each macro takes both clock pins, 50 fF, from a buffer of its own,
-# the size of the nearest register leaf's buffer and fed from the same
-# branch, so that the registers of that leaf are not slowed by it.
+# the size of the nearest register leaf's buffer, so that the registers
+# of that leaf are not slowed by it. The buffer is fed one level above
+# the leaf's branch. Fed from the branch itself, the macros were clocked
+# about 20 ps after their lane's registers in route-6, and their 50 ps
+# input hold took 2,093 of the 6,433 FF hold buffers. Their outputs had
+# over 200 ps of hold slack and their inputs over 700 ps of setup slack.
 set macro_buffers 0
 foreach {iterm net} $macro_clocks {
     set inst [$iterm getInst]
@@ -151,6 +188,10 @@ foreach {iterm net} $macro_clocks {
         $iterm connect $leaf
         dict set macro_nets [$inst getName] $leaf
         continue
+    }
+    set upper [net_driver $branch]
+    if {$upper ne "" && [string match BUF* [[$upper getMaster] getName]]} {
+        set branch [[$upper findITerm A] getNet]
     }
     set name [$inst getName]
     regsub -all {[^A-Za-z0-9_]} $name _ tag

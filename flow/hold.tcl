@@ -26,7 +26,17 @@ if {$corner eq "SS" && $mode eq "func"} {
     repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 }
 set margin [expr {$mode eq "shift" && $corner eq "SS" ? $shift_hold_margin_ps : $hold_margin_ps}]
+set cells_before [llength [[ord::get_db_block] getInsts]]
 repair_timing -hold -hold_margin $margin -setup_margin $setup_margin_ps
+
+# A pass that adds far more buffers than its expected count has met a
+# cause that buffers should not mend, so the run stops for it to be found
+set added [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]
+set limit [dict get $hold_buffer_limits $mode,$corner]
+puts "Hold buffers added in $mode mode at $corner: $added (limit $limit)"
+if {$added > $limit} {
+    utl::error FLW 46 "$added hold buffers in $mode mode at $corner, over the limit of $limit"
+}
 global_connect
 detailed_placement
 check_placement -verbose
