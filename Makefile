@@ -23,6 +23,7 @@ include model/model.mk
 include model/murphi/murphi.mk
 include flow/views.mk
 include scripts/checks.mk
+include tb/divided_clock.mk
 
 # ======================================================================
 # Function checks
@@ -35,7 +36,7 @@ ci-bench:
 # CI entry point
 # ======================================================================
 
-test: check-model check-fourstate ci-bench place check-floorplan early
+test: check-model check-fourstate check-divclk check-divclk-bad ci-bench place check-floorplan early
 
 # The early check reads the placed database after scan stitching, since
 # the scan_out bounds of func.sdc match paths only once chains exist
@@ -52,7 +53,7 @@ early: scan
 # of them did.
 signoff: gds views
 	$(MAKE) -k signoff-run scan-check clock-report check-floorplan-routed \
-	    check-slvt check-fourstate check-fourstate-final
+	    check-slvt check-fourstate check-fourstate-final check-divclk-netlist
 
 signoff-run:
 	$(SIGNOFF) run signoff/pcs_rx.toml

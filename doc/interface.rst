@@ -51,11 +51,13 @@ of each chain, so in functional operation it has no defined value.
 clk_div2 and clk_div4 are made inside the block from clk_core. Their
 rising edges coincide with a rising edge of clk_core, and every rising
 edge of clk_div4 coincides with a rising edge of clk_div2. While rst_n
-is low, clk_div2 and clk_div4 rise on every clk_core edge. After rst_n
-rises, both rise together on the fourth clk_core rising edge and then on
-every second and every fourth edge, so their phase against the release
-is the same after every reset, the power-up reset included. No cycle of
-either is shorter than 2 ns after the last reset edge. ring_clk is
+is low, and on the first two clk_core rising edges after it rises, while
+the block's reset synchronizer still holds its reset, clk_div2 and
+clk_div4 rise on every clk_core edge. Neither rises on the third edge.
+Both rise together on the fourth edge and then on every second and
+every fourth edge, so their phase against the release is the same after
+every reset, the power-up reset included. No cycle of either is shorter
+than 2 ns after the second edge. ring_clk is
 asynchronous to clk_core.
 
 The block's clock insertion delay is a two-sided target, so that its

@@ -430,8 +430,11 @@ would rise: clk_div2 is enabled by the inverse of div2_q, clk_div4 when
 div2_q and div4_q are both 0. The divided clocks are therefore clk_core
 pulses of 500 ps, every second and every fourth, and their rising edges
 are clk_core rising edges delayed only by the gate. After every reset
-the first rising edges of clk_div2 and clk_div4 fall on the same
-clk_core edge, the fourth after rst_n rises. A divided clock taken from a divider flop would start a
+both divided clocks also rise on the first two clk_core edges after
+rst_n rises, because the reset synchronizer holds rst_core and the open
+gates for those two edges. Neither rises on the third, and their first
+regular rising edges fall on the same clk_core edge, the fourth after
+rst_n rises. A divided clock taken from a divider flop would start a
 clock-to-output delay, an inverter and a multiplexer behind clk_core,
 which put the divided trees 90 to 115 ps above the clk_core tree (run
 grt-1). No register uses a falling edge, so the short high phase costs
