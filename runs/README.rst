@@ -192,3 +192,33 @@ is not edited by hand.
      - n/a
      - n/a
      - ci-5.rst
+   * - clock-cal-1
+     - 21107c9
+     - clock wire estimate against extraction on route-4's final database: M4 means within 8 ps (M5 6 to 10 ps early); leaf spans for 50 ps slew at TT
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - clock-cal-1.rst
+   * - divclk-1
+     - ee3ce91
+     - divided clock testbench on clock_reset and route-4's final netlist: passes once the specification states the two edges held by the reset synchronizer; bad divider caught
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - divclk-1.rst
+   * - power-1
+     - 637efa0
+     - sign-off parasitics, power and IR drop on route-6's routed database: SPEF read in full, 65.66 mW at TT, IR drop 1.09% VDD and 1.02% VSS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - power-1.rst
