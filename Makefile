@@ -6,6 +6,7 @@ SHELL    := /bin/bash
 THREADS  ?= 8
 PYTHON   ?= python3
 SIGNOFF  ?= signoff
+SIGNOFF_JOBS ?= 8
 BUILD    := build
 
 export THREADS
@@ -30,7 +31,7 @@ include tb/divided_clock.mk
 # ======================================================================
 
 ci-bench:
-	$(SIGNOFF) run signoff/pcs_rx.toml --only lock,design,bench,mutants,coverage
+	$(SIGNOFF) run signoff/pcs_rx.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-bench --only lock,design,bench,mutants,coverage
 
 # ======================================================================
 # CI entry point
@@ -41,7 +42,7 @@ test: check-model check-fourstate check-divclk check-divclk-bad ci-bench place c
 # The early check reads the placed database after scan stitching, since
 # the scan_out bounds of func.sdc match paths only once chains exist
 early: scan
-	$(SIGNOFF) run signoff/pcs_rx.toml --early $(FLOW_RESULTS)/scan.odb
+	$(SIGNOFF) run signoff/pcs_rx.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early --early $(FLOW_RESULTS)/scan.odb
 
 # ======================================================================
 # Sign-off

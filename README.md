@@ -110,11 +110,13 @@ from the 89,837 cells that this RTL synthesizes to.
 
 The test command, which CI runs through `.ci/run`, is
 
-    make test
+    make -j3 test
 
 It runs the reference model's self-check, the four-state simulation of
-the RTL in Icarus, `signoff run signoff/pcs_rx.toml --only
-lock,design,bench,mutants,coverage`, the flow through global placement,
+the RTL in Icarus, the divided clock testbench on the RTL and on a bad
+divider, `signoff run signoff/pcs_rx.toml --only
+lock,design,bench,mutants,coverage` beside synthesis and placement, the
+flow through global placement,
 the floorplan check, and, after placed repair and scan stitching, the
 sign-off early check on that placed database.
 
