@@ -25,6 +25,7 @@ include model/murphi/murphi.mk
 include flow/views.mk
 include scripts/checks.mk
 include tb/divided_clock.mk
+include scripts/crossing.mk
 
 # ======================================================================
 # Function checks
@@ -53,8 +54,8 @@ early: scan
 # Each check runs even when another fails, and the target fails if any
 # of them did.
 signoff: gds views
-	$(MAKE) -k signoff-run scan-check clock-report check-floorplan-routed \
-	    check-slvt check-fourstate check-fourstate-final check-divclk-netlist
+	$(MAKE) -k signoff-run scan-check clock-report crossing-report crossing-report-test \
+	    check-floorplan-routed check-slvt check-fourstate check-fourstate-final check-divclk-netlist
 
 signoff-run:
 	$(SIGNOFF) run signoff/pcs_rx.toml

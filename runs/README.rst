@@ -193,7 +193,7 @@ is not edited by hand.
      - n/a
      - ci-5.rst
    * - clock-cal-1
-     - 21107c9
+     - ee3ce91
      - clock wire estimate against extraction on route-4's final database: M4 means within 8 ps (M5 6 to 10 ps early); leaf spans for 50 ps slew at TT
      - n/a
      - n/a
@@ -222,3 +222,13 @@ is not edited by hand.
      - n/a
      - n/a
      - power-1.rst
+   * - crossing-1
+     - 96a2f09
+     - crossing report on route-4's final database, extracted wires: every direction timed, nothing cut; FAIL on skew (clk_core to clk_div2 +124.0 ps SS, +102.8 ps FF); bad SDC caught
+     - n/a
+     - n/a
+     - +2.6 at FF (clk_div2 to clk_div4)
+     - n/a
+     - n/a
+     - n/a
+     - crossing-1.rst
