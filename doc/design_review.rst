@@ -6,7 +6,7 @@ The plan was read against the requirements in independent passes that
 worked concrete cases through it, and a second pass added five cases
 (S1 to S5). The clock structure was changed after run grt-1, so that the
 divided clocks are gated from the clk_core root, and that change was
-read in the same way (C1 to C3). C5 and C6 came from the clock report
+read in the same way (C1 to C3). C5 to C7 came from the clock report
 and the sign-off RTL comparison of later runs. Each finding below names its failing
 case, its severity, the
 fix that the specification now carries and the bench run or flow run
@@ -214,3 +214,19 @@ The findings and their coverage are listed in the table below.
        register and holds no copy.
      - bench, mutants and coverage (all passing on the change), rtl
        comparison on route-7's netlist
+   * - C7
+     - The deskew control held the same value in more than one register:
+       the port starts and lane 1's port against the lane layout, the
+       port status bits against the alignment state and cause registers,
+       and port 0's round count against lane 0's. Synthesis merged each
+       pair, so the sign-off RTL comparison found 25 registers without a
+       partner and 426 next states that differ.
+     - minor
+     - Each value is held once. The port starts and lane 0 and 1 ports are
+       taken from the layout register, the port status is formed from
+       the state, cause and a size register, and port 0's history reads
+       lane 0's round count. An unbounded equivalence proof of the
+       module against its previous version passed, and failed on a
+       patched copy.
+     - bench, mutants and coverage (all passing on the change), rtl
+       comparison on the synthesized and floorplanned netlist

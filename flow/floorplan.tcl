@@ -103,11 +103,13 @@ set width [expr {round($area / $height / 0.432) * 0.432}]
 puts [format "cells %.1f um2, macros %.1f um2, about %d taps, sized outline %.3f x %.3f um" \
     $cell_area $macro_area [expr {round($taps)}] $width $height]
 
-# The outline was frozen with the RTL, so the sized one only has to stay
-# within a site and a row of it
+# The outline was frozen with the RTL. A sized outline up to a site and
+# a row larger still fits it, and a smaller one fits it at a lower
+# utilization, which the floorplan check holds within a point of the
+# target.
 set frozen_width  272.160
 set frozen_height 136.080
-if {abs($width - $frozen_width) > 0.432 + 1e-6 || abs($height - $frozen_height) > 2.16 + 1e-6} {
+if {$width - $frozen_width > 0.432 + 1e-6 || $height - $frozen_height > 2.16 + 1e-6} {
     utl::error FLW 44 "sized outline $width x $height um is off the frozen $frozen_width x $frozen_height um"
 }
 set width  $frozen_width

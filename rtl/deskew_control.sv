@@ -141,7 +141,7 @@ module deskew_control (
   logic [4:0]  second_target_q [8];
   logic [7:0]  first_block_q;
   logic [7:0]  swap_q;
-  logic [1:0]  port_rounds_q [8];
+  logic [1:0]  port_rounds_q [1:7];
   logic [4:0]  history_target_q [8];
   logic [7:0]  starts_q;
 
@@ -160,8 +160,10 @@ module deskew_control (
   logic [7:0]  starts;
   logic [63:0] lanes_now;
   logic [2:0]  lane_port [8];
+  logic [2:0]  lane_port_q [2:7];
   logic [3:0]  port_size [8];
   logic [7:0]  size_ok;
+  logic [7:0]  size_bad_q;
   logic [7:0]  port_changed;
 
   assign starts_new = port_start | 8'h01;
@@ -187,13 +189,28 @@ module deskew_control (
   end
 
   always_ff @(posedge clk_div4) begin
-    starts    <= starts_new;
     lanes_now <= lanes_new;
     period_q  <= marker_period;
+    for (int index = 2; index < 8; index++) begin
+      lane_port_q[index] <= lane_port_new[index];
+    end
     for (int index = 0; index < 8; index++) begin
-      lane_port[index] <= lane_port_new[index];
       port_size[index] <= port_size_new[index];
       size_ok[index]   <= (port_size_new[index] == 4'd1) | (port_size_new[index] == 4'd2) | (port_size_new[index] == 4'd4) | (port_size_new[index] == 4'd8);
+    end
+  end
+
+  // Lane p starts a port exactly when it is a lane of port p, and lane 1
+  // belongs to port 1 or port 0, so these bits are taken from lanes_now
+  // rather than held in flops of their own.
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      starts[lane] = lanes_now[9 * lane];
+    end
+    lane_port[0] = 3'd0;
+    lane_port[1] = {2'b00, lanes_now[9]};
+    for (int lane = 2; lane < 8; lane++) begin
+      lane_port[lane] = lane_port_q[lane];
     end
   end
 
@@ -518,7 +535,14 @@ module deskew_control (
       end
     end
 
-    for (int port = 0; port < 8; port++) begin
+    // lane 0 always leads port 0, so its rounds are the port's
+    for (int slot = 0; slot < 16; slot++) begin
+      if (HISTORY_POSSIBLE[slot]) begin
+        history_next[slot] = (lane_rounds_q[0] != 2'd0) & (history_target_q[0] == 5'(slot));
+      end
+    end
+
+    for (int port = 1; port < 8; port++) begin
       for (int slot = 0; slot < 16; slot++) begin
         if (HISTORY_POSSIBLE[16 * port + slot]) begin
           history_next[16 * port + slot] = (port_rounds_q[port] != 2'd0) & (history_target_q[port] == 5'(slot));
@@ -544,7 +568,7 @@ module deskew_control (
       first_slot       <= 8'h01;
       history_select   <= '0;
       lane_aligned     <= '0;
-      port_status      <= '0;
+      size_bad_q       <= '0;
       for (int index = 0; index < 8; index++) begin
         state_q[index]       <= IDLE;
         timer_q[index]       <= '0;
@@ -553,6 +577,8 @@ module deskew_control (
         occupancy_q[index]   <= '0;
         skew_q[index]        <= '0;
         lane_rounds_q[index] <= '0;
+      end
+      for (int index = 1; index < 8; index++) begin
         port_rounds_q[index] <= '0;
       end
     end else begin
@@ -571,7 +597,6 @@ module deskew_control (
         occupancy_q[index]   <= occupancy_next[index];
         skew_q[index]        <= skew_next[index];
         lane_rounds_q[index] <= lane_rounds[index];
-        port_rounds_q[index] <= rounds[index];
         first_block_q[index] <= first_read[lane_port[index]] & (identity[index] == 3'd0);
 
         // counters
@@ -587,7 +612,11 @@ module deskew_control (
 
         // status
         lane_aligned[index] <= port_aligned_next[lane_port[index]];
-        port_status[8 * index +: 8] <= starts[index] ? {cause_next[index], 2'b00, ~size_ok[index], port_aligned_next[index]} : 8'h00;
+        size_bad_q[index]   <= starts[index] & ~size_ok[index];
+      end
+
+      for (int index = 1; index < 8; index++) begin
+        port_rounds_q[index] <= rounds[index];
       end
     end
   end
@@ -616,6 +645,10 @@ module deskew_control (
       slot_enable[2 * index + 1] = lane_aligned[index];
       lane_skew[8 * index +: 8]  = {1'b0, skew_q[index]};
       align_loss_count[16 * index +: 16] = loss_count_q[index];
+
+      // cause_q and state_q already hold what a port status register
+      // would, and a copy would be merged away by synthesis
+      port_status[8 * index +: 8] = {cause_q[index], 2'b00, size_bad_q[index], state_q[index] == ALIGNED};
     end
   end
 
