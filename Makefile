@@ -55,7 +55,7 @@ early: scan
 # of them did.
 signoff: gds views
 	$(MAKE) -k signoff-run scan-check clock-report crossing-report crossing-report-test \
-	    check-floorplan-routed check-slvt check-fourstate check-fourstate-final check-divclk-netlist
+	    check-views check-floorplan-routed check-slvt check-fourstate check-fourstate-final check-divclk-netlist
 
 signoff-run:
 	$(SIGNOFF) run signoff/pcs_rx.toml

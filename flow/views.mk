@@ -88,11 +88,12 @@ $(VIEWS_DIR)/pin_order.cfg: flow/pin_order.cfg
 # ======================================================================
 
 # The abstract and netlists against the database, each SPEF against
-# the netlist, the three timing models against each other, and the
-# copies against their sources
+# the netlist, each timing model against flat timing of the block at its
+# corner, and the copies against their sources. Flat timing runs in a
+# session of its own corner, as the models are written.
 check-views: views
 	$(call flow_run,env VIEWS_STEP=check_layout $(VIEWS_OPENROAD),views_check_layout)
-	@grep -E "^(abstract|netlist):" $(FLOW_RESULTS)/logs/views_check_layout.log
+	@grep -E "^(abstract|netlist|keep-out):" $(FLOW_RESULTS)/logs/views_check_layout.log
 ifeq ($(VIEWS_PARASITICS),spef)
 	@for corner in $(VIEWS_CORNERS); do \
 	    if ! env VIEWS_STEP=check_spef VIEWS_CORNER=$$corner $(VIEWS_OPENROAD) > $(FLOW_RESULTS)/logs/views_check_spef_$$corner.log 2>&1; then \
@@ -101,8 +102,14 @@ ifeq ($(VIEWS_PARASITICS),spef)
 	    grep "^parasitics:" $(FLOW_RESULTS)/logs/views_check_spef_$$corner.log; \
 	done
 endif
+	@for corner in $(VIEWS_CORNERS); do \
+	    if ! env VIEWS_STEP=flat VIEWS_CORNER=$$corner $(VIEWS_OPENROAD) > $(FLOW_RESULTS)/logs/views_flat_$$corner.log 2>&1; then \
+	        tail -20 $(FLOW_RESULTS)/logs/views_flat_$$corner.log; echo "views_flat_$$corner failed"; exit 1; \
+	    fi; \
+	    grep "^flat:" $(FLOW_RESULTS)/logs/views_flat_$$corner.log; \
+	done
 	$(call flow_run,env VIEWS_STEP=check_liberty $(VIEWS_OPENROAD),views_check_liberty)
-	@sed -n '/^arc (ps)/,$$p' $(FLOW_RESULTS)/logs/views_check_liberty.log
+	@sed -n '/^SS: model against flat/,$$p' $(FLOW_RESULTS)/logs/views_check_liberty.log
 	cmp constraints/func.sdc $(VIEWS_DIR)/func.sdc
 	cmp constraints/shift.sdc $(VIEWS_DIR)/shift.sdc
 	cmp flow/pin_order.cfg $(VIEWS_DIR)/pin_order.cfg

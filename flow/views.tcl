@@ -51,6 +51,34 @@ set spef_mismatch {^.*(?:net \S+ not found|pin \S+:[^0-9\s]\S* not found).*$}
 # included. Those two are the chip's over the whole block, so their
 # obstructions are dropped here, in this session only, before the
 # abstract is written. The supply pins are the M7 straps from pdn.tcl.
+#
+# write_abstract_lef covers the whole outline on every layer it finds
+# in use, the keep-out square included. Its obstructions are cut to the
+# outline and the square is cut out of them afterwards, because the chip
+# places its process and thermal monitor in that square.
+proc box_minus {box hole} {
+    lassign $box x1 y1 x2 y2
+    lassign $hole hx1 hy1 hx2 hy2
+    if {$hx1 >= $x2 || $hx2 <= $x1 || $hy1 >= $y2 || $hy2 <= $y1} {
+        return [list $box]
+    }
+    set parts {}
+    if {$y1 < $hy1} { lappend parts [list $x1 $y1 $x2 $hy1] }
+    if {$hy2 < $y2} { lappend parts [list $x1 $hy2 $x2 $y2] }
+    set low [expr {max($y1, $hy1)}]
+    set high [expr {min($y2, $hy2)}]
+    if {$x1 < $hx1} { lappend parts [list $x1 $low $hx1 $high] }
+    if {$hx2 < $x2} { lappend parts [list $hx2 $low $x2 $high] }
+    return $parts
+}
+
+proc overlaps {box hole} {
+    lassign $hole x1 y1 x2 y2
+    expr {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1}
+}
+
+set keepout_box [list 0.0 0.0 $keepout_size $keepout_size]
+
 if {$step eq "lef"} {
     open_stage $odb
     set block [ord::get_db_block]
@@ -61,7 +89,40 @@ if {$step eq "lef"} {
             odb::dbObstruction_destroy $obstruction
         }
     }
-    write_abstract_lef -bloat_occupied_layers $views/$design.lef
+    set written $work/${design}_bloated.lef
+    write_abstract_lef -bloat_occupied_layers $written
+
+    # Obstructions clipped to the outline, less the keep-out
+    set die [$block getDieArea]
+    set outline [list 0.0 0.0 [um [$die xMax]] [um [$die yMax]]]
+    set file [open $written]
+    set lines [split [read $file] \n]
+    close $file
+    set text {}
+    set in_obs 0
+    set rects 0
+    foreach line $lines {
+        if {[regexp {^\s*OBS\s*$} $line]} {
+            set in_obs 1
+        } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+            set in_obs 0
+        } elseif {$in_obs && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;\s*$} $line -> indent x1 y1 x2 y2]} {
+            lassign $outline ox1 oy1 ox2 oy2
+            set box [list [expr {max($x1, $ox1)}] [expr {max($y1, $oy1)}] [expr {min($x2, $ox2)}] [expr {min($y2, $oy2)}]]
+            foreach part [box_minus $box $keepout_box] {
+                lappend text [format "%sRECT  %.3f %.3f %.3f %.3f ;" $indent {*}$part]
+                incr rects
+            }
+            continue
+        } elseif {$in_obs && ![regexp {^\s*LAYER\s+\S+\s*;\s*$} $line]} {
+            utl::error FLW 76 "unexpected obstruction statement in $written: $line"
+        }
+        lappend text $line
+    }
+    set file [open $views/$design.lef w]
+    puts -nonewline $file [join $text \n]
+    close $file
+    puts "abstract: $rects obstruction rectangles, the $keepout_size um keep-out square left out"
 }
 
 # ======================================================================
@@ -99,33 +160,168 @@ if {$step eq "spef"} {
 }
 
 # ======================================================================
+# Constraints and arcs of the timing models
+# ======================================================================
+
+# The model and the flat timing that checks it read func.sdc without
+# its input drivers and port budgets. write_timing_model counts a
+# driver into every arc, about 25 ps on the clock port, and it sets its
+# own port delays. The budgets also need delays with a reference pin,
+# which OpenSTA cannot replace later.
+proc boundary_free_sdc {} {
+    set file [open $::func_sdc]
+    set text [read $file]
+    close $file
+    foreach pattern {
+        {^set_driving_cell .*$}
+        {^set_(input|output)_delay .*$}
+        {^set \S+ \[at_mean_arrival .*$}
+    } {
+        if {![regsub -all -line $pattern $text "" text]} {
+            utl::error FLW 77 "$::func_sdc has no line like $pattern"
+        }
+    }
+    return $text
+}
+
+proc write_sdc_text {path header text} {
+    set file [open $path w]
+    puts $file "# $header, written by flow/views.tcl\n"
+    puts -nonewline $file $text
+    close $file
+}
+
+# Arcs relate only to clock pins of the model. write_timing_model takes
+# the pins of each clock, and for clk_div2 and clk_div4 those are the
+# root gate outputs, which are no ports, so the mac_ slots got no arc.
+# The model SDC therefore puts both divided clocks on the clk_core port,
+# with their period and the 500 ps high phase, and each propagates
+# through the clock mux and its own root gate alone. Its latency to the
+# slot registers is then the whole path from the clk_core pin, which is
+# what OpenSTA gives the generated clock, and the arc lands on clk_core.
+proc divided_on_port {text} {
+    if {![regexp -line {^create_clock -name clk_core -period (\S+) } $text -> period]} {
+        utl::error FLW 78 "no clk_core clock in $::func_sdc"
+    }
+    set gates {}
+    foreach {line name edges root} [regexp -all -inline -line \
+            {^create_generated_clock -name (\S+) -source \[get_ports clk_core\] -master_clock clk_core -edges \{1 2 (\d+)\} \$(\S+)$} $text] {
+        set divided [expr {($edges - 1) * $period / 2}]
+        set high [expr {$period / 2}]
+        set text [string map [list $line "create_clock -name $name -period $divided -waveform {0 $high} -add \[get_ports clk_core\]"] $text]
+        dict set gates $name $root
+    }
+    if {[lsort [dict keys $gates]] ne {clk_div2 clk_div4}} {
+        utl::error FLW 79 "expected the generated clocks clk_div2 and clk_div4, found [dict keys $gates]"
+    }
+
+    # Each clock stops where the others' trees begin
+    set core_net [clock_root_net [dict get $::clock_roots clk_core]]
+    set gate_cells [lrange [dict values $::clock_roots] 1 end]
+    set core_loads {}
+    foreach iterm [$core_net getITerms] {
+        if {[$iterm isOutputSignal] || [[$iterm getInst] getName] in $gate_cells} continue
+        lappend core_loads [$iterm getName]
+    }
+    append text "\n# Divided clocks on the clk_core port, each on its own tree\n"
+    append text "set_sense -type clock -stop_propagation -clocks {clk_div2 clk_div4} \[get_pins {$core_loads}\]\n"
+    foreach {name other} {clk_div2 clk_div4 clk_div4 clk_div2} {
+        set cell [dict get $::clock_roots $name]
+        append text "set_sense -type clock -stop_propagation -clocks {clk_core $other} \[get_pins {$cell/GCLK}\]\n"
+    }
+    return $text
+}
+
+proc read_corner_spef {} {
+    set spef $::views/${::design}_$::corner.spef
+    run_quiet $::spef_mismatch [list read_spef $spef]
+    puts "parasitics: $spef"
+}
+
+# Ports of each clock in the flat block. In the models the mac_ slots
+# are timed from the clk_core pin.
+set port_clocks {
+    clk_core in  {pma_data[*] pma_valid[*]}
+    clk_core out {mac_strobe}
+    clk_div4 out {mac_data[*] mac_control[*] mac_valid[*]}
+    ring_clk in  {ring_in_data[*] ring_in_frame}
+    ring_clk out {ring_out_data[*] ring_out_frame}
+}
+
+# Worst arcs of every port against its clock from zero port delays,
+# in ps: setup and hold of inputs as a model gives them, and clock to
+# output. Every port must have its arcs, and only from its own clock.
+# Clock to output is the data arrival from the launching edge at 0,
+# not the period less the slack, because the required time of an
+# output on a generated clock holds that clock's source latency.
+proc port_arcs {groups {scene ""}} {
+    set scenes [expr {$scene eq "" ? {} : [list -scenes $scene]}]
+    set arcs {}
+    set problems {}
+    foreach {clock direction patterns} $groups {
+        set ports [get_ports $patterns]
+        set period [get_property [get_clocks $clock] period]
+        if {$direction eq "out"} {
+            set_output_delay 0 -clock $clock $ports
+            set found {}
+            foreach path [find_timing_paths -to $ports -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 1e9 {*}$scenes] {
+                set port [get_full_name [get_property $path endpoint]]
+                set launch [get_name [get_property $path startpoint_clock]]
+                if {$launch ne $clock} {
+                    lappend problems "$port: launched by $launch, not $clock"
+                    continue
+                }
+                set arrivals [lmap point [get_property $path points] { get_property $point arrival }]
+                dict set arcs "$port output" [tcl::mathfunc::max {*}$arrivals]
+                dict set found $port 1
+            }
+            foreach port $ports {
+                if {![dict exists $found [get_full_name $port]]} { lappend problems "[get_full_name $port]: no path from $clock" }
+            }
+            continue
+        }
+        set_input_delay 0 -clock $clock $ports
+        foreach object $ports {
+            set port [get_full_name $object]
+            foreach {side kind} {max setup min hold} {
+                set worst ""
+                foreach path [find_timing_paths -from $object -path_delay $side -slack_max 1e9 {*}$scenes] {
+                    set capture [get_name [get_property $path endpoint_clock]]
+                    if {$capture ne $clock} {
+                        lappend problems "$port: $kind at $capture, not $clock"
+                        continue
+                    }
+                    set slack [get_property $path slack]
+                    if {$worst eq "" || $slack < $worst} { set worst $slack }
+                }
+                if {$worst eq ""} {
+                    lappend problems "$port: no $kind path to $clock"
+                    continue
+                }
+                dict set arcs "$port $kind" [expr {$side eq "max" ? $period - $worst : -$worst}]
+            }
+        }
+    }
+    return [list $arcs $problems]
+}
+
+# ======================================================================
 # Timing model
 # ======================================================================
 
 # One corner per session, because with several loaded the fast view
-# takes the slow corner's clock-to-output. write_timing_model counts the
-# input driver into every arc, so the model is written from func.sdc
-# without set_driving_cell.
+# takes the slow corner's clock-to-output
 if {$step eq "liberty"} {
     open_stage $odb $corner
     set ::clock_tree_built 1
-    set file [open $func_sdc]
-    set text [read $file]
-    close $file
-    regsub -all -line {^set_driving_cell .*$} $text "" text
-    set model_sdc $work/func_model.sdc
-    set file [open $model_sdc w]
-    puts $file "# func.sdc without input drivers, written by flow/views.tcl\n"
-    puts -nonewline $file $text
-    close $file
+    set model_sdc $work/func_model_$corner.sdc
+    write_sdc_text $model_sdc "func.sdc without drivers or budgets, divided clocks on clk_core" [divided_on_port [boundary_free_sdc]]
     read_constraints $model_sdc
 
     # The SPEF goes in after the loads of the SDC. Trials on an unrouted
     # database take estimated wires instead.
     if {$::env(VIEWS_PARASITICS) eq "spef"} {
-        set spef $views/${design}_$corner.spef
-        run_quiet $spef_mismatch [list read_spef $spef]
-        puts "parasitics: $spef"
+        read_corner_spef
     } elseif {[grt::have_routes]} {
         estimate_parasitics -global_routing
         puts "parasitics: estimate from global routes, no SPEF"
@@ -135,6 +331,44 @@ if {$step eq "liberty"} {
         puts "parasitics: placement estimate, no SPEF"
     }
     write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+}
+
+# ======================================================================
+# Flat timing for the model check
+# ======================================================================
+
+# The block at one corner with its own generated clocks, without the
+# derates and uncertainties that write_timing_model leaves out too
+if {$step eq "flat"} {
+    open_stage $odb $corner
+    set ::clock_tree_built 1
+    set text [boundary_free_sdc]
+    if {![regsub -all -line {^set_timing_derate .*$} $text "" text]} {
+        utl::error FLW 80 "$func_sdc has no set_timing_derate"
+    }
+    append text "\nset_clock_uncertainty 0 \[all_clocks\]\n"
+    set flat_sdc $work/func_flat_$corner.sdc
+    write_sdc_text $flat_sdc "func.sdc without drivers, budgets, derates or uncertainty" $text
+    read_constraints $flat_sdc
+    if {$::env(VIEWS_PARASITICS) eq "spef"} {
+        read_corner_spef
+    } elseif {[grt::have_routes]} {
+        estimate_parasitics -global_routing
+    } else {
+        set_wire_rc -clock -layer $clock_rc_layer
+        estimate_parasitics -placement
+    }
+    lassign [port_arcs $port_clocks] arcs problems
+    if {[llength $problems]} {
+        puts [join [lrange $problems 0 49] \n]
+        utl::error FLW 81 "[llength $problems] ports without their arcs in the flat block"
+    }
+    set file [open $work/flat_$corner.arcs w]
+    dict for {key value} $arcs {
+        puts $file [format "%s %.2f" $key $value]
+    }
+    close $file
+    puts "flat: [dict size $arcs] arcs at $corner in $work/flat_$corner.arcs"
 }
 
 # ======================================================================
@@ -248,6 +482,78 @@ if {$step eq "check_layout"} {
     }
     puts "abstract: $signal_pins signal pins, [llength [$abstract getObstructions]] obstructions"
 
+    # Pin shapes as the layout has them
+    set moved 0
+    foreach bterm [$block getBTerms] {
+        set pin [$abstract findMTerm [$bterm getName]]
+        if {$pin eq "NULL"} continue
+        set layout {}
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend layout [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        set shapes {}
+        foreach port [$pin getMPins] {
+            foreach box [$port getGeometry] {
+                lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        if {[lsort $shapes] ne [lsort $layout]} {
+            if {$moved < 20} {
+                lappend problems "pin [$bterm getName] has shapes [lsort $shapes], the layout [lsort $layout]"
+            }
+            incr moved
+        }
+    }
+    if {$moved} {
+        lappend problems "$moved pins differ from the layout"
+    }
+    puts "abstract: pin shapes checked against the layout, $moved differ"
+
+    # Keep-out square, free in the abstract on every layer and free of
+    # cells, supply straps and pins in the layout
+    set hole [lmap value $keepout_box { expr {round($value * [$block getDbUnitsPerMicron])} }]
+    set covered {}
+    set obstructed {}
+    foreach box [$abstract getObstructions] {
+        set layer [[$box getTechLayer] getName]
+        dict set obstructed $layer 1
+        if {[overlaps $box $hole]} { dict set covered $layer 1 }
+    }
+    foreach pin [$abstract getMTerms] {
+        foreach port [$pin getMPins] {
+            foreach box [$port getGeometry] {
+                if {[overlaps $box $hole]} { lappend problems "abstract pin [$pin getName] lies in the keep-out" }
+            }
+        }
+    }
+    if {[dict size $covered]} {
+        lappend problems "the abstract obstructs the keep-out on [join [dict keys $covered] {, }]"
+    }
+    set intruders 0
+    foreach inst [$block getInsts] {
+        if {[overlaps [$inst getBBox] $hole]} { incr intruders }
+    }
+    foreach net [$block getNets] {
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[overlaps $box $hole]} { incr intruders }
+            }
+        }
+    }
+    foreach bterm [$block getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[overlaps $box $hole]} { incr intruders }
+            }
+        }
+    }
+    if {$intruders} {
+        lappend problems "$intruders cells, strap shapes or pins of the layout lie in the keep-out"
+    }
+    puts "keep-out: [format %.1f $keepout_size] um square, obstructed in the abstract on [dict size $covered] of [dict size $obstructed] layers, $intruders layout shapes in it"
+
     # Instances by master in each netlist against the database
     set logic {}
     set all {}
@@ -304,22 +610,27 @@ if {$step eq "check_spef"} {
 # Check of the timing models
 # ======================================================================
 
-# Ports that have no arc in a functional model. The mac_ slots are
-# launched by clk_div4, which is generated inside the block, and
-# write_timing_model relates arcs to clock ports only. Scan ports are
-# static in the functional mode.
-set unmodelled {mac_data mac_control mac_valid scan_in scan_out scan_en test_mode scan_clk VDD VSS}
+# Ports that have no arc in a functional model. Scan ports are static
+# in the functional mode. write_timing_model gives a clock port its
+# clock tree paths only when one clock is defined on it, and the model
+# SDC puts three on clk_core.
+set unmodelled {clk_core scan_in scan_out scan_en test_mode scan_clk VDD VSS}
+
+# Largest difference between a model's arc and flat timing of the block
+set arc_tolerance_ps 5.0
 
 # Every model has the pins of the abstract, and every other port needs an
 # arc in every model. The three models are then loaded as corners of one
-# session and timed through a small top, whose clock-to-output must fall
-# from SS to FF.
+# session and timed through a top that wires out every port, and each
+# port's worst arcs must agree with those of the flat block at the same
+# corner.
 if {$step eq "check_liberty"} {
     set corners {SS TT FF}
     set problems {}
     read_lef $tech_lef
     read_lef $views/$design.lef
-    set abstract_pins [lsort [lmap pin [[[ord::get_db] findMaster $design] getMTerms] { $pin getName }]]
+    set master [[ord::get_db] findMaster $design]
+    set abstract_pins [lsort [lmap pin [$master getMTerms] { $pin getName }]]
     foreach name $corners {
         set lib $views/${design}_$name.lib
         set file [open $lib]
@@ -349,61 +660,121 @@ if {$step eq "check_liberty"} {
         puts "liberty: ${design}_$name.lib has [dict size $arcs] pins, $bare without an arc"
     }
 
+    # Flat arcs of each corner
+    set flat {}
+    foreach name $corners {
+        set file [open $work/flat_$name.arcs]
+        foreach line [split [string trim [read $file]] \n] {
+            if {![regexp {^(\S+) (setup|hold|output) (-?[0-9.]+)$} $line -> port kind value]} {
+                utl::error FLW 82 "unreadable line in $work/flat_$name.arcs: $line"
+            }
+            dict set flat $name "$port $kind" $value
+        }
+        close $file
+    }
+
     define_corners {*}$corners
     foreach name $corners {
         read_liberty -corner $name $views/${design}_$name.lib
     }
+
+    # A top with every port of the block on a port of its own
+    set buses {}
+    set bits {}
+    foreach pin [$master getMTerms] {
+        if {[$pin getSigType] in {POWER GROUND}} continue
+        set name [$pin getName]
+        set bit ""
+        regexp {^(\w+)\[(\d+)\]$} $name -> name bit
+        dict set buses $name [string tolower [$pin getIoType]]
+        if {$bit ne ""} { dict lappend bits $name $bit }
+    }
     set top $work/check_top.v
     set file [open $top w]
-    puts $file "module check_top (clk_core, ring_clk, pma_valid, mac_strobe, ring_out_frame);"
-    puts $file "    input clk_core, ring_clk;"
-    puts $file "    input \[7:0\] pma_valid;"
-    puts $file "    output mac_strobe, ring_out_frame;"
-    puts $file "    $design u_block (.clk_core(clk_core), .ring_clk(ring_clk), .pma_valid(pma_valid),"
-    puts $file "        .mac_strobe(mac_strobe), .ring_out_frame(ring_out_frame));"
+    puts $file "// Top for the timing model check, written by flow/views.tcl"
+    puts $file "module check_top ([join [dict keys $buses] {, }]);"
+    set connections {}
+    dict for {name direction} $buses {
+        set width ""
+        if {[dict exists $bits $name]} {
+            set indices [dict get $bits $name]
+            set width "\[[tcl::mathfunc::max {*}$indices]:[tcl::mathfunc::min {*}$indices]\] "
+        }
+        puts $file "    $direction $width$name;"
+        lappend connections ".$name\($name\)"
+    }
+    puts $file "    $design u_block ([join $connections {, }]);"
     puts $file "endmodule"
     close $file
     read_verilog $top
     link_design check_top
 
-    create_clock -name clk_core -period 1000 [get_ports clk_core]
-    create_clock -name ring_clk -period 5000 [get_ports ring_clk]
-    set_input_delay 0 -clock clk_core [get_ports {pma_valid[*]}]
-    set_output_delay 0 -clock clk_core [get_ports mac_strobe]
-    set_output_delay 0 -clock ring_clk [get_ports ring_out_frame]
-
     # The arcs count from the clock pins with the tree inside the block,
     # which an ideal clock would take off again
+    create_clock -name clk_core -period 1000 [get_ports clk_core]
+    create_clock -name ring_clk -period 5000 [get_ports ring_clk]
     set_propagated_clock [all_clocks]
+    set_load 5 [all_outputs]
+    set model_clocks [string map {clk_div4 clk_core} $port_clocks]
 
-    set figures {}
-    puts [format "%-24s %8s %8s %8s" "arc (ps)" {*}$corners]
-    foreach {label side from to period} {
-        "clk_core to mac_strobe"    max {}           mac_strobe     1000
-        "ring_clk to ring_out"      max {}           ring_out_frame 5000
-        "pma_valid[0] setup"        max pma_valid[0] {}             1000
-        "pma_valid[0] hold"         min pma_valid[0] {}             0
-    } {
-        set row {}
-        foreach name $corners {
-            set ends [expr {$from ne "" ? [list -from [get_ports $from]] : [list -to [get_ports $to]]}]
-            set paths [find_timing_paths {*}$ends -path_delay $side -scenes $name]
-            if {![llength $paths]} {
-                lappend problems "$label: no path in the $name model"
-                lappend row -
+    # Worst difference of each group of arcs, model less flat
+    set groups {
+        "pma_ setup"     {pma_* setup}
+        "pma_ hold"      {pma_* hold}
+        "mac_ slots"     {mac_[dcv]* output}
+        "mac_strobe"     {mac_strobe output}
+        "ring_ setup"    {ring_in_* setup}
+        "ring_ hold"     {ring_in_* hold}
+        "ring_ outputs"  {ring_out_* output}
+    }
+    set worst_over_all 0.0
+    foreach name $corners {
+        lassign [port_arcs $model_clocks $name] model found
+        foreach problem $found { lappend problems "$name model: $problem" }
+        puts "\n$name: model against flat timing (ps)"
+        puts [format "  %-14s %6s %9s %9s %9s  %s" arcs count "flat max" "model max" "worst diff" port]
+        dict for {label rule} $groups {
+            lassign $rule pattern kind
+            set count 0
+            set worst 0.0
+            set worst_key ""
+            set flat_max ""
+            set model_max ""
+            dict for {key value} [dict get $flat $name] {
+                lassign $key port side
+                if {$side ne $kind || ![string match $pattern $port]} continue
+                incr count
+                if {$flat_max eq "" || $value > $flat_max} { set flat_max $value }
+                if {![dict exists $model $key]} {
+                    lappend problems "$name model: no $kind arc for $port"
+                    continue
+                }
+                set modelled [dict get $model $key]
+                set difference [expr {$modelled - $value}]
+                if {$model_max eq "" || $modelled > $model_max} { set model_max $modelled }
+                if {$worst_key eq "" || abs($difference) > abs($worst)} {
+                    set worst $difference
+                    set worst_key $port
+                }
+                if {abs($difference) > $arc_tolerance_ps} {
+                    lappend problems [format "%s model: %s %s %.1f ps, flat %.1f ps" $name $port $kind $modelled $value]
+                }
+            }
+            if {!$count} {
+                lappend problems "$name flat timing has no $label arcs"
                 continue
             }
-            set slack [get_property [lindex $paths 0] slack]
-            lappend row [expr {$side eq "max" ? $period - $slack : -$slack}]
+            if {$model_max eq ""} {
+                puts [format "  %-14s %6d %9.1f %9s" $label $count $flat_max -]
+                continue
+            }
+            set worst_over_all [expr {max($worst_over_all, abs($worst))}]
+            puts [format "  %-14s %6d %9.1f %9.1f %+9.1f  %s" $label $count $flat_max $model_max $worst $worst_key]
         }
-        dict set figures $label $row
-        puts [format "%-24s %8s %8s %8s" $label {*}[lmap value $row { expr {$value eq "-" ? "-" : [format %.1f $value]} }]]
-    }
-    foreach label {"clk_core to mac_strobe" "ring_clk to ring_out"} {
-        lassign [dict get $figures $label] slow typical fast
-        if {"-" in [list $slow $typical $fast]} continue
-        if {!($slow > $typical && $typical > $fast)} {
-            lappend problems "$label does not fall from SS to FF: [format {%.1f, %.1f, %.1f ps} $slow $typical $fast]"
+        dict for {key value} $model {
+            if {![dict exists $flat $name $key]} {
+                lappend problems "$name model: arc $key has no flat counterpart"
+            }
         }
     }
 
@@ -411,5 +782,5 @@ if {$step eq "check_liberty"} {
         puts [join [lrange $problems 0 49] \n]
         utl::error FLW 75 "[llength $problems] problems in the timing models"
     }
-    puts "timing models: every modelled port has arcs, SS, TT and FF in order"
+    puts [format "timing models: every modelled port has its arcs, within %.1f ps of flat timing (worst %.1f ps)" $arc_tolerance_ps $worst_over_all]
 }

@@ -232,3 +232,13 @@ is not edited by hand.
      - n/a
      - n/a
      - crossing-1.rst
+   * - views-2
+     - 58f6c17
+     - hand-off views from route-4's final database: mac_ arcs from clk_core in every model, keep-out free in the abstract; 20 output arcs up to 19.4 ps earlier than flat timing (ring_out_frame at FF)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - views-2.rst
