@@ -8,67 +8,225 @@ wrappers on its south edge, delivers up to 16 decoded blocks per
 clk_div4 cycle to the MAC on its north edge, and joins the register ring
 on its west and east edges. The behaviour at the ports is given in the
 pcs_rx Interface Specification and the implementation in the pcs_rx
-Design Plan. This note gives what a copy needs from the chip. The block
-is not signed off. The figures of its routed layout and of the sign-off
-run are kept in the run records.
+Design Plan. This note gives what a copy needs from the chip and what
+the chip receives with it.
+
+The block is not signed off. Every measured figure in this note names
+the run it comes from. The runs are listed below, and their records are
+in runs/.
+
+========== ==============================================================
+Run        Content
+========== ==============================================================
+route-4    frozen RTL of commit 38bcccc to a final database and GDS (ECO
+           flow 37db4be), with its clock report on extracted wires and
+           two full sign-off runs
+route-6    the same RTL to a routed database with the flow of commit
+           67935d2, whose detailed route left 9 violations, with its ECO
+           stopped and no final database
+power-1    sign-off's parasitics, power and IR drop checks on route-6's
+           routed database
+views-2    hand-off views of commit c842116 written from route-4's final
+           database and checked against it
+divclk-1   divided clock testbench on the RTL of clock_reset and on a flat
+           netlist of the block
+crossing-1 crossing report on route-4's final database
+========== ==============================================================
 
 1. Clocks
 =========
+
+1.1 Clock pins
+--------------
 
 The block takes the clocks below from the chip. clk_div2 and clk_div4 are
 made inside the block from clk_core, and the chip sees them only through
 mac_strobe and the timing of the mac\_ ports.
 
-========= ===== ======== ============================ =====================
-Clock     Edge  Rate     Relation                     Insertion in the block
-========= ===== ======== ============================ =====================
-clk_core  south 1.0 GHz  root, from the top PLL       350 ps +/- 25 ps
-clk_div2  none  500 MHz  made inside, edges aligned   420 ps +/- 25 ps
-clk_div4  none  250 MHz  made inside, edges aligned   420 ps +/- 25 ps
-ring_clk  west  200 MHz  asynchronous to clk_core     none stated
-scan_clk  west  100 MHz  shift mode only              none stated
-========= ===== ======== ============================ =====================
+========= ===== ======== ==============================================
+Clock     Pin   Rate     Relation
+========= ===== ======== ==============================================
+clk_core  south 1.0 GHz  root, from the top PLL
+clk_div2  none  500 MHz  made inside from clk_core, edges aligned
+clk_div4  none  250 MHz  made inside from clk_core, edges aligned
+ring_clk  west  200 MHz  asynchronous to clk_core
+scan_clk  west  100 MHz  shift mode only
+========= ===== ======== ==============================================
 
-The insertion targets match the PMA wrappers and the MAC on the same
-clk_core root, at SS. Insertion of the divided clocks counts from the
-clk_core pin, their root gate included. The port budgets in
-section 5 assume that the wrappers and the MAC are clocked at 350 ps
-from the same root edge. clk_core must run during rst_n, and ring_clk
-during ring_rst_n, because the registers behind them reset
-synchronously.
+The clk_core pin is on M5 at the centre of the south edge (136.08 um).
+Inside the block it passes a clock multiplexer and then feeds the
+clk_core tree and the two root gates that make clk_div2 and clk_div4.
+The divided clocks are clk_core pulses of 500 ps, every second and every
+fourth, so their rising edges are clk_core rising edges delayed by the
+root gate.
 
-2. Resets and test pins
-=======================
+1.2 Insertion
+-------------
+
+The trees were built to the windows below. Each is a mean at SS over the
+clock's register pins. The PMA wrappers and the MAC are clocked from the
+same clk_core root, and the port budgets of section 2 take them at the
+top of these windows, so each window lies at or below its cap.
+
+=================== ============= ====================================
+Clock               Window at SS  Counted from
+=================== ============= ====================================
+clk_core            325 to 350 ps clk_core pin
+clk_div2, clk_div4  395 to 420 ps clk_core pin, root gate included
+=================== ============= ====================================
+
+The flow aims clk_core at 345 ps and the divided clocks at 400 ps. The
+FF corner has no absolute target. The wrappers and the MAC are clocked
+through cells of the same kit on the same root, so their latency is
+taken to scale with the block's own between SS and FF, and the port
+registers and crossing pairs are judged at FF as at SS.
+
+The arrivals below, in ps, were measured by the clock report on route-4's
+final database with extracted wires (runs/route-4.rst, section 8).
+
+========= ====== ======= ======= ======= =======
+Clock     Pins   Mean SS Skew SS Mean FF Skew FF
+========= ====== ======= ======= ======= =======
+clk_core  2,799  348.6   56.8    227.1   51.6
+clk_div2  3,386  404.6   94.9    265.3   82.2
+clk_div4  9,603  405.6   122.8   265.7   116.9
+ring_clk  952    186.7   19.4    122.9   21.5
+========= ====== ======= ======= ======= =======
+
+Every SS mean lies in its window. The skew of both divided clocks is over
+the 80 ps target (section 11). ring_clk and scan_clk have no insertion
+target. The timing models carry no clock tree path on clk_core
+(section 9.1), so the chip must take the block's insertion from this table.
+
+1.3 Divided clocks around reset
+-------------------------------
+
+While rst_n is low, clk_div2 and clk_div4 rise on every clk_core edge.
+They also rise on the first two clk_core edges after rst_n rises,
+because the block's reset synchronizer holds the root gates open for
+those edges. The edges after the release are listed below, counted from
+the first clk_core rising edge after rst_n rises.
+
+================ ================= =================
+clk_core edge    clk_div2          clk_div4
+================ ================= =================
+while rst_n low  rises             rises
+1 and 2          rises             rises
+3                does not rise     does not rise
+4                rises             rises
+from 4 on        every second edge every fourth edge
+================ ================= =================
+
+The phase against the release is therefore the same after every reset,
+the power-up reset included, and no cycle of either clock is shorter
+than 2 ns after edge 2. The divided domains are still held in reset on
+edges 1 and 2, so the mac\_ outputs stay 0 on them. Run divclk-1 checked
+these edges on the RTL of clock_reset over 161 resets and on a flat
+netlist of the block over 17 resets, both without delays.
+
+2. Port timing
+==============
+
+2.1 Budgets
+-----------
+
+Port budgets count from the mean clock arrival at the block's port
+registers, which the plan holds within 25 ps of it. In route-4 some port
+registers lie up to 52.3 ps from their clock's mean (section 11). The
+budgets are listed below with what they leave the chip, taking the
+wrappers and the MAC at 350 ps.
+
+=================== ========= ===================== ===========================
+Ports               Clock     Budget at the block   Chip side
+=================== ========= ===================== ===========================
+pma_data, pma_valid clk_core  input 450 ps max,     data at the pins between
+                              30 ps min             380 ps and 800 ps after the
+                                                    launching root edge
+mac\_ slots         clk_div4  output 1,800 ps max,  pins settled 2,620 ps after
+                    launch    0 min                 the launching edge, which
+                                                    leaves 1,730 ps to the MAC's
+                                                    capture at 4,350 ps
+mac_strobe          clk_core  output 450 ps max,    pins settled 900 ps after
+                              0 min                 the edge, 450 ps to the
+                                                    MAC's capture
+ring_in, ring_out   ring_clk  input and output      see section 2.3
+                              2,000 ps
+=================== ========= ===================== ===========================
+
+2.2 MAC strobe
+--------------
+
+mac_strobe is a clk_core output. It is high during the clk_core cycle
+that ends each clk_div4 cycle, and low while the clk_core domain is in
+reset. Its register sits behind a clock gate of the same depth as the
+PMA input registers, so both kinds of clk_core port register see the
+same clock depth.
+
+The mac\_ slot outputs (mac_data, mac_control and mac_valid) are launched
+on clk_div4 and change only at its rising edges. The MAC captures them
+on clk_core, at the edge at which it sees mac_strobe high. That edge is
+the next rising edge of clk_div4, so every slot word has a 4 ns path
+from the block's launch to the MAC's capture.
+
+At each root edge the MAC captures before the block launches, because
+the MAC is clocked at about the clk_core insertion and the slot
+registers at the later clk_div4 insertion. The windows of section 1.2 keep the two
+means at least 45 ps apart at SS, and the route-4 means lie 57.0 ps
+apart at SS and 38.6 ps apart at FF. New slot data changes no sooner
+than the block's clk_div4 mean, so that gap is the MAC's hold margin
+before its own wires and clock skew. mac_strobe changes no sooner than
+the block's clk_core mean, so its hold at the MAC rests on the block's
+clock-to-pin delay and the MAC's input wire. The timing models hold only
+the greatest clock-to-output (section 9.1), so neither hold can be timed
+from them. Both rest on the output minimum of 0 ps, which the block's
+sign-off checks.
+
+2.3 Ring joins
+--------------
+
+The ring joins copies without a register of the chip between them.
+ring_out is driven from a register and ring_in goes to a register, but
+the budgets let each copy use 3,000 ps of the 5,000 ps period on its
+side, so they do not close a join by themselves. Each join must be timed
+at chip level with the ring_clk skew between neighbouring copies.
+
+3. Resets
+=========
 
 Both resets are low active, assert asynchronously and are released
-through synchronizers inside the block, so their release needs no
-timing from the chip. Their order of release is free. The lengths and
-effects are listed below.
+through synchronizers inside the block. The block bounds the path from
+each reset pin to its synchronizers at 1,000 ps, so the release needs no
+timing from the chip. Each reset acts as listed below, also when both
+are low together, and their order of release is free.
 
-=========== ============== ================================================
-Reset       Minimum length Effect
-=========== ============== ================================================
-rst_n       32 clk_core    datapath, its counters and its configuration
-            cycles         copy. mac_valid and mac_strobe are 0 in reset,
-                           and PMA words are taken from the 12th clk_core
-                           cycle after rst_n rises.
-ring_rst_n  8 ring_clk     ring node and configuration registers. The
-            cycles         configuration is loaded into the datapath after
-                           release, and ring_out_frame is 0 in reset.
-=========== ============== ================================================
+=========== ============== ============================= ===========================
+Reset       Minimum length While low                     After release
+=========== ============== ============================= ===========================
+rst_n       32 clk_core    clk_core and both divided     each domain leaves reset
+            cycles         clocks run, the datapath, its within three cycles of its
+                           counters and its              own clock, PMA words are
+                           configuration copy reset      taken from the 12th
+                           within 16 clk_core cycles,    clk_core cycle, and the
+                           the mac\_ outputs and         configuration is loaded
+                           mac_strobe are 0, and PMA     again
+                           words are ignored
+ring_rst_n  8 ring_clk     ring node and configuration   the reset configuration is
+            cycles         registers reset,              loaded into the datapath,
+                           ring_out_frame is 0 and       and the first frame taken
+                           ring_in is ignored            starts after ring_in_frame
+                                                         has been low
+=========== ============== ============================= ===========================
 
-The minimum lengths cover the block's handshakes with little to spare
-and must not be shortened. Inside the block each reset reaches its
-synchronizers within 1,000 ps of its pin.
+clk_core must run while rst_n is low, and ring_clk while ring_rst_n is
+low, because the registers behind them reset synchronously. The minimum
+lengths cover the synchronizers, the handshakes and at least four
+clk_div4 cycles of reset with little to spare, and must not be
+shortened. rst_n alone leaves the ring node and frames in flight on the
+ring untouched. Counter reads return 0 at most 400 ns after rst_n rises.
+The edges of the divided clocks around the release of rst_n are given in
+section 1.3.
 
-test_mode and scan_en are static. Both are 0 in functional operation
-and 1 in scan shift, and the block does not time them. test_mode selects
-scan_clk on the clk_core and ring_clk roots through an AND-OR cell that
-is not glitch-free, and opens the divided root gates, and a shift
-changes every scan flop, the divider's included. Both resets must therefore be applied after test_mode returns
-to 0 and before functional traffic.
-
-3. Register ring
+4. Register ring
 ================
 
 The 64 copies form one ring on ring_clk, from ring_out on the east edge
@@ -96,35 +254,35 @@ flag low, because a frame starts where the flag rises. A copy released
 from ring_rst_n ignores a frame in progress and forwards nothing of it.
 A write reaches the datapath within 400 ns of its fifth byte.
 
-4. Power and keep-out
-=====================
+5. Power
+========
 
-4.1 Supply
-----------
+5.1 Supply pins
+---------------
 
 The block draws its grid on M1 to M7 and leaves M8 and M9 empty. Its
 only supply pins are the M7 straps listed below, and the chip's M8
-straps must cross and contact every one of them.
+straps must cross and contact them.
 
 =============================== ==========================================
 Item                            Value
 =============================== ==========================================
-M7 straps                       25 pairs of VDD and VSS, vertical
+M7 straps                       25 pairs of VSS and VDD, vertical
 Width and spacing               0.544 um, 0.192 um within a pair
-Position of pair k (0 to 24)    x = 2.0 + 10.8 k um, the second strap
-                                0.736 um east of the first
-Length                          the block's height, shortened over the
-                                keep-out
-Static IR drop in the block     3% per rail, from the M7 pins to the cells
-Macro power assumed             0.8 mW each, 12.8 mW per copy
+Position of pair k (0 to 24)    VSS centred at x = 2.0 + 10.8 k um, VDD
+                                0.736 um east of it
+Length                          the block's height, from y = 24.07 um
+                                for pairs 0 to 2, above the keep-out
 =============================== ==========================================
 
-The first strap of each M7 pair is VSS. The block's IR drop is
-analysed with its M7 pins fed only where the chip's M8 straps cross
-them, so the chip must provide at least the M8 straps listed below. They
-repeat the M7 pairs turned by 90 degrees, because at the same pitch
-every point of an M7 strap lies within 5.4 um of a feed, except at the
-south ends of the three pairs that start above the keep-out.
+5.2 Feed points
+---------------
+
+The block's IR drop is analysed with its M7 pins fed only where the
+chip's M8 straps cross them. These feed points are the [power] sources
+of signoff/pcs_rx.toml, which ``make feed-points`` prints from the
+power grid. The chip must therefore provide at least the M8 straps
+listed below. They repeat the M7 pairs turned by 90 degrees.
 
 =============================== ==========================================
 Item                            Value
@@ -139,69 +297,55 @@ Feed points                     316 on VSS and 319 on VDD, at the centre
                                 same net
 =============================== ==========================================
 
-The M7 straps of pairs 0 to 2 start at y = 24.07 um, above the
-keep-out, so the three lowest M8 pairs do not reach them, except the
-VDD strap of M8 pair 2 at y = 24.34 um. The chip's drop from its bumps
-down to the M8 straps adds to the block's 3%, so the chip's share is
-its total budget less 3%. The macros are uncharacterized, so their
-0.8 mW is an estimate. The power and IR drop analysis of the block has
-not been run, and the cell power of a copy is not known yet.
+At this pitch every point of an M7 strap lies within 5.4 um of a feed,
+except at the south ends of pairs 0 to 2. Those straps start above the
+keep-out, so the three lowest M8 pairs do not reach them, except the VDD
+strap of M8 pair 2 at y = 24.34 um.
 
-4.2 Keep-out
-------------
+5.3 IR drop
+-----------
 
-The chip's process and thermal monitor has the 24 x 24 um square at the
-block's south-west corner. The block places no cell, row, wire or strap
-there. The block's nearest pins start at 30.7 um on the west edge and at
-about 32.4 um on the south edge, so the monitor's wires can enter across
-both edges of the square. The floorplan blocks every routing layer over
-the square, M8 and M9 included. If the abstract carries that
-obstruction on M8 and M9, it also stops the chip's straps over the
-square, which must be settled when the abstract is written.
+The limit is 3% static IR drop per rail. The drops of the chip's grid
+and of the block's own grid add, so the limit is shared between them.
+The block's share was measured from the feed points of section 5.2 to
+the cells, with ideal supplies at the feed points, on route-6's routed
+database (run power-1). The chip's grid, from its bumps down to the feed
+points, gets the rest, as listed below.
 
-5. Port timing
-==============
+====== ===== ========================= ============================
+Rail   Limit Block, feed points to     Chip, bumps to feed points
+             cells (route-6)
+====== ===== ========================= ============================
+VDD    3%    1.09% (7.64 mV)           1.91%
+VSS    3%    1.02% (7.13 mV)           1.98%
+====== ===== ========================= ============================
 
-Port budgets count from the mean clock arrival at the block's port
-registers, which lie within 25 ps of it. The budgets are listed below
-with what they leave the chip, taking the wrappers and the MAC at
-350 ps.
+The chip's grid is therefore held to about 1.9% per rail. The block's
+drop rests on 65.66 mW at TT for one copy (route-6, power-1), with each
+of the 16 macros taken at 0.8 mW because the macros are uncharacterized.
+The activity comes from the bench's workload without cell delays, which
+leaves out glitch power. Route-6's routed database has no fill and not
+the ECO's last hold buffers, so the block's share is not yet confirmed on
+a final database.
 
-============== ========= ====================== ===========================
-Ports          Clock     Budget at the block    Chip side
-============== ========= ====================== ===========================
-pma_data,      clk_core  input 450 ps max,      data at the pins between
-pma_valid                30 ps min              380 ps and 800 ps after the
-                                                launching root edge
-mac_data,      clk_div4  output 1,800 ps max,   pins settled 2,620 ps after
-mac_control,   launch    0 min                  the launching edge, which
-mac_valid                                       leaves 1,730 ps to the MAC's
-                                                capture at 4,350 ps
-mac_strobe     clk_core  output 450 ps max,     pins settled 900 ps after
-                         0 min                  the edge, 450 ps to the
-                                                MAC's capture
-ring_in,       ring_clk  input and output       see below
-ring_out                 2,000 ps
-============== ========= ====================== ===========================
+6. Keep-out
+===========
 
-The mac\_ outputs are launched on clk_div4 and change at its rising
-edges. The MAC captures them on clk_core at the edge where it sees
-mac_strobe high, which is the next rising edge of clk_div4. This gives
-a 4 ns path whose capture edge, at 350 ps, is 70 ps earlier than the
-block's launch at 420 ps. The new data changes no sooner than 420 ps
-after that edge, so the MAC has 70 ps of hold margin before its own
-wires. mac_strobe changes no sooner than the block's clk_core mean, so
-its hold at the MAC rests on the MAC's input wire and on the block's
-clock-to-pin delay, and must be timed at chip level with the block's
-timing view.
+The chip's process and thermal monitor is placed in the 24 x 24 um square
+at the block's south-west corner. The block has no cell, row, supply
+strap or pin there, and its router had obstructions on M1 to M7 over the
+square. The abstract leaves the square free on every layer since the
+views of commit c842116 (run views-2). It obstructs M1 to M7 and the
+implant layers (LVTN to SLVTP) only around the square, in 26 rectangles
+on 13 layers, and has no obstruction on M8 or M9.
 
-The ring joins copies without a register of the chip between them.
-ring_out is driven from a register and ring_in goes to a register, but
-the budgets let each copy use 3,000 ps of the 5,000 ps period on its
-side, so they do not close a join by themselves. Each join must be timed
-at chip level with the ring_clk skew between neighbouring copies.
+The monitor's wires can enter across the west and south sides of the
+square, which lie on the block's outline, or come down from M8 and M9.
+The block's nearest pins start at 30.7 um on the west edge and at about
+32.4 um on the south edge. No feed point lies in the square, so the M8
+straps that cross it feed nothing of the block there.
 
-6. Pins and edges
+7. Pins and edges
 =================
 
 The pin order is flow/pin_order.cfg. North and south pins are on M5,
@@ -233,77 +377,248 @@ scan_clk, scan_en and test_mode are on the west edge alone and face no
 pin of the neighbour, so the chip needs a channel between copies to
 reach them.
 
-7. Hand-off views
+8. Scan and test mode
+=====================
+
+The block has two modes, set by two static pins as listed below.
+
+====== ========= ======= ================================================
+Mode   test_mode scan_en Clocks
+====== ========= ======= ================================================
+func   0         0       clk_core, the divided clocks and ring_clk
+shift  1         1       scan_clk on every root, synchronized resets
+                         held inactive
+====== ========= ======= ================================================
+
+In shift mode test_mode puts scan_clk on the clk_core and ring_clk roots
+through an AND-OR cell that is not glitch-free, and opens the divided
+root gates and the lane clock gates, so every scan flop shifts on
+scan_clk. Every flop without an asynchronous reset is a scan flop with
+its SE pin on scan_en. The flops of the reset synchronizers have no scan
+twin and stay off the chains. In the func mode the block does not time
+test_mode and scan_en, and scan_out shows the last flop of each chain,
+so it has no defined value.
+
+The chains are listed below.
+
+=============================== ==========================================
+Item                            Value
+=============================== ==========================================
+Chains                          16, from scan_in[c] to scan_out[c]
+Ports                           scan_in[15:0] on the west edge,
+                                scan_out[15:0] on the east edge at the
+                                same heights, bit 0 lowest
+Order                           stitched by location, chain c in the c-th
+                                of 16 bands by height, west to east
+Length (route-4)                1,045 or 1,046 flops, 16,732 in all
+Port budget in shift mode       input and output 4,000 ps on scan_clk
+=============================== ==========================================
+
+The scan shift check shifted through all 16 chains of route-4's final
+netlist in 1,246 cycles and passed. The divider's flops are on the
+chains, so a shift changes the divider's state. Both resets must
+therefore be applied after test_mode returns to 0 and before functional
+traffic. Hold in the shift mode is an open miss (section 11).
+
+9. Hand-off views
 =================
 
-``make views`` writes the hand-off views into build/pcs_rx/views from
-the routed database, and ``make check-views`` reads them back against
-that database and against each other. The GDS is build/pcs_rx/final.gds
-from ``make gds``, and the RTL is the files that design.json lists. The
-views are listed below.
+9.1 Contents
+------------
+
+``make views`` writes the hand-off views into build/pcs_rx/views from the
+final database with flow/views.tcl, and ``make check-views`` reads them
+back. The GDS is build/pcs_rx/final.gds from ``make gds``, and the RTL is
+the files that design.json lists. The views in hand were written from
+route-4's final database by the flow of commit c842116, with the SPEF of
+route-4's sign-off extraction (run views-2). They are listed below.
 
 ================== =================== =====================================
 View               File                Content
 ================== =================== =====================================
-Abstract           pcs_rx.lef          outline, signal pins on M4 and M5,
-                                       VDD and VSS on the 25 M7 straps each,
-                                       one obstruction per used layer
-Netlist            pcs_rx.v            logic cells and macros, no supply
-                                       pins, for simulation and timing
-Physical netlist   pcs_rx_physical.v   every instance, taps, endcaps and
+Abstract           pcs_rx.lef          outline, 1,490 signal pins on M4 and
+                                       M5, VDD and VSS on their 25 M7
+                                       straps, obstructions on M1 to M7 and
+                                       the implant layers around the
+                                       keep-out square
+Netlist            pcs_rx.v            103,787 instances of logic cells and
+                                       macros, no supply pins, for
+                                       simulation and timing
+Physical netlist   pcs_rx_physical.v   704,511 instances, taps, endcaps and
                                        fill included, with VDD and VSS, for
                                        LVS and power
 Timing models      pcs_rx_SS.lib,      functional mode, one per corner
                    pcs_rx_TT.lib,
                    pcs_rx_FF.lib
-Parasitics         pcs_rx_SS.spef,     extracted from the routed database
+Parasitics         pcs_rx_SS.spef,     extracted from the final database
                    pcs_rx_TT.spef,
                    pcs_rx_FF.spef
 Constraints        func.sdc, shift.sdc copies of constraints/
 Pin order          pin_order.cfg       copy of flow/pin_order.cfg
 ================== =================== =====================================
 
-The abstract has no obstruction on M8 or M9, over the keep-out either,
-so the chip's straps can cross the whole block. It obstructs M1 to M7
-over the whole outline, the keep-out square included, so a chip flow
-that places the monitor in the square must clear that part itself.
-
 Each timing model is written with only its own corner loaded, on the
-SPEF of that corner, from func.sdc without its input drivers. A model
-holds no port budget, load or derate of the SDC. Its arcs count from the
-clock pins and contain the block's own tree, so the chip must use it
-with propagated clocks. The mac\_ slot outputs have no arc, because
-clk_div4 is generated inside the block and the model relates arcs only
-to clock ports. The chip times them by the budget of section 5. The scan
+SPEF of that corner, from func.sdc without its input drivers and port
+budgets. A model holds no port budget, load or derate of the SDC, and
+the slews at its inputs are zero. Its arcs count from the clock pins and
+contain the block's own tree, so the chip must use it with propagated
+clocks. Every mac\_ slot output has one rising arc from clk_core, with
+the clock multiplexer, the clk_div4 root gate and the clk_div4 tree in
+its latency. clk_core carries three clocks in the model, so the model
+gives it no clock tree path. Each output arc is the greatest clock to
+output of its port, so output hold cannot be timed from the models. The scan
 ports have no arc in the functional models, and VDD and VSS appear as
 inputs without arcs.
 
+Route-4's SPEF names about 1,160 mac\_ and ring_out_data port nets after
+the flop that drives them, so their inner nodes are not read, and the
+absolute arcs of those outputs may be off. Synthesis names those flops
+apart since commit 8a0e500, and route-6's SPEF was read in full (run
+power-1).
+
 The SPEF is sign-off's own extraction when a sign-off run is newer than
-the routed database, and is otherwise extracted with the platform's
-rules. ASAP7 has one set of extraction rules, so the three files are
-the same. The constraints source the sign-off kit's sdc.tcl for
+the final database, and is otherwise extracted with the platform's
+rules. ASAP7 has one set of extraction rules, so the three files are the
+same. The constraints source the sign-off kit's sdc.tcl for
 at_mean_arrival. A chip flow that reads them needs that procedure, or
 replaces the port budgets with its own once the ports are inside the
 chip.
 
-No routed database exists yet, so no view has been handed off. The
-views and their checks have run on the globally routed database, with
-parasitics estimated from the global routes in place of the SPEF. The
-clock-to-output of mac_strobe from the clk_core pin then read 558.9 ps
-at SS, 416.9 ps at TT and 340.6 ps at FF.
+9.2 Checks
+----------
 
-8. Known limits
+``make check-views`` compares each view with the final database and
+each timing model with flat timing of the block at the same corner. The
+flat timing uses func.sdc's own generated clocks, without drivers,
+budgets, derates or uncertainty, and gives each port zero delay against
+its clock and a 5 fF load. The checks and their results in run views-2
+are listed below.
+
+==================== ================================== ===========================
+Check                Compares                           Result (views-2)
+==================== ================================== ===========================
+Layout               outline, every port and its        1,490 signal pins, 0 pin
+                     direction, supply pins on M7       shapes differ, keep-out
+                     alone, nothing above M7, every     obstructed on 0 of 13
+                     pin's shapes against the layout,   layers, 0 layout shapes in
+                     keep-out free in the abstract and  it, both netlists agree
+                     of cells, straps and pins in the   with the database
+                     layout, netlists by master
+Parasitics           each SPEF names only nets of the   not run again in views-2,
+                     database                           passed on route-4's
+                                                        earlier views
+Timing models        every port but the clock, scan and inputs agree within 0.1 ps,
+                     supply ports has arcs in every     20 output arcs differ by
+                     model, and each port's worst arcs  more than 5 ps, so the
+                     agree with flat timing within 5 ps check fails
+Copies               the SDC files and the pin order    not run in views-2
+                     against their sources
+==================== ================================== ===========================
+
+The steps of check-views ran by hand on route-4's database, one thread
+each, because the make targets would have rebuilt every stage in a new
+build folder. Signal wires in the keep-out square are not read by the
+layout check.
+
+The outputs come out early in the models. The worst differences (model
+less flat timing, ps) are listed below.
+
+====== =========== ========== =============
+Corner mac\_ slots mac_strobe ring\_ outputs
+====== =========== ========== =============
+SS     -5.8        -0.9       -16.5
+TT     -6.9        -0.9       -18.4
+FF     -7.9        -0.9       -19.4
+====== =========== ========== =============
+
+The largest difference is on ring_out_frame, the longest port net. The
+model takes the port's wire as its pin capacitance (55.7 fF on
+ring_out_frame) but leaves out its resistance, so its arc is early by
+about the wire's RC delay. The chip must allow up to 19.4 ps on the
+block's output arcs until the long port nets are buffered near their
+pins or the difference is accepted as a tolerance.
+
+10. Crossing report
+===================
+
+doc/crossing_report.rst times every path among clk_core, clk_div2 and
+clk_div4, which are synchronous and have no false or multicycle path
+between them. It was generated by scripts/crossing_report.py from
+scripts/crossing_report.tcl on route-4's final database, with extracted
+wires at SS and FF (run crossing-1). All 2,892 register data pins that a
+register of another synchronous clock reaches have a setup and a hold
+check, and none is unconstrained. The worst figures per direction are
+listed below, in ps, with skew taken as capture less launch.
+
+======== ======== ======== ======= ======== ======= ============
+From     To       Setup SS Hold SS Setup FF Hold FF Skew SS, FF
+======== ======== ======== ======= ======== ======= ============
+clk_core clk_div2 412.5    36.3    575.2    3.1     124.0, 102.8
+clk_core clk_div4 348.3    52.3    603.2    4.1     79.7, 65.1
+clk_div4 clk_core 160.6    132.5   547.4    39.1    -70.2, -50.5
+clk_div2 clk_div4 1423.9   27.0    1582.2   2.6     -58.4, -40.4
+clk_div4 clk_div2 586.3    90.7    1234.1   5.7     74.1, 69.2
+======== ======== ======== ======= ======== ======= ============
+
+clk_div2 reaches no clk_core register. The report fails on skew alone,
+with the line below.
+
+::
+
+    FAIL: skew clk_core to clk_div2 reaches +124.0 ps at SS, over 80 ps;
+    skew clk_core to clk_div2 reaches +102.8 ps at FF, over 80 ps
+
+The only asynchronous crossings are between ring_clk and clk_div4,
+inside the register ring, through a request and acknowledge handshake
+over two-flop synchronizers. The only crossing that the chip sees is
+the MAC's capture of the clk_div4 outputs on clk_core (section 2.2).
+
+11. Open misses
 ===============
 
-The limits below stand until sign-off.
+The block is not signed off. Each open miss stands as a row of
+signoff/pending, listed below with its figure and the run it comes
+from.
 
-- The macro has only a typical view, so every timing figure through it
-  and the 0.8 mW per macro are estimates.
-- After placement, hold at FF fails by 17.4 ps at 482 macro write pins
-  on clk_div4, to be repaired after the clock tree.
-- Insertion, skew and port-register arrival are unmeasured. The 70 ps
-  between the means leaves 10 ps of the 80 ps crossing target if both
-  registers of a pair sat at their means.
-- The scan chains are not stitched, and scan_out is driven low.
-- Lane skew beyond 180 ns, or a lane that holds more than 120 blocks,
-  drops its port. MARKER_PERIOD below 256 is stored as 256.
+================= ======================================== =====================
+Row               Figure                                   Run
+================= ======================================== =====================
+pcs_rx:rtl        554 of 16,996 register next states       route-6 netlist at
+                  differ from the RTL and 89 RTL           the floorplan
+                  registers have no partner, 64 of them    (route-4 final
+                  marker payload bits that synthesis       netlist: 963 of
+                  merged into their twins                  16,603 and 497)
+pcs_rx:slack      hold -5.0 ps at FF in the func mode (2   route-4 sign-off
+                  endpoints), -198.1 ps at SS in the shift
+                  mode (43 endpoints across the ring_clk
+                  handshake), output hold -130.9 ps in the
+                  shift mode on ring_out_data, setup met
+                  at every corner
+pcs_rx:clocks     clock slew 187.6 ps at TT against 60 ps, route-4 sign-off
+                  78 of 16,740 clock pins over, on wide
+                  tree leaves
+pcs_rx:electrical slew over 320 ps on 5,651 pins at SS,    route-4 sign-off
+                  worst 1.86 ns on the lane clock gates'
+                  SE pins (test_mode and scan_en
+                  unbuffered), and 2 to 4 register outputs
+                  over 46.08 fF
+crossing_skew     skew at crossing register pairs up to    route-4 clock report
+                  124.0 ps at SS and 102.8 ps at FF
+                  (clk_core to clk_div2) against 80 ps
+domain_skew       clk_div2 94.9 ps and clk_div4 122.8 ps   route-4 clock report
+                  at SS (82.2 and 116.9 ps at FF) against
+                  80 ps, clk_core 56.8 ps
+global_route      44 overflow against 0, with detailed     route-4
+                  route and both ECO reroutes ending
+                  without violation
+port_registers    registers on port paths from -20.2 to    route-4 clock report
+                  +35.8 ps of clk_core's mean and -22.4 to
+                  +52.3 ps of clk_div4's at SS, against
+                  25 ps
+================= ======================================== =====================
+
+The timing models' output arcs are early by up to 19.4 ps (section 9.2),
+which is not a row of signoff/pending. The macro has only a typical
+view, so every timing figure through it and the 0.8 mW per macro are
+estimates. A lane skew beyond 180 ns, or a lane that holds more than 120
+blocks, drops its port. A MARKER_PERIOD below 256 is stored as 256.
