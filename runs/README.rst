@@ -242,3 +242,13 @@ is not edited by hand.
      - n/a
      - n/a
      - views-2.rst
+   * - rtl-2
+     - e348b71
+     - sign-off rtl and gatesim on route-8's synthesized and floorplanned netlists: 0 next states differ, every RTL register paired (route-6: 554 and 89); gatesim 24 of 24
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 15,475.5 synthesized
+     - rtl-2.rst
