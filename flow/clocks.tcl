@@ -291,10 +291,11 @@ proc report_clock_means {title} {
 proc pad_root {clock root_cell target} {
     set net [clock_root_net $root_cell]
     set root [[ord::get_db_block] findInst $root_cell]
+    lassign [dict get $::clock_windows_ps $clock] low high
     for {set step 0} {$step < 12} {incr step} {
         set mean [clock_mean_ps $clock]
         puts [format "  %s: mean arrival %.1f ps, target %d ps" $clock $mean $target]
-        if {$mean >= $target - 6} break
+        if {$mean >= $target - 6 && $mean >= $low} break
         set loads {}
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
@@ -334,7 +335,6 @@ proc pad_root {clock root_cell target} {
         set mean [clock_mean_ps $clock]
         puts [format "  %s: last pad %s, mean arrival %.1f ps" $clock $best_size $mean]
     }
-    lassign [dict get $::clock_windows_ps $clock] low high
     if {$mean < $low || $mean > $high} {
         utl::error FLW 40 [format "%s arrives at %.1f ps, outside its window of %d to %d ps" $clock $mean $low $high]
     }

@@ -200,10 +200,14 @@ clear_pins_of_grid $pin_clearance
 # ======================================================================
 
 # Clock nets stay on M4 and above, where the tree was estimated. A
-# quarter of each layer is held back for the detailed router, as in the
-# platform's own setup.
+# quarter of M2 and M3 is held back for pin access in the detailed
+# router, as in the platform's own setup, and a tenth of the upper
+# layers. With a quarter on every layer route-7 overflowed by 348 on M4
+# and M6 while M5 and M7 were 29% and 7% used. With 0.15 on M4 to M7
+# the same database overflowed by 16.
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
-set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.25
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-$max_signal_layer 0.10
 # The congestion passes are capped, so that a floorplan that does not
 # route is seen in minutes. The overflow that is left stays in the log
 # and the report, and is judged before detailed routing.
@@ -218,4 +222,21 @@ estimate_parasitics -global_routing
 puts "\nGlobal route"
 report_clocks_slack "Setup at SS after global route"
 report_clocks_slack "Hold at SS after global route" min
+
+# ======================================================================
+# Hold repair on the routed estimate
+# ======================================================================
+
+# The routes read clk_core hold up to 12 ps worse than the placement
+# estimate in route-7, so hold is repaired at SS on them, and the
+# buffers are routed into the existing guides.
+global_route -start_incremental
+set cells_before [llength [[ord::get_db_block] getInsts]]
+repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $setup_margin_ps
+puts "Hold buffers added after global route: [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]"
+detailed_placement
+global_route -end_incremental -congestion_report_file $results/grt_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_clocks_slack "Setup at SS after hold repair"
+report_clocks_slack "Hold at SS after hold repair" min
 save_stage grt

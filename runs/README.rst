@@ -252,3 +252,13 @@ is not edited by hand.
      - n/a
      - 15,475.5 synthesized
      - rtl-2.rst
+   * - route-7
+     - ee3ce91
+     - global route (stopped there): 348 overflow with 0.25 on every layer, 16 with 0.15 on M4 to M7
+     - -41.1 at SS after global route (+25.9 with 0.15 on M4 to M7)
+     - -69.7
+     - -14.0 at SS after global route (clk_div4)
+     - 348
+     - n/a
+     - 15,490.5 synthesized
+     - route-7.rst
