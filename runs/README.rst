@@ -262,3 +262,13 @@ is not edited by hand.
      - n/a
      - 15,490.5 synthesized
      - route-7.rst
+   * - ci-6
+     - aa101f2
+     - CI on a clean clone with make -j3 test: passed in 1,634 s beside route-8 (longest path: flow to scan stitching and the early check)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci-6.rst
