@@ -57,7 +57,7 @@ $(eval $(call flow_stamp,repair,flow/repair.tcl flow/report.tcl constraints/func
 $(eval $(call flow_stamp,scan,flow/scan.tcl constraints/func.sdc $(FLOW_COMMON)))
 $(eval $(call flow_stamp,cts,flow/cts.tcl flow/clocks.tcl constraints/func.sdc $(FLOW_COMMON)))
 $(eval $(call flow_stamp,hold,flow/hold.tcl flow/clocks.tcl constraints/func.sdc constraints/shift.sdc $(FLOW_COMMON)))
-$(eval $(call flow_stamp,grt,flow/grt.tcl constraints/func.sdc $(FLOW_COMMON)))
+$(eval $(call flow_stamp,grt,flow/grt.tcl flow/clocks.tcl constraints/func.sdc $(FLOW_COMMON)))
 $(eval $(call flow_stamp,drt,flow/drt.tcl $(FLOW_COMMON)))
 $(eval $(call flow_stamp,eco,flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/extract.tcl flow/clocks.tcl constraints/func.sdc $(FLOW_COMMON)))
 $(eval $(call flow_stamp,gds,flow/gds.py))

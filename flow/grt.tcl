@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] clocks.tcl]
 open_stage $results/hold.odb
 set ::clock_tree_built 1
 read_constraints $func_sdc
