@@ -905,6 +905,14 @@ of the pin order stays within its region, no pin comes within 192 nm
 of a die corner, and the total movement is the least that meets these
 rules. In run route-4, 203 pins moved, by at most 0.576 um.
 
+Global route holds back a quarter of M2 and M3 for the detailed
+router's pin access and a tenth of M4 to M7. With a quarter on every
+layer, route-7 overflowed by 348 on M4 and M6 while M5 and M7 were 29%
+and 7% used, and setup on the routes was -41.1 ps from the detours.
+With a tenth on the upper layers route-8 reached 0 overflow. Hold is
+then repaired at SS on the global routes, because the routes read
+clk_core hold up to 12 ps worse than the placement estimate in route-7.
+
 10. Power grid
 ==============
 
