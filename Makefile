@@ -40,10 +40,21 @@ ci-bench:
 
 test: check-model check-fourstate check-divclk check-divclk-bad ci-bench place check-floorplan early
 
-# The early check reads the placed database after scan stitching, since
-# the scan_out bounds of func.sdc match paths only once chains exist
-early: scan
-	$(SIGNOFF) run signoff/pcs_rx.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early --early $(FLOW_RESULTS)/scan.odb
+# The early check needs scan chains, since the scan_out bounds of
+# func.sdc match paths only once chains exist. The chains are stitched
+# on the globally placed database in a folder of its own, where the scan
+# stage takes it for its usual input, so that CI skips detailed
+# placement and repair.
+EARLY_RESULTS := $(FLOW_RESULTS)/early
+
+$(EARLY_RESULTS)/scan.odb: $(FLOW_RESULTS)/place.odb $(FLOW_STAMPS)/scan.sha
+	@mkdir -p $(EARLY_RESULTS)
+	ln -sfn ../place.odb $(EARLY_RESULTS)/repair.odb
+	$(call flow_run,env FLOW_RESULTS=$(EARLY_RESULTS) $(FLOW_OPENROAD) flow/scan.tcl,scan_early)
+	@grep -E "^scan chains" $(FLOW_RESULTS)/logs/scan_early.log
+
+early: $(EARLY_RESULTS)/scan.odb
+	$(SIGNOFF) run signoff/pcs_rx.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early --early $(EARLY_RESULTS)/scan.odb
 
 # ======================================================================
 # Sign-off

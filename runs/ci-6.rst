@@ -33,8 +33,11 @@ early check                           236       longest
 The longest path is 1,630 s. The requirement's aim of 20 minutes is not
 met. The flow in CI runs past global placement to scan stitching,
 because the early check's scan_out bounds match paths only once chains
-exist, and that costs about 810 s. Stitching the chains on the globally
-placed database in CI would remove most of it, and is not done.
+exist, and that costs about 810 s. The next commit stitches the chains
+on the globally placed database for the early check instead. Tried on
+route-8's placed database, the stitching took 107 s and the early check
+passed every item (sdc 22 of 22, constrained 19 of 19, exceptions 3 of
+3).
 
 3. Checks
 =========

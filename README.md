@@ -96,8 +96,8 @@ the RTL in Icarus, the divided clock testbench on the RTL and on a bad
 divider, `signoff run signoff/pcs_rx.toml --only
 lock,design,bench,mutants,coverage` beside synthesis and placement, the
 flow through global placement,
-the floorplan check, and, after placed repair and scan stitching, the
-sign-off early check on that placed database.
+the floorplan check, and, after scan stitching on the globally placed
+database, the sign-off early check on it.
 
 `make signoff` builds every stage from a clean checkout to the GDS
 (synthesis, floorplan, power grid, placement, repair, scan, clock tree,
