@@ -103,11 +103,15 @@ database, the sign-off early check on it.
 (synthesis, floorplan, power grid, placement, repair, scan, clock tree,
 hold repair, global and detailed route, the ECO stage, GDS) and the
 hand-off views, then runs the whole sign-off and the own checks: scan
-shift through every chain, the clock report (insertion, skew and the
-crossing report at SS and FF), the floorplan check on the routed
-database, the SLVT share and the four-state simulation of the RTL and
-of the final netlist. It takes several hours: detailed routing alone
-ran over two hours in run route-1.
+shift through every chain, the clock report (insertion windows, skew
+within each domain and at the crossing pairs, port registers, at SS and
+FF), the crossing report (doc/crossing_report.rst) and its bad-input
+test, the views check against flat timing, the floorplan check on the
+routed database, the SLVT share, the four-state simulation of the RTL
+and of the final netlist, and the divided clock testbench on the final
+netlist. Each of these ends in a pass or fail line and fails make. It
+takes several hours: detailed routing alone ran 1.6 to 2.4 hours in
+runs route-4 and route-6.
 
 Other targets: `make views` (abstract LEF, netlists, SPEF, Liberty for
 SS, TT and FF, constraints and pin order in build/pcs_rx/views),
