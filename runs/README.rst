@@ -272,3 +272,23 @@ is not edited by hand.
      - n/a
      - n/a
      - ci-6.rst
+   * - ci-7
+     - 0ff8808
+     - CI on a clean clone, early check on chains stitched at global placement: passed in 1,365 s with 4 threads beside route-8's detailed route
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci-7.rst
+   * - route-8
+     - 41f76e5
+     - detailed route (passes 0 to 6 recorded: 51,252 to 3,074 violations)
+     - +43.7 at SS after global route
+     - 0.0
+     - +7.7 at SS after global route repair (clk_div2)
+     - 0
+     - 3,074 after pass 6
+     - 15,475.5 synthesized
+     - route-8.rst

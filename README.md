@@ -55,7 +55,7 @@ The table gives each target, its limit and the latest measured figure.
 | Hand-off views | arcs for every port, keep-out free | every port has arcs, keep-out free; 20 output arcs up to 19.4 ps earlier than flat timing | views-2 on route-4 |
 | Scan chains | 16, balanced, shift through each | 16 chains of 1,043 or 1,044 flops (route-8); shift check passes on route-4's final.v | route-8 scan log, route-4 |
 | Four-state simulation | no unknown control output after reset | RTL and route-4's final netlist pass | route-4 |
-| CI | about 20 minutes | 1,634 s | ci-6 (aa101f2) |
+| CI | about 20 minutes | 1,634 s (ci-6, aa101f2); 1,365 s with 4 threads beside routing (ci-7, 0ff8808) | ci-6, ci-7 |
 
 ## Closed and open
 
@@ -73,7 +73,7 @@ Open (each stands in signoff/pending with its figure and cause):
 - Clock skew within the divided domains and at the crossing pairs, and port registers, from route-4's extraction. The pairs' clocks share no path below the root, and the family offset that the windows keep (at least 45 ps) counts against the 80 ps crossing target.
 - Hold at FF and in the shift mode, clock slew and electrical limits: route-4's figures stand until a routed database of the current flow is signed off.
 - The model output arcs against flat timing (views_arcs).
-- CI takes 27 minutes against an aim of 20; the flow to scan stitching is the longest path (ci-6).
+- CI: ci-6 took 27 minutes against an aim of 20. The early check now reads chains stitched at global placement (ci-7), which takes detailed placement and repair off the longest path; a run on an idle machine has not been made.
 
 ## RTL freeze
 
