@@ -87,3 +87,8 @@ overflow. The smaller margin on M4 to M7 let global route put the
 demand there without overflow, which the detailed router then has to
 resolve. The cause is the local density of crossing nets, which a
 margin does not remove.
+
+The placement at global route is shown by unit in runs/route-8/units.png
+(make unit-image on grt.odb). The window lies in the pink crossbar
+region above the macro columns of lanes 3 to 5, where the deskew
+control's teal cells mix into it.

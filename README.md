@@ -9,7 +9,15 @@ lanes, descrambles in port order and delivers up to 16 decoded blocks
 per clk_div4 cycle to the MAC. A register ring on ring_clk configures the
 ports and reads status and error counters. The chip places 64 copies.
 
-![Routed final layout, run route-4](runs/route-4/final.png)
+![Final database of run route-4, cells by unit](runs/route-4/units.png)
+
+The picture shows route-4's final database without wires (make
+unit-image): the 16 macros in grey in the south half, the keep-out
+square hatched red at the south-west corner, and the cells coloured by
+unit. Lanes 0 to 7 are red, green, yellow, blue, orange, purple, cyan
+and magenta, the crossbar and descrambler history pink, the descrambler
+slots lime, the deskew control teal, the register ring lavender and the
+output registers cream. The routed picture is runs/route-4/final.png.
 
 The design is **not signed off**. The last full sign-off run is route-4's
 (flow de2c692 to detailed route, ECO stage of 37db4be, RTL 38bcccc;
