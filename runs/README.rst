@@ -284,11 +284,11 @@ is not edited by hand.
      - ci-7.rst
    * - route-8
      - 41f76e5
-     - detailed route (passes 0 to 6 recorded: 51,252 to 3,074 violations)
+     - detailed route, running at landing (605 violations after pass 12 of 20)
      - +43.7 at SS after global route
      - 0.0
      - +7.7 at SS after global route repair (clk_div2)
      - 0
-     - 3,074 after pass 6
+     - 605 after pass 12
      - 15,475.5 synthesized
      - route-8.rst

@@ -76,9 +76,20 @@ Pass     route-4  route-8
 2        12,844   25,130
 3        1,466    9,580
 4        230      5,818
+5        98       4,100
+6        32       3,074
+7        30       2,619
+8        26       2,070
+9        25       1,632
+10       19       1,029
+11       14       742
+12       14       605
+13       0        running
 ======== ======== ========
 
-After pass 4, 5,000 of the 5,818 violations lay in a window from
+The router had passed 12 of its 20 passes in 2 h 20 min at landing,
+and its later passes run on few threads. After pass 4, 5,000 of the
+5,818 violations lay in a window from
 x = 140 to 180 um and y = 60 to 100 um, above the macro columns of
 lanes 4 and 5, where the crossbar's and the slots' nets cross. They
 were end-of-line keep-outs (2,386), shorts (1,453) and spacing (985),
@@ -92,3 +103,11 @@ The placement at global route is shown by unit in runs/route-8/units.png
 (make unit-image on grt.odb). The window lies in the pink crossbar
 region above the macro columns of lanes 3 to 5, where the deskew
 control's teal cells mix into it.
+
+5. Not done
+===========
+
+Detailed routing was still running at landing, so route-8 has no
+routed database yet, no ECO, no GDS and no sign-off run. Its stages
+after global route, the extracted clock figures, hold at FF and the
+own checks on a final database are therefore unmeasured.
