@@ -26,9 +26,13 @@ signoff/pending. Since then the RTL holds no register twice (637efa0,
 e348b71), the clock tree is built to insertion windows at or below the
 caps on a wire estimate calibrated against route-4's extraction, and
 global route holds back less of the upper layers. Route-7 (flow
-ee3ce91) was stopped at global route on 348 overflow; route-8 (flow of
-aa101f2 and later) carries every fix. Each figure below names its run
-and commit.
+ee3ce91) was stopped at global route on 348 overflow. Route-8 (RTL
+e348b71, flow 41f76e5) carries every fix and reached global route
+without overflow, but its detailed route was still running at landing,
+with 605 violations after pass 12 of 20 (runs/route-8.rst), so no
+routed database of the current flow has been signed off. Each figure
+below names its run and commit; README figures are as of commit
+007515e.
 
 ## Targets and results
 
@@ -54,7 +58,7 @@ The table gives each target, its limit and the latest measured figure.
 | Hold, func mode | 0 ps | +9.6 (SS), +9.0 (TT), -5.0 ps (FF, 2 endpoints) | route-4 sign-off |
 | Hold, shift mode | 0 ps | -198.1 ps at SS (43 endpoints), output hold -130.9 ps | route-4 sign-off |
 | Global route overflow | 0 | route-8: 0; route-7: 348; route-4: 44 | route-8, route-7 logs |
-| Detailed route | no violation | none in route-4 and its ECO reroutes | route-4 |
+| Detailed route | no violation | none in route-4 and its ECO reroutes; route-8: 605 after pass 12 of 20, still running | route-4, route-8 |
 | DRC, LVS, routing | the kit's deck; every pin on its net | pass | route-4 sign-off |
 | Equivalence, synthesized to final netlist | proved | pass | route-4 sign-off |
 | Power | reported | 65.66 mW at TT | power-1 (route-6 routed) |
@@ -73,7 +77,7 @@ Closed in this round, each with its run:
 - Parasitics, power and IR drop: the SPEF of a routed database is read in full after the flop renaming of 8a0e500, and the block's drop is about a third of the 3% limit (power-1).
 - Insertion windows at or below the caps, with the clock report failing a mean outside them; clock wires estimated on M4, within 8 ps of extraction per clock mean on route-4 (clock-cal-1); leaves sized for 50 ps of slew at TT; lane clock gates placed at their lanes; macros clocked one buffer earlier, which cut the FF hold buffers from 6,433 to 4,467 (route-7).
 - Hold passes report their buffer counts and stop past a limit; the shift pass at FF added 198 buffers (route-6: 14,759).
-- Global route: 0 overflow with a tenth of M4 to M7 held back (route-8; route-7: 348).
+- Global route: 0 overflow with a tenth of M4 to M7 held back (route-8; route-7: 348). The density that route-7's overflow showed is still there: route-8's detailed route converges slowly around the crossbar above lanes 4 and 5 (open).
 - Divided clock testbench in make test and make signoff (divclk-1); crossing report in make signoff (crossing-1); views with mac_ arcs and a free keep-out, checked against flat timing (views-2); integration notes rewritten.
 
 Open (each stands in signoff/pending with its figure and cause):
