@@ -284,7 +284,7 @@ is not edited by hand.
      - ci-7.rst
    * - route-8
      - 41f76e5
-     - detailed route, running at landing (605 violations after pass 12 of 20)
+     - detailed route, stopped in pass 13 to land (605 violations after pass 12 of 20)
      - +43.7 at SS after global route
      - 0.0
      - +7.7 at SS after global route repair (clk_div2)

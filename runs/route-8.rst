@@ -84,11 +84,11 @@ Pass     route-4  route-8
 10       19       1,029
 11       14       742
 12       14       605
-13       0        running
+13       0        stopped
 ======== ======== ========
 
-The router had passed 12 of its 20 passes in 2 h 20 min at landing,
-and its later passes run on few threads. After pass 4, 5,000 of the
+The router had passed 12 of its 20 passes in 2 h 20 min, its later
+passes running on few threads, and it was stopped in pass 13 to land. After pass 4, 5,000 of the
 5,818 violations lay in a window from
 x = 140 to 180 um and y = 60 to 100 um, above the macro columns of
 lanes 4 and 5, where the crossbar's and the slots' nets cross. They
@@ -107,7 +107,7 @@ control's teal cells mix into it.
 5. Not done
 ===========
 
-Detailed routing was still running at landing, so route-8 has no
+Detailed routing was stopped in pass 13 to land, so route-8 has no
 routed database yet, no ECO, no GDS and no sign-off run. Its stages
 after global route, the extracted clock figures, hold at FF and the
 own checks on a final database are therefore unmeasured.

@@ -28,7 +28,7 @@ caps on a wire estimate calibrated against route-4's extraction, and
 global route holds back less of the upper layers. Route-7 (flow
 ee3ce91) was stopped at global route on 348 overflow. Route-8 (RTL
 e348b71, flow 41f76e5) carries every fix and reached global route
-without overflow, but its detailed route was still running at landing,
+without overflow, but its detailed route was stopped in pass 13 to land,
 with 605 violations after pass 12 of 20 (runs/route-8.rst), so no
 routed database of the current flow has been signed off. Each figure
 below names its run and commit; README figures are as of commit
@@ -58,7 +58,7 @@ The table gives each target, its limit and the latest measured figure.
 | Hold, func mode | 0 ps | +9.6 (SS), +9.0 (TT), -5.0 ps (FF, 2 endpoints) | route-4 sign-off |
 | Hold, shift mode | 0 ps | -198.1 ps at SS (43 endpoints), output hold -130.9 ps | route-4 sign-off |
 | Global route overflow | 0 | route-8: 0; route-7: 348; route-4: 44 | route-8, route-7 logs |
-| Detailed route | no violation | none in route-4 and its ECO reroutes; route-8: 605 after pass 12 of 20, still running | route-4, route-8 |
+| Detailed route | no violation | none in route-4 and its ECO reroutes; route-8: 605 after pass 12 of 20, stopped to land | route-4, route-8 |
 | DRC, LVS, routing | the kit's deck; every pin on its net | pass | route-4 sign-off |
 | Equivalence, synthesized to final netlist | proved | pass | route-4 sign-off |
 | Power | reported | 65.66 mW at TT | power-1 (route-6 routed) |
