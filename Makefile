@@ -6,7 +6,7 @@ SHELL    := /bin/bash
 THREADS  ?= 8
 PYTHON   ?= python3
 SIGNOFF  ?= signoff
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 6
 BUILD    := build
 
 export THREADS

@@ -31,8 +31,8 @@ e348b71, flow 41f76e5) carries every fix and reached global route
 without overflow, but its detailed route was stopped in pass 13 to land,
 with 605 violations after pass 12 of 20 (runs/route-8.rst), so no
 routed database of the current flow has been signed off. Each figure
-below names its run and commit; README figures are as of commit
-007515e.
+below names its run and commit; the figures are those of the run
+records as of commit a827f15.
 
 ## Targets and results
 
@@ -102,6 +102,9 @@ utilization.
 The test command, which CI runs through `.ci/run`, is
 
     make -j3 test
+
+with 8 threads for each flow stage and 6 cores for each sign-off run
+(THREADS and SIGNOFF_JOBS).
 
 It runs the reference model's self-check, the four-state simulation of
 the RTL in Icarus, the divided clock testbench on the RTL and on a bad
