@@ -91,6 +91,11 @@ The flow now holds back 0.10 on M4 to M7 and repairs hold at SS on the
 global routes, incremental in the same guides (commit of this record).
 Route-8 takes both.
 
+The placement at global route is shown by unit in runs/route-7/units.png
+(make unit-image on grt.odb), with the macros in grey and the keep-out
+hatched red. The overflow band lies over the pink crossbar region and
+the macro columns below it.
+
 5. Not checked
 ==============
 
