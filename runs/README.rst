@@ -292,3 +292,13 @@ is not edited by hand.
      - 605 after pass 12
      - 15,475.5 synthesized
      - route-8.rst
+   * - ci-8
+     - 6a63916
+     - CI on a clean clone with the committed .ci/run on an idle machine: passed in 643 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci-8.rst

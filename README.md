@@ -32,7 +32,7 @@ without overflow, but its detailed route was stopped in pass 13 to land,
 with 605 violations after pass 12 of 20 (runs/route-8.rst), so no
 routed database of the current flow has been signed off. Each figure
 below names its run and commit; the figures are those of the run
-records as of commit a827f15.
+records as of commit d7bc9e6 and ci-8.
 
 ## Targets and results
 
@@ -67,7 +67,7 @@ The table gives each target, its limit and the latest measured figure.
 | Hand-off views | arcs for every port, keep-out free | every port has arcs, keep-out free; 20 output arcs up to 19.4 ps earlier than flat timing | views-2 on route-4 |
 | Scan chains | 16, balanced, shift through each | 16 chains of 1,043 or 1,044 flops (route-8); shift check passes on route-4's final.v | route-8 scan log, route-4 |
 | Four-state simulation | no unknown control output after reset | RTL and route-4's final netlist pass | route-4 |
-| CI | about 20 minutes | 1,634 s (ci-6, aa101f2); 1,365 s with 4 threads beside routing (ci-7, 0ff8808) | ci-6, ci-7 |
+| CI | about 20 minutes | 643 s on a clean clone, idle machine (ci-8, 6a63916); ci-6 took 1,634 s | ci-8, ci-6 |
 
 ## Closed and open
 
@@ -78,6 +78,7 @@ Closed in this round, each with its run:
 - Insertion windows at or below the caps, with the clock report failing a mean outside them; clock wires estimated on M4, within 8 ps of extraction per clock mean on route-4 (clock-cal-1); leaves sized for 50 ps of slew at TT; lane clock gates placed at their lanes; macros clocked one buffer earlier, which cut the FF hold buffers from 6,433 to 4,467 (route-7).
 - Hold passes report their buffer counts and stop past a limit; the shift pass at FF added 198 buffers (route-6: 14,759).
 - Global route: 0 overflow with a tenth of M4 to M7 held back (route-8; route-7: 348). The density that route-7's overflow showed is still there: route-8's detailed route converges slowly around the crossbar above lanes 4 and 5 (open).
+- CI within its aim: the early check reads chains stitched at global placement, and the bench runs beside the flow; a clean clone passed in 643 s (ci-8; ci-6: 1,634 s).
 - Divided clock testbench in make test and make signoff (divclk-1); crossing report in make signoff (crossing-1); views with mac_ arcs and a free keep-out, checked against flat timing (views-2); integration notes rewritten.
 
 Open (each stands in signoff/pending with its figure and cause):
@@ -85,7 +86,8 @@ Open (each stands in signoff/pending with its figure and cause):
 - Clock skew within the divided domains and at the crossing pairs, and port registers, from route-4's extraction. The pairs' clocks share no path below the root, and the family offset that the windows keep (at least 45 ps) counts against the 80 ps crossing target.
 - Hold at FF and in the shift mode, clock slew and electrical limits: route-4's figures stand until a routed database of the current flow is signed off.
 - The model output arcs against flat timing (views_arcs).
-- CI: ci-6 took 27 minutes against an aim of 20. The early check now reads chains stitched at global placement (ci-7), which takes detailed placement and repair off the longest path; a run on an idle machine has not been made.
+- Routing density around the crossbar above lanes 4 and 5: route-8's detailed route had 605 violations after pass 12 of 20 and was stopped to land (global_route).
+- No routed database of the current flow, no `make signoff` from a clean checkout and no release 1.0 yet.
 
 ## RTL freeze
 
