@@ -13,7 +13,16 @@ set_dont_use $dont_use
 # ======================================================================
 
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
-global_placement -timing_driven -routability_driven -density $place_density -skip_io
+# The pins are placed with the floorplan, so placement takes them into
+# account. With -skip_io the placer had run neither timing- nor
+# routability-driven (no such step in route-8's log, and no cell
+# inflated), so the crossbar's nets above lanes 3 to 5 were never
+# weighed against the routing they need (route-8's detailed route).
+# Routability-driven placement now inflates the cells where its global
+# route overflows. Timing-driven placement stays off, as it in effect
+# was in every run so far (setup met at global route, route-8 +43.7 ps),
+# since its repair passes took over 20 minutes in run route-9.
+global_placement -routability_driven -density $place_density
 
 # The channel blockages only cap the density that global placement gives
 # the channels. The legalizer would take them as hard, so they go now.
