@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# place.tcl : timing-driven global placement and legalization
+# place.tcl : routability-driven global placement and legalization
 # ----------------------------------------------------------------------
 
 source [file join [file dirname [info script]] common.tcl]
@@ -22,6 +22,13 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock
 # route overflows. Timing-driven placement stays off, as it in effect
 # was in every run so far (setup met at global route, route-8 +43.7 ps),
 # since its repair passes took over 20 minutes in run route-9.
+# The placer's own global route sees the capacity that global route
+# will have (the adjustments of grt.tcl). Without them it found little
+# overflow and inflated 0.2% of the cell area, and the hottest 20 um
+# square above lanes 4 and 5 kept 89% of its M2 to M5 tracks in demand;
+# with them that square fell to 81% (run route-9, on detailed placement).
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-$max_signal_layer 0.10
 global_placement -routability_driven -density $place_density
 
 # The channel blockages only cap the density that global placement gives
