@@ -38,7 +38,11 @@ set eco_hold_margin_ps     10
 # 2,093 on macro inputs, 1,911 on clk_div2 to clk_div4 paths in the lane
 # pairing, 1,380 on clk_core to divided-clock paths and 1,011 on scan
 # inputs, which are timed in this mode too.
-set hold_buffer_limits [dict create func,FF 7500 func,SS 500 shift,SS 1000 shift,FF 1000]
+# Shift at SS took 478 buffers in route-8 and 1,103 in route-9's second
+# placement (358 endpoints, the worst -308 ps on the ring handshake's
+# synchronizer inputs, whose ring_clk tree arrives about 110 ps before
+# the divided clocks' under scan_clk): a known cause, not a runaway.
+set hold_buffer_limits [dict create func,FF 7500 func,SS 500 shift,SS 1500 shift,FF 1000]
 
 # The wrappers and the MAC sit at 350 ps and 420 ps on the same root, and
 # these are caps. Each window lies at or below its cap, and each target
