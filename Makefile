@@ -69,7 +69,7 @@ signoff: gds views
 	    check-views check-floorplan-routed check-slvt check-fourstate check-fourstate-final check-divclk-netlist
 
 signoff-run:
-	$(SIGNOFF) run signoff/pcs_rx.toml
+	$(SIGNOFF) run signoff/pcs_rx.toml -D results=$(FLOW_RESULTS) -j $(SIGNOFF_JOBS)
 
 check-fourstate-final: $(FLOW_RESULTS)/final.odb
 	$(MAKE) check-fourstate FOURSTATE_NETLIST=$(FLOW_RESULTS)/final.v

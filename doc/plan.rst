@@ -840,9 +840,27 @@ The band north of the macros holds the crossbar across the width, then
 the descramblers, decoders and output registers of each slot under its
 pins. The ring node sits west of lane 0 above the keep-out, and the
 divider and clock multiplexers at the south centre next to clk_core. No
-placement region is imposed, and the timing-driven placer is left to
-arrange the logic from the pin and macro positions at a target density
-of 0.52.
+placement region is imposed, and the placer arranges the logic from the
+pin and macro positions at a target density of 0.52 (0.56, the least
+the free area allows).
+
+Placement is routability-driven, with the layer adjustments of global
+route, so that its own global route sees the capacity that the router
+will have and spreads the cells where the crossbar's nets cross. Up to
+route-8 the placer ran with -skip_io, which had turned its timing- and
+routability-driven modes off: the crossbar sat in a compact block
+above lanes 3 to 5, where route-8's detailed route left most of its
+violations. In run route-9 the hottest 20 um square on global route
+fell from 95.6% of its M2 to M5 tracks (route-8) to 81.8%, and the
+crossbar spread over x = 120 to 220 um. A density cap on that window
+alone only moved the crossbar west (92.8%). Timing-driven placement is
+not used: its repair passes took over 20 minutes, and setup is met
+after repair without it.
+
+Each switching output has a BUFx2 at its pin, placed before the first
+electrical repair, so that the wire from the output register lies
+inside the block and the hand-off models time it; 1,160 of the 1,194
+outputs are driven from more than 20 um away.
 
 9.3 Keep-out, rows and taps
 ---------------------------

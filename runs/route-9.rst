@@ -1,0 +1,150 @@
+==========================================================
+route-9: routability-driven placement and output buffers
+==========================================================
+
+1. Cause
+========
+
+Route-8's detailed route converged slowly, with most violations in a
+window above the macro columns of lanes 4 and 5 where the crossbar's
+nets cross (route-8.rst). Its placement log shows why the placer never
+weighed that density: global placement ran with -skip_io, which turns
+off both the timing-driven and the routability-driven modes. No
+routability iteration appears in the log and no cell was inflated
+(final placement area +0.00%). Every run since route-1 was placed that
+way.
+
+The guide map (scripts/guide_map.tcl, routing demand of the global
+route guides by layer in 20 um squares) reads the hottest square of
+each global route as below, mean of M2 to M5 and the M2 to M7 demand
+in %. The figures are upper bounds, since a guide spans a whole
+global-route cell, and serve to compare placements.
+
+============================= ====== ======================================= ==========
+Database                      Mean   M2 / M3 / M4 / M5 / M6 / M7             Squares
+                                                                              over 70%
+============================= ====== ======================================= ==========
+route-4 global route          92.5   105 / 100 / 86 / 79 / 59 / 47           7
+route-8 global route          95.6   99 / 98 / 98 / 87 / 76 / 62             9
+route-9, first placement      90.5   95 / 91 / 93 / 82 / 73 / 51             6
+route-9, second placement     81.8   85 / 83 / 85 / 74 / 65 / 27             6
+============================= ====== ======================================= ==========
+
+Route-4's and route-8's hottest squares lie at x = 140 to 180 um,
+y = 60 to 80 um.
+
+2. Experiments
+==============
+
+Each experiment was judged on a global route of its detailed
+placement (a quick global route with the adjustments of grt.tcl,
+before the clock tree) or of route-8's hold database.
+
+=========================================== ============================== ===============================
+Change                                      Database                       Result
+=========================================== ============================== ===============================
+More held back on the low layers (M2 0.50,  route-8 hold database          overflow 403 (M6 239, M4 101,
+M3 0.40, M4 0.20, M5 to M7 0.10)                                           M2 40): the demand is local,
+                                                                           a margin only moves it
+Routability-driven placement, no -skip_io   detailed placement, quick GR   hottest 89.2 (94/90/92/81/72/49),
+(27b9cda)                                                                  0.2% of the area inflated
+Same, and a 35% density cap on x = 136 to   detailed placement, quick GR   hot window cleared, but the
+184 um, y = 56 to 100 um                                                   crossbar moved west: hottest
+                                                                           92.8 at x = 60 to 100 um
+Routability-driven, placer sees grt.tcl's   detailed placement, quick GR   hottest 81.4 (84/83/84/75/63/25),
+layer adjustments                                                          crossbar spread over
+                                                                           x = 120 to 220 um
+Same, target density 0.62                   detailed placement, quick GR   hottest 88.8, crossbar at
+                                                                           x = 60 to 120 um; setup -36.5 ps
+=========================================== ============================== ===============================
+
+The routability mode inflates cells only as far as its own global
+route finds overflow. Without the adjustments it saw the full track
+capacity and found little; with the adjustments of grt.tcl it sees the
+capacity that global route will have, and spreads the crossbar. A
+density cap on one window only moves the crossbar, and a higher target
+density packs it again. Timing-driven placement was tried first and
+left out: its repair passes had run over 20 minutes without ending its
+first iteration, and no run so far has had it, since -skip_io turned
+it off too.
+
+The flow now places routability-driven with the adjustments of
+grt.tcl (27b9cda and 530f8c8, flow/place.tcl).
+
+3. Output buffers
+=================
+
+1,160 of the 1,194 outputs were driven from more than 20 um away on
+route-8's tree database (ring_out_frame from about 300 um), so the
+models took the port wire as a plain load (run views-2). Detailed
+placement now puts a BUFx2 at each switching output pin (1,178; the
+16 scan outputs get theirs in the scan stage), and repair_design sizes
+the wire before it.
+
+4. First placement
+==================
+
+The first placement (flow 27b9cda, RTL e348b71, build/r9, 6 threads)
+went through the tree and global route: 0 overflow, setup -7.6 ps on
+one clk_core endpoint and hold +5.3 ps at SS after 8 buffers, hottest
+square 90.5 on the guide map. Its tree spread clk_div4 over 85.6 ps
+(clk_core 49.8, clk_div2 58.9). Its detailed route (8 threads) ended
+pass 0 with 43,910 violations (route-4: 43,729, route-8: 51,252) and
+was stopped in pass 1 for the second placement, whose tree and
+routing demand were better.
+
+5. Second placement to global route
+===================================
+
+The second placement (flow 0eaa36f, RTL e348b71, build/r10, 6
+threads) is the closure run. Its first hold pass in shift at SS added
+1,103 buffers against the limit of 1,000 and stopped the run (358
+endpoints, the worst -308.2 ps at the ring handshake's synchronizer
+input u_register_ring.u_config_transfer.u_request_sync.stage1_q/D,
+where ring_clk's tree arrives about 110 ps before the divided clocks'
+under scan_clk). That is the known cause of the pending shift hold
+row, not a runaway, and the limit for that pass is now 1,500. The tree
+was built again (same result) and the run went on.
+
+The register arrivals at SS after repair, on the M4 estimate (ps):
+
+========== ========= ======== ======== ======== ================
+Clock      Registers Mean     Least    Greatest Spread (route-8)
+========== ========= ======== ======== ======== ================
+clk_core   2,799     350.2    337.6    359.6    22.0 (38.8)
+clk_div2   3,386     401.3    389.5    417.5    28.1 (53.6)
+clk_div4   9,563     398.1    381.0    418.5    37.5 (73.3)
+macros     16        372.9    363.9    382.0    18.1
+ring_clk   953       285.2    278.9    289.4    10.5
+========== ========= ======== ======== ======== ================
+
+clk_core needed no padding (349.9 ps after padding) and came out
+0.2 ps over its 350 ps cap on the estimate after repair. The hold
+buffers of each pass:
+
+================================= ======= =======
+Pass                              Added   Limit
+================================= ======= =======
+Tree stage, SS                    2,077   none
+Functional, FF                    4,787   7,500
+Functional, SS                    0       500
+Shift, SS                         1,103   1,500
+Shift, FF                         850     1,000
+After global route, SS            0       none
+================================= ======= =======
+
+Global route ended without overflow, with 1,607,699 of demand against
+route-8's 1,828,236. Setup was -16.3 ps on one clk_core endpoint and
+hold +6.0 ps at SS. The guide map's hottest square is 81.8 (85 / 83 /
+85 / 74 / 65 / 27 at x = 180 um, y = 80 um), six squares over 70%,
+spread over x = 120 to 220 um.
+
+::
+
+    M2              800947        376545           47.01%             0 /  0 /  0
+    M3             1123203        537378           47.84%             0 /  0 /  0
+    M4              978986        342352           34.97%             0 /  0 /  0
+    M5              983295        164765           16.76%             0 /  0 /  0
+    M6              763654        162012           21.22%             0 /  0 /  0
+    M7              776028         24647            3.18%             0 /  0 /  0
+    Total          5426113       1607699           29.63%             0 /  0 /  0
