@@ -148,3 +148,36 @@ spread over x = 120 to 220 um.
     M6              763654        162012           21.22%             0 /  0 /  0
     M7              776028         24647            3.18%             0 /  0 /  0
     Total          5426113       1607699           29.63%             0 /  0 /  0
+
+6. Detailed route
+=================
+
+Detailed route (14 threads) ended clean after pass 16, in 4,807 s with
+fill, at a peak of 19.2 GB. The violation counts after each pass:
+
+======== ======== ======== ========
+Pass     route-4  route-8  route-9
+======== ======== ======== ========
+0        43,729   51,252   41,704
+1        12,847   21,958   10,792
+2        12,844   25,130   9,819
+3        1,466    9,580    1,130
+4        230      5,818    388
+5        98       4,100    194
+6        32       3,074    142
+7        30       2,619    115
+8        26       2,070    103
+9        25       1,632    87
+10       19       1,029    36
+11       14       742      36
+12       14       605      6
+13       0        stopped  5
+14                         5
+15                         5
+16                         0
+======== ======== ======== ========
+
+After pass 8 all 103 violations lay in one spot, x = 131 to 136 um and
+y = 89.5 to 104 um: the clk_div4 tree's delay chain (five BUFx16f
+stacked along x = 136 um) among 240 of the crossbar's OAI22 cells. The
+crossbar itself no longer held any.
