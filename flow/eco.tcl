@@ -32,6 +32,13 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
+# Global route keeps the layers and adjustments of grt.tcl. Without
+# them it took every layer from M1 to M9 at full capacity, and route-9's
+# SS pass spent over 20 minutes in the maze router of its incremental
+# end without finishing.
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-$max_signal_layer 0.10
 global_route -start_incremental
 # Capacitance and slew on the extracted wires, then timing
 if {$corner eq "SS"} {
