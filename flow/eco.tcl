@@ -32,14 +32,6 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
-# Global route keeps the layers and adjustments of grt.tcl. Without
-# them it took every layer from M1 to M9 at full capacity, and route-9's
-# SS pass spent over 20 minutes in the maze router of its incremental
-# end without finishing.
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
-set_global_routing_layer_adjustment M2-M3 0.25
-set_global_routing_layer_adjustment M4-$max_signal_layer 0.10
-global_route -start_incremental
 # Capacitance and slew on the extracted wires, then timing
 if {$corner eq "SS"} {
     repair_design
@@ -119,7 +111,38 @@ foreach net [dict values $touched] {
         odb::dbWire_destroy [$net getWire]
     }
 }
-global_route -end_incremental
+
+# The touched nets get their guides from a new global route of the
+# whole die, with the layers and adjustments of grt.tcl, and every other
+# net keeps the guides its wires were routed in. An incremental global
+# route started on the routed database (route-4's ECO) spent over 20
+# minutes in its maze router in route-9's SS pass without ending, twice.
+set kept {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]]} continue
+    set guides {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+    }
+    if {[llength $guides]} { lappend kept $net $guides }
+}
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-$max_signal_layer 0.10
+global_route -congestion_iterations 15 -allow_congestion
+set restored 0
+foreach {net guides} $kept {
+    $net clearGuides
+    foreach guide $guides {
+        lassign $guide layer via_layer x0 y0 x1 y1 congested
+        set box [odb::Rect]
+        $box init $x0 $y0 $x1 $y1
+        odb::dbGuide_create $net $layer $via_layer $box $congested
+        incr restored
+    }
+}
+puts "ECO guides: [expr {[llength $kept] / 2}] untouched nets keep their $restored guides"
 
 # ======================================================================
 # Checkpoint
