@@ -302,3 +302,23 @@ is not edited by hand.
      - n/a
      - n/a
      - ci-8.rst
+   * - route-9
+     - 0eaa36f
+     - routability-driven placement, output buffers; detailed route clean after pass 16; ECO route stopped twice on DRT-1231 and started again
+     - -16.3 at SS after global route (1 endpoint); -29.2 on extracted wires before the ECO, +20.0 after its setup repair
+     - -16.3
+     - +6.0 at SS after global route (clk_div4)
+     - 0
+     - 0 after pass 16
+     - 15,475.5 synthesized
+     - route-9.rst
+   * - ci-9
+     - 8bcde72
+     - CI on a clean clone with the committed .ci/run beside the ECO: passed in 892 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci-9.rst

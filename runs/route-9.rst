@@ -181,3 +181,34 @@ After pass 8 all 103 violations lay in one spot, x = 131 to 136 um and
 y = 89.5 to 104 um: the clk_div4 tree's delay chain (five BUFx16f
 stacked along x = 136 um) among 240 of the crossbar's OAI22 cells. The
 crossbar itself no longer held any.
+
+.. image:: route-9/units.png
+
+The routed database by unit (make unit-image on route.odb, without
+wires): the crossbar (pink) spreads along the north band, the deskew
+control (teal) under it, and the output buffers form the cream band
+along the north edge. The colours are those of the README's picture.
+
+7. ECO
+======
+
+The ECO stage's SS pass read the extracted SS wires of the routed
+database: setup -29.2 ps on 3 clk_core endpoints and hold +4.4 ps at
+SS. repair_design found 413 slew violations and inserted 551 buffers
+in them, setup repair resized 2 cells (+20.0 ps), and hold repair
+added 12 buffers. With the abutting cells' nets, 1,977 nets were
+destroyed for routing again (eco_ss 431 s).
+
+The first two SS passes (flow 0eaa36f and a523325) were stopped: the
+incremental global route, started on the routed database, spent over
+20 minutes in its maze router after the repair, with and without
+grt.tcl's layers and adjustments. The stage now routes the touched
+nets' guides by a full global route and gives every untouched net its
+old guides back (103,141 nets, 984,161 guides; flow 4d0398f).
+
+The ECO route then stopped twice in its pass 2 on a pin without access
+point (DRT-1231: u_descrambler_history.port_history[5][39]/SI, then
+g_lane[5].u_lane.pairing.odd_payload[45]/SE), each time after about 20
+minutes, and eco_route.sh started it again with that pin's net
+destroyed too. Passes 0 and 1 gave 24,761 and 1,849 violations in the
+first try, 24,753 and 1,856 in the second.

@@ -25,14 +25,17 @@ runs/route-4.rst, sections 8 and 9), and its misses stand in
 signoff/pending. Since then the RTL holds no register twice (637efa0,
 e348b71), the clock tree is built to insertion windows at or below the
 caps on a wire estimate calibrated against route-4's extraction, and
-global route holds back less of the upper layers. Route-7 (flow
-ee3ce91) was stopped at global route on 348 overflow. Route-8 (RTL
-e348b71, flow 41f76e5) carries every fix and reached global route
-without overflow, but its detailed route was stopped in pass 13 to land,
-with 605 violations after pass 12 of 20 (runs/route-8.rst), so no
-routed database of the current flow has been signed off. Each figure
-below names its run and commit; the figures are those of the run
-records as of commit d7bc9e6 and ci-8.
+placement is routability-driven: up to route-8 the placer ran with
+-skip_io, which had turned that mode off, and the crossbar sat in a
+block that detailed routing could not clear. Route-9 (RTL e348b71, flow
+0eaa36f) spread the crossbar, routed globally without overflow and in
+detail without violation after pass 16, with tree spreads of 22.0,
+28.1 and 37.5 ps on the estimate (runs/route-9.rst). Its ECO stage
+was running when this was written (its first route stopped twice on
+pins without access point), so no final database of the current flow
+has been signed off yet. Each figure below names its run and commit;
+the figures are those of the run records as of commit 4d0398f and
+ci-9.
 
 ## Targets and results
 
@@ -49,16 +52,16 @@ The table gives each target, its limit and the latest measured figure.
 | Outline | frozen 272.160 x 136.080 um, die area at most 37,036 um2 | 272.160 x 136.080 um; 45.85% utilization with e348b71 | route-8 floorplan |
 | Cells | 98,000 planned by the limits | 89,360 synthesized (e348b71); 103,771 in route-4's final database | rtl-2, route-4 |
 | SLVT share | at most 25% of cells | 0.73% | route-4 final database |
-| Insertion at SS | clk_core 325 to 350 ps, divided 395 to 420 ps (means) | route-4 extracted: 348.6, 404.6, 405.6 ps; route-8 estimate after padding: 341.9, 406.7, 407.7 ps | route-4 clock report; route-8 cts log |
-| Skew within each domain at SS | at most 80 ps | route-4 extracted: 56.8, 94.9, 122.8 ps; route-8 estimate: 38.8, 53.6, 73.3 ps | same |
+| Insertion at SS | clk_core 325 to 350 ps, divided 395 to 420 ps (means) | route-4 extracted: 348.6, 404.6, 405.6 ps; route-9 estimate after repair: 350.2, 401.3, 398.1 ps | route-4 clock report; route-9 cts log |
+| Skew within each domain at SS | at most 80 ps | route-4 extracted: 56.8, 94.9, 122.8 ps; route-9 estimate: 22.0, 28.1, 37.5 ps | same |
 | Skew at crossing register pairs | at most 80 ps | up to 124.0 ps at SS, 102.8 ps at FF (clk_core to clk_div2) | crossing-1 on route-4 |
 | Port registers from their clock's mean | within 25 ps | -20.2 to +35.8 (clk_core), -22.4 to +52.3 ps (clk_div4) at SS | route-4 clock report |
 | Clock slew | at most 60 ps at TT | 187.6 ps, 78 of 16,740 clock pins over | route-4 sign-off |
 | Setup | 0 ps | +18.6 (SS), +239.2 (TT), +357.6 ps (FF), func; shift met | route-4 sign-off |
 | Hold, func mode | 0 ps | +9.6 (SS), +9.0 (TT), -5.0 ps (FF, 2 endpoints) | route-4 sign-off |
 | Hold, shift mode | 0 ps | -198.1 ps at SS (43 endpoints), output hold -130.9 ps | route-4 sign-off |
-| Global route overflow | 0 | route-8: 0; route-7: 348; route-4: 44 | route-8, route-7 logs |
-| Detailed route | no violation | none in route-4 and its ECO reroutes; route-8: 605 after pass 12 of 20, stopped to land | route-4, route-8 |
+| Global route overflow | 0 | route-9: 0, hottest 20 um square 81.8% of its M2 to M5 tracks (route-8: 0 and 95.6%); route-7: 348; route-4: 44 | route-9 record |
+| Detailed route | no violation | route-9: none after pass 16 (4,807 s at 14 threads); route-8: 605 after pass 12, stopped; route-4: none | route-9, route-8, route-4 |
 | DRC, LVS, routing | the kit's deck; every pin on its net | pass | route-4 sign-off |
 | Equivalence, synthesized to final netlist | proved | pass | route-4 sign-off |
 | Power | reported | 65.66 mW at TT | power-1 (route-6 routed) |
@@ -67,27 +70,24 @@ The table gives each target, its limit and the latest measured figure.
 | Hand-off views | arcs for every port, keep-out free | every port has arcs, keep-out free; 20 output arcs up to 19.4 ps earlier than flat timing | views-2 on route-4 |
 | Scan chains | 16, balanced, shift through each | 16 chains of 1,043 or 1,044 flops (route-8); shift check passes on route-4's final.v | route-8 scan log, route-4 |
 | Four-state simulation | no unknown control output after reset | RTL and route-4's final netlist pass | route-4 |
-| CI | about 20 minutes | 643 s on a clean clone, idle machine (ci-8, 6a63916); ci-6 took 1,634 s | ci-8, ci-6 |
+| CI | about 20 minutes | 892 s on a clean clone beside the ECO (ci-9, 8bcde72); 643 s on an idle machine (ci-8, 6a63916) | ci-9, ci-8 |
 
 ## Closed and open
 
 Closed in this round, each with its run:
 
-- Register twins: the BIP check and the deskew control hold each value once, and the RTL comparison passes on the new netlist (rtl-2).
-- Parasitics, power and IR drop: the SPEF of a routed database is read in full after the flop renaming of 8a0e500, and the block's drop is about a third of the 3% limit (power-1).
-- Insertion windows at or below the caps, with the clock report failing a mean outside them; clock wires estimated on M4, within 8 ps of extraction per clock mean on route-4 (clock-cal-1); leaves sized for 50 ps of slew at TT; lane clock gates placed at their lanes; macros clocked one buffer earlier, which cut the FF hold buffers from 6,433 to 4,467 (route-7).
-- Hold passes report their buffer counts and stop past a limit; the shift pass at FF added 198 buffers (route-6: 14,759).
-- Global route: 0 overflow with a tenth of M4 to M7 held back (route-8; route-7: 348). The density that route-7's overflow showed is still there: route-8's detailed route converges slowly around the crossbar above lanes 4 and 5 (open).
-- CI within its aim: the early check reads chains stitched at global placement, and the bench runs beside the flow; a clean clone passed in 643 s (ci-8; ci-6: 1,634 s).
-- Divided clock testbench in make test and make signoff (divclk-1); crossing report in make signoff (crossing-1); views with mac_ arcs and a free keep-out, checked against flat timing (views-2); integration notes rewritten.
+- Routing density at the crossbar: placement is routability-driven with global route's layer adjustments, the crossbar spreads along the north band, and route-9 routed without overflow and without a detailed-route violation after pass 16 (route-8: 605 after pass 12).
+- Outputs buffered at their pins (1,178 BUFx2), so that the models time the wire from each output register; the arcs are to be compared again on a final database (views_arcs stays open until then).
+- The ECO stage no longer starts an incremental global route on the routed database, which ran over 20 minutes without ending in route-9; touched nets get guides from a full global route and the others keep theirs.
+- Earlier rounds: register twins removed (rtl-2); parasitics, power and IR drop measured (power-1); insertion windows at or below the caps, wire estimate calibrated (clock-cal-1); hold passes report their buffer counts and stop past a limit; CI within its aim (ci-8, ci-9); divided clock testbench (divclk-1), crossing report (crossing-1), views with mac_ arcs and a free keep-out (views-2); integration notes rewritten.
 
 Open (each stands in signoff/pending with its figure and cause):
 
-- Clock skew within the divided domains and at the crossing pairs, and port registers, from route-4's extraction. The pairs' clocks share no path below the root, and the family offset that the windows keep (at least 45 ps) counts against the 80 ps crossing target.
-- Hold at FF and in the shift mode, clock slew and electrical limits: route-4's figures stand until a routed database of the current flow is signed off.
-- The model output arcs against flat timing (views_arcs).
-- Routing density around the crossbar above lanes 4 and 5: route-8's detailed route had 605 violations after pass 12 of 20 and was stopped to land (global_route).
-- No routed database of the current flow, no `make signoff` from a clean checkout and no release 1.0 yet.
+- Clock skew within the divided domains and at the crossing pairs, and port registers, from route-4's extraction. Route-9's tree spreads far less on the estimate (37.5 ps at most), but its extracted figures are not measured yet. The pairs' clocks share no path below the root, and the family offset that the windows keep (at least 45 ps) counts against the 80 ps crossing target.
+- Hold at FF and in the shift mode, clock slew and electrical limits: route-4's figures stand until a final database of the current flow is signed off.
+- The model output arcs against flat timing (views_arcs), to be measured again with the output buffers.
+- Route-9's ECO route stops in pass 2 on pins without access point (DRT-1231), and each new try costs about 20 minutes (global_route row).
+- No final database of the current flow, no `make signoff` from a clean checkout and no release 1.0 yet.
 
 ## RTL freeze
 
