@@ -199,7 +199,7 @@ module divided_clock_tb;
     // drives the net itself.
     force dut.\u_clock_reset.div2_q .int_fwire_IQN                      = ~deposit_value[0];
     force dut.\u_clock_reset.div4_q .int_fwire_IQN                      = ~deposit_value[1];
-    force dut.div4_phase.int_fwire_IQN                                   = ~deposit_value[2];
+    force dut.\u_clock_reset.div4_level_q .int_fwire_IQN                = ~deposit_value[2];
     force dut.\u_clock_reset.strobe_enable_q .int_fwire_IQN             = ~deposit_value[3];
     force dut.\u_clock_reset.u_core_reset_sync.stage1_q .int_fwire_IQN  = ~deposit_value[4];
     force dut.\u_clock_reset.u_core_reset_sync.stage2_q .int_fwire_IQN  = ~deposit_value[5];
@@ -218,8 +218,8 @@ module divided_clock_tb;
         #(RELEASE_DELAY_NS) release dut.\u_clock_reset.div4_q .int_fwire_IQN;
       end
       begin
-        @(posedge dut.div4_phase.CLK);
-        #(RELEASE_DELAY_NS) release dut.div4_phase.int_fwire_IQN;
+        @(posedge dut.\u_clock_reset.div4_level_q .CLK);
+        #(RELEASE_DELAY_NS) release dut.\u_clock_reset.div4_level_q .int_fwire_IQN;
       end
       begin
         @(posedge dut.\u_clock_reset.strobe_enable_q .CLK);
