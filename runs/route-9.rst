@@ -184,8 +184,7 @@ crossbar itself no longer held any.
 
 .. image:: route-9/units.png
 
-The routed database by unit (make unit-image on route.odb, without
-wires): the crossbar (pink) spreads along the north band, the deskew
+The SS ECO database by unit (make unit-image, without wires): the crossbar (pink) spreads along the north band, the deskew
 control (teal) under it, and the output buffers form the cream band
 along the north edge. The colours are those of the README's picture.
 
@@ -211,4 +210,118 @@ point (DRT-1231: u_descrambler_history.port_history[5][39]/SI, then
 g_lane[5].u_lane.pairing.odd_payload[45]/SE), each time after about 20
 minutes, and eco_route.sh started it again with that pin's net
 destroyed too. Passes 0 and 1 gave 24,761 and 1,849 violations in the
-first try, 24,753 and 1,856 in the second.
+first try, 24,753 and 1,856 in the second. The third try ended clean:
+24,789 / 1,855 / 932 / 53 / 19 / 18 / 18 / 0 after passes 0 to 7. The
+SS pass's route took 5,420 s in all, two thirds of it in the stopped
+tries.
+
+The FF pass was not run in this session. The make was stopped after
+the SS route, and the SS pass's database (eco_ss.odb, .def, .v) was
+judged in a folder of its own (build/r10ss) as the final database:
+GDS by flow/gds.py, the whole sign-off run and the own checks, listed
+in section 8. It is not the database that make eco writes, since that
+adds the FF pass.
+
+8. Sign-off of the SS pass's database
+=====================================
+
+`signoff run signoff/pcs_rx.toml -D results=build/r10ss -j 10 --out
+build/signoff/r10ss` on the SS pass's database (2,708 s at the longest
+check) ended:
+
+::
+
+    OPEN  electrical   6 of 13 items passed, 1270 s
+    OPEN  slack        42 of 48 items passed, 1277 s
+    PASS  drc          3 of 3 items passed, 1634 s
+    PASS  ir           2 of 2 items passed, 1956 s
+    OPEN  clocks       14 of 16 items passed, 2184 s
+    PASS  routing      6 of 6 items passed, 2708 s
+    FAIL  record       14 of 18 items passed, 0 s
+    SIGNOFF FAIL pcs_rx (not signed off): 25 passed; failed: record; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every other check passed: lock, design, bench, coverage, mutants,
+gatesim (24 of 24), size, equiv, rtl (the final netlist against the
+RTL), structure, crossings, placement, macros, grid, lvs, corners,
+parasitics, power, sdc, constrained, exceptions, goals. The misses:
+
+======================= ============================================ ==========================
+Item                    route-9 (SS pass's database)                 route-4 (final database)
+======================= ============================================ ==========================
+setup                   +16.9 (SS), +305.3 (TT), +373.1 ps (FF)      +18.6 ps (SS)
+hold func SS            +11.8 ps                                     +9.6 ps
+hold func TT            -0.3 ps, 1 endpoint (a scan input)           +9.0 ps
+hold func FF            -14.6 ps, 366 endpoints, 1.53 ns in all      -5.0 ps, 2 endpoints
+hold shift SS           +11.8 ps                                     -198.1 ps, 43 endpoints
+hold shift FF           -14.6 ps, 366 endpoints                      met
+output hold shift       -29.8 ps FF, -10.1 ps TT (ring_out_data,     -130.9 ps
+                        15 and 10 endpoints)
+clock slew at TT        83.9 ps, 42 of 16,701 clock pins over 60     187.6 ps, 78 pins
+signal slew             536 pins over 320 ps at SS, 76 at TT, 49 at  5,651 at SS, worst
+                        FF; worst 1.118 ns on the ring clock mux     1.86 ns
+                        clone's B2 and 1.112 ns on lane 7's
+                        clk_div4 gate SE (test_mode and scan_en)
+port buffers            ring_rst_n meets logic without a buffer      not judged then
+capacitance             none over                                    2 to 4 outputs over
+record                  runs/signoff.csv holds route-4's figures     n/a
+                        (hold -0.1981, wire length, excepted
+                        endpoints) and no power_mw
+======================= ============================================ ==========================
+
+The FF hold misses are those the ECO stage's FF pass is there to
+repair, and it was not run (section 7). Power is 64.52 mW at TT and the
+IR drop 1.10% of VDD (7.68 mV), 104,080 placed cells, 14,673.6 um2 of
+cell area, 50.2% utilization and 967,242 um of wire.
+
+The own checks on the same database (make -o on its files, 2 threads
+each, VIEWS_SIGNOFF pointed away from the sign-off run):
+
+==================================== ===================================================
+Check                                Result
+==================================== ===================================================
+clock report, SS                     FAIL, 2 misses (crossing skew); windows, domain skew
+                                     and port registers met (below). FF not reached,
+                                     since the recipe stops at the SS miss.
+crossing report                      FAIL on skew at SS (+93.6 clk_core to clk_div2,
+                                     -94.2 ps clk_div4 to clk_core); at FF every pair
+                                     within 80 ps (-70.3 to +73.2)
+crossing report on a bad SDC         fails as it must
+scan shift                           PASS, 16 chains, 16,693 flops, 1,244 shift cycles
+floorplan on the routed database     PASS, 17 of 18 items, 1 not checked
+SLVT share                           PASS, 0.93% of 104,080 logic cells
+four-state simulation, final netlist PASS
+divided clock bench, final netlist   FAIL at elaboration, then PASS after 3c0c548 (the
+                                     phase flop keeps its RTL name now): 134 clk_div2 and
+                                     90 clk_div4 edges after 17 resets
+==================================== ===================================================
+
+Clock report at SS on extracted wires (ps):
+
+========== ======= ======= ======== ======== ======= ============
+Clock      Pins    Mean    Least    Greatest Skew    Window
+========== ======= ======= ======== ======== ======= ============
+clk_core   2,799   332.9   319.3    352.2    32.9    325-350
+clk_div2   3,386   395.6   377.2    415.8    38.6    395-420
+clk_div4   9,563   397.9   368.8    427.8    59.1    395-420
+ring_clk   953     273.1   264.9    279.8    15.0
+========== ======= ======= ======== ======== ======= ============
+
+Port registers lie within -13.4 to +14.9 ps of their clock's mean
+(route-4: up to +52.3). The macros' clock pins arrive 24.7 to 43.3 ps
+before the clk_div4 registers' mean. The crossing pairs' skew at SS:
+
+============ ============ ======= ======== ========
+From         To           Pairs   Least    Greatest
+============ ============ ======= ======== ========
+clk_core     clk_div2     565     +34.6    +93.6
+clk_core     clk_div4     138     +35.1    +75.7
+clk_div2     clk_div4     1,355   -26.0    +26.1
+clk_div4     clk_core     464     -94.2    -52.3
+clk_div4     clk_div2     1,474   -28.9    +10.4
+============ ============ ======= ======== ========
+
+The two misses come from the family offset: clk_core's extracted mean
+(332.9 ps) lies 17.3 ps below its estimate after the tree (350.2),
+while the divided clocks' lie within 6 ps of theirs, so the offset
+grew from 48 to 63 ps. With clk_core at the top of its window the
+greatest pair would fall by about 17 ps, to the limit.
