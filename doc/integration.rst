@@ -520,23 +520,13 @@ each, because the make targets would have rebuilt every stage in a new
 build folder. Signal wires in the keep-out square are not read by the
 layout check.
 
-The outputs come out early in the models. The worst differences (model
-less flat timing, ps) are listed below.
-
-====== =========== ========== =============
-Corner mac\_ slots mac_strobe ring\_ outputs
-====== =========== ========== =============
-SS     -5.8        -0.9       -16.5
-TT     -6.9        -0.9       -18.4
-FF     -7.9        -0.9       -19.4
-====== =========== ========== =============
-
-The largest difference is on ring_out_frame, the longest port net. The
-model takes the port's wire as its pin capacitance (55.7 fF on
-ring_out_frame) but leaves out its resistance, so its arc is early by
-about the wire's RC delay. The chip must allow up to 19.4 ps on the
-block's output arcs until the long port nets are buffered near their
-pins or the difference is accepted as a tolerance.
+On route-4's database the outputs came out early in the models, by up
+to 19.4 ps on ring_out_frame, whose port wire (55.7 fF) the model took
+as a plain load without its resistance (run views-2). Every switching
+output now has a buffer at its pin, and on route-9's SS ECO database
+every arc of the SS, TT and FF models lies within 0.4 ps of flat timing
+(the mac\_ slots at most 0.4 ps early, mac_strobe and the ring\_
+outputs 0.2 ps; run route-9, section 8).
 
 10. Crossing report
 ===================
@@ -583,42 +573,25 @@ from.
 ================= ======================================== =====================
 Row               Figure                                   Run
 ================= ======================================== =====================
-pcs_rx:rtl        554 of 16,996 register next states       route-6 netlist at
-                  differ from the RTL and 89 RTL           the floorplan
-                  registers have no partner, 64 of them    (route-4 final
-                  marker payload bits that synthesis       netlist: 963 of
-                  merged into their twins                  16,603 and 497)
-pcs_rx:slack      hold -5.0 ps at FF in the func mode (2   route-4 sign-off
-                  endpoints), -198.1 ps at SS in the shift
-                  mode (43 endpoints across the ring_clk
-                  handshake), output hold -130.9 ps in the
-                  shift mode on ring_out_data, setup met
-                  at every corner
-pcs_rx:clocks     clock slew 187.6 ps at TT against 60 ps, route-4 sign-off
-                  78 of 16,740 clock pins over, on wide
-                  tree leaves
-pcs_rx:electrical slew over 320 ps on 5,651 pins at SS,    route-4 sign-off
-                  worst 1.86 ns on the lane clock gates'
-                  SE pins (test_mode and scan_en
-                  unbuffered), and 2 to 4 register outputs
-                  over 46.08 fF
-crossing_skew     skew at crossing register pairs up to    route-4 clock report
-                  124.0 ps at SS and 102.8 ps at FF
-                  (clk_core to clk_div2) against 80 ps
-domain_skew       clk_div2 94.9 ps and clk_div4 122.8 ps   route-4 clock report
-                  at SS (82.2 and 116.9 ps at FF) against
-                  80 ps, clk_core 56.8 ps
-global_route      44 overflow against 0, with detailed     route-4
-                  route and both ECO reroutes ending
-                  without violation
-port_registers    registers on port paths from -20.2 to    route-4 clock report
-                  +35.8 ps of clk_core's mean and -22.4 to
-                  +52.3 ps of clk_div4's at SS, against
-                  25 ps
+pcs_rx:slack      hold -14.6 ps at FF in both modes (366   route-9 sign-off of
+                  endpoints), -0.3 ps at TT (1 endpoint),  its SS ECO database
+                  output hold -29.8 ps in the shift mode   (the ECO's FF pass
+                  on ring_out_data; setup met at every     not run)
+                  corner, hold met at SS in both modes
+pcs_rx:clocks     clock slew 83.9 ps at TT against 60 ps,  same
+                  42 of 16,701 clock pins over
+pcs_rx:electrical slew over 320 ps on 536 pins at SS,      same
+                  worst 1.118 ns on the test_mode and
+                  scan_en nets; ring_rst_n meets logic
+                  without a buffer
+crossing_skew     skew at crossing register pairs up to    route-9 clock and
+                  +93.6 and -94.2 ps at SS against 80 ps,  crossing reports
+                  within 80 ps at FF
+pcs_rx:record     runs/signoff.csv holds route-4's         route-9 sign-off
+                  figures
 ================= ======================================== =====================
 
-The timing models' output arcs are early by up to 19.4 ps (section 9.2),
-which is not a row of signoff/pending. The macro has only a typical
+The timing models' arcs agree with flat timing within 0.4 ps (section 9). The macro has only a typical
 view, so every timing figure through it and the 0.8 mW per macro are
 estimates. A lane skew beyond 180 ns, or a lane that holds more than 120
 blocks, drops its port. A MARKER_PERIOD below 256 is stored as 256.

@@ -290,6 +290,11 @@ scan shift                           PASS, 16 chains, 16,693 flops, 1,244 shift 
 floorplan on the routed database     PASS, 17 of 18 items, 1 not checked
 SLVT share                           PASS, 0.93% of 104,080 logic cells
 four-state simulation, final netlist PASS
+hand-off views (check-views)         PASS: abstract pins match the layout (0 differ),
+                                     keep-out free on all 13 layers, SPEF match, and
+                                     every arc of the SS, TT and FF models within 0.4 ps
+                                     of flat timing (views-2 on route-4: 20 output arcs
+                                     up to 19.4 ps early, before the output buffers)
 divided clock bench, final netlist   FAIL at elaboration, then PASS after 3c0c548 (the
                                      phase flop keeps its RTL name now): 134 clk_div2 and
                                      90 clk_div4 edges after 17 resets

@@ -66,7 +66,7 @@ The table gives each target, its limit and the latest measured figure.
 | Power | reported | 64.52 mW at TT | route-9 sign-off |
 | IR drop | at most 3% per rail | 1.10% (7.68 mV) | route-9 sign-off; power-1: 1.09% VDD, 1.02% VSS on route-6 |
 | Crossing report | every path timed, skew within 80 ps | every direction timed, nothing cut; FAIL on skew at SS | route-9 |
-| Hand-off views | arcs for every port, keep-out free | every port has arcs, keep-out free; 20 output arcs up to 19.4 ps earlier than flat timing | views-2 on route-4 |
+| Hand-off views | arcs for every port, keep-out free | every port has arcs, keep-out free, abstract pins match the layout; every arc within 0.4 ps of flat timing at SS, TT and FF (route-4: 19.4 ps) | route-9 check-views |
 | Scan chains | 16, balanced, shift through each | 16 chains of 1,043 or 1,044 flops; shift check passes on route-9's routed netlist (1,244 cycles) | route-9 |
 | Four-state simulation | no unknown control output after reset | RTL and route-9's routed netlist pass | route-9 |
 | CI | about 20 minutes | 892 s on a clean clone beside the ECO (ci-9, 8bcde72); 643 s on an idle machine (ci-8, 6a63916) | ci-9, ci-8 |
@@ -77,7 +77,7 @@ Closed in this round, each with its run:
 
 - Routing density at the crossbar: placement is routability-driven with global route's layer adjustments, the crossbar spreads along the north band, and route-9 routed without overflow and without a detailed-route violation after pass 16 (route-8: 605 after pass 12); DRC, LVS and routing pass on its ECO database (global_route row removed).
 - Skew within each domain (32.9, 38.6, 59.1 ps), insertion windows and port registers (within 15 ps of their means) met on route-9's extracted wires (domain_skew and port_registers rows removed); hold in shift at SS met (route-4: -198.1 ps).
-- Outputs buffered at their pins (1,178 BUFx2), so that the models time the wire from each output register; the arcs are to be compared again on a final database (views_arcs stays open until then).
+- Outputs buffered at their pins (1,178 BUFx2): the models now time the wire from each output register, and every arc lies within 0.4 ps of flat timing on route-9 (views_arcs row removed; route-4: 19.4 ps).
 - The ECO stage no longer starts an incremental global route on the routed database, which ran over 20 minutes without ending in route-9; touched nets get guides from a full global route and the others keep theirs.
 - Earlier rounds: register twins removed (rtl-2); parasitics, power and IR drop measured (power-1); insertion windows at or below the caps, wire estimate calibrated (clock-cal-1); hold passes report their buffer counts and stop past a limit; CI within its aim (ci-8, ci-9); divided clock testbench (divclk-1), crossing report (crossing-1), views with mac_ arcs and a free keep-out (views-2); integration notes rewritten.
 
@@ -86,7 +86,6 @@ Open (each stands in signoff/pending with its figure and cause):
 - The ECO stage's FF pass on route-9: not run, so hold at FF (-14.6 ps, 366 endpoints) and output hold in shift (-29.8 ps) stand (pcs_rx:slack). The SS pass's route took 5,420 s, two thirds of it in two tries that stopped on pins without access point (DRT-1231).
 - Crossing pairs at SS: +93.6 and -94.2 ps against 80, from a family offset of 63 ps; clk_core's extracted mean came 17.3 ps under its estimate (crossing_skew). Domain skew, windows and port registers are met on extracted wires.
 - Clock slew at TT 83.9 ps on 42 pins (pcs_rx:clocks); slew on the test_mode and scan_en nets and no buffer on ring_rst_n (pcs_rx:electrical).
-- The model output arcs against flat timing (views_arcs), with the output buffers in place.
 - The record of figures: runs/signoff.csv still holds route-4's (pcs_rx:record).
 - No final database written by make eco, no `make signoff` from a clean checkout and no release 1.0 yet.
 
