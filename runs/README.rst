@@ -322,3 +322,13 @@ is not edited by hand.
      - n/a
      - n/a
      - ci-9.rst
+   * - ci-10
+     - db047fd
+     - CI on a clean clone with the committed .ci/run: passed in 798 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci-10.rst

@@ -34,7 +34,7 @@ constraint checks passed. Placement is now routability-driven: up to
 route-8 the placer ran with -skip_io, which had turned that mode off,
 and the crossbar sat in a block that detailed routing could not clear.
 Each figure below names its run and commit; the figures are those of
-the run records as of commit 3c0c548 and ci-9.
+the run records as of commit 7170256 and ci-10.
 
 ## Targets and results
 
@@ -69,7 +69,7 @@ The table gives each target, its limit and the latest measured figure.
 | Hand-off views | arcs for every port, keep-out free | every port has arcs, keep-out free, abstract pins match the layout; every arc within 0.4 ps of flat timing at SS, TT and FF (route-4: 19.4 ps) | route-9 check-views |
 | Scan chains | 16, balanced, shift through each | 16 chains of 1,043 or 1,044 flops; shift check passes on route-9's routed netlist (1,244 cycles) | route-9 |
 | Four-state simulation | no unknown control output after reset | RTL and route-9's routed netlist pass | route-9 |
-| CI | about 20 minutes | 892 s on a clean clone beside the ECO (ci-9, 8bcde72); 643 s on an idle machine (ci-8, 6a63916) | ci-9, ci-8 |
+| CI | about 20 minutes | 798 s on a clean clone of db047fd (ci-10); 892 s beside the ECO (ci-9) | ci-10, ci-9 |
 
 ## Closed and open
 
