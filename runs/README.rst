@@ -303,14 +303,14 @@ is not edited by hand.
      - n/a
      - ci-8.rst
    * - route-9
-     - 0eaa36f
-     - routability-driven placement, output buffers; detailed route clean after pass 16; ECO route stopped twice on DRT-1231 and started again
-     - -16.3 at SS after global route (1 endpoint); -29.2 on extracted wires before the ECO, +20.0 after its setup repair
-     - -16.3
-     - +6.0 at SS after global route (clk_div4)
+     - 0eaa36f (ECO 4d0398f)
+     - routability-driven placement, output buffers; detailed route clean after pass 16; ECO SS pass clean after two DRT-1231 restarts, FF pass not run; sign-off of the SS ECO database: FAIL (25 pass; open slack, clocks, electrical; record fails on the old signoff.csv)
+     - +16.9 at SS, sign-off (-16.3 after global route)
+     - 0 at sign-off
+     - -14.6 at FF, 366 endpoints (+11.8 at SS); output hold shift -29.8
      - 0
-     - 0 after pass 16
-     - 15,475.5 synthesized
+     - 0 after pass 16 and after the ECO route; sign-off drc, lvs, routing pass
+     - 14,673.6 placed cells (sign-off)
      - route-9.rst
    * - ci-9
      - 8bcde72
