@@ -1,22 +1,34 @@
 # ----------------------------------------------------------------------
-# eco.tcl : timing repair on the routed database at one corner; the
-# touched nets are routed by eco_route.tcl in a session of its own
+# eco.tcl : timing repair on the routed database at one corner and in
+# one mode; the touched nets are routed by eco_route.tcl in a session of
+# its own
 # ----------------------------------------------------------------------
+#
+# FLOW_CORNER, FLOW_FROM and FLOW_TO name the corner and the databases;
+# FLOW_MODE is func unless given, and FLOW_SPEF names the extracted
+# wires when they are not FLOW_FROM's at this corner (a second pass on a
+# database whose touched nets are not routed yet).
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] clocks.tcl]
+source [file join [file dirname [info script]] eco_clocks.tcl]
 set corner $::env(FLOW_CORNER)
+set mode [expr {[info exists ::env(FLOW_MODE)] ? $::env(FLOW_MODE) : "func"}]
 open_stage $results/$::env(FLOW_FROM).odb $corner
 set ::clock_tree_built 1
-read_constraints $func_sdc
+read_constraints $project_dir/constraints/$mode.sdc
 set_dont_use $dont_use
 set block [ord::get_db_block]
 
 # Routed wires come from the extraction stage, with the platform's rules
-# as sign-off extracts them. Nets that the ECO adds are estimated from
-# their global route.
-read_spef $results/$::env(FLOW_FROM)_[string tolower $corner].spef
-puts "ECO pass at $corner"
+# as sign-off extracts them. Nets that the ECO adds have no wires until
+# its route.
+if {[info exists ::env(FLOW_SPEF)]} {
+    read_spef $results/$::env(FLOW_SPEF)
+} else {
+    read_spef $results/$::env(FLOW_FROM)_[string tolower $corner].spef
+}
+puts "ECO pass at $corner in $mode mode"
 report_clocks_slack "Setup at $corner before the ECO"
 report_clocks_slack "Hold at $corner before the ECO" min
 
@@ -30,14 +42,73 @@ set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
+# Pins on each net as well, since a clock leaf split by the clock ECO
+# loses loads to a new net while its driver stays as it was
+set net_pins {}
+foreach net [$block getNets] {
+    dict set net_pins [$net getName] [llength [$net getITerms]]
+}
 
 remove_fillers
-# Capacitance and slew on the extracted wires, then timing
 if {$corner eq "SS"} {
+    # The asynchronous reset inputs reach the reset synchronizers'
+    # RESETN pins; a buffer at the pin keeps the port's load that of one
+    # buffer, as for every other input. Sign-off's port buffer check
+    # found ring_rst_n on two RESETN pins with nothing between (route-9).
+    set reset_buffers 0
+    foreach port {rst_n ring_rst_n} {
+        set bterm [$block findBTerm $port]
+        set port_net [$bterm getNet]
+        set loads [$port_net getITerms]
+        if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+        set inner [odb::dbNet_create $block "${port}_buffered"]
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $inner
+        }
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_$primary] "${port}_buffer"]
+        [$buffer findITerm A] connect $port_net
+        [$buffer findITerm Y] connect $inner
+        set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+        set core [$block getCoreArea]
+        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + 1000), [$core xMax] - 1000)}]
+        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 1000), [$core yMax] - 1000)}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr reset_buffers
+    }
+    puts "ECO reset input buffers: $reset_buffers"
+
+    # Clock tree on the extracted wires (eco_clocks.tcl)
+    eco_clock_tree
+
+    # Capacitance and slew on the extracted wires, then timing. scan_en
+    # and test_mode are held constant in func.sdc, and a constant net is
+    # left unbuffered, so their case analysis is lifted for the
+    # electrical repair as in the scan stage: the clock gates that the
+    # tree builder cloned after the scan stage hang on the test_mode
+    # net, whose SE and mux select pins had slews up to 1.12 ns at SS in
+    # route-9's sign-off.
+    set cells [llength [$block getInsts]]
+    unset_case_analysis [get_ports {scan_en test_mode}]
     repair_design
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    puts "ECO electrical repair: [expr {[llength [$block getInsts]] - $cells}] cells added"
+    set cells [llength [$block getInsts]]
     repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
+    puts "ECO setup repair: [expr {[llength [$block getInsts]] - $cells}] cells added"
 }
+# Hold in the mode of the pass. The shift pass at FF mends what the
+# functional passes cannot see: route-9's sign-off had output hold in
+# shift mode at -29.8 ps on 15 ring_out_data outputs at FF. A pass that
+# adds far more buffers than that stops for its cause to be found.
+set cells [llength [$block getInsts]]
 repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin $setup_margin_ps
+set added [expr {[llength [$block getInsts]] - $cells}]
+puts "ECO hold repair in $mode mode at $corner: $added buffers"
+if {$mode eq "shift" && $added > 200} {
+    utl::error FLW 50 "$added hold buffers in the ECO's shift pass, over the limit of 200"
+}
 
 # Cells that the repair left alone are locked while the new and resized
 # ones are legalized. In route-3's FF pass, legalizing 34 hold buffers
@@ -70,6 +141,13 @@ foreach inst [$block getInsts] {
         }
     }
 }
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {[dict exists $net_pins $name] && [dict get $net_pins $name] != [llength [$net getITerms]]} {
+        dict set touched $name $net
+    }
+}
 # A neighbour's pin can lose the access point that its wire ends on
 # when a new or moved cell abuts it: route-4's SS pass stopped with
 # DRT-1231 on g_slot[10].descrambled_payload[5]/SE, an untouched pin.
@@ -83,6 +161,11 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
 }
+# The clock inputs' wires are left alone too: route-9's SS pass routed
+# clk_core's again beside a new neighbour of its multiplexer, and the
+# clock arrived 4.9 ps later at the multiplexer (20.4 to 25.3 ps), which
+# moved every clock alike.
+set clock_inputs {clk_core ring_clk scan_clk}
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set neighbours 0
 foreach inst [$block getInsts] {
@@ -98,6 +181,7 @@ foreach inst [$block getInsts] {
         foreach iterm [$other getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+            if {[lsearch -exact $clock_inputs [$net getName]] >= 0} continue
             if {![dict exists $touched [$net getName]]} {
                 dict set touched [$net getName] $net
                 incr neighbours

@@ -59,7 +59,7 @@ $(eval $(call flow_stamp,cts,flow/cts.tcl flow/clocks.tcl constraints/func.sdc $
 $(eval $(call flow_stamp,hold,flow/hold.tcl flow/clocks.tcl constraints/func.sdc constraints/shift.sdc $(FLOW_COMMON)))
 $(eval $(call flow_stamp,grt,flow/grt.tcl flow/clocks.tcl constraints/func.sdc $(FLOW_COMMON)))
 $(eval $(call flow_stamp,drt,flow/drt.tcl $(FLOW_COMMON)))
-$(eval $(call flow_stamp,eco,flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/extract.tcl flow/clocks.tcl constraints/func.sdc $(FLOW_COMMON)))
+$(eval $(call flow_stamp,eco,flow/eco.tcl flow/eco_clocks.tcl flow/eco_route.tcl flow/eco_route.sh flow/extract.tcl flow/clocks.tcl constraints/func.sdc constraints/shift.sdc $(FLOW_COMMON)))
 $(eval $(call flow_stamp,gds,flow/gds.py))
 
 # ======================================================================
@@ -131,17 +131,21 @@ $(FLOW_RESULTS)/route.odb: $(FLOW_RESULTS)/grt.odb $(FLOW_STAMPS)/drt.sha
 	$(call flow_run,$(FLOW_OPENROAD) flow/drt.tcl,drt)
 	@grep -E "^Detailed route" $(FLOW_RESULTS)/logs/drt.log
 
-# The last violations are repaired on the routed database, setup and
-# hold at SS and then hold at FF, each on its own extracted wires. The
-# final pass writes the database, DEF and netlist that sign-off reads.
+# The last violations are repaired on the routed database: the clock
+# tree's slew and crossing offsets, electrical limits, setup and hold at
+# SS, then hold at FF in the functional and the shift mode, each corner
+# on its own extracted wires. The shift pass takes the functional pass's
+# database before its route, and the final route writes the database,
+# DEF and netlist that sign-off reads.
 $(FLOW_RESULTS)/final.odb: $(FLOW_RESULTS)/route.odb $(FLOW_STAMPS)/eco.sha
 	$(call flow_run,env FLOW_CORNER=SS FLOW_FROM=route $(FLOW_OPENROAD) flow/extract.tcl,extract_route_ss)
 	$(call flow_run,env FLOW_CORNER=SS FLOW_FROM=route FLOW_TO=eco_ss $(FLOW_OPENROAD) flow/eco.tcl,eco_ss)
 	$(call flow_run,env FLOW_CORNER=SS FLOW_TO=eco_ss flow/eco_route.sh $(FLOW_OPENROAD),eco_route_ss)
 	$(call flow_run,env FLOW_CORNER=FF FLOW_FROM=eco_ss $(FLOW_OPENROAD) flow/extract.tcl,extract_eco_ff)
-	$(call flow_run,env FLOW_CORNER=FF FLOW_FROM=eco_ss FLOW_TO=final $(FLOW_OPENROAD) flow/eco.tcl,eco_ff)
+	$(call flow_run,env FLOW_CORNER=FF FLOW_FROM=eco_ss FLOW_TO=eco_ff $(FLOW_OPENROAD) flow/eco.tcl,eco_ff)
+	$(call flow_run,env FLOW_CORNER=FF FLOW_MODE=shift FLOW_FROM=eco_ff_placed FLOW_SPEF=eco_ss_ff.spef FLOW_TO=final $(FLOW_OPENROAD) flow/eco.tcl,eco_ff_shift)
 	$(call flow_run,env FLOW_CORNER=FF FLOW_TO=final flow/eco_route.sh $(FLOW_OPENROAD),eco_route_ff)
-	@for pass in ss ff; do grep -hE "^(ECO|  clk|  ring|  bounded|Setup|Hold)" $(FLOW_RESULTS)/logs/eco_$$pass.log $(FLOW_RESULTS)/logs/eco_route_$$pass.log; done
+	@for log in eco_ss eco_route_ss eco_ff eco_ff_shift eco_route_ff; do grep -hE "^(ECO|  clk|  ring|  scan|  bounded|Setup|Hold)" $(FLOW_RESULTS)/logs/$$log.log; done
 
 $(FLOW_RESULTS)/final.gds: $(FLOW_RESULTS)/final.odb $(FLOW_STAMPS)/gds.sha
 	$(call flow_run,klayout -zz -r flow/gds.py -rd results=$(FLOW_RESULTS) -rd platform=$(FLOW_HOME)/platforms/asap7,gds)

@@ -1,0 +1,360 @@
+# ----------------------------------------------------------------------
+# eco_clocks.tcl : clock tree changes of the ECO's slow pass, made on
+# the extracted wires of the routed database
+# ----------------------------------------------------------------------
+#
+# The tree step builds the tree on the placement estimate. What it
+# cannot see is mended here, on the wires that sign-off extracts: clock
+# pins over the clock slew target, the insertion of each clock against
+# its window, and the offset between clk_core and the divided clocks at
+# the crossing pairs of each lane. Cells go in through the resizer's
+# insert_buffer, which estimates the new nets and drops the extracted
+# wires of the nets it splits; moving loads between extracted nets by
+# hand stopped the timer on an assertion. New nets are estimated with
+# the clock wire model of the tree step until the ECO's route.
+
+# Clock slew at TT on the routed wires is 60 ps at most. In route-9's
+# sign-off the slew of every clock pin at SS was 1.7 to 42% above its
+# slew at TT, so a pin at 55 ps at SS stays under 60 ps at TT.
+set eco_clock_slew_ps 55
+
+# Greatest offset, divided clock's arrival minus clk_core's, that a
+# lane's crossing pairs are brought to by delaying its clk_core gates.
+# Route-9's pairs at SS lay between 34.6 and 94.2 ps (crossing report),
+# and the worst pair of each lane between 70.5 and 94.2 ps, the lanes
+# of the far half the latest, since their divided gates sit on longer
+# trunks. 70 ps leaves 10 ps to the 80 ps target for the difference
+# between this estimate and sign-off's extraction of the new wires.
+set eco_crossing_target_ps 70
+
+# Mean arrival that the divided clocks are padded to, 3 ps above the
+# floor of their window. clk_core gets its pads by lane alone (below),
+# since the crossing offsets, not its mean, set its delay; the check at
+# the end holds it under its cap.
+set eco_clock_targets_ps [dict create clk_div2 398 clk_div4 398]
+
+# ======================================================================
+# Helpers
+# ======================================================================
+
+proc eco_pin {inst term} {
+    get_pins [get_full_name [get_cells [$inst getName]]]/$term
+}
+
+# Arrival and slew are in the kit's time unit, ps
+proc eco_arrival_ps {inst term} {
+    get_property [eco_pin $inst $term] arrival_max_rise
+}
+
+proc eco_slew_ps {inst term} {
+    set pin [eco_pin $inst $term]
+    expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}
+}
+
+proc eco_iterm_pin {iterm} {
+    eco_pin [$iterm getInst] [[$iterm getMTerm] getName]
+}
+
+proc eco_um {dbu} {
+    expr {$dbu / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+# A buffer of master ahead of the given loads of net, at x y in
+# database units; returns the new instance
+proc eco_buffer_loads {master name net loads x y} {
+    set pins [lmap iterm $loads { eco_iterm_pin $iterm }]
+    set buffer [insert_buffer -load_pins $pins -net [get_nets [$net getName]] \
+        -buffer_cell [get_lib_cells */[$master getName]] -buffer_name $name \
+        -location [list [eco_um $x] [eco_um $y]]]
+    sta::sta_to_db_inst $buffer
+}
+
+# Loads of a net, its driver left out
+proc eco_loads {net} {
+    lsearch -all -inline -not -exact [lmap iterm [$net getITerms] {
+        expr {[$iterm isOutputSignal] ? "" : $iterm}
+    }] ""
+}
+
+# ======================================================================
+# Root drive
+# ======================================================================
+
+# The clk_core multiplexer, an AO22x2, drives the two divided root gates
+# and clk_core's first pad over 38 um: 109 ps of slew at SS at the
+# clk_div4 root gate in route-9. A root buffer beside it takes its
+# loads, which moves all three clocks alike; the padding below puts them
+# back into their windows.
+proc eco_buffer_root {root_cell} {
+    set block [ord::get_db_block]
+    set root [$block findInst $root_cell]
+    set net [clock_root_net $root_cell]
+    set loads [eco_loads $net]
+    set worst 0
+    foreach iterm $loads {
+        set worst [expr {max($worst, [eco_slew_ps [$iterm getInst] [[$iterm getMTerm] getName]])}]
+    }
+    if {$worst <= $::eco_clock_slew_ps} return
+    lassign [$root getLocation] x y
+    eco_buffer_loads [[ord::get_db] findMaster $::clock_root_buffer] clock_root_buffer $net $loads $x $y
+    puts [format "ECO clock root: %s drove %d loads at up to %.1f ps of slew, now a %s" \
+        $root_cell [llength $loads] $worst $::clock_root_buffer]
+}
+
+# ======================================================================
+# Slow leaves
+# ======================================================================
+
+# A leaf whose register clock pins are over the slew limit is split in
+# two along the longer side of its registers' box, the new half getting
+# a buffer of the driver's cell at its centre, fed from the driver's
+# input so that both halves stay at the same depth. Other loads stay
+# with the driver. The tree step splits only leaves of registers alone,
+# and route-9's slowest leaf (83.9 ps at TT) also fed a buffer.
+proc eco_split_slow_leaves {} {
+    set block [ord::get_db_block]
+    set split 0
+    set slow {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [net_driver $net]
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+        set worst 0
+        foreach iterm [eco_loads $net] {
+            if {![is_register [$iterm getInst]]} continue
+            set worst [expr {max($worst, [eco_slew_ps [$iterm getInst] [[$iterm getMTerm] getName]])}]
+        }
+        if {$worst > $::eco_clock_slew_ps} { lappend slow $net $worst }
+    }
+    foreach {net worst} $slow {
+        set driver [net_driver $net]
+        set sinks {}
+        foreach iterm [eco_loads $net] {
+            if {![is_register [$iterm getInst]]} continue
+            set box [$iterm getBBox]
+            lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+        if {[llength $sinks] < 2} continue
+        set xs [lmap sink $sinks { lindex $sink 1 }]
+        set ys [lmap sink $sinks { lindex $sink 2 }]
+        set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set sinks [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+        set half [expr {[llength $sinks] / 2}]
+        set parts [list [lrange $sinks 0 [expr {$half - 1}]] [lrange $sinks $half end]]
+        # The driver keeps the half whose centre is nearer to it
+        lassign [$driver getLocation] dx dy
+        set centres {}
+        foreach part $parts {
+            set cx [expr {[tcl::mathop::+ {*}[lmap sink $part { lindex $sink 1 }]] / [llength $part]}]
+            set cy [expr {[tcl::mathop::+ {*}[lmap sink $part { lindex $sink 2 }]] / [llength $part]}]
+            lappend centres [list $cx $cy [expr {abs($cx - $dx) + abs($cy - $dy)}]]
+        }
+        set moved [expr {[lindex $centres 0 2] <= [lindex $centres 1 2] ? 1 : 0}]
+        lassign [lindex $centres $moved] cx cy
+        set buffer [eco_buffer_loads [$driver getMaster] "[$driver getName]_eco_split" $net \
+            [lmap sink [lindex $parts $moved] { lindex $sink 0 }] $cx $cy]
+        # Moved from the leaf net to the driver's input
+        set input [$buffer findITerm A]
+        $input disconnect
+        $input connect [[$driver findITerm A] getNet]
+        incr split
+        puts [format "ECO leaf split: %s, %d registers over %.1f x %.1f um, worst slew %.1f ps" \
+            [$net getName] [llength $sinks] [eco_um $width] [eco_um $height] $worst]
+    }
+    puts "ECO leaves split: $split"
+}
+
+# ======================================================================
+# Padding
+# ======================================================================
+
+# Pad stages go in ahead of the given loads until the measure is within
+# 2 ps of the wanted value, at most three, and the last stage takes the
+# drive that lands nearest to it. A stage adds 6 to 12 ps, so a measure
+# within 3 ps of the wanted value gets none. measure is a command returning ps;
+# loads are iterms, each getting a pad of its own when apart is 1, or
+# all one pad on their common net.
+proc eco_pad {label loads apart wanted measure} {
+    set master [[ord::get_db] findMaster $::clock_pad_buffer]
+    set start [{*}$measure]
+    if {$start >= $wanted - 3} {
+        puts [format "ECO pad, %s: %.1f ps, %.1f wanted, no pad" $label $start $wanted]
+        return 0
+    }
+    set groups [expr {$apart ? [lmap iterm $loads { list $iterm }] : [list $loads]}]
+    set stages 0
+    while {$stages < 3} {
+        set pads {}
+        set index 0
+        foreach group $groups {
+            set first [lindex $group 0]
+            lassign [[$first getInst] getLocation] x y
+            set name [string map {\\ "" . _ [ _ ] _ " " _} "${label}_eco_pad${stages}_$index"]
+            lappend pads [eco_buffer_loads $master $name [$first getNet] $group $x $y]
+            incr index
+        }
+        incr stages
+        set now [{*}$measure]
+        if {$now >= $wanted - 2} break
+    }
+    set best_size ""
+    set best_error 1e9
+    foreach size $::clock_pad_sizes {
+        foreach pad $pads { swap_size $pad $size }
+        set error [expr {abs([{*}$measure] - $wanted)}]
+        if {$error < $best_error} {
+            set best_error $error
+            set best_size $size
+        }
+    }
+    foreach pad $pads { swap_size $pad $best_size }
+    set now [{*}$measure]
+    puts [format "ECO pad, %s: %.1f to %.1f ps in %d stages of %d pads, the last %s, %.1f wanted" \
+        $label $start $now $stages [llength $groups] $best_size $wanted]
+    return [expr {$stages * [llength $groups]}]
+}
+
+# Each clock that has a target gets its mean on the register pins to it:
+# the divided clocks below their root gates, clk_core on the root net's
+# loads other than the divided root gates
+proc eco_pad_roots {} {
+    set block [ord::get_db_block]
+    foreach {clock root_cell} $::clock_roots {
+        if {![dict exists $::eco_clock_targets_ps $clock]} continue
+        if {$root_cell in $::root_gates} {
+            set net [clock_root_net $root_cell]
+        } elseif {[$block findInst clock_root_buffer] ne "NULL"} {
+            set net [clock_root_net clock_root_buffer]
+        } else {
+            set net [clock_root_net $root_cell]
+        }
+        set loads {}
+        foreach iterm [eco_loads $net] {
+            if {[[$iterm getInst] getName] ni $::root_gates} { lappend loads $iterm }
+        }
+        eco_pad $clock $loads 0 [dict get $::eco_clock_targets_ps $clock] [list clock_mean_ps $clock]
+    }
+}
+
+# ======================================================================
+# Crossing offset by lane
+# ======================================================================
+
+# Lane of a register clock pin: the lane of the clk_core gate above it,
+# or "" for a register outside the lanes' clk_core gates
+proc eco_gate_lane {pin_name} {
+    set block [ord::get_db_block]
+    regexp {^(.*)/([^/]+)$} [string map {\\ ""} $pin_name] -> inst_name term
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]] }
+    if {$inst eq "NULL"} { utl::error FLW 48 "no instance for clock pin $pin_name" }
+    set iterm [$inst findITerm $term]
+    for {set depth 0} {$depth < 40} {incr depth} {
+        set driver [net_driver [$iterm getNet]]
+        if {$driver eq ""} { return "" }
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            set name [string map {\\ ""} [$driver getName]]
+            return [expr {[regexp {g_lane\[(\d+)\]\.u_core_gate} $name -> lane] ? $lane : ""}]
+        }
+        set iterm [$driver findITerm A]
+        if {$iterm eq "NULL"} { return "" }
+    }
+    return ""
+}
+
+# Offset, divided clock's arrival minus clk_core's, at the register
+# pairs of the worst setup and hold path to every endpoint between
+# clk_core and a divided clock, by the lane of the clk_core register,
+# with arrivals taken as the crossing report takes them
+proc eco_lane_offsets {} {
+    set arrival {}
+    dict for {clock pins} [::clock_arrival::latencies] {
+        dict for {pin corners} $pins {
+            dict for {scene seconds} $corners {
+                dict set arrival [get_full_name $pin] [expr {$seconds * 1e12}]
+            }
+        }
+    }
+    set offsets {}
+    set lanes {}
+    foreach {from to} {clk_core clk_div2 clk_core clk_div4 clk_div2 clk_core clk_div4 clk_core} {
+        foreach side {max min} {
+            foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $side \
+                    -group_path_count 200000 -endpoint_path_count 1 -slack_max 1e9] {
+                if {![$path is_check]} continue
+                regsub {/[^/]+$} [get_full_name [get_property $path startpoint]] {} launch
+                foreach term {CLK rclk wclk} {
+                    if {[dict exists $arrival $launch/$term]} break
+                }
+                set launch $launch/$term
+                set capture_path [$path target_clk_path]
+                if {$capture_path eq "NULL" || ![dict exists $arrival $launch]} continue
+                set capture [get_full_name [$capture_path pin]]
+                if {![dict exists $arrival $capture]} continue
+                set core [expr {$from eq "clk_core" ? $launch : $capture}]
+                set divided [expr {$from eq "clk_core" ? $capture : $launch}]
+                if {![dict exists $lanes $core]} { dict set lanes $core [eco_gate_lane $core] }
+                dict lappend offsets [dict get $lanes $core] \
+                    [expr {[dict get $arrival $divided] - [dict get $arrival $core]}]
+            }
+        }
+    }
+    return $offsets
+}
+
+proc eco_gclk_ps {inst} {
+    eco_arrival_ps $inst GCLK
+}
+
+# Each lane's clk_core gates get pads at their clock inputs, sized so
+# that the lane's worst offset comes down to the target without its
+# least offset going below minus the target. A lane wanting under 4 ps
+# is left alone.
+proc eco_pad_lanes {} {
+    set block [ord::get_db_block]
+    set offsets [eco_lane_offsets]
+    set padded 0
+    foreach lane [lsort [dict keys $offsets]] {
+        set values [dict get $offsets $lane]
+        set worst [tcl::mathfunc::max {*}$values]
+        set least [tcl::mathfunc::min {*}$values]
+        set label [expr {$lane eq "" ? "outside the lanes" : "lane $lane"}]
+        puts [format "ECO crossing offsets, %s: %d pairs, %.1f to %.1f ps" $label [llength $values] $least $worst]
+        if {$lane eq ""} continue
+        set wanted [expr {min($worst - $::eco_crossing_target_ps, $least + $::eco_crossing_target_ps)}]
+        if {$wanted < 4} continue
+        set gates {}
+        foreach inst [$block getInsts] {
+            if {[string match *g_lane?${lane}?.u_core_gate.u_cell [string map {\\ ""} [$inst getName]]]} {
+                lappend gates $inst
+            }
+        }
+        set first [lindex $gates 0]
+        set base [eco_gclk_ps $first]
+        incr padded [eco_pad "lane_${lane}_core" [lmap gate $gates { $gate findITerm CLK }] 1 \
+            [expr {$base + $wanted}] [list eco_gclk_ps $first]]
+    }
+    puts "ECO lane pads: $padded"
+}
+
+# ======================================================================
+# Sequence
+# ======================================================================
+
+proc eco_clock_tree {} {
+    set_wire_rc -clock -layer $::clock_rc_layer
+    report_clock_means "Clock arrival at SS on the extracted wires before the ECO"
+    eco_buffer_root u_clock_reset.u_core_mux.u_cell
+    eco_split_slow_leaves
+    eco_pad_roots
+    eco_pad_lanes
+    report_clock_means "Clock arrival at SS after the clock ECO, new nets estimated"
+    dict for {clock window} $::clock_windows_ps {
+        lassign $window low high
+        set mean [clock_mean_ps $clock]
+        if {$mean < $low || $mean > $high} {
+            utl::error FLW 49 [format "%s arrives at %.1f ps after the clock ECO, outside its window of %d to %d ps" $clock $mean $low $high]
+        }
+    }
+}
