@@ -8,10 +8,11 @@
 # pins over the clock slew target, the insertion of each clock against
 # its window, and the offset between clk_core and the divided clocks at
 # the crossing pairs of each lane. Cells go in through the resizer's
-# insert_buffer, which estimates the new nets and drops the extracted
-# wires of the nets it splits; moving loads between extracted nets by
-# hand stopped the timer on an assertion. New nets are estimated with
-# the clock wire model of the tree step until the ECO's route.
+# insert_buffer, which keeps the timer's parasitics in step with the
+# nets it splits; moving loads between extracted nets by hand stopped
+# the timer on an assertion. New nets have no wires until
+# the ECO's route, and the resizer times them without any (EST-0027),
+# so the new cells are placed at their loads.
 
 # Clock slew at TT on the routed wires is 60 ps at most. In route-9's
 # sign-off the slew of every clock pin at SS was 1.7 to 42% above its
@@ -169,12 +170,16 @@ proc eco_split_slow_leaves {} {
 # Padding
 # ======================================================================
 
-# Pad stages go in ahead of the given loads until the measure is within
-# 2 ps of the wanted value, at most three, and the last stage takes the
-# drive that lands nearest to it. A stage adds 6 to 12 ps, so a measure
-# within 3 ps of the wanted value gets none. measure is a command returning ps;
-# loads are iterms, each getting a pad of its own when apart is 1, or
-# all one pad on their common net.
+# Pad stages go in ahead of the given loads, at most three. Each stage
+# is tried at every drive, and the nearest to the wanted value is kept
+# when it lands within 2 ps of it or above; otherwise the stage keeps
+# its slowest drive and another follows. A stage adds 6 to 12 ps, so a
+# measure within 3 ps of the wanted value gets none. The arrival read
+# right after an insertion came out high in route-10's first try (a
+# stage read as enough gave 6.4 of 18.5 ps once sized), so a stage is
+# judged only on what it measures after a swap of its drive. loads are
+# iterms, each getting a pad of its own when apart is 1, or all one pad
+# on their common net; measure is a command returning ps.
 proc eco_pad {label loads apart wanted measure} {
     set master [[ord::get_db] findMaster $::clock_pad_buffer]
     set start [{*}$measure]
@@ -195,18 +200,25 @@ proc eco_pad {label loads apart wanted measure} {
             incr index
         }
         incr stages
-        set now [{*}$measure]
-        if {$now >= $wanted - 2} break
-    }
-    set best_size ""
-    set best_error 1e9
-    foreach size $::clock_pad_sizes {
-        foreach pad $pads { swap_size $pad $size }
-        set error [expr {abs([{*}$measure] - $wanted)}]
-        if {$error < $best_error} {
-            set best_error $error
-            set best_size $size
+        set best_size ""
+        set best_error 1e9
+        set slowest_size ""
+        set slowest 0
+        foreach size $::clock_pad_sizes {
+            foreach pad $pads { swap_size $pad $size }
+            set now [{*}$measure]
+            if {abs($now - $wanted) < $best_error} {
+                set best_error [expr {abs($now - $wanted)}]
+                set best_size $size
+                set best $now
+            }
+            if {$now > $slowest} {
+                set slowest $now
+                set slowest_size $size
+            }
         }
+        if {$best >= $wanted - 2 || $stages == 3} break
+        foreach pad $pads { swap_size $pad $slowest_size }
     }
     foreach pad $pads { swap_size $pad $best_size }
     set now [{*}$measure]
@@ -343,13 +355,12 @@ proc eco_pad_lanes {} {
 # ======================================================================
 
 proc eco_clock_tree {} {
-    set_wire_rc -clock -layer $::clock_rc_layer
     report_clock_means "Clock arrival at SS on the extracted wires before the ECO"
     eco_buffer_root u_clock_reset.u_core_mux.u_cell
     eco_split_slow_leaves
     eco_pad_roots
     eco_pad_lanes
-    report_clock_means "Clock arrival at SS after the clock ECO, new nets estimated"
+    report_clock_means "Clock arrival at SS after the clock ECO, new nets without wires"
     dict for {clock window} $::clock_windows_ps {
         lassign $window low high
         set mean [clock_mean_ps $clock]
