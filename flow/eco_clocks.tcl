@@ -175,9 +175,11 @@ proc eco_split_slow_leaves {} {
 # when it lands within 2 ps of it or above; otherwise the stage keeps
 # its slowest drive and another follows. A stage adds 6 to 12 ps, so a
 # measure within 3 ps of the wanted value gets none. The arrival read
-# right after an insertion came out high in route-10's first try (a
-# stage read as enough gave 6.4 of 18.5 ps once sized), so a stage is
-# judged only on what it measures after a swap of its drive. loads are
+# right after an insertion, and after a swap to the cell it already
+# had, came out high in route-10's first two tries (a stage read as
+# enough gave 6.4 of 18.5 ps once sized), so the drives are tried from
+# the largest down, each a change of cell, and a stage is judged only
+# on what it measures after such a change. loads are
 # iterms, each getting a pad of its own when apart is 1, or all one pad
 # on their common net; measure is a command returning ps.
 proc eco_pad {label loads apart wanted measure} {
@@ -204,7 +206,7 @@ proc eco_pad {label loads apart wanted measure} {
         set best_error 1e9
         set slowest_size ""
         set slowest 0
-        foreach size $::clock_pad_sizes {
+        foreach size [lreverse $::clock_pad_sizes] {
             foreach pad $pads { swap_size $pad $size }
             set now [{*}$measure]
             if {abs($now - $wanted) < $best_error} {
