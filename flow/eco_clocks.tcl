@@ -78,31 +78,6 @@ proc eco_loads {net} {
 }
 
 # ======================================================================
-# Root drive
-# ======================================================================
-
-# The clk_core multiplexer, an AO22x2, drives the two divided root gates
-# and clk_core's first pad over 38 um: 109 ps of slew at SS at the
-# clk_div4 root gate in route-9. A root buffer beside it takes its
-# loads, which moves all three clocks alike; the padding below puts them
-# back into their windows.
-proc eco_buffer_root {root_cell} {
-    set block [ord::get_db_block]
-    set root [$block findInst $root_cell]
-    set net [clock_root_net $root_cell]
-    set loads [eco_loads $net]
-    set worst 0
-    foreach iterm $loads {
-        set worst [expr {max($worst, [eco_slew_ps [$iterm getInst] [[$iterm getMTerm] getName]])}]
-    }
-    if {$worst <= $::eco_clock_slew_ps} return
-    lassign [$root getLocation] x y
-    eco_buffer_loads [[ord::get_db] findMaster $::clock_root_buffer] clock_root_buffer $net $loads $x $y
-    puts [format "ECO clock root: %s drove %d loads at up to %.1f ps of slew, now a %s" \
-        $root_cell [llength $loads] $worst $::clock_root_buffer]
-}
-
-# ======================================================================
 # Slow leaves
 # ======================================================================
 
@@ -170,85 +145,81 @@ proc eco_split_slow_leaves {} {
 # Padding
 # ======================================================================
 
-# Pad stages go in ahead of the given loads, at most three. Each stage
-# is tried at every drive, and the nearest to the wanted value is kept
-# when it lands within 2 ps of it or above; otherwise the stage keeps
-# its slowest drive and another follows. A stage adds 6 to 12 ps, so a
-# measure within 3 ps of the wanted value gets none. The arrival read
-# right after an insertion, and after a swap to the cell it already
-# had, came out high in route-10's first two tries (a stage read as
-# enough gave 6.4 of 18.5 ps once sized), so the drives are tried from
-# the largest down, each a change of cell, and a stage is judged only
-# on what it measures after such a change. loads are
-# iterms, each getting a pad of its own when apart is 1, or all one pad
-# on their common net; measure is a command returning ps.
-proc eco_pad {label loads apart wanted measure} {
-    set master [[ord::get_db] findMaster $::clock_pad_buffer]
-    set start [{*}$measure]
-    if {$start >= $wanted - 3} {
-        puts [format "ECO pad, %s: %.1f ps, %.1f wanted, no pad" $label $start $wanted]
-        return 0
+# A pad's own delay, input to output. A cell put on an extracted net
+# leaves that net without its wires in the timer until the ECO's route,
+# which hides part of the delay that a pad adds further down, so the
+# pads are judged by their own delay: their nets are a few um long.
+proc eco_own_delay {pad} {
+    expr {[eco_arrival_ps $pad Y] - [eco_arrival_ps $pad A]}
+}
+
+# The drive of cells changed through the timer, which odb's swapMaster
+# alone did not update (every drive read alike in route-10's tries)
+proc eco_resize {pads size} {
+    set cell [get_lib_cells */${size}_ASAP7_75t_$::clock_vt]
+    foreach pad $pads {
+        replace_cell [get_cells [$pad getName]] $cell
     }
+}
+
+# Pad stages go in ahead of the given loads, at most three, until their
+# delay comes within 2 ps of the wanted delay; each stage is tried at
+# every drive, and the last keeps the drive nearest to the wanted delay,
+# the others their slowest. loads are iterms, each getting pads of its
+# own when apart is 1, or all one pad on their common net. The delay of
+# the first load's pads is returned; a wanted delay under 3 ps gets none.
+proc eco_pad {label loads apart wanted} {
+    if {$wanted < 3} {
+        puts [format "ECO pad, %s: %.1f ps wanted, no pad" $label $wanted]
+        return 0.0
+    }
+    set master [[ord::get_db] findMaster $::clock_pad_buffer]
     set groups [expr {$apart ? [lmap iterm $loads { list $iterm }] : [list $loads]}]
-    set stages 0
-    while {$stages < 3} {
+    set chain {}
+    set fixed 0.0
+    set sizes {}
+    for {set stage 0} {$stage < 3} {incr stage} {
         set pads {}
         set index 0
         foreach group $groups {
             set first [lindex $group 0]
             lassign [[$first getInst] getLocation] x y
-            set name [string map {\\ "" . _ [ _ ] _ " " _} "${label}_eco_pad${stages}_$index"]
+            set name [string map {\\ "" . _ [ _ ] _ " " _} "${label}_eco_pad${stage}_$index"]
             lappend pads [eco_buffer_loads $master $name [$first getNet] $group $x $y]
             incr index
         }
-        incr stages
-        set best_size ""
+        lappend chain [lindex $pads 0]
         set best_error 1e9
-        set slowest_size ""
-        set slowest 0
-        foreach size [lreverse $::clock_pad_sizes] {
-            foreach pad $pads { swap_size $pad $size }
-            set now [{*}$measure]
-            if {abs($now - $wanted) < $best_error} {
-                set best_error [expr {abs($now - $wanted)}]
+        set slowest 0.0
+        foreach size $::clock_pad_sizes {
+            eco_resize $pads $size
+            set delay [expr {$fixed + [eco_own_delay [lindex $pads 0]]}]
+            if {abs($delay - $wanted) < $best_error} {
+                set best_error [expr {abs($delay - $wanted)}]
                 set best_size $size
-                set best $now
+                set best $delay
             }
-            if {$now > $slowest} {
-                set slowest $now
+            if {$delay > $slowest} {
+                set slowest $delay
                 set slowest_size $size
             }
         }
-        if {$best >= $wanted - 2 || $stages == 3} break
-        foreach pad $pads { swap_size $pad $slowest_size }
-    }
-    foreach pad $pads { swap_size $pad $best_size }
-    set now [{*}$measure]
-    puts [format "ECO pad, %s: %.1f to %.1f ps in %d stages of %d pads, the last %s, %.1f wanted" \
-        $label $start $now $stages [llength $groups] $best_size $wanted]
-    return [expr {$stages * [llength $groups]}]
-}
-
-# Each clock that has a target gets its mean on the register pins to it:
-# the divided clocks below their root gates, clk_core on the root net's
-# loads other than the divided root gates
-proc eco_pad_roots {} {
-    set block [ord::get_db_block]
-    foreach {clock root_cell} $::clock_roots {
-        if {![dict exists $::eco_clock_targets_ps $clock]} continue
-        if {$root_cell in $::root_gates} {
-            set net [clock_root_net $root_cell]
-        } elseif {[$block findInst clock_root_buffer] ne "NULL"} {
-            set net [clock_root_net clock_root_buffer]
-        } else {
-            set net [clock_root_net $root_cell]
+        if {$best >= $wanted - 2 || $stage == 2} {
+            eco_resize $pads $best_size
+            lappend sizes $best_size
+            break
         }
-        set loads {}
-        foreach iterm [eco_loads $net] {
-            if {[[$iterm getInst] getName] ni $::root_gates} { lappend loads $iterm }
-        }
-        eco_pad $clock $loads 0 [dict get $::eco_clock_targets_ps $clock] [list clock_mean_ps $clock]
+        eco_resize $pads $slowest_size
+        lappend sizes $slowest_size
+        set fixed $slowest
     }
+    set delay 0.0
+    foreach pad $chain {
+        set delay [expr {$delay + [eco_own_delay $pad]}]
+    }
+    puts [format "ECO pad, %s: %d stages of %d pads (%s), %.1f ps for %.1f wanted" \
+        $label [llength $chain] [llength $groups] [join $sizes ", "] $delay $wanted]
+    return $delay
 }
 
 # ======================================================================
@@ -277,19 +248,25 @@ proc eco_gate_lane {pin_name} {
     return ""
 }
 
-# Offset, divided clock's arrival minus clk_core's, at the register
-# pairs of the worst setup and hold path to every endpoint between
-# clk_core and a divided clock, by the lane of the clk_core register,
-# with arrivals taken as the crossing report takes them
-proc eco_lane_offsets {} {
+# Register clock arrivals in ps, as the crossing report takes them
+# (midway between early and late)
+proc eco_arrivals {} {
     set arrival {}
     dict for {clock pins} [::clock_arrival::latencies] {
         dict for {pin corners} $pins {
             dict for {scene seconds} $corners {
-                dict set arrival [get_full_name $pin] [expr {$seconds * 1e12}]
+                dict set arrival [get_full_name $pin] [list $clock [expr {$seconds * 1e12}]]
             }
         }
     }
+    return $arrival
+}
+
+# Offsets, divided clock's arrival minus clk_core's, at the register
+# pairs of the worst setup and hold path to every endpoint between
+# clk_core and a divided clock: a dict from the clk_core register's lane
+# to a list of {offset divided-clock}
+proc eco_lane_offsets {arrival} {
     set offsets {}
     set lanes {}
     foreach {from to} {clk_core clk_div2 clk_core clk_div4 clk_div2 clk_core clk_div4 clk_core} {
@@ -309,65 +286,89 @@ proc eco_lane_offsets {} {
                 set core [expr {$from eq "clk_core" ? $launch : $capture}]
                 set divided [expr {$from eq "clk_core" ? $capture : $launch}]
                 if {![dict exists $lanes $core]} { dict set lanes $core [eco_gate_lane $core] }
-                dict lappend offsets [dict get $lanes $core] \
-                    [expr {[dict get $arrival $divided] - [dict get $arrival $core]}]
+                dict lappend offsets [dict get $lanes $core] [list \
+                    [expr {[lindex [dict get $arrival $divided] 1] - [lindex [dict get $arrival $core] 1]}] \
+                    [expr {$from eq "clk_core" ? $to : $from}]]
             }
         }
     }
     return $offsets
 }
 
-proc eco_gclk_ps {inst} {
-    eco_arrival_ps $inst GCLK
-}
+# ======================================================================
+# Sequence
+# ======================================================================
 
-# Each lane's clk_core gates get pads at their clock inputs, sized so
-# that the lane's worst offset comes down to the target without its
-# least offset going below minus the target. A lane wanting under 4 ps
-# is left alone.
-proc eco_pad_lanes {} {
+# Everything is measured on the extracted wires before the first change:
+# the means of the clocks and the offsets at the crossing pairs. The
+# divided clocks are then padded below their root gates to their target,
+# which moves the offsets of their pairs by the pads' delay, and each
+# lane's clk_core gates are padded so that the lane's worst offset comes
+# to the target without its least going below minus the target. The
+# means that these pads give are checked against the windows.
+proc eco_clock_tree {} {
     set block [ord::get_db_block]
-    set offsets [eco_lane_offsets]
-    set padded 0
+    report_clock_means "Clock arrival at SS on the extracted wires before the ECO"
+    set arrival [eco_arrivals]
+    set means {}
+    set counts {}
+    dict for {pin entry} $arrival {
+        lassign $entry clock value
+        dict set means $clock [expr {([dict exists $means $clock] ? [dict get $means $clock] : 0.0) + $value}]
+        dict incr counts $clock
+    }
+    dict for {clock total} $means {
+        dict set means $clock [expr {$total / [dict get $counts $clock]}]
+    }
+    set offsets [eco_lane_offsets $arrival]
+    set lane_pins {}
+    dict for {pin entry} $arrival {
+        if {[lindex $entry 0] eq "clk_core"} { dict incr lane_pins [eco_gate_lane $pin] }
+    }
+
+    eco_split_slow_leaves
+
+    set shift {}
+    foreach {clock root_cell} $::clock_roots {
+        if {![dict exists $::eco_clock_targets_ps $clock]} continue
+        set loads [eco_loads [clock_root_net $root_cell]]
+        dict set shift $clock [eco_pad $clock $loads 0 [expr {[dict get $::eco_clock_targets_ps $clock] - [dict get $means $clock]}]]
+    }
+
+    set core_shift 0.0
     foreach lane [lsort [dict keys $offsets]] {
-        set values [dict get $offsets $lane]
+        set values [lmap entry [dict get $offsets $lane] {
+            lassign $entry offset clock
+            expr {$offset + ([dict exists $shift $clock] ? [dict get $shift $clock] : 0.0)}
+        }]
         set worst [tcl::mathfunc::max {*}$values]
         set least [tcl::mathfunc::min {*}$values]
         set label [expr {$lane eq "" ? "outside the lanes" : "lane $lane"}]
-        puts [format "ECO crossing offsets, %s: %d pairs, %.1f to %.1f ps" $label [llength $values] $least $worst]
-        if {$lane eq ""} continue
+        if {$lane eq ""} {
+            puts [format "ECO crossing offsets, %s: %d pairs, %.1f to %.1f ps after the divided pads" $label [llength $values] $least $worst]
+            continue
+        }
         set wanted [expr {min($worst - $::eco_crossing_target_ps, $least + $::eco_crossing_target_ps)}]
-        if {$wanted < 4} continue
         set gates {}
         foreach inst [$block getInsts] {
             if {[string match *g_lane?${lane}?.u_core_gate.u_cell [string map {\\ ""} [$inst getName]]]} {
                 lappend gates $inst
             }
         }
-        set first [lindex $gates 0]
-        set base [eco_gclk_ps $first]
-        incr padded [eco_pad "lane_${lane}_core" [lmap gate $gates { $gate findITerm CLK }] 1 \
-            [expr {$base + $wanted}] [list eco_gclk_ps $first]]
+        set delay [eco_pad "lane_${lane}_core" [lmap gate $gates { $gate findITerm CLK }] 1 $wanted]
+        puts [format "ECO crossing offsets, %s: %d pairs, %.1f to %.1f ps after the divided pads, %.1f to %.1f expected" \
+            $label [llength $values] $least $worst [expr {$least - $delay}] [expr {$worst - $delay}]]
+        set core_shift [expr {$core_shift + $delay * [dict get $lane_pins $lane]}]
     }
-    puts "ECO lane pads: $padded"
-}
+    dict set shift clk_core [expr {$core_shift / [dict get $counts clk_core]}]
 
-# ======================================================================
-# Sequence
-# ======================================================================
-
-proc eco_clock_tree {} {
-    report_clock_means "Clock arrival at SS on the extracted wires before the ECO"
-    eco_buffer_root u_clock_reset.u_core_mux.u_cell
-    eco_split_slow_leaves
-    eco_pad_roots
-    eco_pad_lanes
-    report_clock_means "Clock arrival at SS after the clock ECO, new nets without wires"
     dict for {clock window} $::clock_windows_ps {
         lassign $window low high
-        set mean [clock_mean_ps $clock]
+        set mean [expr {[dict get $means $clock] + ([dict exists $shift $clock] ? [dict get $shift $clock] : 0.0)}]
+        puts [format "ECO expected mean arrival of %s: %.1f ps (%.1f + %.1f), window %d to %d ps" \
+            $clock $mean [dict get $means $clock] [expr {$mean - [dict get $means $clock]}] $low $high]
         if {$mean < $low || $mean > $high} {
-            utl::error FLW 49 [format "%s arrives at %.1f ps after the clock ECO, outside its window of %d to %d ps" $clock $mean $low $high]
+            utl::error FLW 49 [format "%s would arrive at %.1f ps after the clock ECO, outside its window of %d to %d ps" $clock $mean $low $high]
         }
     }
 }
