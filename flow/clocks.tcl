@@ -47,8 +47,11 @@ set hold_buffer_limits [dict create func,FF 7500 func,SS 500 shift,SS 1500 shift
 # The wrappers and the MAC sit at 350 ps and 420 ps on the same root, and
 # these are caps. Each window lies at or below its cap, and each target
 # sits near the end of its window towards the other family, to keep the
-# offset at the crossing pairs small.
-set clock_windows_ps [dict create clk_core {325 350} clk_div2 {395 420} clk_div4 {395 420}]
+# offset at the crossing pairs small. The divided clocks' floor is 385
+# ps: at 395 ps it held the families at least 45 ps apart, and route-9's
+# lanes then needed clk_core pads that would have put its mean at 357 ps,
+# over its cap, to bring the crossing offsets under 80 ps (route-10).
+set clock_windows_ps [dict create clk_core {325 350} clk_div2 {385 420} clk_div4 {385 420}]
 set clock_targets_ps [dict create clk_core 345 clk_div2 400 clk_div4 400]
 set clock_roots [list \
     clk_core u_clock_reset.u_core_mux.u_cell \

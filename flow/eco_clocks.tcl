@@ -28,11 +28,15 @@ set eco_clock_slew_ps 55
 # between this estimate and sign-off's extraction of the new wires.
 set eco_crossing_target_ps 70
 
-# Mean arrival that the divided clocks are padded to, 3 ps above the
-# floor of their window. clk_core gets its pads by lane alone (below),
-# since the crossing offsets, not its mean, set its delay; the check at
-# the end holds it under its cap.
-set eco_clock_targets_ps [dict create clk_div2 398 clk_div4 398]
+# The divided clocks are padded only when their mean lies under the
+# floor of their window, to 3 ps above it, since every pad moves their
+# crossing offsets away from clk_core. clk_core gets its pads by lane
+# alone (below): the crossing offsets, not its mean, set its delay, and
+# the check at the end holds it under its cap.
+set eco_clock_targets_ps {}
+foreach clock {clk_div2 clk_div4} {
+    dict set eco_clock_targets_ps $clock [expr {[lindex [dict get $clock_windows_ps $clock] 0] + 3}]
+}
 
 # ======================================================================
 # Helpers
