@@ -6,8 +6,8 @@ The plan was read against the requirements in independent passes that
 worked concrete cases through it, and a second pass added five cases
 (S1 to S5). The clock structure was changed after run grt-1, so that the
 divided clocks are gated from the clk_core root, and that change was
-read in the same way (C1 to C3). C5 to C7 came from the clock report
-and the sign-off RTL comparison of later runs. Each finding below names its failing
+read in the same way (C1 to C3). C5 to C8 came from the clock report,
+the crossing offsets and the sign-off RTL comparison of later runs. Each finding below names its failing
 case, its severity, the
 fix that the specification now carries and the bench run or flow run
 that covers it. Bench runs are named by their +test value.
@@ -230,3 +230,16 @@ The findings and their coverage are listed in the table below.
        patched copy.
      - bench, mutants and coverage (all passing on the change), rtl
        comparison on the synthesized and floorplanned netlist
+   * - C8
+     - The divided clocks' window of 395 to 420 ps held them at least
+       45 ps after clk_core, whose cap is 350 ps. On route-9's routed
+       database the crossing offsets reached 94.2 ps, and clk_core pads
+       by lane that bring every lane to 70 ps would have put clk_core's
+       mean at 357 ps with the divided clocks at 395 ps.
+     - serious
+     - The divided clocks' window is 385 to 420 ps; the caps stay. The
+       ECO pads clk_core's lane gates against the offsets measured on
+       extracted wires and pads the divided clocks only below their
+       floor.
+     - crossing report and clock report on the final database (run
+       route-10)

@@ -72,7 +72,7 @@ top of these windows, so each window lies at or below its cap.
 Clock               Window at SS  Counted from
 =================== ============= ====================================
 clk_core            325 to 350 ps clk_core pin
-clk_div2, clk_div4  395 to 420 ps clk_core pin, root gate included
+clk_div2, clk_div4  385 to 420 ps clk_core pin, root gate included
 =================== ============= ====================================
 
 The flow aims clk_core at 345 ps and the divided clocks at 400 ps. The

@@ -496,6 +496,24 @@ number of levels stays the same. In route-4, before either step, a
 BUFx16f leaf of 40 registers over 72 x 24 um had 187.6 ps of clock slew
 at TT.
 
+The ECO's slow pass mends the tree on the extracted wires of the routed
+database before it repairs timing (flow/eco_clocks.tcl). It measures
+the clock means and the crossing offsets, divided arrival minus
+clk_core's at the register pairs of the worst setup and hold path to
+every crossing endpoint, before any change. A leaf whose register clock
+pins are over 55 ps of slew at SS, the TT limit less the least SS to TT
+ratio seen (1.7%), is split in two like a wide leaf, also when it feeds
+a buffer besides its registers. The divided clocks are padded below
+their root gates only when their mean lies under the floor of their
+window. Each lane's clk_core gates then get pads at their clock inputs
+that bring the lane's worst offset to 70 ps, without its least going
+below -70 ps, and the means that the pads give are checked against the
+windows. A cell put on an extracted net leaves that net without wires
+in the timer until the ECO's route, so the pads are sized by their own
+delay, 15 to 27 ps a stage at SS. In route-9 the lanes' worst offsets
+were 70.3 to 96.9 ps, highest in lanes 4 to 6, whose divided gates sit
+on the longer trunks to the far half of the die (run route-10).
+
 5.3 Phase signal
 ----------------
 
@@ -523,7 +541,7 @@ port budgets. Each window therefore lies at or below its cap.
 Target                               Value
 ==================================== ======================================
 Insertion of clk_core                325 ps to 350 ps, mean at SS
-Insertion of clk_div2 and clk_div4   395 ps to 420 ps, mean at SS, from
+Insertion of clk_div2 and clk_div4   385 ps to 420 ps, mean at SS, from
                                      the clk_core pin, root gate included
 Skew within each domain              at most 80 ps
 Skew at each crossing register pair  at most 80 ps
@@ -533,14 +551,22 @@ mean arrival
 
 Sign-off holds port registers within 50 ps (5% of clk_core) of their
 clock's mean, and the plan keeps half of that for the registers' own
-spread. The windows keep the two families at least 45 ps apart, which
-counts against the 80 ps crossing target. The flow aims clk_core at
-345 ps and the divided clocks at 400 ps, each near the end of its window
-towards the other, with room for the padding step of about 6 ps. That
-leaves 25 ps of the crossing target for the spread of both trees. The
-divided trees start one root gate after clk_core and otherwise match
-its tree, so the offset comes from that gate and from padding at the
-roots. The clock report fails a mean outside its window.
+spread. The offset between the two families counts against the 80 ps
+crossing target. The flow aims clk_core at 345 ps and the divided clocks
+at 400 ps on the placement estimate, with room for the padding step of
+about 6 ps. The divided trees start one root gate after clk_core and
+otherwise match its tree, so the offset comes from that gate and from
+padding at the roots. The clock report fails a mean outside its window.
+
+The divided clocks' window first began at 395 ps, which held the
+families at least 45 ps apart. On route-9's routed database the
+crossing offsets of each lane, divided arrival minus clk_core's, reached
+70.5 to 94.2 ps at their worst pairs, and the ECO's lane pads (section
+5.2) that bring every lane to 70 ps would have put clk_core's mean at
+357 ps with the divided clocks at their floor (run route-10). The floor
+is therefore 385 ps. Only the caps come from the requirements, and the
+MAC's hold on the mac\_ slots rests on the block's output minimum,
+which sign-off checks, not on the gap between the families.
 
 The FF corner has no absolute insertion target. The wrappers and the
 MAC are clocked through cells of the same kit on the same root, so
