@@ -31,6 +31,14 @@ views-2    hand-off views of commit c842116 written from route-4's final
 divclk-1   divided clock testbench on the RTL of clock_reset and on a flat
            netlist of the block
 crossing-1 crossing report on route-4's final database
+route-9    routability-driven placement of RTL e348b71 (flow 0eaa36f) to
+           a clean detailed route, and its ECO's SS pass with a sign-off
+           run
+route-10   route-9's routed database through the ECO stage of commit
+           084cb92 (clock step, electrical, setup and hold at SS, hold at
+           FF in both modes) to a final database, with a sign-off run
+           that wrote runs/signoff.csv, the clock and crossing reports
+           and the views check
 ========== ==============================================================
 
 1. Clocks
@@ -75,26 +83,30 @@ clk_core            325 to 350 ps clk_core pin
 clk_div2, clk_div4  385 to 420 ps clk_core pin, root gate included
 =================== ============= ====================================
 
-The flow aims clk_core at 345 ps and the divided clocks at 400 ps. The
-FF corner has no absolute target. The wrappers and the MAC are clocked
+The tree step aims clk_core at 345 ps and the divided clocks at 400 ps
+on the placement estimate. The ECO then pads each lane's clk_core gates
+on the extracted wires against the offset at the lane's crossing pairs,
+and pads a divided clock only below its floor. The FF corner has no
+absolute target. The wrappers and the MAC are clocked
 through cells of the same kit on the same root, so their latency is
 taken to scale with the block's own between SS and FF, and the port
 registers and crossing pairs are judged at FF as at SS.
 
-The arrivals below, in ps, were measured by the clock report on route-4's
-final database with extracted wires (runs/route-4.rst, section 8).
+The arrivals below, in ps, were measured on route-10's final database
+with extracted wires: the SS means and skews by the clock report, the FF
+means by sign-off (runs/route-10.rst, sections 6 and 7).
 
-========= ====== ======= ======= ======= =======
-Clock     Pins   Mean SS Skew SS Mean FF Skew FF
-========= ====== ======= ======= ======= =======
-clk_core  2,799  348.6   56.8    227.1   51.6
-clk_div2  3,386  404.6   94.9    265.3   82.2
-clk_div4  9,603  405.6   122.8   265.7   116.9
-ring_clk  952    186.7   19.4    122.9   21.5
-========= ====== ======= ======= ======= =======
+========= ====== ======= ======= =======
+Clock     Pins   Mean SS Skew SS Mean FF
+========= ====== ======= ======= =======
+clk_core  2,799  344.5   32.6    219.1
+clk_div2  3,386  393.0   39.6    252.1
+clk_div4  9,563  397.7   77.9    260.5
+ring_clk  953    272.1   16.0    n/a
+========= ====== ======= ======= =======
 
-Every SS mean lies in its window. The skew of both divided clocks is over
-the 80 ps target (section 11). ring_clk and scan_clk have no insertion
+Every SS mean lies in its window and every skew within a domain is under
+the 80 ps target. The skew at the crossing pairs is not (section 11). ring_clk and scan_clk have no insertion
 target. The timing models carry no clock tree path on clk_core
 (section 9.1), so the chip must take the block's insertion from this table.
 
@@ -131,8 +143,8 @@ netlist of the block over 17 resets, both without delays.
 -----------
 
 Port budgets count from the mean clock arrival at the block's port
-registers, which the plan holds within 25 ps of it. In route-4 some port
-registers lie up to 52.3 ps from their clock's mean (section 11). The
+registers, which the plan holds within 25 ps of it. In route-10 every port
+register lies within -14.4 and +13.6 ps of its clock's mean at SS. The
 budgets are listed below with what they leave the chip, taking the
 wrappers and the MAC at 350 ps.
 
@@ -171,8 +183,8 @@ from the block's launch to the MAC's capture.
 At each root edge the MAC captures before the block launches, because
 the MAC is clocked at about the clk_core insertion and the slot
 registers at the later clk_div4 insertion. The windows of section 1.2 keep the two
-means at least 45 ps apart at SS, and the route-4 means lie 57.0 ps
-apart at SS and 38.6 ps apart at FF. New slot data changes no sooner
+means at least 35 ps apart at SS, and the route-10 means lie 53.2 ps
+apart at SS and 41.4 ps apart at FF. New slot data changes no sooner
 than the block's clk_div4 mean, so that gap is the MAC's hold margin
 before its own wires and clock skew. mac_strobe changes no sooner than
 the block's clk_core mean, so its hold at the MAC rests on the block's
@@ -308,25 +320,25 @@ strap of M8 pair 2 at y = 24.34 um.
 The limit is 3% static IR drop per rail. The drops of the chip's grid
 and of the block's own grid add, so the limit is shared between them.
 The block's share was measured from the feed points of section 5.2 to
-the cells, with ideal supplies at the feed points, on route-6's routed
-database (run power-1). The chip's grid, from its bumps down to the feed
-points, gets the rest, as listed below.
+the cells, with ideal supplies at the feed points, on route-10's final
+database by sign-off (runs/route-10.rst, section 6). The chip's grid,
+from its bumps down to the feed points, gets the rest, as listed below.
 
 ====== ===== ========================= ============================
 Rail   Limit Block, feed points to     Chip, bumps to feed points
-             cells (route-6)
+             cells (route-10)
 ====== ===== ========================= ============================
-VDD    3%    1.09% (7.64 mV)           1.91%
-VSS    3%    1.02% (7.13 mV)           1.98%
+VDD    3%    1.10% (7.68 mV)           1.90%
+VSS    3%    1.02% (7.17 mV)           1.98%
 ====== ===== ========================= ============================
 
-The chip's grid is therefore held to about 1.9% per rail. The block's
-drop rests on 65.66 mW at TT for one copy (route-6, power-1), with each
-of the 16 macros taken at 0.8 mW because the macros are uncharacterized.
-The activity comes from the bench's workload without cell delays, which
-leaves out glitch power. Route-6's routed database has no fill and not
-the ECO's last hold buffers, so the block's share is not yet confirmed on
-a final database.
+The chip's grid is therefore held to about 1.9% per rail. The worst
+drop on both rails lies at lane 0's even macro. The block's drop rests
+on 64.81 mW at TT for one copy (route-10), with each of the 16 macros
+taken at 0.8 mW because the macros are uncharacterized. The activity
+comes from the bench's workload without cell delays, which leaves out
+glitch power. Route-6's routed database, before fill and the ECO, gave
+1.09% and 1.02% (run power-1).
 
 6. Keep-out
 ===========
@@ -410,12 +422,12 @@ Ports                           scan_in[15:0] on the west edge,
                                 same heights, bit 0 lowest
 Order                           stitched by location, chain c in the c-th
                                 of 16 bands by height, west to east
-Length (route-4)                1,045 or 1,046 flops, 16,732 in all
+Length (route-10)               1,043 or 1,044 flops, 16,693 in all
 Port budget in shift mode       input and output 4,000 ps on scan_clk
 =============================== ==========================================
 
-The scan shift check shifted through all 16 chains of route-4's final
-netlist in 1,246 cycles and passed. The divider's flops are on the
+The scan shift check shifted through all 16 chains of route-10's final
+netlist in 1,244 cycles and passed. The divider's flops are on the
 chains, so a shift changes the divider's state. Both resets must
 therefore be applied after test_mode returns to 0 and before functional
 traffic. Hold in the shift mode is an open miss (section 11).
@@ -430,8 +442,8 @@ traffic. Hold in the shift mode is an open miss (section 11).
 final database with flow/views.tcl, and ``make check-views`` reads them
 back. The GDS is build/pcs_rx/final.gds from ``make gds``, and the RTL is
 the files that design.json lists. The views in hand were written from
-route-4's final database by the flow of commit c842116, with the SPEF of
-route-4's sign-off extraction (run views-2). They are listed below.
+route-10's final database by ``make views`` (runs/route-10.rst,
+section 7). They are listed below.
 
 ================== =================== =====================================
 View               File                Content
@@ -441,10 +453,10 @@ Abstract           pcs_rx.lef          outline, 1,490 signal pins on M4 and
                                        straps, obstructions on M1 to M7 and
                                        the implant layers around the
                                        keep-out square
-Netlist            pcs_rx.v            103,787 instances of logic cells and
+Netlist            pcs_rx.v            107,366 instances of logic cells and
                                        macros, no supply pins, for
                                        simulation and timing
-Physical netlist   pcs_rx_physical.v   704,511 instances, taps, endcaps and
+Physical netlist   pcs_rx_physical.v   698,965 instances, taps, endcaps and
                                        fill included, with VDD and VSS, for
                                        LVS and power
 Timing models      pcs_rx_SS.lib,      functional mode, one per corner
@@ -491,11 +503,11 @@ chip.
 each timing model with flat timing of the block at the same corner. The
 flat timing uses func.sdc's own generated clocks, without drivers,
 budgets, derates or uncertainty, and gives each port zero delay against
-its clock and a 5 fF load. The checks and their results in run views-2
-are listed below.
+its clock and a 5 fF load. The checks and their results on route-10's
+final database are listed below (views-2 ran them on route-4's).
 
 ==================== ================================== ===========================
-Check                Compares                           Result (views-2)
+Check                Compares                           Result (route-10)
 ==================== ================================== ===========================
 Layout               outline, every port and its        1,490 signal pins, 0 pin
                      direction, supply pins on M7       shapes differ, keep-out
@@ -504,29 +516,25 @@ Layout               outline, every port and its        1,490 signal pins, 0 pin
                      keep-out free in the abstract and  it, both netlists agree
                      of cells, straps and pins in the   with the database
                      layout, netlists by master
-Parasitics           each SPEF names only nets of the   not run again in views-2,
-                     database                           passed on route-4's
-                                                        earlier views
-Timing models        every port but the clock, scan and inputs agree within 0.1 ps,
-                     supply ports has arcs in every     20 output arcs differ by
-                     model, and each port's worst arcs  more than 5 ps, so the
-                     agree with flat timing within 5 ps check fails
-Copies               the SDC files and the pin order    not run in views-2
+Parasitics           each SPEF names only nets of the   pass at SS, TT and FF
+                     database
+Timing models        every port but the clock, scan and every arc within 0.4 ps at
+                     supply ports has arcs in every     SS, TT and FF (route-4:
+                     model, and each port's worst arcs  20 output arcs over 5 ps)
+                     agree with flat timing within 5 ps
+Copies               the SDC files and the pin order    identical
                      against their sources
 ==================== ================================== ===========================
 
-The steps of check-views ran by hand on route-4's database, one thread
-each, because the make targets would have rebuilt every stage in a new
-build folder. Signal wires in the keep-out square are not read by the
-layout check.
+Signal wires in the keep-out square are not read by the layout check.
 
 On route-4's database the outputs came out early in the models, by up
 to 19.4 ps on ring_out_frame, whose port wire (55.7 fF) the model took
 as a plain load without its resistance (run views-2). Every switching
-output now has a buffer at its pin, and on route-9's SS ECO database
+output now has a buffer at its pin, and on route-10's final database
 every arc of the SS, TT and FF models lies within 0.4 ps of flat timing
 (the mac\_ slots at most 0.4 ps early, mac_strobe and the ring\_
-outputs 0.2 ps; run route-9, section 8).
+outputs 0.2 ps).
 
 10. Crossing report
 ===================
@@ -534,20 +542,20 @@ outputs 0.2 ps; run route-9, section 8).
 doc/crossing_report.rst times every path among clk_core, clk_div2 and
 clk_div4, which are synchronous and have no false or multicycle path
 between them. It was generated by scripts/crossing_report.py from
-scripts/crossing_report.tcl on route-4's final database, with extracted
-wires at SS and FF (run crossing-1). All 2,892 register data pins that a
-register of another synchronous clock reaches have a setup and a hold
-check, and none is unconstrained. The worst figures per direction are
-listed below, in ps, with skew taken as capture less launch.
+scripts/crossing_report.tcl on route-10's final database, with extracted
+wires at SS and FF (make crossing-report). All 2,892 register data pins
+that a register of another synchronous clock reaches have a setup and a
+hold check, and none is unconstrained. The worst figures per direction
+are listed below, in ps, with skew taken as capture less launch.
 
 ======== ======== ======== ======= ======== ======= ============
 From     To       Setup SS Hold SS Setup FF Hold FF Skew SS, FF
 ======== ======== ======== ======= ======== ======= ============
-clk_core clk_div2 412.5    36.3    575.2    3.1     124.0, 102.8
-clk_core clk_div4 348.3    52.3    603.2    4.1     79.7, 65.1
-clk_div4 clk_core 160.6    132.5   547.4    39.1    -70.2, -50.5
-clk_div2 clk_div4 1423.9   27.0    1582.2   2.6     -58.4, -40.4
-clk_div4 clk_div2 586.3    90.7    1234.1   5.7     74.1, 69.2
+clk_core clk_div2 480.8    50.4    711.3    9.6     71.9, 56.1
+clk_core clk_div4 419.7    54.4    656.3    8.6     84.9, 86.2
+clk_div4 clk_core 255.3    176.0   524.8    85.8    -92.8, -78.9
+clk_div2 clk_div4 1475.6   35.8    1648.5   7.9     47.8, 64.7
+clk_div4 clk_div2 494.6    116.0   1163.6   54.4    -44.9, -46.5
 ======== ======== ======== ======= ======== ======= ============
 
 clk_div2 reaches no clk_core register. The report fails on skew alone,
@@ -555,8 +563,9 @@ with the line below.
 
 ::
 
-    FAIL: skew clk_core to clk_div2 reaches +124.0 ps at SS, over 80 ps;
-    skew clk_core to clk_div2 reaches +102.8 ps at FF, over 80 ps
+    FAIL: skew clk_core to clk_div4 reaches +84.9 ps at SS, over 80 ps;
+    skew clk_div4 to clk_core reaches -92.8 ps at SS, over 80 ps; skew
+    clk_core to clk_div4 reaches +86.2 ps at FF, over 80 ps
 
 The only asynchronous crossings are between ring_clk and clk_div4,
 inside the register ring, through a request and acknowledge handshake
@@ -573,22 +582,19 @@ from.
 ================= ======================================== =====================
 Row               Figure                                   Run
 ================= ======================================== =====================
-pcs_rx:slack      hold -14.6 ps at FF in both modes (366   route-9 sign-off of
-                  endpoints), -0.3 ps at TT (1 endpoint),  its SS ECO database
-                  output hold -29.8 ps in the shift mode   (the ECO's FF pass
-                  on ring_out_data; setup met at every     not run)
-                  corner, hold met at SS in both modes
-pcs_rx:clocks     clock slew 83.9 ps at TT against 60 ps,  same
-                  42 of 16,701 clock pins over
-pcs_rx:electrical slew over 320 ps on 536 pins at SS,      same
-                  worst 1.118 ns on the test_mode and
-                  scan_en nets; ring_rst_n meets logic
-                  without a buffer
-crossing_skew     skew at crossing register pairs up to    route-9 clock and
-                  +93.6 and -94.2 ps at SS against 80 ps,  crossing reports
-                  within 80 ps at FF
-pcs_rx:record     runs/signoff.csv holds route-4's         route-9 sign-off
-                  figures
+pcs_rx:slack      shift mode only: output hold -54.9 ps at route-10 sign-off of
+                  FF to scan_out[6] (-38.0 at TT, -9.9 at  its final database
+                  SS), hold -28.9 ps at FF on 35 ring
+                  handshake endpoints; the functional
+                  mode meets hold at every corner and
+                  setup is met
+pcs_rx:clocks     clock slew 66.7 ps at TT against 60 ps,  same
+                  12 of 16,701 clock pins over
+pcs_rx:electrical slew over 320 ps on 514 pins at SS,      same
+                  worst 0.573 ns on crossbar nets
+crossing_skew     skew at crossing register pairs up to    route-10 clock and
+                  +84.9 and -92.8 ps at SS and +86.2 ps at crossing reports
+                  FF against 80 ps
 ================= ======================================== =====================
 
 The timing models' arcs agree with flat timing within 0.4 ps (section 9). The macro has only a typical

@@ -332,3 +332,23 @@ is not edited by hand.
      - n/a
      - n/a
      - ci-10.rst
+   * - route-10
+     - 084cb92 (ECO; route-9's routed database)
+     - final database, sign-off with --record: 25 pass, slack, clocks and electrical open; crossing skew +84.9 / -92.8 ps at SS
+     - +15.7 (SS)
+     - 0
+     - func +6.1 at FF; shift -54.9 at FF (output hold, scan_out[6])
+     - 0 (ECO global routes)
+     - 0 (DRT), 0 (sign-off DRC)
+     - 14,915
+     - route-10.rst
+   * - ci-11
+     - c144e01
+     - CI on a clean clone with the committed .ci/run: passed in 922 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci-11.rst

@@ -176,3 +176,166 @@ from the driver's input net, and the wire to it, which the timer could
 not see before the route, made that half later. The clock step's split
 must be judged on routed wires, as the pads are.
 
+4. FF passes
+============
+
+The FF extraction of the SS pass's database (126 s) read setup met at
+FF and hold at -4.1 ps (clk_core, 17 endpoints), -9.2 ps (clk_div2,
+35) and -42.4 ps (clk_div4, 416), 2,468 endpoints under the 10 ps
+margin, the worst g_lane[5].u_lane.pairing.odd_payload[30]/SI. Route-9
+had -14.6 ps at FF on 366 endpoints before its FF pass. The functional
+hold repair added 3,109 buffers and ended at -6.1 ps on that scan
+input, which it could not mend further within the setup margin; 10,176
+nets were routed again, 4,055 on abutting cells (eco_ff 514 s).
+
+This is the diagnosis that finding 5 of the closure asks for: the
+clk_div4 leaves that the clock step split moved their registers later
+by up to 18 ps once routed (section 3), so paths into them lost hold at
+FF. The hold repair is the wrong place to mend it; the split must be
+placed and judged on routed wires.
+
+The new shift pass (FLOW_MODE=shift, on the functional pass's database
+before its route, with the FF wires of the SS pass) read hold -11.6 ps
+on 14 scan_clk endpoints, the worst ring_out_data[2], found 81
+endpoints under the margin and added 94 buffers (eco_ff_shift 197 s,
+362 nets).
+
+5. FF route
+===========
+
+The FF route of 10,395 nets stopped four times on DRT-1231, each in
+its second pass (tries 2 to 4) or its first (try 1), each on another
+pin: u_lane_crossbar.crossbar_payload[702]/SE, u_descrambler_history.
+port_history[5][39]/SI (the same pin stopped route-9's SS ECO route),
+u_register_ring.u_status_transfer.snapshot_q[343]/SI and
+u_deskew_control.odd_read_address[31]/D. Tries 2 to 4 read the same
+counts (14,192 and 972 violations) before their stop, so each stop is
+the first pin of that kind in the router's order, not a random one. The
+fifth try ended clean after passes of 14,192, 966, 532, 7 and 0
+violations. eco_route_ff took 5,960 s at 12 threads, about 4,600 s of it in
+the four stopped tries and 22 minutes in the fifth. Both the full route's and the ECO's pin access
+covered every instance (about 3,800 pins and 430 unique patterns), so
+the stops do not come from pins left without access analysis.
+
+6. Sign-off
+===========
+
+``signoff run signoff/pcs_rx.toml -D results=build/r11 -j 6 --record
+--out build/signoff/r11`` on the final database (GDS by make gds) gave
+SIGNOFF FAIL: 25 checks pass, slack, clocks and electrical are open
+under their pending rows, and record failed only because its pending
+row named nothing that failed any more; the row is removed and
+runs/signoff.csv is the one this run wrote. Excerpt:
+
+::
+
+    PASS  bench        17 of 17 items passed, 585 s
+    PASS  lvs          7 of 7 items passed, 880 s
+    OPEN  electrical   7 of 13 items passed, 1077 s
+    OPEN  slack        44 of 48 items passed, 1082 s
+    PASS  rtl          6 of 6 items passed, 1275 s
+    PASS  ir           2 of 2 items passed, 1669 s
+    PASS  gatesim      24 of 24 items passed, 1772 s
+    OPEN  clocks       14 of 16 items passed, 1831 s
+    PASS  drc          3 of 3 items passed, 2364 s
+    PASS  routing      6 of 6 items passed, 2420 s
+    PASS  mutants      2 of 2 items passed, 2493 s
+    FAIL  record       0 of 1 items passed, 0 s
+      pending/* fail nothing fails under the pending row pcs_rx:record: remove the row
+
+================================ ======================== ========================
+Figure                           route-9 (SS pass)        route-10 (final)
+================================ ======================== ========================
+Setup, func SS                   +16.9 ps                 +15.7 ps
+Hold, func SS / TT / FF          +11.8 / -0.3 / -14.6 ps  +26.4 / +15.7 / +6.1 ps
+Hold, shift SS / TT / FF         +11.8 / -0.3 / -14.6 ps  -9.9 / -38.0 / -54.9 ps
+                                                          (output hold, scan_out[6];
+                                                          -28.9 ps at FF on 35 ring
+                                                          handshake endpoints)
+Output hold, shift FF            -29.8 ps (ring_out_data) -54.9 ps (scan_out[6])
+Clock slew at TT                 83.9 ps, 42 pins         66.7 ps, 12 pins
+Slew over 320 ps at SS           536 pins, 1.118 ns       514 pins, 0.573 ns
+Port buffers                     ring_rst_n unbuffered    pass
+Placed cells                     104,080                  107,350
+Power at TT                      64.52 mW                 64.81 mW
+IR drop                          1.10%                    1.10% (7.68 mV)
+DRC, LVS, routing, rtl, gatesim  pass                     pass
+================================ ======================== ========================
+
+The test_mode and scan_en nets now meet the slew limit. The 514 pins
+left are on crossbar nets such as _047601_, one BUFx2_L driving ten
+OAI22 inputs over 64 x 40 um, whose 0.573 ns the flow's timer reads
+too on the final database; the SS pass's repair_design reported no
+violation left, so why it passed these nets over is not found yet.
+The shift pass at FF mended ring_out_data on the SS pass's wires, but
+scan_out[6] and the ring handshake came out short after the FF route,
+which moved 10,176 nets after that pass had timed them.
+
+7. Own checks
+=============
+
+``make FLOW_RESULTS=build/r11 -o build/r11/route.odb THREADS=4 -k views
+scan-check clock-report crossing-report crossing-report-test
+check-views check-floorplan-routed check-slvt check-fourstate
+check-fourstate-final check-divclk-netlist``:
+
+::
+
+    SCAN SHIFT CHECK PASSED: 16 chains, 16693 scan flops, 1244 shift cycles on build/r11/final.v
+    CLOCK REPORT FAIL at SS: 2 misses
+    FAIL: skew clk_core to clk_div4 reaches +84.9 ps at SS, over 80 ps; skew clk_div4 to clk_core reaches -92.8 ps at SS, over 80 ps; skew clk_core to clk_div4 reaches +86.2 ps at FF, over 80 ps
+    timing models: every modelled port has its arcs, within 5.0 ps of flat timing (worst 0.4 ps)
+    FLOORPLAN CHECK PASSED: 17 of 18 items, 1 not checked on this database
+    SLVT SHARE PASSED: 0.91% of 107350 logic cells, limit 25.0%
+    FOURSTATE PASS: 400 cycles checked
+    FOURSTATE PASS: 200 cycles checked
+    DIVCLK PASS: 134 clk_div2 and 90 clk_div4 edges checked after 17 resets
+
+The crossing report's bad-input test passed (the report fails on the
+cut SDC). The clock report at SS (extracted wires):
+
+========= ===== ====== ====== ======== ====== ========
+Clock     Pins  Mean   Least  Greatest Skew   Window
+========= ===== ====== ====== ======== ====== ========
+clk_core  2,799 344.5  329.9  362.5    32.6   325-350
+clk_div2  3,386 393.0  374.0  413.6    39.6   385-420
+clk_div4  9,563 397.7  366.5  444.5    77.9   385-420
+ring_clk  953   272.1  262.8  278.8    16.0   none
+========= ===== ====== ====== ======== ====== ========
+
+Every mean lies in its window and every domain's skew under 80 ps,
+clk_div4's at 77.9 (route-9: 59.1), widened by the split leaves. Port
+registers lie within -14.4 and +13.6 ps of their clock's mean. The
+crossing pairs, from the crossing report (doc/crossing_report.rst):
+
+======== ======== ========= ========= ==================
+From     To       SS        FF        route-9 SS / FF
+======== ======== ========= ========= ==================
+clk_core clk_div2 +71.9     +56.1     +93.6 / +66.7
+clk_core clk_div4 +84.9     +86.2     +75.7 / +73.2
+clk_div4 clk_core -92.8     -78.9     -94.2 / -70.3
+clk_div2 clk_div4 +47.8     +64.7     +26.1 / +40.5
+clk_div4 clk_div2 -44.9     -46.5     -28.2 / -28.9
+======== ======== ========= ========= ==================
+
+The lane pads mended the clk_core to clk_div2 pairs (93.6 to 71.9 ps).
+The clk_div4 pairs got worse where the split leaves moved clk_div4
+registers: the divided clocks' pairs among themselves widened too.
+
+8. Open and next
+================
+
+- The clock step must judge its leaf splits on routed wires: split,
+  route the clock nets, extract, then pad the lanes and the divided
+  clocks on what was measured, in a stage of its own before the timing
+  ECO. Tries 1 to 3 showed that a cell put on an extracted net cannot
+  be judged in the same session.
+- The ECO's FF pass must be followed by a check of shift hold and SS
+  slew on the wires that its route made; here both were judged before
+  the 10,176 nets of the FF route moved.
+- The crossbar nets that repair_design passed over (514 pins).
+- DRT-1231 stops: four in the FF route (77 minutes), the same pin of
+  u_descrambler_history as in route-9.
+- The 12 clock pins over 60 ps at TT (worst
+  u_deskew_control.even_read_address[43]/CLK), not yet traced to their
+  leaves, and the two root gates on the clock multiplexer's 38 um net.
