@@ -352,3 +352,13 @@ is not edited by hand.
      - n/a
      - n/a
      - ci-11.rst
+   * - ci-12
+     - 24d6282
+     - CI on a clean clone with the committed .ci/run: passed in 798 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci-12.rst

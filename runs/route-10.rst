@@ -339,3 +339,9 @@ registers: the divided clocks' pairs among themselves widened too.
 - The 12 clock pins over 60 ps at TT (worst
   u_deskew_control.even_read_address[43]/CLK), not yet traced to their
   leaves, and the two root gates on the clock multiplexer's 38 um net.
+- Repeated code found by the duplicates tool in this round's change:
+  the path walk of eco_lane_offsets (flow/eco_clocks.tcl) has the shape
+  of the pair walk of scripts/crossing_report.tcl, and the reset input
+  buffer of flow/eco.tcl places its buffer at the pin as the output
+  buffers of flow/dplace.tcl do. Each wants one shared procedure; the
+  change touches stage stamps, so it waits for the next full run.

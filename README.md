@@ -73,7 +73,7 @@ The table gives each target, its limit and the latest measured figure.
 | Hand-off views | arcs for every port, keep-out free | every port has arcs, keep-out free, abstract pins match the layout; every arc within 0.4 ps of flat timing at SS, TT and FF (route-4: 19.4 ps) | route-10 check-views |
 | Scan chains | 16, balanced, shift through each | 16 chains of 1,043 or 1,044 flops; shift check passes on route-10's final netlist (1,244 cycles) | route-10 |
 | Four-state simulation | no unknown control output after reset | RTL and route-10's final netlist pass | route-10 |
-| CI | about 20 minutes | 922 s on a clean clone of c144e01 beside a route (ci-11); 798 s nearly idle (ci-10) | ci-11, ci-10 |
+| CI | about 20 minutes | 798 s on a clean clone of 24d6282 (ci-12); 922 s beside a route (ci-11) | ci-12, ci-11 |
 
 ## Closed and open
 
