@@ -37,7 +37,7 @@ wires, which brought clk_core to clk_div2 within 72 ps, but the leaves
 it split were judged without their new wires and moved clk_div4
 registers by up to 18 ps once routed. Each figure below names its run
 and commit; the figures are those of the run records as of commit
-fa626ee and ci-11.
+fa626ee and ci-12.
 
 ## Targets and results
 
