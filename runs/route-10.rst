@@ -271,6 +271,12 @@ The shift pass at FF mended ring_out_data on the SS pass's wires, but
 scan_out[6] and the ring handshake came out short after the FF route,
 which moved 10,176 nets after that pass had timed them.
 
+.. image:: route-10/units.png
+
+Route-10's final database by unit (make unit-image, without wires), in
+the colours of the README's picture: the pads, split leaf buffers and
+hold buffers of the ECO sit among the cells of their lanes and units.
+
 7. Own checks
 =============
 
