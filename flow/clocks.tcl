@@ -44,6 +44,16 @@ set eco_hold_margin_ps     10
 # the divided clocks' under scan_clk): a known cause, not a runaway.
 set hold_buffer_limits [dict create func,FF 7500 func,SS 500 shift,SS 1500 shift,FF 1000]
 
+# The ECO's passes on the routed database. Route-9's SS pass left hold
+# at -14.6 ps on 366 endpoints at FF, where route-10's FF pass added
+# 3,109 buffers because its split leaves had moved clk_div4 registers
+# 12 to 18 ps later; 2,500 stops a pass that repeats that. The shift
+# pass mends output hold and the ring handshake (94 buffers in
+# route-10), the slow pass a few paths (55 in route-10).
+set eco_hold_buffer_limits [dict create slow,func 500 hold,func 2500 hold,shift 200]
+# Slew margin of the ECO's electrical repair, percent of the limit
+set eco_slew_margin_pct 20
+
 # The wrappers and the MAC sit at 350 ps and 420 ps on the same root, and
 # these are caps. Each window lies at or below its cap, and each target
 # sits near the end of its window towards the other family, to keep the

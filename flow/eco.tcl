@@ -1,34 +1,41 @@
 # ----------------------------------------------------------------------
-# eco.tcl : timing repair on the routed database at one corner and in
-# one mode; the touched nets are routed by eco_route.tcl in a session of
-# its own
+# eco.tcl : repair on the routed database in one pass at one corner and
+# in one mode; the touched nets are routed by eco_route.tcl in a session
+# of its own
 # ----------------------------------------------------------------------
 #
-# FLOW_CORNER, FLOW_FROM and FLOW_TO name the corner and the databases;
-# FLOW_MODE is func unless given, and FLOW_SPEF names the extracted
-# wires when they are not FLOW_FROM's at this corner (a second pass on a
-# database whose touched nets are not routed yet).
+# FLOW_CORNER, FLOW_FROM and FLOW_TO name the corner and the databases,
+# FLOW_MODE is func unless given, and FLOW_PASS names the pass:
+#   split  at SS: the clock leaves over the slew target are split, and
+#          nothing else, so that the pads of the next pass are measured
+#          on the new leaves' routed wires
+#   slow   at SS: clock pads, reset input buffers, electrical repair,
+#          setup and hold
+#   hold   at FF: hold in the pass's mode
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] clocks.tcl]
 source [file join [file dirname [info script]] eco_clocks.tcl]
 set corner $::env(FLOW_CORNER)
 set mode [expr {[info exists ::env(FLOW_MODE)] ? $::env(FLOW_MODE) : "func"}]
+set pass $::env(FLOW_PASS)
+if {$pass ni {split slow hold}} { utl::error FLW 52 "unknown ECO pass $pass" }
 open_stage $results/$::env(FLOW_FROM).odb $corner
 set ::clock_tree_built 1
-read_constraints $project_dir/constraints/$mode.sdc
-set_dont_use $dont_use
 set block [ord::get_db_block]
 
 # Routed wires come from the extraction stage, with the platform's rules
-# as sign-off extracts them. Nets that the ECO adds have no wires until
+# as sign-off extracts them, and are read before the constraints: the
+# port budgets are set against the register nearest the mean clock
+# arrival when the SDC is read, and without wires that register was not
+# sign-off's. Route-10's shift pass timed scan_out[6]'s output hold
+# against such a register and passed it, which sign-off's register then
+# failed by 54.9 ps at FF. Nets that the ECO adds have no wires until
 # its route.
-if {[info exists ::env(FLOW_SPEF)]} {
-    read_spef $results/$::env(FLOW_SPEF)
-} else {
-    read_spef $results/$::env(FLOW_FROM)_[string tolower $corner].spef
-}
-puts "ECO pass at $corner in $mode mode"
+read_spef $results/$::env(FLOW_FROM)_[string tolower $corner].spef
+read_constraints $project_dir/constraints/$mode.sdc
+set_dont_use $dont_use
+puts "ECO $pass pass at $corner in $mode mode"
 report_clocks_slack "Setup at $corner before the ECO"
 report_clocks_slack "Hold at $corner before the ECO" min
 
@@ -50,7 +57,12 @@ foreach net [$block getNets] {
 }
 
 remove_fillers
-if {$corner eq "SS"} {
+if {$pass eq "split"} {
+    # Clock leaves and root gates over the slew target (eco_clocks.tcl)
+    eco_split_slow_leaves
+    eco_move_root_gates
+}
+if {$pass eq "slow"} {
     # The asynchronous reset inputs reach the reset synchronizers'
     # RESETN pins; a buffer at the pin keeps the port's load that of one
     # buffer, as for every other input. Sign-off's port buffer check
@@ -79,7 +91,7 @@ if {$corner eq "SS"} {
     }
     puts "ECO reset input buffers: $reset_buffers"
 
-    # Clock tree on the extracted wires (eco_clocks.tcl)
+    # Clock pads on the extracted wires of the split leaves (eco_clocks.tcl)
     eco_clock_tree
 
     # Capacitance and slew on the extracted wires, then timing. scan_en
@@ -88,10 +100,13 @@ if {$corner eq "SS"} {
     # electrical repair as in the scan stage: the clock gates that the
     # tree builder cloned after the scan stage hang on the test_mode
     # net, whose SE and mux select pins had slews up to 1.12 ns at SS in
-    # route-9's sign-off.
+    # route-9's sign-off. Slew is repaired to 20% under its limit: the
+    # routes of later passes move wires of untouched nets too, and
+    # route-10's sign-off found crossbar nets at up to 573 ps at SS that
+    # had been at 306 ps when this pass read them (limit 320 ps).
     set cells [llength [$block getInsts]]
     unset_case_analysis [get_ports {scan_en test_mode}]
-    repair_design
+    repair_design -slew_margin $eco_slew_margin_pct
     set_case_analysis 0 [get_ports {scan_en test_mode}]
     puts "ECO electrical repair: [expr {[llength [$block getInsts]] - $cells}] cells added"
     set cells [llength [$block getInsts]]
@@ -101,13 +116,17 @@ if {$corner eq "SS"} {
 # Hold in the mode of the pass. The shift pass at FF mends what the
 # functional passes cannot see: route-9's sign-off had output hold in
 # shift mode at -29.8 ps on 15 ring_out_data outputs at FF. A pass that
-# adds far more buffers than that stops for its cause to be found.
-set cells [llength [$block getInsts]]
-repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin $setup_margin_ps
-set added [expr {[llength [$block getInsts]] - $cells}]
-puts "ECO hold repair in $mode mode at $corner: $added buffers"
-if {$mode eq "shift" && $added > 200} {
-    utl::error FLW 50 "$added hold buffers in the ECO's shift pass, over the limit of 200"
+# adds far more buffers than its limit stops for its cause to be found
+# (clocks.tcl).
+if {$pass ne "split"} {
+    set cells [llength [$block getInsts]]
+    repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin $setup_margin_ps
+    set added [expr {[llength [$block getInsts]] - $cells}]
+    set limit [dict get $eco_hold_buffer_limits $pass,$mode]
+    puts "ECO hold repair in $mode mode at $corner: $added buffers (limit $limit)"
+    if {$added > $limit} {
+        utl::error FLW 50 "$added hold buffers in the ECO's $pass pass in $mode mode, over the limit of $limit"
+    }
 }
 
 # Cells that the repair left alone are locked while the new and resized

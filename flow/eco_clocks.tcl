@@ -7,7 +7,12 @@
 # cannot see is mended here, on the wires that sign-off extracts: clock
 # pins over the clock slew target, the insertion of each clock against
 # its window, and the offset between clk_core and the divided clocks at
-# the crossing pairs of each lane. Cells go in through the resizer's
+# the crossing pairs of each lane. The leaves are split in a pass of
+# their own, which is routed and extracted before the pads are measured:
+# in route-10 both came in one pass, and the split halves, judged
+# without their new wires, moved clk_div4 registers 12 to 18 ps later
+# once routed, past the crossing target in lanes 5 and 6. Cells go in
+# through the resizer's
 # insert_buffer, which keeps the timer's parasitics in step with the
 # nets it splits; moving loads between extracted nets by hand stopped
 # the timer on an assertion. New nets have no wires until
@@ -85,12 +90,19 @@ proc eco_loads {net} {
 # Slow leaves
 # ======================================================================
 
-# A leaf whose register clock pins are over the slew limit is split in
-# two along the longer side of its registers' box, the new half getting
-# a buffer of the driver's cell at its centre, fed from the driver's
-# input so that both halves stay at the same depth. Other loads stay
-# with the driver. The tree step splits only leaves of registers alone,
-# and route-9's slowest leaf (83.9 ps at TT) also fed a buffer.
+# A leaf whose register clock pins are over the slew limit is split
+# along the longer side of its registers' box into parts of equal
+# register count, one part for every 40 ps of its worst slew and at
+# least two: route-10 split its 88.1 ps leaf in halves, and the half
+# that the driver kept still had 66.5 ps at TT in sign-off. The driver
+# keeps the part nearest to it and moves to that part's centre; each
+# other part gets a buffer of the driver's cell at its centre, fed from
+# the driver's input so that every part stays at the same depth. Other
+# loads stay with the driver. The tree step splits only leaves of
+# registers alone, and route-9's slowest leaf (83.9 ps at TT) also fed a
+# buffer.
+set eco_split_part_ps 40
+
 proc eco_split_slow_leaves {} {
     set block [ord::get_db_block]
     set split 0
@@ -114,35 +126,76 @@ proc eco_split_slow_leaves {} {
             set box [$iterm getBBox]
             lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
         }
-        if {[llength $sinks] < 2} continue
+        set count [expr {min([llength $sinks], max(2, int(ceil($worst / $::eco_split_part_ps))))}]
+        if {$count < 2} continue
         set xs [lmap sink $sinks { lindex $sink 1 }]
         set ys [lmap sink $sinks { lindex $sink 2 }]
         set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
         set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
         set sinks [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
-        set half [expr {[llength $sinks] / 2}]
-        set parts [list [lrange $sinks 0 [expr {$half - 1}]] [lrange $sinks $half end]]
-        # The driver keeps the half whose centre is nearer to it
+        set parts {}
+        for {set k 0} {$k < $count} {incr k} {
+            set first [expr {$k * [llength $sinks] / $count}]
+            set last [expr {($k + 1) * [llength $sinks] / $count - 1}]
+            lappend parts [lrange $sinks $first $last]
+        }
         lassign [$driver getLocation] dx dy
         set centres {}
+        set kept 0
+        set nearest 1e18
         foreach part $parts {
             set cx [expr {[tcl::mathop::+ {*}[lmap sink $part { lindex $sink 1 }]] / [llength $part]}]
             set cy [expr {[tcl::mathop::+ {*}[lmap sink $part { lindex $sink 2 }]] / [llength $part]}]
-            lappend centres [list $cx $cy [expr {abs($cx - $dx) + abs($cy - $dy)}]]
+            if {abs($cx - $dx) + abs($cy - $dy) < $nearest} {
+                set nearest [expr {abs($cx - $dx) + abs($cy - $dy)}]
+                set kept [llength $centres]
+            }
+            lappend centres [list $cx $cy]
         }
-        set moved [expr {[lindex $centres 0 2] <= [lindex $centres 1 2] ? 1 : 0}]
-        lassign [lindex $centres $moved] cx cy
-        set buffer [eco_buffer_loads [$driver getMaster] "[$driver getName]_eco_split" $net \
-            [lmap sink [lindex $parts $moved] { lindex $sink 0 }] $cx $cy]
-        # Moved from the leaf net to the driver's input
-        set input [$buffer findITerm A]
-        $input disconnect
-        $input connect [[$driver findITerm A] getNet]
+        for {set k 0} {$k < $count} {incr k} {
+            lassign [lindex $centres $k] cx cy
+            if {$k == $kept} {
+                $driver setLocation $cx $cy
+                continue
+            }
+            set buffer [eco_buffer_loads [$driver getMaster] "[$driver getName]_eco_split$k" $net \
+                [lmap sink [lindex $parts $k] { lindex $sink 0 }] $cx $cy]
+            # Moved from the leaf net to the driver's input
+            set input [$buffer findITerm A]
+            $input disconnect
+            $input connect [[$driver findITerm A] getNet]
+        }
         incr split
-        puts [format "ECO leaf split: %s, %d registers over %.1f x %.1f um, worst slew %.1f ps" \
-            [$net getName] [llength $sinks] [eco_um $width] [eco_um $height] $worst]
+        puts [format "ECO leaf split: %s, %d registers over %.1f x %.1f um, worst slew %.1f ps, %d parts" \
+            [$net getName] [llength $sinks] [eco_um $width] [eco_um $height] $worst $count]
     }
     puts "ECO leaves split: $split"
+}
+
+# The divided clocks' root gates hang on the clock multiplexer's output
+# with the first clk_core buffer. In route-10's sign-off their clock
+# pins had 62.3 and 64.3 ps at TT at the end of that 38 um net, where
+# the multiplexer's strongest cell drives them. A root gate over the
+# slew target is moved beside the multiplexer, and the legalizer puts
+# it on the nearest free sites; its output net, now longer, is driven
+# by the gate itself. The slow pass measures the divided clocks after
+# this move, on routed wires, before it pads them.
+proc eco_move_root_gates {} {
+    set block [ord::get_db_block]
+    set mux [$block findInst [dict get $::clock_roots clk_core]]
+    lassign [$mux getLocation] mx my
+    set moved 0
+    foreach clock {clk_div2 clk_div4} {
+        set gate [$block findInst [dict get $::clock_roots $clock]]
+        set slew [eco_slew_ps $gate CLK]
+        if {$slew <= $::eco_clock_slew_ps} continue
+        lassign [$gate getLocation] gx gy
+        $gate setLocation $mx $my
+        incr moved
+        puts [format "ECO root gate of %s: clock pin slew %.1f ps, moved %.1f um to the multiplexer" \
+            $clock $slew [eco_um [expr {abs($gx - $mx) + abs($gy - $my)}]]]
+    }
+    puts "ECO root gates moved: $moved"
 }
 
 # ======================================================================
@@ -329,8 +382,6 @@ proc eco_clock_tree {} {
     dict for {pin entry} $arrival {
         if {[lindex $entry 0] eq "clk_core"} { dict incr lane_pins [eco_gate_lane $pin] }
     }
-
-    eco_split_slow_leaves
 
     set shift {}
     foreach {clock root_cell} $::clock_roots {

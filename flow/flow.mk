@@ -131,21 +131,26 @@ $(FLOW_RESULTS)/route.odb: $(FLOW_RESULTS)/grt.odb $(FLOW_STAMPS)/drt.sha
 	$(call flow_run,$(FLOW_OPENROAD) flow/drt.tcl,drt)
 	@grep -E "^Detailed route" $(FLOW_RESULTS)/logs/drt.log
 
-# The last violations are repaired on the routed database: the clock
-# tree's slew and crossing offsets, electrical limits, setup and hold at
-# SS, then hold at FF in the functional and the shift mode, each corner
-# on its own extracted wires. The shift pass takes the functional pass's
-# database before its route, and the final route writes the database,
-# DEF and netlist that sign-off reads.
+# The last violations are repaired on the routed database, each pass on
+# the extracted wires of the one before at its corner: the clock leaves
+# over the slew target are split and routed first, then the clock pads,
+# electrical limits, setup and hold at SS, hold at FF in the functional
+# mode, and hold at FF in the shift mode. The final route writes the
+# database, DEF and netlist that sign-off reads.
 $(FLOW_RESULTS)/final.odb: $(FLOW_RESULTS)/route.odb $(FLOW_STAMPS)/eco.sha
 	$(call flow_run,env FLOW_CORNER=SS FLOW_FROM=route $(FLOW_OPENROAD) flow/extract.tcl,extract_route_ss)
-	$(call flow_run,env FLOW_CORNER=SS FLOW_FROM=route FLOW_TO=eco_ss $(FLOW_OPENROAD) flow/eco.tcl,eco_ss)
+	$(call flow_run,env FLOW_CORNER=SS FLOW_PASS=split FLOW_FROM=route FLOW_TO=eco_split $(FLOW_OPENROAD) flow/eco.tcl,eco_split)
+	$(call flow_run,env FLOW_CORNER=SS FLOW_TO=eco_split flow/eco_route.sh $(FLOW_OPENROAD),eco_route_split)
+	$(call flow_run,env FLOW_CORNER=SS FLOW_FROM=eco_split $(FLOW_OPENROAD) flow/extract.tcl,extract_split_ss)
+	$(call flow_run,env FLOW_CORNER=SS FLOW_PASS=slow FLOW_FROM=eco_split FLOW_TO=eco_ss $(FLOW_OPENROAD) flow/eco.tcl,eco_ss)
 	$(call flow_run,env FLOW_CORNER=SS FLOW_TO=eco_ss flow/eco_route.sh $(FLOW_OPENROAD),eco_route_ss)
 	$(call flow_run,env FLOW_CORNER=FF FLOW_FROM=eco_ss $(FLOW_OPENROAD) flow/extract.tcl,extract_eco_ff)
-	$(call flow_run,env FLOW_CORNER=FF FLOW_FROM=eco_ss FLOW_TO=eco_ff $(FLOW_OPENROAD) flow/eco.tcl,eco_ff)
-	$(call flow_run,env FLOW_CORNER=FF FLOW_MODE=shift FLOW_FROM=eco_ff_placed FLOW_SPEF=eco_ss_ff.spef FLOW_TO=final $(FLOW_OPENROAD) flow/eco.tcl,eco_ff_shift)
-	$(call flow_run,env FLOW_CORNER=FF FLOW_TO=final flow/eco_route.sh $(FLOW_OPENROAD),eco_route_ff)
-	@for log in eco_ss eco_route_ss eco_ff eco_ff_shift eco_route_ff; do grep -hE "^(ECO|  clk|  ring|  scan|  bounded|Setup|Hold)" $(FLOW_RESULTS)/logs/$$log.log; done
+	$(call flow_run,env FLOW_CORNER=FF FLOW_PASS=hold FLOW_FROM=eco_ss FLOW_TO=eco_ff $(FLOW_OPENROAD) flow/eco.tcl,eco_ff)
+	$(call flow_run,env FLOW_CORNER=FF FLOW_TO=eco_ff flow/eco_route.sh $(FLOW_OPENROAD),eco_route_ff)
+	$(call flow_run,env FLOW_CORNER=FF FLOW_FROM=eco_ff $(FLOW_OPENROAD) flow/extract.tcl,extract_ff_ff)
+	$(call flow_run,env FLOW_CORNER=FF FLOW_PASS=hold FLOW_MODE=shift FLOW_FROM=eco_ff FLOW_TO=final $(FLOW_OPENROAD) flow/eco.tcl,eco_ff_shift)
+	$(call flow_run,env FLOW_CORNER=FF FLOW_TO=final flow/eco_route.sh $(FLOW_OPENROAD),eco_route_final)
+	@for log in eco_split eco_route_split eco_ss eco_route_ss eco_ff eco_route_ff eco_ff_shift eco_route_final; do grep -hE "^(ECO|  clk|  ring|  scan|  bounded|Setup|Hold)" $(FLOW_RESULTS)/logs/$$log.log; done
 
 $(FLOW_RESULTS)/final.gds: $(FLOW_RESULTS)/final.odb $(FLOW_STAMPS)/gds.sha
 	$(call flow_run,klayout -zz -r flow/gds.py -rd results=$(FLOW_RESULTS) -rd platform=$(FLOW_HOME)/platforms/asap7,gds)
