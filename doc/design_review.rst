@@ -243,3 +243,17 @@ The findings and their coverage are listed in the table below.
        floor.
      - crossing report and clock report on the final database (run
        route-10)
+   * - C9
+     - The ECO split slow clock leaves and padded the lanes' clk_core
+       gates in one pass. The split halves had no wires in the timer
+       until the route, so the pads were sized against arrivals that
+       the route then moved: clk_div4 registers of lanes 5 and 6 came
+       12 to 18 ps later, and their crossing pairs reached +86.2 and
+       -92.8 ps. A leaf split in halves and the root gates on the
+       multiplexer's net stayed over 60 ps of clock slew at TT.
+     - serious
+     - Leaves are split, into a part for every 40 ps of slew, and the
+       root gates moved, in a pass of their own that is routed and
+       extracted before the pads are measured (plan section 5.2).
+     - crossing report and clock report on the final database, clock
+       slew in sign-off (run route-11)

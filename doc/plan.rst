@@ -496,23 +496,38 @@ number of levels stays the same. In route-4, before either step, a
 BUFx16f leaf of 40 registers over 72 x 24 um had 187.6 ps of clock slew
 at TT.
 
-The ECO's slow pass mends the tree on the extracted wires of the routed
-database before it repairs timing (flow/eco_clocks.tcl). It measures
-the clock means and the crossing offsets, divided arrival minus
-clk_core's at the register pairs of the worst setup and hold path to
-every crossing endpoint, before any change. A leaf whose register clock
-pins are over 55 ps of slew at SS, the TT limit less the least SS to TT
-ratio seen (1.7%), is split in two like a wide leaf, also when it feeds
-a buffer besides its registers. The divided clocks are padded below
-their root gates only when their mean lies under the floor of their
-window. Each lane's clk_core gates then get pads at their clock inputs
-that bring the lane's worst offset to 70 ps, without its least going
-below -70 ps, and the means that the pads give are checked against the
-windows. A cell put on an extracted net leaves that net without wires
-in the timer until the ECO's route, so the pads are sized by their own
-delay, 15 to 27 ps a stage at SS. In route-9 the lanes' worst offsets
-were 70.3 to 96.9 ps, highest in lanes 4 to 6, whose divided gates sit
-on the longer trunks to the far half of the die (run route-10).
+The ECO mends the tree on the extracted wires of the routed database in
+two passes, each routed and extracted before the next reads it
+(flow/eco_clocks.tcl). The split pass splits every leaf whose register
+clock pins are over 55 ps of slew at SS, the TT limit less the least SS
+to TT ratio seen (1.7%), also when it feeds a buffer besides its
+registers: into one part of equal register count for every 40 ps of its
+worst slew, at least two, along the longer side of its registers' box.
+The driver moves to the centre of the part nearest to it, and every
+other part gets a buffer of the driver's cell at its centre, fed from
+the driver's input. A divided clock's root gate whose clock pin is over
+the same slew moves beside the clock multiplexer. The slow pass then
+measures the clock means and the crossing offsets, divided arrival
+minus clk_core's at the register pairs of the worst setup and hold path
+to every crossing endpoint, on the split leaves' routed wires. The
+divided clocks are padded below their root gates only when their mean
+lies under the floor of their window. Each lane's clk_core gates then
+get pads at their clock inputs that bring the lane's worst offset to
+70 ps, without its least going below -70 ps, and the means that the
+pads give are checked against the windows. A cell put on an extracted
+net leaves that net without wires in the timer until the ECO's route,
+so the pads are sized by their own delay, 15 to 27 ps a stage at SS.
+
+In route-9 the lanes' worst offsets were 70.3 to 96.9 ps, highest in
+lanes 4 to 6, whose divided gates sit on the longer trunks to the far
+half of the die (run route-10). Route-10 split the leaves and padded
+the lanes in one pass: the split halves, judged without their new
+wires, moved clk_div4 registers of lanes 5 and 6 12 to 18 ps later once
+routed, and their crossing pairs ended at up to +86.2 and -92.8 ps,
+where the other lanes met 80 ps. Its leaf of 88.1 ps, split in halves,
+kept 66.5 ps at TT in the half that the driver kept, and the two root
+gates kept 62.3 and 64.3 ps at TT on the multiplexer's 38 um net. The
+split pass answers all three (run route-11).
 
 5.3 Phase signal
 ----------------
