@@ -47,10 +47,15 @@ set hold_buffer_limits [dict create func,FF 7500 func,SS 500 shift,SS 1500 shift
 # The ECO's passes on the routed database. Route-9's SS pass left hold
 # at -14.6 ps on 366 endpoints at FF, where route-10's FF pass added
 # 3,109 buffers because its split leaves had moved clk_div4 registers
-# 12 to 18 ps later; 2,500 stops a pass that repeats that. The shift
-# pass mends output hold and the ring handshake (94 buffers in
+# 12 to 18 ps later. Route-11's FF pass added 2,682 cells (2,047 hold
+# buffers in the resizer's count) and stopped at the first limit of
+# 2,500: hold at FF was -37.9 ps on 342 clk_div4 endpoints before it,
+# since the slow pass's lane pads (up to 58.9 ps) spread clk_core's
+# registers from 305 to 373 ps at SS and the split leaf of lane 5 put
+# its clk_div4 registers at 438 ps. 3,500 stops a pass beyond that. The
+# shift pass mends output hold and the ring handshake (94 buffers in
 # route-10), the slow pass a few paths (55 in route-10).
-set eco_hold_buffer_limits [dict create slow,func 500 hold,func 2500 hold,shift 200]
+set eco_hold_buffer_limits [dict create slow,func 500 hold,func 3500 hold,shift 200]
 # Slew margin of the ECO's electrical repair, percent of the limit
 set eco_slew_margin_pct 20
 

@@ -135,22 +135,36 @@ $(FLOW_RESULTS)/route.odb: $(FLOW_RESULTS)/grt.odb $(FLOW_STAMPS)/drt.sha
 # the extracted wires of the one before at its corner: the clock leaves
 # over the slew target are split and routed first, then the clock pads,
 # electrical limits, setup and hold at SS, hold at FF in the functional
-# mode, and hold at FF in the shift mode. The final route writes the
+# mode, and hold at FF in the shift mode. Each pass saves its routed
+# database, from which the next one starts. The final route writes the
 # database, DEF and netlist that sign-off reads.
-$(FLOW_RESULTS)/final.odb: $(FLOW_RESULTS)/route.odb $(FLOW_STAMPS)/eco.sha
+define eco_summary
+	@for log in $(1); do grep -hE "^(ECO|  clk|  ring|  scan|  bounded|Setup|Hold)" $(FLOW_RESULTS)/logs/$$log.log; done
+endef
+
+$(FLOW_RESULTS)/eco_split.odb: $(FLOW_RESULTS)/route.odb $(FLOW_STAMPS)/eco.sha
 	$(call flow_run,env FLOW_CORNER=SS FLOW_FROM=route $(FLOW_OPENROAD) flow/extract.tcl,extract_route_ss)
 	$(call flow_run,env FLOW_CORNER=SS FLOW_PASS=split FLOW_FROM=route FLOW_TO=eco_split $(FLOW_OPENROAD) flow/eco.tcl,eco_split)
 	$(call flow_run,env FLOW_CORNER=SS FLOW_TO=eco_split flow/eco_route.sh $(FLOW_OPENROAD),eco_route_split)
+	$(call eco_summary,eco_split eco_route_split)
+
+$(FLOW_RESULTS)/eco_ss.odb: $(FLOW_RESULTS)/eco_split.odb $(FLOW_STAMPS)/eco.sha
 	$(call flow_run,env FLOW_CORNER=SS FLOW_FROM=eco_split $(FLOW_OPENROAD) flow/extract.tcl,extract_split_ss)
 	$(call flow_run,env FLOW_CORNER=SS FLOW_PASS=slow FLOW_FROM=eco_split FLOW_TO=eco_ss $(FLOW_OPENROAD) flow/eco.tcl,eco_ss)
 	$(call flow_run,env FLOW_CORNER=SS FLOW_TO=eco_ss flow/eco_route.sh $(FLOW_OPENROAD),eco_route_ss)
+	$(call eco_summary,eco_ss eco_route_ss)
+
+$(FLOW_RESULTS)/eco_ff.odb: $(FLOW_RESULTS)/eco_ss.odb $(FLOW_STAMPS)/eco.sha
 	$(call flow_run,env FLOW_CORNER=FF FLOW_FROM=eco_ss $(FLOW_OPENROAD) flow/extract.tcl,extract_eco_ff)
 	$(call flow_run,env FLOW_CORNER=FF FLOW_PASS=hold FLOW_FROM=eco_ss FLOW_TO=eco_ff $(FLOW_OPENROAD) flow/eco.tcl,eco_ff)
 	$(call flow_run,env FLOW_CORNER=FF FLOW_TO=eco_ff flow/eco_route.sh $(FLOW_OPENROAD),eco_route_ff)
+	$(call eco_summary,eco_ff eco_route_ff)
+
+$(FLOW_RESULTS)/final.odb: $(FLOW_RESULTS)/eco_ff.odb $(FLOW_STAMPS)/eco.sha
 	$(call flow_run,env FLOW_CORNER=FF FLOW_FROM=eco_ff $(FLOW_OPENROAD) flow/extract.tcl,extract_ff_ff)
 	$(call flow_run,env FLOW_CORNER=FF FLOW_PASS=hold FLOW_MODE=shift FLOW_FROM=eco_ff FLOW_TO=final $(FLOW_OPENROAD) flow/eco.tcl,eco_ff_shift)
 	$(call flow_run,env FLOW_CORNER=FF FLOW_TO=final flow/eco_route.sh $(FLOW_OPENROAD),eco_route_final)
-	@for log in eco_split eco_route_split eco_ss eco_route_ss eco_ff eco_route_ff eco_ff_shift eco_route_final; do grep -hE "^(ECO|  clk|  ring|  scan|  bounded|Setup|Hold)" $(FLOW_RESULTS)/logs/$$log.log; done
+	$(call eco_summary,eco_ff_shift eco_route_final)
 
 $(FLOW_RESULTS)/final.gds: $(FLOW_RESULTS)/final.odb $(FLOW_STAMPS)/gds.sha
 	$(call flow_run,klayout -zz -r flow/gds.py -rd results=$(FLOW_RESULTS) -rd platform=$(FLOW_HOME)/platforms/asap7,gds)
