@@ -39,6 +39,12 @@ route-10   route-9's routed database through the ECO stage of commit
            FF in both modes) to a final database, with a sign-off run
            that wrote runs/signoff.csv, the clock and crossing reports
            and the views check
+route-11   route-9's routed database through the ECO of commits 04f022e
+           to 6fb8047 (a clock split pass, then clock pads, electrical,
+           setup and hold at SS, hold at FF in both modes, each pass on
+           the routed wires of the one before) to the final database
+           from which the views in hand were written, with a sign-off
+           run that wrote runs/signoff.csv
 ========== ==============================================================
 
 1. Clocks
@@ -92,21 +98,22 @@ through cells of the same kit on the same root, so their latency is
 taken to scale with the block's own between SS and FF, and the port
 registers and crossing pairs are judged at FF as at SS.
 
-The arrivals below, in ps, were measured on route-10's final database
+The arrivals below, in ps, were measured on route-11's final database
 with extracted wires: the SS means and skews by the clock report, the FF
-means by sign-off (runs/route-10.rst, sections 6 and 7).
+means by sign-off (runs/route-11.rst, sections 6 and 7).
 
 ========= ====== ======= ======= =======
 Clock     Pins   Mean SS Skew SS Mean FF
 ========= ====== ======= ======= =======
-clk_core  2,799  344.5   32.6    219.1
-clk_div2  3,386  393.0   39.6    252.1
-clk_div4  9,563  397.7   77.9    260.5
-ring_clk  953    272.1   16.0    n/a
+clk_core  2,799  334.5   67.3    218.0
+clk_div2  3,386  389.5   40.4    253.2
+clk_div4  9,563  385.2   86.9    254.4
+ring_clk  953    274.7   16.4    n/a
 ========= ====== ======= ======= =======
 
-Every SS mean lies in its window and every skew within a domain is under
-the 80 ps target. The skew at the crossing pairs is not (section 11). ring_clk and scan_clk have no insertion
+Every SS mean lies in its window. clk_div4's skew within its domain
+(86.9 ps at SS, 94.9 at FF) and the skew at the crossing pairs at SS
+are over the 80 ps target (section 11). ring_clk and scan_clk have no insertion
 target. The timing models carry no clock tree path on clk_core
 (section 9.1), so the chip must take the block's insertion from this table.
 
@@ -143,8 +150,11 @@ netlist of the block over 17 resets, both without delays.
 -----------
 
 Port budgets count from the mean clock arrival at the block's port
-registers, which the plan holds within 25 ps of it. In route-10 every port
-register lies within -14.4 and +13.6 ps of its clock's mean at SS. The
+registers, which the plan holds within 25 ps of it. In route-11 the
+clk_core port registers lie from -16.7 to +26.9 ps (inputs) and at
+-28.3 ps (mac_strobe's register) of clk_core's mean at SS, over the
+plan's 25 ps (section 11; sign-off's 50 ps passes), and the clk_div4
+and ring_clk port registers within -10.1 and +14.1 ps. The
 budgets are listed below with what they leave the chip, taking the
 wrappers and the MAC at 350 ps.
 
@@ -183,8 +193,8 @@ from the block's launch to the MAC's capture.
 At each root edge the MAC captures before the block launches, because
 the MAC is clocked at about the clk_core insertion and the slot
 registers at the later clk_div4 insertion. The windows of section 1.2 keep the two
-means at least 35 ps apart at SS, and the route-10 means lie 53.2 ps
-apart at SS and 41.4 ps apart at FF. New slot data changes no sooner
+means at least 35 ps apart at SS, and the route-11 means lie 50.7 ps
+apart at SS and 36.4 ps apart at FF. New slot data changes no sooner
 than the block's clk_div4 mean, so that gap is the MAC's hold margin
 before its own wires and clock skew. mac_strobe changes no sooner than
 the block's clk_core mean, so its hold at the MAC rests on the block's
@@ -320,13 +330,13 @@ strap of M8 pair 2 at y = 24.34 um.
 The limit is 3% static IR drop per rail. The drops of the chip's grid
 and of the block's own grid add, so the limit is shared between them.
 The block's share was measured from the feed points of section 5.2 to
-the cells, with ideal supplies at the feed points, on route-10's final
-database by sign-off (runs/route-10.rst, section 6). The chip's grid,
+the cells, with ideal supplies at the feed points, on route-11's final
+database by sign-off (runs/route-11.rst, section 6). The chip's grid,
 from its bumps down to the feed points, gets the rest, as listed below.
 
 ====== ===== ========================= ============================
 Rail   Limit Block, feed points to     Chip, bumps to feed points
-             cells (route-10)
+             cells (route-11)
 ====== ===== ========================= ============================
 VDD    3%    1.10% (7.68 mV)           1.90%
 VSS    3%    1.02% (7.17 mV)           1.98%
@@ -334,7 +344,7 @@ VSS    3%    1.02% (7.17 mV)           1.98%
 
 The chip's grid is therefore held to about 1.9% per rail. The worst
 drop on both rails lies at lane 0's even macro. The block's drop rests
-on 64.81 mW at TT for one copy (route-10), with each of the 16 macros
+on 64.91 mW at TT for one copy (route-11), with each of the 16 macros
 taken at 0.8 mW because the macros are uncharacterized. The activity
 comes from the bench's workload without cell delays, which leaves out
 glitch power. Route-6's routed database, before fill and the ECO, gave
@@ -422,15 +432,15 @@ Ports                           scan_in[15:0] on the west edge,
                                 same heights, bit 0 lowest
 Order                           stitched by location, chain c in the c-th
                                 of 16 bands by height, west to east
-Length (route-10)               1,043 or 1,044 flops, 16,693 in all
+Length (route-11)               1,043 or 1,044 flops, 16,693 in all
 Port budget in shift mode       input and output 4,000 ps on scan_clk
 =============================== ==========================================
 
-The scan shift check shifted through all 16 chains of route-10's final
+The scan shift check shifted through all 16 chains of route-11's final
 netlist in 1,244 cycles and passed. The divider's flops are on the
 chains, so a shift changes the divider's state. Both resets must
 therefore be applied after test_mode returns to 0 and before functional
-traffic. Hold in the shift mode is an open miss (section 11).
+traffic. Hold in the shift mode is met at every corner (route-11).
 
 9. Hand-off views
 =================
@@ -442,7 +452,7 @@ traffic. Hold in the shift mode is an open miss (section 11).
 final database with flow/views.tcl, and ``make check-views`` reads them
 back. The GDS is build/pcs_rx/final.gds from ``make gds``, and the RTL is
 the files that design.json lists. The views in hand were written from
-route-10's final database by ``make views`` (runs/route-10.rst,
+route-11's final database by ``make views`` (runs/route-11.rst,
 section 7). They are listed below.
 
 ================== =================== =====================================
@@ -503,11 +513,11 @@ chip.
 each timing model with flat timing of the block at the same corner. The
 flat timing uses func.sdc's own generated clocks, without drivers,
 budgets, derates or uncertainty, and gives each port zero delay against
-its clock and a 5 fF load. The checks and their results on route-10's
+its clock and a 5 fF load. The checks and their results on route-11's
 final database are listed below (views-2 ran them on route-4's).
 
 ==================== ================================== ===========================
-Check                Compares                           Result (route-10)
+Check                Compares                           Result (route-11)
 ==================== ================================== ===========================
 Layout               outline, every port and its        1,490 signal pins, 0 pin
                      direction, supply pins on M7       shapes differ, keep-out
@@ -531,7 +541,7 @@ Signal wires in the keep-out square are not read by the layout check.
 On route-4's database the outputs came out early in the models, by up
 to 19.4 ps on ring_out_frame, whose port wire (55.7 fF) the model took
 as a plain load without its resistance (run views-2). Every switching
-output now has a buffer at its pin, and on route-10's final database
+output now has a buffer at its pin, and on route-11's final database
 every arc of the SS, TT and FF models lies within 0.4 ps of flat timing
 (the mac\_ slots at most 0.4 ps early, mac_strobe and the ring\_
 outputs 0.2 ps).
@@ -542,7 +552,7 @@ outputs 0.2 ps).
 doc/crossing_report.rst times every path among clk_core, clk_div2 and
 clk_div4, which are synchronous and have no false or multicycle path
 between them. It was generated by scripts/crossing_report.py from
-scripts/crossing_report.tcl on route-10's final database, with extracted
+scripts/crossing_report.tcl on route-11's final database, with extracted
 wires at SS and FF (make crossing-report). All 2,892 register data pins
 that a register of another synchronous clock reaches have a setup and a
 hold check, and none is unconstrained. The worst figures per direction
@@ -551,11 +561,11 @@ are listed below, in ps, with skew taken as capture less launch.
 ======== ======== ======== ======= ======== ======= ============
 From     To       Setup SS Hold SS Setup FF Hold FF Skew SS, FF
 ======== ======== ======== ======= ======== ======= ============
-clk_core clk_div2 480.8    50.4    711.3    9.6     71.9, 56.1
-clk_core clk_div4 419.7    54.4    656.3    8.6     84.9, 86.2
-clk_div4 clk_core 255.3    176.0   524.8    85.8    -92.8, -78.9
-clk_div2 clk_div4 1475.6   35.8    1648.5   7.9     47.8, 64.7
-clk_div4 clk_div2 494.6    116.0   1163.6   54.4    -44.9, -46.5
+clk_core clk_div2 503.3    50.2    723.9    9.9     83.7, 59.4
+clk_core clk_div4 435.0    51.6    663.2    9.9     69.0, 78.0
+clk_div4 clk_core 269.6    165.0   545.3    79.3    -75.0, -58.2
+clk_div2 clk_div4 1464.9   39.9    1640.4   9.8     46.2, 63.2
+clk_div4 clk_div2 447.0    102.4   1125.8   46.6    -23.3, -26.3
 ======== ======== ======== ======= ======== ======= ============
 
 clk_div2 reaches no clk_core register. The report fails on skew alone,
@@ -582,19 +592,20 @@ from.
 ================= ======================================== =====================
 Row               Figure                                   Run
 ================= ======================================== =====================
-pcs_rx:slack      shift mode only: output hold -54.9 ps at route-10 sign-off of
-                  FF to scan_out[6] (-38.0 at TT, -9.9 at  its final database
-                  SS), hold -28.9 ps at FF on 35 ring
-                  handshake endpoints; the functional
-                  mode meets hold at every corner and
-                  setup is met
-pcs_rx:clocks     clock slew 66.7 ps at TT against 60 ps,  same
-                  12 of 16,701 clock pins over
-pcs_rx:electrical slew over 320 ps on 514 pins at SS,      same
-                  worst 0.573 ns on crossbar nets
-crossing_skew     skew at crossing register pairs up to    route-10 clock and
-                  +84.9 and -92.8 ps at SS and +86.2 ps at crossing reports
-                  FF against 80 ps
+pcs_rx:slack      setup -6.4 ps at SS on one endpoint      route-11 sign-off of
+                  (lane 4's bad_header_count[14]); hold    its final database
+                  is met in both modes at every corner
+pcs_rx:electrical slew over 320 ps on 99 pins at SS,       same
+                  worst 0.427 ns on crossbar nets
+crossing_skew     skew at crossing register pairs up to    route-11 crossing
+                  +83.7 ps at SS against 80 ps, from a     report
+                  clk_core register outside the lanes;
+                  within 80 ps at FF
+domain_skew       clk_div4's skew within its domain 86.9   route-11 clock report
+                  ps at SS, 94.9 at FF, against 80
+port_registers    clk_core's port registers up to -28.3    same
+                  and +26.9 ps from its mean at SS,
+                  against the plan's 25 ps
 ================= ======================================== =====================
 
 The timing models' arcs agree with flat timing within 0.4 ps (section 9). The macro has only a typical

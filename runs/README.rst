@@ -362,3 +362,13 @@ is not edited by hand.
      - n/a
      - n/a
      - ci-12.rst
+   * - route-11
+     - 04f022e, 2eb1c85, 6fb8047 (ECO; route-9's routed database)
+     - final database, sign-off with --record: 26 pass, slack (setup -6.4 ps, 1 endpoint) and electrical (99 pins) open; crossing skew +83.7 ps at SS, within 80 at FF
+     - -6.4 (SS)
+     - 6.4
+     - func +9.7 at FF; shift +9.2 at FF (output hold)
+     - 0 (ECO global routes)
+     - 0 (DRT), 0 (sign-off DRC)
+     - 15,002
+     - route-11.rst

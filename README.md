@@ -9,9 +9,9 @@ lanes, descrambles in port order and delivers up to 16 decoded blocks
 per clk_div4 cycle to the MAC. A register ring on ring_clk configures the
 ports and reads status and error counters. The chip places 64 copies.
 
-![Route-10's final database, cells by unit](runs/route-10/units.png)
+![Route-11's final database, cells by unit](runs/route-11/units.png)
 
-The picture shows route-10's final database without wires (make
+The picture shows route-11's final database without wires (make
 unit-image): the 16 macros in grey in the south half, the keep-out
 square hatched red at the south-west corner, and the cells coloured by
 unit. Lanes 0 to 7 are red, green, yellow, blue, orange, purple, cyan
@@ -20,24 +20,21 @@ slots lime, the deskew control teal, the register ring lavender and the
 output registers and buffers cream. Route-4's final database is in
 runs/route-4/units.png and its routed picture in runs/route-4/final.png.
 
-The design is **not signed off**. Route-10 took route-9's routed
-database (RTL e348b71, flow 0eaa36f) through the whole ECO stage of
-commit 084cb92 to a final database, GDS and hand-off views, and its
-sign-off run (runs/route-10.rst, section 6) wrote runs/signoff.csv. 25
-checks pass, among them DRC, LVS, routing, the final netlist against the
-RTL, gate simulation, IR drop and the constraint checks; hold in the
-functional mode is met at every corner, the test_mode and scan_en nets
-meet their slew limit, and every input is buffered. Open: hold in the
-shift mode (output hold to scan_out[6], -54.9 ps at FF, and 35 ring
-handshake endpoints), clock slew at TT (66.7 ps on 12 pins), slew on
-514 pins of crossbar nets, and the skew at crossing pairs (+84.9 and
--92.8 ps at SS, +86.2 ps at FF, against 80). The ECO's clock step padded
-each lane's clk_core gates against the offsets measured on extracted
-wires, which brought clk_core to clk_div2 within 72 ps, but the leaves
-it split were judged without their new wires and moved clk_div4
-registers by up to 18 ps once routed. Each figure below names its run
-and commit; the figures are those of the run records as of commit
-fa626ee and ci-12.
+The design is **not signed off**. Route-11 took route-9's routed
+database (RTL e348b71, flow 0eaa36f) through the ECO of commits
+04f022e, 2eb1c85 and 6fb8047 (a clock split pass routed and extracted
+before the clock pads, then the slow, FF and shift passes, each on the
+routed wires of the one before) to a final database, GDS and hand-off
+views, and its sign-off run (runs/route-11.rst, section 6) wrote
+runs/signoff.csv. Every sign-off check passes but two: setup misses by
+6.4 ps at SS on one endpoint, and 99 pins are over the 320 ps slew
+limit at SS. Hold is met in both modes at every corner, and clock slew
+meets 60 ps at TT on every clock pin. Of the own checks, the crossing
+pairs meet 80 ps at FF and in every lane at SS but reach +83.7 ps at SS
+from a clk_core register outside the lanes, clk_div4's registers spread
+over 86.9 ps, and clk_core's port registers lie up to 28.3 ps from its
+mean. Each figure below names its run and commit; the figures are those
+of the run records as of the commit that adds runs/route-11.rst.
 
 ## Targets and results
 
@@ -48,49 +45,50 @@ The table gives each target, its limit and the latest measured figure.
 | Throughput, eight lanes at line rate | at least 206.25 Gb/s | 206.25 Gb/s | sign-off bench on e348b71 (rtl8 run) |
 | Latency, latest lane, PMA to MAC pins | at most 40 clk_core cycles | 35 | same |
 | Bench, coverage, mutants | every run passes; sign-off bars | 17 of 17, 3 of 3, 2 of 2 items (survivors 19 and 109 listed since bench-3) | same |
-| Final netlist against the RTL | proved | pass on route-10's final netlist; 0 next states differ on route-8's at the floorplan (route-6: 554 differ, 89 unpaired) | route-10 sign-off, rtl-2 |
-| Gate simulation | every run passes | 24 of 24 items | route-10 sign-off (e348b71) |
-| Divided clocks rise with clk_core after every reset | every edge | pass on clock_reset and on route-10's final netlist (134 and 90 edges after 17 resets); bad divider caught | route-10, divclk-1 |
+| Final netlist against the RTL | proved | pass on route-11's final netlist; 0 next states differ on route-8's at the floorplan (route-6: 554 differ, 89 unpaired) | route-11 sign-off, rtl-2 |
+| Gate simulation | every run passes | 24 of 24 items | route-11 sign-off (e348b71) |
+| Divided clocks rise with clk_core after every reset | every edge | pass on clock_reset and on route-11's final netlist (134 and 90 edges after 17 resets); bad divider caught | route-11, divclk-1 |
 | Outline | frozen 272.160 x 136.080 um, die area at most 37,036 um2 | 272.160 x 136.080 um; 45.85% utilization with e348b71 | route-8 floorplan |
-| Cells | 98,000 planned by the limits | 89,468 synthesized (e348b71); 107,350 placed in route-10's final database | route-10 sign-off |
-| SLVT share | at most 25% of cells | 0.91% | route-10 |
-| Insertion at SS | clk_core 325 to 350 ps, divided 385 to 420 ps (means; the divided floor was 395 ps until 084cb92) | 344.5, 393.0, 397.7 ps, extracted | route-10 clock report |
-| Skew within each domain at SS | at most 80 ps | 32.6, 39.6, 77.9 ps, extracted (route-9: 32.9, 38.6, 59.1) | route-10 clock report |
-| Skew at crossing register pairs | at most 80 ps | +84.9 (clk_core to clk_div4) and -92.8 ps (clk_div4 to clk_core) at SS, +86.2 at FF; clk_core to clk_div2 +71.9 (route-9: +93.6 and -94.2 at SS) | route-10 crossing report |
-| Port registers from their clock's mean | within 25 ps | -14.4 to +13.6 ps at SS | route-10 clock report |
-| Clock slew | at most 60 ps at TT | 66.7 ps, 12 of 16,701 clock pins over (route-9: 83.9 ps, 42) | route-10 sign-off |
-| Signal slew | at most 320 ps | 514 pins over at SS, worst 0.573 ns on crossbar nets (route-9: 536, 1.118 ns on test_mode and scan_en); every input buffered | route-10 sign-off |
-| Setup | 0 ps | +15.7 ps at SS, func; shift met | route-10 sign-off |
-| Hold, func mode | 0 ps | +26.4 (SS), +15.7 (TT), +6.1 ps (FF) | route-10 sign-off |
-| Hold, shift mode | 0 ps | output hold to scan_out[6] -9.9 (SS), -38.0 (TT), -54.9 ps (FF); -28.9 ps at FF on 35 ring handshake endpoints | route-10 sign-off |
+| Cells | 98,000 planned by the limits | 89,468 synthesized (e348b71); 108,361 placed in route-11's final database | route-11 sign-off |
+| SLVT share | at most 25% of cells | 1.27% (route-10: 0.91%) | route-11 |
+| Insertion at SS | clk_core 325 to 350 ps, divided 385 to 420 ps (means; the divided floor was 395 ps until 084cb92) | 334.5, 389.5, 385.2 ps, extracted | route-11 clock report |
+| Skew within each domain | at most 80 ps | 67.3, 40.4, 86.9 ps at SS; clk_div4 94.9 ps at FF, lane 5's split leaf (route-10: 32.6, 39.6, 77.9 at SS) | route-11 clock report |
+| Skew at crossing register pairs | at most 80 ps | +83.7 ps at SS (clk_core to clk_div2, from a clk_core register outside the lanes); every lane within 80 at SS; every direction within 80 at FF, worst +78.0 (route-10: +84.9, -92.8 at SS, +86.2 at FF) | route-11 crossing report |
+| Port registers from their clock's mean | within 25 ps | clk_core -16.7 to +26.9 ps (inputs), -28.3 ps (output) at SS, widened by the lane pads; clk_div4 -3.6 to +14.1 (route-10: within 14.4) | route-11 clock report |
+| Clock slew | at most 60 ps at TT | 52.1 ps, no clock pin over (route-10: 66.7 ps, 12 pins) | route-11 sign-off |
+| Signal slew | at most 320 ps | 99 pins over at SS, 13 at TT, 7 at FF, worst 0.427 ns on crossbar nets lengthened by later ECO routes (route-10: 514, 0.573 ns); every input buffered | route-11 sign-off |
+| Setup | 0 ps | -6.4 ps at SS on 1 endpoint (lane 4's bad_header_count[14]); +290.8 (TT), +366.4 ps (FF); shift met | route-11 sign-off |
+| Hold, func mode | 0 ps | +29.3 (SS), +17.1 (TT), +9.7 ps (FF) | route-11 sign-off |
+| Hold, shift mode | 0 ps | +29.3 (SS), +17.1 (TT), +9.7 ps (FF); output hold +9.2 ps at FF (route-10: -54.9 on scan_out[6], -28.9 on the ring handshake) | route-11 sign-off |
 | Global route overflow | 0 | route-9: 0, hottest 20 um square 81.8% of its M2 to M5 tracks (route-8: 0 and 95.6%); route-7: 348; route-4: 44 | route-9 record |
-| Detailed route | no violation | route-10: none after either ECO route (the FF route after four DRT-1231 restarts); route-9: none after pass 16 (4,807 s at 14 threads) | route-10, route-9 |
-| DRC, LVS, routing | the kit's deck; every pin on its net | pass | route-10 sign-off |
-| Equivalence, synthesized to final netlist | proved | pass | route-10 sign-off |
-| Power | reported | 64.81 mW at TT | route-10 sign-off |
-| IR drop | at most 3% per rail | 1.10% VDD (7.68 mV), 1.02% VSS | route-10 sign-off |
-| Crossing report | every path timed, skew within 80 ps | every direction timed, nothing cut; FAIL on skew at SS and FF | route-10 |
-| Hand-off views | arcs for every port, keep-out free | every port has arcs, keep-out free, abstract pins match the layout; every arc within 0.4 ps of flat timing at SS, TT and FF (route-4: 19.4 ps) | route-10 check-views |
-| Scan chains | 16, balanced, shift through each | 16 chains of 1,043 or 1,044 flops; shift check passes on route-10's final netlist (1,244 cycles) | route-10 |
-| Four-state simulation | no unknown control output after reset | RTL and route-10's final netlist pass | route-10 |
+| Detailed route | no violation | route-11: none after each of its four ECO routes (four DRT-1231 restarts in all); route-9: none after pass 16 (4,807 s at 14 threads) | route-11, route-9 |
+| DRC, LVS, routing | the kit's deck; every pin on its net | pass | route-11 sign-off |
+| Equivalence, synthesized to final netlist | proved | pass | route-11 sign-off |
+| Power | reported | 64.91 mW at TT | route-11 sign-off |
+| IR drop | at most 3% per rail | 1.10% VDD (7.68 mV), 1.02% VSS | route-11 sign-off |
+| Crossing report | every path timed, skew within 80 ps | every direction timed, nothing cut; FAIL on skew at SS (+83.7 ps) | route-11 |
+| Hand-off views | arcs for every port, keep-out free | every port has arcs, keep-out free, abstract pins match the layout; every arc within 0.4 ps of flat timing at SS, TT and FF | route-11 check-views |
+| Scan chains | 16, balanced, shift through each | 16 chains of 1,043 or 1,044 flops; shift check passes on route-11's final netlist (1,244 cycles) | route-11 |
+| Four-state simulation | no unknown control output after reset | RTL and route-11's final netlist pass | route-11 |
 | CI | about 20 minutes | 798 s on a clean clone of 24d6282 (ci-12); 922 s beside a route (ci-11) | ci-12, ci-11 |
 
 ## Closed and open
 
 Closed in this round, each with its run:
 
-- Hold in the functional mode at every corner (+6.1 ps at FF; route-9: -14.6 ps on 366 endpoints): the ECO's FF pass ran (route-10).
-- Slew on the test_mode and scan_en nets (route-9: 1.118 ns): the ECO's electrical repair lifts their case analysis, as the scan stage does, so the clock gates that the tree builder cloned are buffered too; ring_rst_n has a buffer at its pin and the port buffer check passes (route-10).
-- The record of figures: runs/signoff.csv is the one route-10's --record run wrote (pcs_rx:record row removed).
-- The ECO stage ends in a final database written by make (make eco, route-10) and has a hold pass in the shift mode at FF.
-- Earlier rounds: routability-driven placement and a clean detailed route (route-9); skew within each domain, insertion windows and port registers on extracted wires; outputs buffered at their pins, with every model arc within 0.4 ps of flat timing; register twins removed (rtl-2); parasitics, power and IR drop measured; CI within its aim.
+- Hold in the shift mode at every corner, output hold included (route-10: -54.9 ps on scan_out[6] and -28.9 ps on the ring handshake at FF): the ECO reads the SPEF before the SDC, so the port budgets take sign-off's reference register, and its shift pass runs on the FF pass's routed wires (route-11).
+- Clock slew at TT, 52.1 ps on the worst of 16,701 clock pins (route-10: 66.7 ps on 12): slow leaves are split into a part for every 40 ps of slew, and the root gates moved beside the clock multiplexer, in a pass of their own that is routed before anything is measured (route-11).
+- The crossing pairs of every lane within 80 ps at SS, as the lane pads expected within 7 ps, and every direction within 80 ps at FF (route-11).
+- Each ECO pass is a make target that saves its routed database, and every hold pass has a buffer limit; both limits that stopped route-11 are recorded with their cause.
+- Earlier rounds: hold in the functional mode at every corner, test_mode and scan_en slew, buffered inputs (route-10); routability-driven placement and a clean detailed route (route-9); insertion windows on extracted wires; every model arc within 0.4 ps of flat timing; register twins removed (rtl-2); parasitics, power and IR drop measured; CI within its aim.
 
 Open (each stands in signoff/pending with its figure and cause):
 
-- Crossing pairs: +84.9 and -92.8 ps at SS, +86.2 ps at FF, against 80 (crossing_skew). The lane pads brought clk_core to clk_div2 from 93.6 to 71.9 ps; the worst pairs now start or end on clk_div4 registers of leaves that the ECO split without seeing the new halves' wires (runs/route-10.rst, section 3).
-- Hold in the shift mode: output hold to scan_out[6] (-54.9 ps at FF) and the ring handshake (-28.9 ps at FF on 35 endpoints), judged by the shift pass before the FF route moved 10,176 nets (pcs_rx:slack).
-- Clock slew at TT 66.7 ps on 12 pins (pcs_rx:clocks); slew over 320 ps on 514 pins of crossbar nets that the electrical repair passed over, cause not found (pcs_rx:electrical).
-- The ECO's routes stop on pins without access point (DRT-1231): four restarts in route-10's FF route, 77 minutes.
+- Setup -6.4 ps at SS on one lane 4 endpoint, which the slow pass had repaired on its own wires before its lane pads' nets were routed (pcs_rx:slack).
+- Slew over 320 ps on 99 pins at SS, crossbar nets that the FF pass's route lengthened after the slow pass's electrical repair (pcs_rx:electrical).
+- Crossing pairs at SS: +83.7 ps from u_clock_reset.div4_level_q, a clk_core register outside the lanes that the slow pass does not pad (crossing_skew).
+- clk_div4's skew within its domain, 86.9 ps at SS and 94.9 at FF, from lane 5's split leaf (domain_skew), and clk_core's port registers up to 28.3 ps from its mean, moved by the lane pads (port_registers).
+- The ECO's routes stop on pins without access point (DRT-1231): four restarts in route-11, about 15 minutes each.
 - No `make signoff` from a clean checkout and no release 1.0 yet.
 
 ## RTL freeze
