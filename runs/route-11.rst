@@ -1,6 +1,6 @@
-==========================================================
+===========================================================
 route-11: clock split pass, then the timing ECO, on route-9
-==========================================================
+===========================================================
 
 1. Start
 ========
@@ -302,15 +302,15 @@ Misses at SS: clk_div4's skew, clk_core's port registers (-16.7 to
 clk_core to clk_div2 at +83.7 ps; at FF, clk_div4's skew. The crossing
 pairs, from the crossing report (doc/crossing_report.rst):
 
-======== ======== ============= ============= ==================
-From     To       SS            FF            route-10 SS / FF
-======== ======== ============= ============= ==================
-clk_core clk_div2 +31.4 to +83.7 +17.2 to +59.4 +71.9 / +56.1
-clk_core clk_div4 +12.2 to +69.0 +7.8 to +78.0  +84.9 / +86.2
-clk_div4 clk_core -75.0 to -12.0 -58.2 to -10.9 -92.8 / -78.9
-clk_div2 clk_div4 -35.2 to +46.2 -25.7 to +63.2 +47.8 / +64.7
-clk_div4 clk_div2 -23.3 to +19.7 -26.3 to +11.9 -44.9 / -46.5
-======== ======== ============= ============= ==================
+======== ======== ============== ============== ==================
+From     To       SS             FF             route-10 SS / FF
+======== ======== ============== ============== ==================
+clk_core clk_div2 +31.4 to +83.7 +17.2 to +59.4  +71.9 / +56.1
+clk_core clk_div4 +12.2 to +69.0 +7.8 to +78.0   +84.9 / +86.2
+clk_div4 clk_core -75.0 to -12.0 -58.2 to -10.9  -92.8 / -78.9
+clk_div2 clk_div4 -35.2 to +46.2 -25.7 to +63.2  +47.8 / +64.7
+clk_div4 clk_div2 -23.3 to +19.7 -26.3 to +11.9  -44.9 / -46.5
+======== ======== ============== ============== ==================
 
 8. Open and next
 ================

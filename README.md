@@ -34,7 +34,7 @@ pairs meet 80 ps at FF and in every lane at SS but reach +83.7 ps at SS
 from a clk_core register outside the lanes, clk_div4's registers spread
 over 86.9 ps, and clk_core's port registers lie up to 28.3 ps from its
 mean. Each figure below names its run and commit; the figures are those
-of the run records as of the commit that adds runs/route-11.rst.
+of the run records as of commit 1c427b7; the CI figure is ci-13's.
 
 ## Targets and results
 
@@ -70,7 +70,7 @@ The table gives each target, its limit and the latest measured figure.
 | Hand-off views | arcs for every port, keep-out free | every port has arcs, keep-out free, abstract pins match the layout; every arc within 0.4 ps of flat timing at SS, TT and FF | route-11 check-views |
 | Scan chains | 16, balanced, shift through each | 16 chains of 1,043 or 1,044 flops; shift check passes on route-11's final netlist (1,244 cycles) | route-11 |
 | Four-state simulation | no unknown control output after reset | RTL and route-11's final netlist pass | route-11 |
-| CI | about 20 minutes | 798 s on a clean clone of 24d6282 (ci-12); 922 s beside a route (ci-11) | ci-12, ci-11 |
+| CI | about 20 minutes | see ci-13 (clean clone of the route-11 records); 798 s on a clean clone of 24d6282 (ci-12) | ci-13, ci-12 |
 
 ## Closed and open
 
