@@ -372,3 +372,13 @@ is not edited by hand.
      - 0 (DRT), 0 (sign-off DRC)
      - 15,002
      - route-11.rst
+   * - ci-13
+     - 35b108e
+     - CI on a clean clone with the committed .ci/run: passed in about 808 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci-13.rst

@@ -70,7 +70,7 @@ The table gives each target, its limit and the latest measured figure.
 | Hand-off views | arcs for every port, keep-out free | every port has arcs, keep-out free, abstract pins match the layout; every arc within 0.4 ps of flat timing at SS, TT and FF | route-11 check-views |
 | Scan chains | 16, balanced, shift through each | 16 chains of 1,043 or 1,044 flops; shift check passes on route-11's final netlist (1,244 cycles) | route-11 |
 | Four-state simulation | no unknown control output after reset | RTL and route-11's final netlist pass | route-11 |
-| CI | about 20 minutes | see ci-13 (clean clone of the route-11 records); 798 s on a clean clone of 24d6282 (ci-12) | ci-13, ci-12 |
+| CI | about 20 minutes | about 808 s on a clean clone of 35b108e (ci-13); 798 s on 24d6282 (ci-12) | ci-13, ci-12 |
 
 ## Closed and open
 
