@@ -61,7 +61,9 @@ set hold_buffer_limits [dict create func,FF 7500 func,SS 500 shift,SS 1500 shift
 # few paths (55 in route-10, 30 in route-11). The resizer's own count of
 # hold buffers falls short of the cells a pass adds (15 of route-10's
 # 3,109), so the cells are counted.
-set eco_hold_buffer_limits [dict create slow,func 500 hold,func 3500 hold,shift 600]
+# The trim pass at SS and the settle pass at FF after it mend the few
+# paths that the trim's changes move.
+set eco_hold_buffer_limits [dict create slow,func 500 hold,func 3500 hold,shift 600 trim,func 200 settle,func 500]
 # Slew margin of the ECO's electrical repair, percent of the limit
 set eco_slew_margin_pct 20
 

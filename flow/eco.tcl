@@ -12,6 +12,11 @@
 #   slow   at SS: clock pads, reset input buffers, electrical repair,
 #          setup and hold
 #   hold   at FF: hold in the pass's mode
+#   trim   at SS, after the hold passes: clock mends that only the
+#          final wires show (eco_clocks.tcl), electrical repair, setup
+#          and hold, on the wires that the FF passes' routes moved
+#   settle at FF: hold after the trim; a pass that finds nothing to
+#          change saves its database without a route
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] clocks.tcl]
@@ -19,8 +24,9 @@ source [file join [file dirname [info script]] eco_clocks.tcl]
 set corner $::env(FLOW_CORNER)
 set mode [expr {[info exists ::env(FLOW_MODE)] ? $::env(FLOW_MODE) : "func"}]
 set pass $::env(FLOW_PASS)
-if {$pass ni {split slow hold}} { utl::error FLW 52 "unknown ECO pass $pass" }
+if {$pass ni {split slow hold trim settle}} { utl::error FLW 52 "unknown ECO pass $pass" }
 open_stage $results/$::env(FLOW_FROM).odb $corner
+file delete $results/$::env(FLOW_TO).unchanged
 set ::clock_tree_built 1
 set block [ord::get_db_block]
 
@@ -62,6 +68,9 @@ if {$pass eq "split"} {
     eco_split_slow_leaves
     eco_move_root_gates
 }
+if {$pass eq "trim"} {
+    eco_trim_clocks
+}
 if {$pass eq "slow"} {
     # The asynchronous reset inputs reach the reset synchronizers'
     # RESETN pins; a buffer at the pin keeps the port's load that of one
@@ -93,7 +102,8 @@ if {$pass eq "slow"} {
 
     # Clock pads on the extracted wires of the split leaves (eco_clocks.tcl)
     eco_clock_tree
-
+}
+if {$pass in {slow trim}} {
     # Capacitance and slew on the extracted wires, then timing. scan_en
     # and test_mode are held constant in func.sdc, and a constant net is
     # left unbuffered, so their case analysis is lifted for the
@@ -103,7 +113,12 @@ if {$pass eq "slow"} {
     # route-9's sign-off. Slew is repaired to 20% under its limit: the
     # routes of later passes move wires of untouched nets too, and
     # route-10's sign-off found crossbar nets at up to 573 ps at SS that
-    # had been at 306 ps when this pass read them (limit 320 ps).
+    # had been at 306 ps when this pass read them (limit 320 ps). The
+    # trim pass repeats the repair and the setup repair on the wires of
+    # the FF passes' routes: route-11's final database had 99 pins over
+    # the slew limit at SS, such as net _043022_, 23.7 fF of wire when
+    # the slow pass read it and 40.4 fF after the FF pass's route, and
+    # setup at -6.4 ps on one endpoint.
     set cells [llength [$block getInsts]]
     unset_case_analysis [get_ports {scan_en test_mode}]
     repair_design -slew_margin $eco_slew_margin_pct
@@ -209,6 +224,17 @@ foreach inst [$block getInsts] {
     }
 }
 puts "ECO touched [dict size $touched] nets, $neighbours of them on abutting cells"
+# A pass that changed nothing saves its database as it was, fillers
+# back in, and leaves a mark that tells eco_route.sh to skip the route
+if {![dict size $touched]} {
+    place_fill
+    save_stage $::env(FLOW_TO)
+    write_def $results/$::env(FLOW_TO).def
+    write_verilog $results/$::env(FLOW_TO).v
+    close [open $results/$::env(FLOW_TO).unchanged w]
+    puts "ECO $pass pass changed nothing: $::env(FLOW_TO) saved without a route"
+    exit 0
+}
 foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]

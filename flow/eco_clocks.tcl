@@ -79,6 +79,16 @@ proc eco_buffer_loads {master name net loads x y} {
     sta::sta_to_db_inst $buffer
 }
 
+# The iterm of a clock pin given by its timer name
+proc eco_pin_iterm {pin_name} {
+    set block [ord::get_db_block]
+    regexp {^(.*)/([^/]+)$} [string map {\\ ""} $pin_name] -> inst_name term
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]] }
+    if {$inst eq "NULL"} { utl::error FLW 48 "no instance for clock pin $pin_name" }
+    return [$inst findITerm $term]
+}
+
 # Loads of a net, its driver left out
 proc eco_loads {net} {
     lsearch -all -inline -not -exact [lmap iterm [$net getITerms] {
@@ -286,12 +296,7 @@ proc eco_pad {label loads apart wanted} {
 # Lane of a register clock pin: the lane of the clk_core gate above it,
 # or "" for a register outside the lanes' clk_core gates
 proc eco_gate_lane {pin_name} {
-    set block [ord::get_db_block]
-    regexp {^(.*)/([^/]+)$} [string map {\\ ""} $pin_name] -> inst_name term
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]] }
-    if {$inst eq "NULL"} { utl::error FLW 48 "no instance for clock pin $pin_name" }
-    set iterm [$inst findITerm $term]
+    set iterm [eco_pin_iterm $pin_name]
     for {set depth 0} {$depth < 40} {incr depth} {
         set driver [net_driver [$iterm getNet]]
         if {$driver eq ""} { return "" }
@@ -322,7 +327,7 @@ proc eco_arrivals {} {
 # Offsets, divided clock's arrival minus clk_core's, at the register
 # pairs of the worst setup and hold path to every endpoint between
 # clk_core and a divided clock: a dict from the clk_core register's lane
-# to a list of {offset divided-clock}
+# to a list of {offset divided-clock clk_core-clock-pin}
 proc eco_lane_offsets {arrival} {
     set offsets {}
     set lanes {}
@@ -345,7 +350,7 @@ proc eco_lane_offsets {arrival} {
                 if {![dict exists $lanes $core]} { dict set lanes $core [eco_gate_lane $core] }
                 dict lappend offsets [dict get $lanes $core] [list \
                     [expr {[lindex [dict get $arrival $divided] 1] - [lindex [dict get $arrival $core] 1]}] \
-                    [expr {$from eq "clk_core" ? $to : $from}]]
+                    [expr {$from eq "clk_core" ? $to : $from}] $core]
             }
         }
     }
@@ -393,7 +398,7 @@ proc eco_clock_tree {} {
     set core_shift 0.0
     foreach lane [lsort [dict keys $offsets]] {
         set values [lmap entry [dict get $offsets $lane] {
-            lassign $entry offset clock
+            lassign $entry offset clock core
             expr {$offset + ([dict exists $shift $clock] ? [dict get $shift $clock] : 0.0)}
         }]
         set worst [tcl::mathfunc::max {*}$values]
@@ -426,4 +431,155 @@ proc eco_clock_tree {} {
             utl::error FLW 49 [format "%s would arrive at %.1f ps after the clock ECO, outside its window of %d to %d ps" $clock $mean $low $high]
         }
     }
+}
+
+# ======================================================================
+# Trim pass
+# ======================================================================
+
+# The trim pass at SS comes after the hold passes at FF and mends, on
+# the extracted wires of the database that sign-off will read, what the
+# earlier passes cannot see or do not touch. Route-11's final database
+# had three such clock misses (clock report and crossing report):
+#  - lane 5's status counters (bad_header_count, bip_error_count) sit
+#    about 150 um from lane 5's clk_div4 tree, and the branch net that
+#    feeds their split leaf reached the leaf drivers with 273 ps of slew
+#    and 82 ps of wire delay at SS, so that these registers arrived at
+#    430 to 441 ps, clk_div4's spread 86.9 ps against 80;
+#  - u_clock_reset.div4_level_q, a clk_core register outside the lanes'
+#    gates that launches to the clk_div2 registers of every lane, had
+#    +83.7 ps of offset at its pairs, since the slow pass pads clk_core
+#    by lane only;
+#  - the mac_strobe register arrived 28.3 ps before clk_core's mean,
+#    against the plan's 25 ps for port registers.
+
+# A clock buffer or gate input over this slew at SS gets a repeater
+# midway between its driver and itself. Every clock buffer input of
+# route-11's final database but lane 5's two leaf drivers (273 ps) had
+# under 50 ps.
+set eco_repeater_slew_ps 100
+
+# Port registers of clk_core are brought to within this many ps of its
+# mean when they arrive earlier: 5 ps inside the plan's 25 ps.
+set eco_port_offset_ps 20
+
+proc eco_clock_repeaters {} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::clock_root_buffer]
+    set candidates {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [net_driver $net]
+        if {$driver eq ""} continue
+        set far {}
+        set worst 0
+        foreach iterm [eco_loads $net] {
+            set inst [$iterm getInst]
+            set cell [[$inst getMaster] getName]
+            set term [[$iterm getMTerm] getName]
+            if {!([string match BUF* $cell] && $term eq "A") && !([string match ICG* $cell] && $term eq "CLK")} continue
+            set slew [eco_slew_ps $inst $term]
+            if {$slew > $::eco_repeater_slew_ps} {
+                lappend far $iterm
+                set worst [expr {max($worst, $slew)}]
+            }
+        }
+        if {[llength $far]} { lappend candidates $net $driver $far $worst }
+    }
+    set added 0
+    foreach {net driver far worst} $candidates {
+        lassign [$driver getLocation] dx dy
+        set xs {}
+        set ys {}
+        foreach iterm $far {
+            set box [$iterm getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        set x [expr {($dx + $cx) / 2}]
+        set y [expr {($dy + $cy) / 2}]
+        eco_buffer_loads $master "[$driver getName]_eco_repeater" $net $far $x $y
+        incr added
+        puts [format "ECO clock repeater on %s: %d loads, worst slew %.1f ps, %.1f um from the driver" \
+            [$net getName] [llength $far] $worst [eco_um [expr {abs($cx - $dx) + abs($cy - $dy)}]]]
+    }
+    puts "ECO clock repeaters: $added"
+}
+
+# Clock pins of the registers that take from or give to the given ports
+proc eco_port_register_pins {side ports arrival} {
+    set pins {}
+    set direction [expr {$side eq "input" ? "-from" : "-to"}]
+    foreach path [find_timing_paths $direction [get_ports $ports] -path_delay max \
+            -group_path_count 100000 -endpoint_path_count 1 -slack_max 1e9] {
+        set pin [get_full_name [get_property $path [expr {$side eq "input" ? "endpoint" : "startpoint"}]]]
+        regsub {/[^/]+$} $pin {} name
+        foreach term {CLK wclk rclk} {
+            if {[dict exists $arrival $name/$term]} {
+                dict set pins $name/$term 1
+                break
+            }
+        }
+    }
+    return [dict keys $pins]
+}
+
+# Everything is measured on the extracted wires first; the pads and the
+# repeaters then go in together.
+proc eco_trim_clocks {} {
+    report_clock_means "Clock arrival at SS on the extracted wires before the trim"
+    set arrival [eco_arrivals]
+    set total 0.0
+    set count 0
+    dict for {pin entry} $arrival {
+        if {[lindex $entry 0] eq "clk_core"} {
+            set total [expr {$total + [lindex $entry 1]}]
+            incr count
+        }
+    }
+    set core_mean [expr {$total / $count}]
+    set offsets [eco_lane_offsets $arrival]
+
+    # Wanted pad of each clk_core register: its crossing pairs' worst
+    # offset brought to the target, as long as its least stays above
+    # minus the target (registers outside the lanes; the lanes were
+    # padded by the slow pass and are reported only)
+    set wanted {}
+    foreach lane [lsort [dict keys $offsets]] {
+        set by_pin {}
+        foreach entry [dict get $offsets $lane] {
+            lassign $entry offset clock core
+            dict lappend by_pin $core $offset
+        }
+        set all [lmap entry [dict get $offsets $lane] { lindex $entry 0 }]
+        set label [expr {$lane eq "" ? "outside the lanes" : "lane $lane"}]
+        puts [format "ECO trim, crossing offsets %s: %d pairs, %.1f to %.1f ps" $label [llength $all] \
+            [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all]]
+        if {$lane ne ""} continue
+        dict for {core values} $by_pin {
+            set pad [expr {min([tcl::mathfunc::max {*}$values] - $::eco_crossing_target_ps, \
+                [tcl::mathfunc::min {*}$values] + $::eco_crossing_target_ps)}]
+            if {$pad >= 3} { dict set wanted $core $pad }
+        }
+    }
+    # Early port registers of clk_core
+    foreach {side ports} {input {pma_data[*] pma_valid[*]} output {mac_strobe}} {
+        foreach pin [eco_port_register_pins $side $ports $arrival] {
+            set offset [expr {[lindex [dict get $arrival $pin] 1] - $core_mean}]
+            if {$offset < -$::eco_port_offset_ps} {
+                set pad [expr {-$::eco_port_offset_ps - $offset}]
+                if {![dict exists $wanted $pin] || [dict get $wanted $pin] < $pad} { dict set wanted $pin $pad }
+                puts [format "ECO trim, %s port register %s: %.1f ps from clk_core's mean" $side $pin $offset]
+            } elseif {$offset > $::eco_port_offset_ps} {
+                puts [format "ECO trim, %s port register %s: %.1f ps from clk_core's mean, late, not mended" $side $pin $offset]
+            }
+        }
+    }
+    dict for {pin pad} $wanted {
+        eco_pad "trim_[string map {/ _} $pin]" [list [eco_pin_iterm $pin]] 1 $pad
+    }
+    puts "ECO trim, clk_core registers padded: [dict size $wanted]"
+    eco_clock_repeaters
 }

@@ -135,7 +135,9 @@ $(FLOW_RESULTS)/route.odb: $(FLOW_RESULTS)/grt.odb $(FLOW_STAMPS)/drt.sha
 # the extracted wires of the one before at its corner: the clock leaves
 # over the slew target are split and routed first, then the clock pads,
 # electrical limits, setup and hold at SS, hold at FF in the functional
-# mode, and hold at FF in the shift mode. Each pass saves its routed
+# mode, hold at FF in the shift mode, then the trim at SS on the wires
+# that those routes moved (clock mends, electrical limits, setup and
+# hold) and hold at FF once more. Each pass saves its routed
 # database, from which the next one starts. The final route writes the
 # database, DEF and netlist that sign-off reads.
 define eco_summary
@@ -160,11 +162,23 @@ $(FLOW_RESULTS)/eco_ff.odb: $(FLOW_RESULTS)/eco_ss.odb $(FLOW_STAMPS)/eco.sha
 	$(call flow_run,env FLOW_CORNER=FF FLOW_TO=eco_ff flow/eco_route.sh $(FLOW_OPENROAD),eco_route_ff)
 	$(call eco_summary,eco_ff eco_route_ff)
 
-$(FLOW_RESULTS)/final.odb: $(FLOW_RESULTS)/eco_ff.odb $(FLOW_STAMPS)/eco.sha
+$(FLOW_RESULTS)/eco_shift.odb: $(FLOW_RESULTS)/eco_ff.odb $(FLOW_STAMPS)/eco.sha
 	$(call flow_run,env FLOW_CORNER=FF FLOW_FROM=eco_ff $(FLOW_OPENROAD) flow/extract.tcl,extract_ff_ff)
-	$(call flow_run,env FLOW_CORNER=FF FLOW_PASS=hold FLOW_MODE=shift FLOW_FROM=eco_ff FLOW_TO=final $(FLOW_OPENROAD) flow/eco.tcl,eco_ff_shift)
+	$(call flow_run,env FLOW_CORNER=FF FLOW_PASS=hold FLOW_MODE=shift FLOW_FROM=eco_ff FLOW_TO=eco_shift $(FLOW_OPENROAD) flow/eco.tcl,eco_ff_shift)
+	$(call flow_run,env FLOW_CORNER=FF FLOW_TO=eco_shift flow/eco_route.sh $(FLOW_OPENROAD),eco_route_shift)
+	$(call eco_summary,eco_ff_shift eco_route_shift)
+
+$(FLOW_RESULTS)/eco_trim.odb: $(FLOW_RESULTS)/eco_shift.odb $(FLOW_STAMPS)/eco.sha
+	$(call flow_run,env FLOW_CORNER=SS FLOW_FROM=eco_shift $(FLOW_OPENROAD) flow/extract.tcl,extract_shift_ss)
+	$(call flow_run,env FLOW_CORNER=SS FLOW_PASS=trim FLOW_FROM=eco_shift FLOW_TO=eco_trim $(FLOW_OPENROAD) flow/eco.tcl,eco_trim)
+	$(call flow_run,env FLOW_CORNER=SS FLOW_TO=eco_trim flow/eco_route.sh $(FLOW_OPENROAD),eco_route_trim)
+	$(call eco_summary,eco_trim eco_route_trim)
+
+$(FLOW_RESULTS)/final.odb: $(FLOW_RESULTS)/eco_trim.odb $(FLOW_STAMPS)/eco.sha
+	$(call flow_run,env FLOW_CORNER=FF FLOW_FROM=eco_trim $(FLOW_OPENROAD) flow/extract.tcl,extract_trim_ff)
+	$(call flow_run,env FLOW_CORNER=FF FLOW_PASS=settle FLOW_FROM=eco_trim FLOW_TO=final $(FLOW_OPENROAD) flow/eco.tcl,eco_settle)
 	$(call flow_run,env FLOW_CORNER=FF FLOW_TO=final flow/eco_route.sh $(FLOW_OPENROAD),eco_route_final)
-	$(call eco_summary,eco_ff_shift eco_route_final)
+	$(call eco_summary,eco_settle eco_route_final)
 
 $(FLOW_RESULTS)/final.gds: $(FLOW_RESULTS)/final.odb $(FLOW_STAMPS)/gds.sha
 	$(call flow_run,klayout -zz -r flow/gds.py -rd results=$(FLOW_RESULTS) -rd platform=$(FLOW_HOME)/platforms/asap7,gds)
