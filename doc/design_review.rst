@@ -257,3 +257,19 @@ The findings and their coverage are listed in the table below.
        extracted before the pads are measured (plan section 5.2).
      - crossing report and clock report on the final database, clock
        slew in sign-off (run route-11)
+   * - C10
+     - The ECO repaired slew and setup and padded the clock at SS before
+       the FF passes, whose routes then moved untouched nets: route-11's
+       final database had 99 pins over the slew limit and -6.4 ps of
+       setup at SS. The slow pass padded clk_core by lane only, which
+       left div4_level_q's pairs at +83.7 ps, and lane 5's status
+       counters hung 150 um from their clk_div4 tree on a branch of
+       273 ps slew (skew 86.9 ps).
+     - serious
+     - A trim pass at SS after the shift pass pads the clk_core
+       registers outside the lanes and the early port registers, puts
+       repeaters on slow clock branches and repeats the electrical,
+       setup and hold repair on the final wires; a settle pass at FF
+       follows (plan section 5.2).
+     - sign-off, clock report and crossing report on the final database
+       (run route-12)

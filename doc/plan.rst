@@ -529,6 +529,23 @@ kept 66.5 ps at TT in the half that the driver kept, and the two root
 gates kept 62.3 and 64.3 ps at TT on the multiplexer's 38 um net. The
 split pass answers all three (run route-11).
 
+The FF passes' routes move wires of nets that no pass touched, and the
+clock misses that remain after them show only on the final wires. A
+trim pass at SS therefore follows the shift pass, on its routed and
+extracted database. It pads every clk_core register outside the lanes'
+gates whose crossing pairs lie over 70 ps by its own pad, as the lanes
+were padded, and every clk_core port register that arrives more than
+20 ps before the clock's mean; it puts a repeater midway between a
+clock buffer or gate input over 100 ps of slew at SS and its driver;
+and it repeats the electrical repair, 20% under the slew limit, and
+the setup and hold repair at SS. A settle pass at FF then mends the
+hold that these changes move, and saves its database without a route
+when it finds nothing. On route-11's final database the trim pass
+padded div4_level_q (+83.7 ps at its pairs), a reset synchronizer and
+the mac_strobe register (-28.3 ps from the mean), put repeaters on
+four clock nets (lane 5's status counters' branch at 293 ps), buffered
+111 nets over the margin and mended the one setup miss (run route-12).
+
 5.3 Phase signal
 ----------------
 

@@ -453,24 +453,56 @@ proc eco_clock_tree {} {
 #  - the mac_strobe register arrived 28.3 ps before clk_core's mean,
 #    against the plan's 25 ps for port registers.
 
-# A clock buffer or gate input over this slew at SS gets a repeater
-# midway between its driver and itself. Every clock buffer input of
-# route-11's final database but lane 5's two leaf drivers (273 ps) had
-# under 50 ps.
-set eco_repeater_slew_ps 100
+# A clock buffer or gate input in the trees below the clock roots that
+# lies over 50 um from its driver and has over 150 ps of slew at SS gets
+# a repeater, midway between the driver and the centroid of such inputs
+# on its net; the nearer inputs stay on the driver. Route-12's first
+# trim pass put a repeater ahead of every input over 100 ps: on lane
+# 5's clk_div4 branch that took four near leaves with the two far ones,
+# moved the near leaves 35 um further from their driver and made them
+# later, and hold at FF fell to -38.7 ps on 185 endpoints. It also took
+# the scan_clk net ahead of the clock multiplexer, which no functional
+# clock uses, and two branch nets of 120 to 130 ps with no input over
+# 90 um from its driver.
+set eco_repeater_slew_ps 150
+set eco_repeater_far_um 50
 
 # Port registers of clk_core are brought to within this many ps of its
 # mean when they arrive earlier: 5 ps inside the plan's 25 ps.
 set eco_port_offset_ps 20
 
+# Nets of the trees below the clock roots, through clock buffers and
+# gates
+proc eco_tree_nets {} {
+    set nets {}
+    set queue [lmap {clock cell} $::clock_roots { clock_root_net $cell }]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {[dict exists $nets [$net getName]]} continue
+        dict set nets [$net getName] $net
+        foreach iterm [eco_loads $net] {
+            set inst [$iterm getInst]
+            set cell [[$inst getMaster] getName]
+            set term [[$iterm getMTerm] getName]
+            set output ""
+            if {[string match BUF* $cell] && $term eq "A"} { set output Y }
+            if {[string match ICG* $cell] && $term eq "CLK"} { set output GCLK }
+            if {$output eq ""} continue
+            set below [[$inst findITerm $output] getNet]
+            if {$below ne "NULL"} { lappend queue $below }
+        }
+    }
+    return [dict values $nets]
+}
+
 proc eco_clock_repeaters {} {
-    set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $::clock_root_buffer]
+    set far_dbu [expr {$::eco_repeater_far_um * [[ord::get_db_block] getDbUnitsPerMicron]}]
     set candidates {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK"} continue
+    foreach net [eco_tree_nets] {
         set driver [net_driver $net]
         if {$driver eq ""} continue
+        lassign [$driver getLocation] dx dy
         set far {}
         set worst 0
         foreach iterm [eco_loads $net] {
@@ -478,16 +510,18 @@ proc eco_clock_repeaters {} {
             set cell [[$inst getMaster] getName]
             set term [[$iterm getMTerm] getName]
             if {!([string match BUF* $cell] && $term eq "A") && !([string match ICG* $cell] && $term eq "CLK")} continue
+            lassign [$inst getLocation] x y
+            if {abs($x - $dx) + abs($y - $dy) <= $far_dbu} continue
             set slew [eco_slew_ps $inst $term]
             if {$slew > $::eco_repeater_slew_ps} {
                 lappend far $iterm
                 set worst [expr {max($worst, $slew)}]
             }
         }
-        if {[llength $far]} { lappend candidates $net $driver $far $worst }
+        if {[llength $far]} { lappend candidates $net $driver $far $worst [llength [eco_loads $net]] }
     }
     set added 0
-    foreach {net driver far worst} $candidates {
+    foreach {net driver far worst loads} $candidates {
         lassign [$driver getLocation] dx dy
         set xs {}
         set ys {}
@@ -502,8 +536,8 @@ proc eco_clock_repeaters {} {
         set y [expr {($dy + $cy) / 2}]
         eco_buffer_loads $master "[$driver getName]_eco_repeater" $net $far $x $y
         incr added
-        puts [format "ECO clock repeater on %s: %d loads, worst slew %.1f ps, %.1f um from the driver" \
-            [$net getName] [llength $far] $worst [eco_um [expr {abs($cx - $dx) + abs($cy - $dy)}]]]
+        puts [format "ECO clock repeater on %s: %d of %d loads, worst slew %.1f ps, %.1f um from the driver" \
+            [$net getName] [llength $far] $loads $worst [eco_um [expr {abs($cx - $dx) + abs($cy - $dy)}]]]
     }
     puts "ECO clock repeaters: $added"
 }
@@ -564,8 +598,10 @@ proc eco_trim_clocks {} {
             if {$pad >= 3} { dict set wanted $core $pad }
         }
     }
-    # Early port registers of clk_core
+    # Early port registers of clk_core; late ones are counted, since a
+    # pad cannot bring them forward
     foreach {side ports} {input {pma_data[*] pma_valid[*]} output {mac_strobe}} {
+        set late {}
         foreach pin [eco_port_register_pins $side $ports $arrival] {
             set offset [expr {[lindex [dict get $arrival $pin] 1] - $core_mean}]
             if {$offset < -$::eco_port_offset_ps} {
@@ -573,8 +609,12 @@ proc eco_trim_clocks {} {
                 if {![dict exists $wanted $pin] || [dict get $wanted $pin] < $pad} { dict set wanted $pin $pad }
                 puts [format "ECO trim, %s port register %s: %.1f ps from clk_core's mean" $side $pin $offset]
             } elseif {$offset > $::eco_port_offset_ps} {
-                puts [format "ECO trim, %s port register %s: %.1f ps from clk_core's mean, late, not mended" $side $pin $offset]
+                lappend late $offset
             }
+        }
+        if {[llength $late]} {
+            puts [format "ECO trim, %d %s port registers from %.1f to %.1f ps after clk_core's mean, not mended" \
+                [llength $late] $side [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late]]
         }
     }
     dict for {pin pad} $wanted {
