@@ -17,6 +17,8 @@
 #          and hold, on the wires that the FF passes' routes moved
 #   settle at FF: hold after the trim; a pass that finds nothing to
 #          change saves its database without a route
+#   electrical at SS, last: the electrical repair alone, with only the
+#          nets that it changes routed again
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] clocks.tcl]
@@ -24,7 +26,7 @@ source [file join [file dirname [info script]] eco_clocks.tcl]
 set corner $::env(FLOW_CORNER)
 set mode [expr {[info exists ::env(FLOW_MODE)] ? $::env(FLOW_MODE) : "func"}]
 set pass $::env(FLOW_PASS)
-if {$pass ni {split slow hold trim settle}} { utl::error FLW 52 "unknown ECO pass $pass" }
+if {$pass ni {split slow hold trim settle electrical}} { utl::error FLW 52 "unknown ECO pass $pass" }
 open_stage $results/$::env(FLOW_FROM).odb $corner
 file delete $results/$::env(FLOW_TO).unchanged
 set ::clock_tree_built 1
@@ -70,6 +72,21 @@ if {$pass eq "split"} {
 }
 if {$pass eq "trim"} {
     eco_trim_clocks
+}
+# Every route that follows an electrical repair moves nets that it did
+# not repair: on route-12's settle database, 34 pins were over the slew
+# limit at SS after the trim pass had repaired 112 nets 20% under it.
+# Net _043032_ (a crossbar net of eight loads) had 23.7 fF of wire on
+# the shift pass's routed wires and 46.1 fF after the trim and settle
+# routes (0.437 ns on _096096_/B1). The last pass therefore repairs slew
+# and capacitance on the final wires and routes only the nets it
+# changes, without the neighbours of its cells.
+if {$pass eq "electrical"} {
+    set cells [llength [$block getInsts]]
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    repair_design -slew_margin $eco_slew_margin_pct
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    puts "ECO electrical repair: [expr {[llength [$block getInsts]] - $cells}] cells added"
 }
 if {$pass eq "slow"} {
     # The asynchronous reset inputs reach the reset synchronizers'
@@ -133,7 +150,7 @@ if {$pass in {slow trim}} {
 # shift mode at -29.8 ps on 15 ring_out_data outputs at FF. A pass that
 # adds far more buffers than its limit stops for its cause to be found
 # (clocks.tcl).
-if {$pass ne "split"} {
+if {$pass ni {split electrical}} {
     set cells [llength [$block getInsts]]
     repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin $setup_margin_ps
     set added [expr {[llength [$block getInsts]] - $cells}]
@@ -203,6 +220,7 @@ set clock_inputs {clk_core ring_clk scan_clk}
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set neighbours 0
 foreach inst [$block getInsts] {
+    if {$pass eq "electrical"} break
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
     if {[dict exists $before $name] && [dict get $before $name] eq $now} continue

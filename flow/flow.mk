@@ -137,7 +137,8 @@ $(FLOW_RESULTS)/route.odb: $(FLOW_RESULTS)/grt.odb $(FLOW_STAMPS)/drt.sha
 # electrical limits, setup and hold at SS, hold at FF in the functional
 # mode, hold at FF in the shift mode, then the trim at SS on the wires
 # that those routes moved (clock mends, electrical limits, setup and
-# hold) and hold at FF once more. Each pass saves its routed
+# hold), hold at FF once more, and the electrical limits at SS alone,
+# routing only the nets they change. Each pass saves its routed
 # database, from which the next one starts. The final route writes the
 # database, DEF and netlist that sign-off reads.
 define eco_summary
@@ -174,11 +175,17 @@ $(FLOW_RESULTS)/eco_trim.odb: $(FLOW_RESULTS)/eco_shift.odb $(FLOW_STAMPS)/eco.s
 	$(call flow_run,env FLOW_CORNER=SS FLOW_TO=eco_trim flow/eco_route.sh $(FLOW_OPENROAD),eco_route_trim)
 	$(call eco_summary,eco_trim eco_route_trim)
 
-$(FLOW_RESULTS)/final.odb: $(FLOW_RESULTS)/eco_trim.odb $(FLOW_STAMPS)/eco.sha
+$(FLOW_RESULTS)/eco_settle.odb: $(FLOW_RESULTS)/eco_trim.odb $(FLOW_STAMPS)/eco.sha
 	$(call flow_run,env FLOW_CORNER=FF FLOW_FROM=eco_trim $(FLOW_OPENROAD) flow/extract.tcl,extract_trim_ff)
-	$(call flow_run,env FLOW_CORNER=FF FLOW_PASS=settle FLOW_FROM=eco_trim FLOW_TO=final $(FLOW_OPENROAD) flow/eco.tcl,eco_settle)
-	$(call flow_run,env FLOW_CORNER=FF FLOW_TO=final flow/eco_route.sh $(FLOW_OPENROAD),eco_route_final)
-	$(call eco_summary,eco_settle eco_route_final)
+	$(call flow_run,env FLOW_CORNER=FF FLOW_PASS=settle FLOW_FROM=eco_trim FLOW_TO=eco_settle $(FLOW_OPENROAD) flow/eco.tcl,eco_settle)
+	$(call flow_run,env FLOW_CORNER=FF FLOW_TO=eco_settle flow/eco_route.sh $(FLOW_OPENROAD),eco_route_settle)
+	$(call eco_summary,eco_settle eco_route_settle)
+
+$(FLOW_RESULTS)/final.odb: $(FLOW_RESULTS)/eco_settle.odb $(FLOW_STAMPS)/eco.sha
+	$(call flow_run,env FLOW_CORNER=SS FLOW_FROM=eco_settle $(FLOW_OPENROAD) flow/extract.tcl,extract_settle_ss)
+	$(call flow_run,env FLOW_CORNER=SS FLOW_PASS=electrical FLOW_FROM=eco_settle FLOW_TO=final $(FLOW_OPENROAD) flow/eco.tcl,eco_electrical)
+	$(call flow_run,env FLOW_CORNER=SS FLOW_TO=final flow/eco_route.sh $(FLOW_OPENROAD),eco_route_final)
+	$(call eco_summary,eco_electrical eco_route_final)
 
 $(FLOW_RESULTS)/final.gds: $(FLOW_RESULTS)/final.odb $(FLOW_STAMPS)/gds.sha
 	$(call flow_run,klayout -zz -r flow/gds.py -rd results=$(FLOW_RESULTS) -rd platform=$(FLOW_HOME)/platforms/asap7,gds)
