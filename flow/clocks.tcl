@@ -134,6 +134,25 @@ proc swap_size {inst size} {
     $inst swapMaster $master
 }
 
+# Clock pins of the registers that take from or give to the given ports,
+# each once; arrival is a dict keyed by the clock pins' names
+proc port_register_pins {side ports arrival} {
+    set pins {}
+    set direction [expr {$side eq "input" ? "-from" : "-to"}]
+    foreach path [find_timing_paths $direction [get_ports $ports] -path_delay max \
+            -group_path_count 100000 -endpoint_path_count 1 -slack_max 1e9] {
+        set pin [get_full_name [get_property $path [expr {$side eq "input" ? "endpoint" : "startpoint"}]]]
+        regsub {/[^/]+$} $pin {} name
+        foreach term {CLK wclk rclk} {
+            if {[dict exists $arrival $name/$term]} {
+                dict set pins $name/$term 1
+                break
+            }
+        }
+    }
+    return [dict keys $pins]
+}
+
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return [$iterm getInst] }

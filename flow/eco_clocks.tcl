@@ -542,24 +542,6 @@ proc eco_clock_repeaters {} {
     puts "ECO clock repeaters: $added"
 }
 
-# Clock pins of the registers that take from or give to the given ports
-proc eco_port_register_pins {side ports arrival} {
-    set pins {}
-    set direction [expr {$side eq "input" ? "-from" : "-to"}]
-    foreach path [find_timing_paths $direction [get_ports $ports] -path_delay max \
-            -group_path_count 100000 -endpoint_path_count 1 -slack_max 1e9] {
-        set pin [get_full_name [get_property $path [expr {$side eq "input" ? "endpoint" : "startpoint"}]]]
-        regsub {/[^/]+$} $pin {} name
-        foreach term {CLK wclk rclk} {
-            if {[dict exists $arrival $name/$term]} {
-                dict set pins $name/$term 1
-                break
-            }
-        }
-    }
-    return [dict keys $pins]
-}
-
 # Everything is measured on the extracted wires first; the pads and the
 # repeaters then go in together.
 proc eco_trim_clocks {} {
@@ -602,7 +584,7 @@ proc eco_trim_clocks {} {
     # pad cannot bring them forward
     foreach {side ports} {input {pma_data[*] pma_valid[*]} output {mac_strobe}} {
         set late {}
-        foreach pin [eco_port_register_pins $side $ports $arrival] {
+        foreach pin [port_register_pins $side $ports $arrival] {
             set offset [expr {[lindex [dict get $arrival $pin] 1] - $core_mean}]
             if {$offset < -$::eco_port_offset_ps} {
                 set pad [expr {-$::eco_port_offset_ps - $offset}]

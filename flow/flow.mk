@@ -145,47 +145,24 @@ define eco_summary
 	@for log in $(1); do grep -hE "^(ECO|  clk|  ring|  scan|  bounded|Setup|Hold)" $(FLOW_RESULTS)/logs/$$log.log; done
 endef
 
-$(FLOW_RESULTS)/eco_split.odb: $(FLOW_RESULTS)/route.odb $(FLOW_STAMPS)/eco.sha
-	$(call flow_run,env FLOW_CORNER=SS FLOW_FROM=route $(FLOW_OPENROAD) flow/extract.tcl,extract_route_ss)
-	$(call flow_run,env FLOW_CORNER=SS FLOW_PASS=split FLOW_FROM=route FLOW_TO=eco_split $(FLOW_OPENROAD) flow/eco.tcl,eco_split)
-	$(call flow_run,env FLOW_CORNER=SS FLOW_TO=eco_split flow/eco_route.sh $(FLOW_OPENROAD),eco_route_split)
-	$(call eco_summary,eco_split eco_route_split)
+# A pass: $(1) the database it writes, $(2) the one it reads, $(3) its
+# corner, $(4) its settings, and the logs of $(5) the extraction, $(6)
+# the pass and $(7) the route
+define eco_pass
+$(FLOW_RESULTS)/$(1).odb: $(FLOW_RESULTS)/$(2).odb $(FLOW_STAMPS)/eco.sha
+	$$(call flow_run,env FLOW_CORNER=$(3) FLOW_FROM=$(2) $$(FLOW_OPENROAD) flow/extract.tcl,$(5))
+	$$(call flow_run,env FLOW_CORNER=$(3) $(4) FLOW_FROM=$(2) FLOW_TO=$(1) $$(FLOW_OPENROAD) flow/eco.tcl,$(6))
+	$$(call flow_run,env FLOW_CORNER=$(3) FLOW_TO=$(1) flow/eco_route.sh $$(FLOW_OPENROAD),$(7))
+	$$(call eco_summary,$(6) $(7))
+endef
 
-$(FLOW_RESULTS)/eco_ss.odb: $(FLOW_RESULTS)/eco_split.odb $(FLOW_STAMPS)/eco.sha
-	$(call flow_run,env FLOW_CORNER=SS FLOW_FROM=eco_split $(FLOW_OPENROAD) flow/extract.tcl,extract_split_ss)
-	$(call flow_run,env FLOW_CORNER=SS FLOW_PASS=slow FLOW_FROM=eco_split FLOW_TO=eco_ss $(FLOW_OPENROAD) flow/eco.tcl,eco_ss)
-	$(call flow_run,env FLOW_CORNER=SS FLOW_TO=eco_ss flow/eco_route.sh $(FLOW_OPENROAD),eco_route_ss)
-	$(call eco_summary,eco_ss eco_route_ss)
-
-$(FLOW_RESULTS)/eco_ff.odb: $(FLOW_RESULTS)/eco_ss.odb $(FLOW_STAMPS)/eco.sha
-	$(call flow_run,env FLOW_CORNER=FF FLOW_FROM=eco_ss $(FLOW_OPENROAD) flow/extract.tcl,extract_eco_ff)
-	$(call flow_run,env FLOW_CORNER=FF FLOW_PASS=hold FLOW_FROM=eco_ss FLOW_TO=eco_ff $(FLOW_OPENROAD) flow/eco.tcl,eco_ff)
-	$(call flow_run,env FLOW_CORNER=FF FLOW_TO=eco_ff flow/eco_route.sh $(FLOW_OPENROAD),eco_route_ff)
-	$(call eco_summary,eco_ff eco_route_ff)
-
-$(FLOW_RESULTS)/eco_shift.odb: $(FLOW_RESULTS)/eco_ff.odb $(FLOW_STAMPS)/eco.sha
-	$(call flow_run,env FLOW_CORNER=FF FLOW_FROM=eco_ff $(FLOW_OPENROAD) flow/extract.tcl,extract_ff_ff)
-	$(call flow_run,env FLOW_CORNER=FF FLOW_PASS=hold FLOW_MODE=shift FLOW_FROM=eco_ff FLOW_TO=eco_shift $(FLOW_OPENROAD) flow/eco.tcl,eco_ff_shift)
-	$(call flow_run,env FLOW_CORNER=FF FLOW_TO=eco_shift flow/eco_route.sh $(FLOW_OPENROAD),eco_route_shift)
-	$(call eco_summary,eco_ff_shift eco_route_shift)
-
-$(FLOW_RESULTS)/eco_trim.odb: $(FLOW_RESULTS)/eco_shift.odb $(FLOW_STAMPS)/eco.sha
-	$(call flow_run,env FLOW_CORNER=SS FLOW_FROM=eco_shift $(FLOW_OPENROAD) flow/extract.tcl,extract_shift_ss)
-	$(call flow_run,env FLOW_CORNER=SS FLOW_PASS=trim FLOW_FROM=eco_shift FLOW_TO=eco_trim $(FLOW_OPENROAD) flow/eco.tcl,eco_trim)
-	$(call flow_run,env FLOW_CORNER=SS FLOW_TO=eco_trim flow/eco_route.sh $(FLOW_OPENROAD),eco_route_trim)
-	$(call eco_summary,eco_trim eco_route_trim)
-
-$(FLOW_RESULTS)/eco_settle.odb: $(FLOW_RESULTS)/eco_trim.odb $(FLOW_STAMPS)/eco.sha
-	$(call flow_run,env FLOW_CORNER=FF FLOW_FROM=eco_trim $(FLOW_OPENROAD) flow/extract.tcl,extract_trim_ff)
-	$(call flow_run,env FLOW_CORNER=FF FLOW_PASS=settle FLOW_FROM=eco_trim FLOW_TO=eco_settle $(FLOW_OPENROAD) flow/eco.tcl,eco_settle)
-	$(call flow_run,env FLOW_CORNER=FF FLOW_TO=eco_settle flow/eco_route.sh $(FLOW_OPENROAD),eco_route_settle)
-	$(call eco_summary,eco_settle eco_route_settle)
-
-$(FLOW_RESULTS)/final.odb: $(FLOW_RESULTS)/eco_settle.odb $(FLOW_STAMPS)/eco.sha
-	$(call flow_run,env FLOW_CORNER=SS FLOW_FROM=eco_settle $(FLOW_OPENROAD) flow/extract.tcl,extract_settle_ss)
-	$(call flow_run,env FLOW_CORNER=SS FLOW_PASS=electrical FLOW_FROM=eco_settle FLOW_TO=final $(FLOW_OPENROAD) flow/eco.tcl,eco_electrical)
-	$(call flow_run,env FLOW_CORNER=SS FLOW_TO=final flow/eco_route.sh $(FLOW_OPENROAD),eco_route_final)
-	$(call eco_summary,eco_electrical eco_route_final)
+$(eval $(call eco_pass,eco_split,route,SS,FLOW_PASS=split,extract_route_ss,eco_split,eco_route_split))
+$(eval $(call eco_pass,eco_ss,eco_split,SS,FLOW_PASS=slow,extract_split_ss,eco_ss,eco_route_ss))
+$(eval $(call eco_pass,eco_ff,eco_ss,FF,FLOW_PASS=hold,extract_eco_ff,eco_ff,eco_route_ff))
+$(eval $(call eco_pass,eco_shift,eco_ff,FF,FLOW_PASS=hold FLOW_MODE=shift,extract_ff_ff,eco_ff_shift,eco_route_shift))
+$(eval $(call eco_pass,eco_trim,eco_shift,SS,FLOW_PASS=trim,extract_shift_ss,eco_trim,eco_route_trim))
+$(eval $(call eco_pass,eco_settle,eco_trim,FF,FLOW_PASS=settle,extract_trim_ff,eco_settle,eco_route_settle))
+$(eval $(call eco_pass,final,eco_settle,SS,FLOW_PASS=electrical,extract_settle_ss,eco_electrical,eco_route_final))
 
 $(FLOW_RESULTS)/final.gds: $(FLOW_RESULTS)/final.odb $(FLOW_STAMPS)/gds.sha
 	$(call flow_run,klayout -zz -r flow/gds.py -rd results=$(FLOW_RESULTS) -rd platform=$(FLOW_HOME)/platforms/asap7,gds)

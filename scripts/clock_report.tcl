@@ -107,19 +107,9 @@ foreach {clock side ports} {
     ring_clk input  {ring_in_data[*] ring_in_frame}
     ring_clk output {ring_out_data[*] ring_out_frame}
 } {
-    set offsets {}
-    set direction [expr {$side eq "input" ? "-from" : "-to"}]
-    foreach path [find_timing_paths $direction [get_ports $ports] -path_delay max \
-            -group_path_count 100000 -endpoint_path_count 1 -slack_max 1e9] {
-        set pin [get_full_name [get_property $path [expr {$side eq "input" ? "endpoint" : "startpoint"}]]]
-        regsub {/[^/]+$} $pin {} name
-        foreach clock_pin {CLK wclk rclk} {
-            if {[dict exists $arrival $name/$clock_pin]} {
-                lappend offsets [expr {[dict get $arrival $name/$clock_pin] - [dict get $means $clock]}]
-                break
-            }
-        }
-    }
+    set offsets [lmap pin [port_register_pins $side $ports $arrival] {
+        expr {[dict get $arrival $pin] - [dict get $means $clock]}
+    }]
     if {![llength $offsets]} {
         puts [format "  %-10s %-8s %7s" $clock $side none]
         continue
