@@ -66,9 +66,6 @@ set hold_buffer_limits [dict create func,FF 7500 func,SS 500 shift,SS 1500 shift
 set eco_hold_buffer_limits [dict create slow,func 500 hold,func 3500 hold,shift 600 trim,func 200 settle,func 500]
 # Slew margin of the ECO's electrical repair, percent of the limit
 set eco_slew_margin_pct 20
-# The slew limit that sign-off holds every pin to, ps (the kit's
-# default_max_transition)
-set eco_slew_limit_ps 320
 
 # The wrappers and the MAC sit at 350 ps and 420 ps on the same root, and
 # these are caps. Each window lies at or below its cap, and each target

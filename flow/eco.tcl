@@ -85,46 +85,8 @@ if {$pass eq "electrical"} {
     set cells [llength [$block getInsts]]
     unset_case_analysis [get_ports {scan_en test_mode}]
     repair_design -slew_margin $eco_slew_margin_pct
-    puts "ECO electrical repair: [expr {[llength [$block getInsts]] - $cells}] cells added"
-
-    # repair_design judges a net on its own estimate, not on the
-    # extracted wires (EST-0027: wire load models on a routed database),
-    # and the same session's timer still read 5 pins over the limit
-    # after it on route-12's final database, three of them on net13064
-    # (a BUFx4f driving six OAI22 inputs 56 um away through 35.2 fF of
-    # wire: 138 ps at the driver, 342 ps at the far inputs). The loads
-    # that the timer reads over the margin on the extracted wires get a
-    # buffer of their own, midway between the driver and them.
-    set limit [expr {$eco_slew_limit_ps * (100 - $eco_slew_margin_pct) / 100.0}]
-    set_max_transition $limit [current_design]
-    sta::redirect_string_begin
-    report_check_types -max_slew -violators
-    set text [sta::redirect_string_end]
-    set far_loads {}
-    foreach line [split $text \n] {
-        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
-        set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
-        if {[get_property $pin direction] ne "input"} continue
-        set iterm [sta::sta_to_db_pin $pin]
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-        dict lappend far_loads [$net getName] $iterm
-    }
-    set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_$primary]
-    dict for {name loads} $far_loads {
-        set net [$block findNet $name]
-        set driver [net_driver $net]
-        if {$driver eq ""} continue
-        lassign [$driver getLocation] dx dy
-        set xs [lmap iterm $loads { lindex [[$iterm getInst] getLocation] 0 }]
-        set ys [lmap iterm $loads { lindex [[$iterm getInst] getLocation] 1 }]
-        set x [expr {($dx + [tcl::mathop::+ {*}$xs] / [llength $xs]) / 2}]
-        set y [expr {($dy + [tcl::mathop::+ {*}$ys] / [llength $ys]) / 2}]
-        eco_buffer_loads $master "[$driver getName]_eco_slew" $net $loads $x $y
-        puts "ECO slew buffer on $name: [llength $loads] of [llength [eco_loads $net]] loads over [format %.0f $limit] ps"
-    }
-    puts "ECO slew buffers on the extracted wires: [dict size $far_loads]"
     set_case_analysis 0 [get_ports {scan_en test_mode}]
+    puts "ECO electrical repair: [expr {[llength [$block getInsts]] - $cells}] cells added"
 }
 if {$pass eq "slow"} {
     # The asynchronous reset inputs reach the reset synchronizers'

@@ -18,7 +18,7 @@ FLOW_COMMON   := flow/settings.tcl flow/common.tcl flow/gate_libs.py
 FLOW_OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 
 .PHONY: synth floorplan pdn place dplace repair scan cts hold grt drt eco gds check-floorplan
-.PHONY: scan-check clock-report flow-image unit-image FORCE
+.PHONY: scan-check clock-report clock-report-ss clock-report-ff flow-image unit-image FORCE
 
 synth:     $(FLOW_RESULTS)/synth.v
 floorplan: $(FLOW_RESULTS)/floorplan.odb
@@ -196,9 +196,12 @@ scan-check: $(FLOW_SCAN_NETLIST)
 
 # Insertion, skew and crossing slack at SS and FF
 FLOW_CLOCK_ODB ?= $(FLOW_RESULTS)/final.odb
-clock-report: $(FLOW_CLOCK_ODB)
-	$(call flow_run,env FLOW_ODB=$(FLOW_CLOCK_ODB) FLOW_CORNER=SS $(FLOW_OPENROAD) scripts/clock_report.tcl,clock_report_ss)
-	$(call flow_run,env FLOW_ODB=$(FLOW_CLOCK_ODB) FLOW_CORNER=FF $(FLOW_OPENROAD) scripts/clock_report.tcl,clock_report_ff)
+# Each corner is a target of its own, so that make -k reports FF when SS
+# fails (route-11's FF report had to be run by hand)
+clock-report: clock-report-ss clock-report-ff
 	@cat $(FLOW_RESULTS)/clock_report_ss.rpt $(FLOW_RESULTS)/clock_report_ff.rpt
+
+clock-report-ss clock-report-ff: clock-report-%: $(FLOW_CLOCK_ODB)
+	$(call flow_run,env FLOW_ODB=$(FLOW_CLOCK_ODB) FLOW_CORNER=$(shell echo $* | tr a-z A-Z) $(FLOW_OPENROAD) scripts/clock_report.tcl,clock_report_$*)
 
 FORCE:
