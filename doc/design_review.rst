@@ -270,6 +270,6 @@ The findings and their coverage are listed in the table below.
        registers outside the lanes and the early port registers, puts
        repeaters on slow clock branches and repeats the electrical,
        setup and hold repair on the final wires; a settle pass at FF
-       follows (plan section 5.2).
+       and a last electrical pass follow (plan section 5.2).
      - sign-off, clock report and crossing report on the final database
        (run route-12)

@@ -43,8 +43,11 @@ route-11   route-9's routed database through the ECO of commits 04f022e
            to 6fb8047 (a clock split pass, then clock pads, electrical,
            setup and hold at SS, hold at FF in both modes, each pass on
            the routed wires of the one before) to the final database
-           from which the views in hand were written, with a sign-off
-           run that wrote runs/signoff.csv
+           with a sign-off run
+route-12   route-11's final database through a trim pass at SS, a settle
+           pass at FF and a last electrical pass (commits 5569fe7 to
+           fdd663c) to the final database from which the views in hand
+           were written, with a sign-off run that wrote runs/signoff.csv
 ========== ==============================================================
 
 1. Clocks
@@ -98,23 +101,22 @@ through cells of the same kit on the same root, so their latency is
 taken to scale with the block's own between SS and FF, and the port
 registers and crossing pairs are judged at FF as at SS.
 
-The arrivals below, in ps, were measured on route-11's final database
-with extracted wires: the SS means and skews by the clock report, the FF
-means by sign-off (runs/route-11.rst, sections 6 and 7).
+The arrivals below, in ps, were measured on route-12's final database
+with extracted wires by the clock report at SS and FF (runs/route-12.rst,
+section 7).
 
-========= ====== ======= ======= =======
-Clock     Pins   Mean SS Skew SS Mean FF
-========= ====== ======= ======= =======
-clk_core  2,799  334.5   67.3    218.0
-clk_div2  3,386  389.5   40.4    253.2
-clk_div4  9,563  385.2   86.9    254.4
-ring_clk  953    274.7   16.4    n/a
-========= ====== ======= ======= =======
+========= ====== ======= ======= ======= =======
+Clock     Pins   Mean SS Skew SS Mean FF Skew FF
+========= ====== ======= ======= ======= =======
+clk_core  2,799  335.9   58.2    219.0   39.1
+clk_div2  3,386  389.2   38.8    252.7   35.8
+clk_div4  9,563  386.0   73.5    254.7   75.2
+ring_clk  953    274.7   16.4    188.9   15.5
+========= ====== ======= ======= ======= =======
 
-Every SS mean lies in its window. clk_div4's skew within its domain
-(86.9 ps at SS, 94.9 at FF) and the skew at the crossing pairs at SS
-are over the 80 ps target (section 11). ring_clk and scan_clk have no insertion
-target. The timing models carry no clock tree path on clk_core
+Every SS mean lies in its window, every skew within its domain and at
+the crossing pairs is within the 80 ps target at SS and FF (section
+10). ring_clk and scan_clk have no insertion target. The timing models carry no clock tree path on clk_core
 (section 9.1), so the chip must take the block's insertion from this table.
 
 1.3 Divided clocks around reset
@@ -150,11 +152,12 @@ netlist of the block over 17 resets, both without delays.
 -----------
 
 Port budgets count from the mean clock arrival at the block's port
-registers, which the plan holds within 25 ps of it. In route-11 the
-clk_core port registers lie from -16.7 to +26.9 ps (inputs) and at
--28.3 ps (mac_strobe's register) of clk_core's mean at SS, over the
-plan's 25 ps (section 11; sign-off's 50 ps passes), and the clk_div4
-and ring_clk port registers within -10.1 and +14.1 ps. The
+registers, which the plan holds within 25 ps of it. In route-12 the
+clk_core port registers lie from -16.8 to +27.2 ps (inputs; lane 5's
+over the plan's 25 ps, section 11; sign-off's 50 ps passes) and at
+-15.3 ps (mac_strobe's register) of clk_core's mean at SS, within -12.3
+and +16.1 ps at FF, and the clk_div4 and ring_clk port registers within
+-10.1 and +14.2 ps. The
 budgets are listed below with what they leave the chip, taking the
 wrappers and the MAC at 350 ps.
 
@@ -193,8 +196,8 @@ from the block's launch to the MAC's capture.
 At each root edge the MAC captures before the block launches, because
 the MAC is clocked at about the clk_core insertion and the slot
 registers at the later clk_div4 insertion. The windows of section 1.2 keep the two
-means at least 35 ps apart at SS, and the route-11 means lie 50.7 ps
-apart at SS and 36.4 ps apart at FF. New slot data changes no sooner
+means at least 35 ps apart at SS, and the route-12 means lie 50.1 ps
+apart at SS and 35.7 ps apart at FF. New slot data changes no sooner
 than the block's clk_div4 mean, so that gap is the MAC's hold margin
 before its own wires and clock skew. mac_strobe changes no sooner than
 the block's clk_core mean, so its hold at the MAC rests on the block's
@@ -330,13 +333,13 @@ strap of M8 pair 2 at y = 24.34 um.
 The limit is 3% static IR drop per rail. The drops of the chip's grid
 and of the block's own grid add, so the limit is shared between them.
 The block's share was measured from the feed points of section 5.2 to
-the cells, with ideal supplies at the feed points, on route-11's final
-database by sign-off (runs/route-11.rst, section 6). The chip's grid,
+the cells, with ideal supplies at the feed points, on route-12's final
+database by sign-off (runs/route-12.rst, section 6). The chip's grid,
 from its bumps down to the feed points, gets the rest, as listed below.
 
 ====== ===== ========================= ============================
 Rail   Limit Block, feed points to     Chip, bumps to feed points
-             cells (route-11)
+             cells (route-12)
 ====== ===== ========================= ============================
 VDD    3%    1.10% (7.68 mV)           1.90%
 VSS    3%    1.02% (7.17 mV)           1.98%
@@ -344,7 +347,7 @@ VSS    3%    1.02% (7.17 mV)           1.98%
 
 The chip's grid is therefore held to about 1.9% per rail. The worst
 drop on both rails lies at lane 0's even macro. The block's drop rests
-on 64.91 mW at TT for one copy (route-11), with each of the 16 macros
+on 64.95 mW at TT for one copy (route-12), with each of the 16 macros
 taken at 0.8 mW because the macros are uncharacterized. The activity
 comes from the bench's workload without cell delays, which leaves out
 glitch power. Route-6's routed database, before fill and the ECO, gave
@@ -432,15 +435,15 @@ Ports                           scan_in[15:0] on the west edge,
                                 same heights, bit 0 lowest
 Order                           stitched by location, chain c in the c-th
                                 of 16 bands by height, west to east
-Length (route-11)               1,043 or 1,044 flops, 16,693 in all
+Length (route-12)               1,043 or 1,044 flops, 16,693 in all
 Port budget in shift mode       input and output 4,000 ps on scan_clk
 =============================== ==========================================
 
-The scan shift check shifted through all 16 chains of route-11's final
+The scan shift check shifted through all 16 chains of route-12's final
 netlist in 1,244 cycles and passed. The divider's flops are on the
 chains, so a shift changes the divider's state. Both resets must
 therefore be applied after test_mode returns to 0 and before functional
-traffic. Hold in the shift mode is met at every corner (route-11).
+traffic. Hold in the shift mode is met at every corner (route-12).
 
 9. Hand-off views
 =================
@@ -452,7 +455,7 @@ traffic. Hold in the shift mode is met at every corner (route-11).
 final database with flow/views.tcl, and ``make check-views`` reads them
 back. The GDS is build/pcs_rx/final.gds from ``make gds``, and the RTL is
 the files that design.json lists. The views in hand were written from
-route-11's final database by ``make views`` (runs/route-11.rst,
+route-12's final database by ``make views`` (runs/route-12.rst,
 section 7). They are listed below.
 
 ================== =================== =====================================
@@ -513,11 +516,11 @@ chip.
 each timing model with flat timing of the block at the same corner. The
 flat timing uses func.sdc's own generated clocks, without drivers,
 budgets, derates or uncertainty, and gives each port zero delay against
-its clock and a 5 fF load. The checks and their results on route-11's
+its clock and a 5 fF load. The checks and their results on route-12's
 final database are listed below (views-2 ran them on route-4's).
 
 ==================== ================================== ===========================
-Check                Compares                           Result (route-11)
+Check                Compares                           Result (route-12)
 ==================== ================================== ===========================
 Layout               outline, every port and its        1,490 signal pins, 0 pin
                      direction, supply pins on M7       shapes differ, keep-out
@@ -541,10 +544,8 @@ Signal wires in the keep-out square are not read by the layout check.
 On route-4's database the outputs came out early in the models, by up
 to 19.4 ps on ring_out_frame, whose port wire (55.7 fF) the model took
 as a plain load without its resistance (run views-2). Every switching
-output now has a buffer at its pin, and on route-11's final database
-every arc of the SS, TT and FF models lies within 0.4 ps of flat timing
-(the mac\_ slots at most 0.4 ps early, mac_strobe and the ring\_
-outputs 0.2 ps).
+output now has a buffer at its pin, and on route-12's final database
+every arc of the SS, TT and FF models lies within 0.4 ps of flat timing.
 
 10. Crossing report
 ===================
@@ -552,7 +553,7 @@ outputs 0.2 ps).
 doc/crossing_report.rst times every path among clk_core, clk_div2 and
 clk_div4, which are synchronous and have no false or multicycle path
 between them. It was generated by scripts/crossing_report.py from
-scripts/crossing_report.tcl on route-11's final database, with extracted
+scripts/crossing_report.tcl on route-12's final database, with extracted
 wires at SS and FF (make crossing-report). All 2,892 register data pins
 that a register of another synchronous clock reaches have a setup and a
 hold check, and none is unconstrained. The worst figures per direction
@@ -561,21 +562,16 @@ are listed below, in ps, with skew taken as capture less launch.
 ======== ======== ======== ======= ======== ======= ============
 From     To       Setup SS Hold SS Setup FF Hold FF Skew SS, FF
 ======== ======== ======== ======= ======== ======= ============
-clk_core clk_div2 503.3    50.2    723.9    9.9     83.7, 59.4
-clk_core clk_div4 435.0    51.6    663.2    9.9     69.0, 78.0
-clk_div4 clk_core 269.6    165.0   545.3    79.3    -75.0, -58.2
-clk_div2 clk_div4 1464.9   39.9    1640.4   9.8     46.2, 63.2
-clk_div4 clk_div2 447.0    102.4   1125.8   46.6    -23.3, -26.3
+clk_core clk_div2 488.5    53.8    714.4    10.5    75.9, 56.7
+clk_core clk_div4 420.7    53.0    653.9    11.8    58.3, 58.5
+clk_div4 clk_core 238.0    165.7   512.5    79.2    -74.0, -57.2
+clk_div2 clk_div4 1465.9   39.0    1641.6   10.2    34.3, 45.1
+clk_div4 clk_div2 445.0    105.3   1124.6   47.0    -23.1, -26.1
 ======== ======== ======== ======= ======== ======= ============
 
-clk_div2 reaches no clk_core register. The report fails on skew alone,
-with the line below.
-
-::
-
-    FAIL: skew clk_core to clk_div4 reaches +84.9 ps at SS, over 80 ps;
-    skew clk_div4 to clk_core reaches -92.8 ps at SS, over 80 ps; skew
-    clk_core to clk_div4 reaches +86.2 ps at FF, over 80 ps
+clk_div2 reaches no clk_core register. The report passes: every
+direction is timed with no entry between the three clocks, and every
+skew lies within 80 ps at SS and FF.
 
 The only asynchronous crossings are between ring_clk and clk_div4,
 inside the register ring, through a request and acknowledge handshake
@@ -592,19 +588,12 @@ from.
 ================= ======================================== =====================
 Row               Figure                                   Run
 ================= ======================================== =====================
-pcs_rx:slack      setup -6.4 ps at SS on one endpoint      route-11 sign-off of
-                  (lane 4's bad_header_count[14]); hold    its final database
-                  is met in both modes at every corner
-pcs_rx:electrical slew over 320 ps on 99 pins at SS,       same
-                  worst 0.427 ns on crossbar nets
-crossing_skew     skew at crossing register pairs up to    route-11 crossing
-                  +83.7 ps at SS against 80 ps, from a     report
-                  clk_core register outside the lanes;
-                  within 80 ps at FF
-domain_skew       clk_div4's skew within its domain 86.9   route-11 clock report
-                  ps at SS, 94.9 at FF, against 80
-port_registers    clk_core's port registers up to -28.3    same
-                  and +26.9 ps from its mean at SS,
+pcs_rx:electrical slew over 320 ps on 5 pins at SS and 2 at    route-12 sign-off of
+                  TT, worst 0.342 ns, on two crossbar      its final database
+                  nets; none at FF; setup and hold are
+                  met in both modes at every corner
+port_registers    lane 5's clk_core input port registers   route-12 clock report
+                  up to +27.2 ps from the mean at SS,
                   against the plan's 25 ps
 ================= ======================================== =====================
 

@@ -536,15 +536,19 @@ extracted database. It pads every clk_core register outside the lanes'
 gates whose crossing pairs lie over 70 ps by its own pad, as the lanes
 were padded, and every clk_core port register that arrives more than
 20 ps before the clock's mean; it puts a repeater midway between a
-clock buffer or gate input over 100 ps of slew at SS and its driver;
-and it repeats the electrical repair, 20% under the slew limit, and
-the setup and hold repair at SS. A settle pass at FF then mends the
-hold that these changes move, and saves its database without a route
-when it finds nothing. On route-11's final database the trim pass
-padded div4_level_q (+83.7 ps at its pairs), a reset synchronizer and
-the mac_strobe register (-28.3 ps from the mean), put repeaters on
-four clock nets (lane 5's status counters' branch at 293 ps), buffered
-111 nets over the margin and mended the one setup miss (run route-12).
+driver in the trees below the clock roots and its clock buffer or gate
+inputs that lie over 50 um away with over 150 ps of slew at SS, the
+nearer inputs left on the driver; and it repeats the electrical repair,
+20% under the slew limit, and the setup and hold repair at SS. A settle
+pass at FF then mends the hold that these changes move, and saves its
+database without a route when it finds nothing. A last pass at SS
+repeats the electrical repair and routes only the nets that it
+changes. On route-11's final database the trim pass padded
+div4_level_q (+83.7 ps at its pairs), a reset synchronizer and the
+mac_strobe register (-28.3 ps from the mean), put a repeater on lane
+5's branch to its status counters (293 ps at their leaf drivers),
+buffered 112 nets and mended the one setup miss; the crossing pairs
+and every domain came within 80 ps at SS and FF (run route-12).
 
 5.3 Phase signal
 ----------------

@@ -382,3 +382,13 @@ is not edited by hand.
      - n/a
      - n/a
      - ci-13.rst
+   * - route-12
+     - 5569fe7, e1bace1, fdd663c (ECO trim, settle and electrical passes; route-11's final database); a30ba99 tried and taken out (759b431)
+     - final database, sign-off with --record: 27 pass, electrical (5 pins at SS, 2 at TT) open; crossing report and FF clock report pass, SS clock report misses only lane 5's input port registers (+27.2 ps)
+     - +7.8 (SS)
+     - 0
+     - func +9.9 at FF; shift +8.9 at FF (output hold)
+     - 0 (ECO global routes)
+     - 0 (DRT), 0 (sign-off DRC)
+     - 15,028
+     - route-12.rst
