@@ -392,3 +392,13 @@ is not edited by hand.
      - 0 (DRT), 0 (sign-off DRC)
      - 15,028
      - route-12.rst
+   * - ci-14
+     - 759b431
+     - CI on a clean clone with the committed .ci/run: passed in 802 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci-14.rst
