@@ -402,3 +402,13 @@ is not edited by hand.
      - n/a
      - n/a
      - ci-14.rst
+   * - ci-15
+     - a63e8d2
+     - CI on a clean clone with the committed .ci/run: passed in 882 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci-15.rst

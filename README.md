@@ -35,7 +35,7 @@ report passes (every pair within 80 ps at SS and FF), every domain's
 skew is within 80 ps, and the clock report misses only lane 5's
 clk_core input port registers, +27.2 ps from the mean at SS against 25.
 Each figure below names its run and commit; the figures are those of
-the run records as of commit 74c294a; the CI figure is ci-14's.
+the run records as of commit 74c294a; the CI figure is ci-15's.
 
 ## Targets and results
 
@@ -71,7 +71,7 @@ The table gives each target, its limit and the latest measured figure.
 | Hand-off views | arcs for every port, keep-out free | every port has arcs, keep-out free, abstract pins match the layout; every arc within 0.4 ps of flat timing at SS, TT and FF | route-12 check-views |
 | Scan chains | 16, balanced, shift through each | 16 chains of 1,043 or 1,044 flops; shift check passes on route-12's final netlist (1,244 cycles) | route-12 |
 | Four-state simulation | no unknown control output after reset | RTL and route-12's final netlist pass | route-12 |
-| CI | about 20 minutes | 802 s on a clean clone of 759b431 (ci-14); about 808 s on 35b108e (ci-13) | ci-14, ci-13 |
+| CI | about 20 minutes | 882 s on a clean clone of a63e8d2 (ci-15); 802 s on 759b431 (ci-14) | ci-15, ci-14 |
 
 ## Closed and open
 
