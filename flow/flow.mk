@@ -61,6 +61,7 @@ $(eval $(call flow_stamp,grt,flow/grt.tcl flow/clocks.tcl constraints/func.sdc $
 $(eval $(call flow_stamp,drt,flow/drt.tcl $(FLOW_COMMON)))
 $(eval $(call flow_stamp,eco,flow/eco.tcl flow/eco_clocks.tcl flow/eco_route.tcl flow/eco_route.sh flow/extract.tcl flow/clocks.tcl constraints/func.sdc constraints/shift.sdc $(FLOW_COMMON)))
 $(eval $(call flow_stamp,eco_slew,flow/eco_slew.tcl))
+$(eval $(call flow_stamp,eco_ports,flow/eco_ports_list.tcl flow/eco_ports.tcl))
 $(eval $(call flow_stamp,gds,flow/gds.py))
 
 # ======================================================================
@@ -139,8 +140,9 @@ $(FLOW_RESULTS)/route.odb: $(FLOW_RESULTS)/grt.odb $(FLOW_STAMPS)/drt.sha
 # mode, hold at FF in the shift mode, then the trim at SS on the wires
 # that those routes moved (clock mends, electrical limits, setup and
 # hold), hold at FF once more, the electrical limits at SS alone,
-# routing only the nets they change, and the drivers of nets over the
-# slew margin on the extracted wires sized up. Each pass saves its routed
+# routing only the nets they change, the drivers of nets over the slew
+# margin on the extracted wires sized up, and the late port registers
+# given leaves of their own. Each pass saves its routed
 # database, from which the next one starts. The final route writes the
 # database, DEF and netlist that sign-off reads.
 define eco_summary
@@ -165,8 +167,22 @@ $(eval $(call eco_pass,eco_shift,eco_ff,FF,FLOW_PASS=hold FLOW_MODE=shift,extrac
 $(eval $(call eco_pass,eco_trim,eco_shift,SS,FLOW_PASS=trim,extract_shift_ss,eco_trim,eco_route_trim))
 $(eval $(call eco_pass,eco_settle,eco_trim,FF,FLOW_PASS=settle,extract_trim_ff,eco_settle,eco_route_settle))
 $(eval $(call eco_pass,eco_electrical,eco_settle,SS,FLOW_PASS=electrical,extract_settle_ss,eco_electrical,eco_route_electrical))
-$(eval $(call eco_pass,final,eco_electrical,SS,FLOW_PASS=slew,extract_electrical_ss,eco_slew,eco_route_final))
-$(FLOW_RESULTS)/final.odb: $(FLOW_STAMPS)/eco_slew.sha
+$(eval $(call eco_pass,eco_slew,eco_electrical,SS,FLOW_PASS=slew,extract_electrical_ss,eco_slew,eco_route_slew))
+$(FLOW_RESULTS)/eco_slew.odb: $(FLOW_STAMPS)/eco_slew.sha
+
+# The port pass, last: the late port registers are listed at SS on the
+# slew pass's extracted wires (eco_ports_list.tcl), then moved and hold
+# repaired at FF on the same wires extracted at FF (eco_ports.tcl, run
+# through eco.tcl as its slew pass), and only the changed cells' nets
+# are routed.
+$(FLOW_RESULTS)/final.odb: $(FLOW_RESULTS)/eco_slew.odb $(FLOW_STAMPS)/eco.sha $(FLOW_STAMPS)/eco_slew.sha $(FLOW_STAMPS)/eco_ports.sha
+	$(call flow_run,env FLOW_CORNER=SS FLOW_FROM=eco_slew $(FLOW_OPENROAD) flow/extract.tcl,extract_slew_ss)
+	$(call flow_run,env FLOW_CORNER=SS FLOW_FROM=eco_slew $(FLOW_OPENROAD) flow/eco_ports_list.tcl,eco_ports_list)
+	@grep -h "^Port list" $(FLOW_RESULTS)/logs/eco_ports_list.log
+	$(call flow_run,env FLOW_CORNER=FF FLOW_FROM=eco_slew $(FLOW_OPENROAD) flow/extract.tcl,extract_slew_ff)
+	$(call flow_run,env FLOW_CORNER=FF FLOW_PASS=slew FLOW_LAST=ports FLOW_FROM=eco_slew FLOW_TO=final $(FLOW_OPENROAD) flow/eco.tcl,eco_ports)
+	$(call flow_run,env FLOW_CORNER=FF FLOW_TO=final flow/eco_route.sh $(FLOW_OPENROAD),eco_route_final)
+	$(call eco_summary,eco_ports eco_route_final)
 
 $(FLOW_RESULTS)/final.gds: $(FLOW_RESULTS)/final.odb $(FLOW_STAMPS)/gds.sha
 	$(call flow_run,klayout -zz -r flow/gds.py -rd results=$(FLOW_RESULTS) -rd platform=$(FLOW_HOME)/platforms/asap7,gds)
