@@ -25,6 +25,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] clocks.tcl]
 source [file join [file dirname [info script]] eco_clocks.tcl]
+source [file join [file dirname [info script]] port_groups.tcl]
 set corner $::env(FLOW_CORNER)
 if {$corner ne "SS"} { utl::error FLW 60 "the port list is measured at SS, not $corner" }
 open_stage $results/$::env(FLOW_FROM).odb $corner
@@ -33,7 +34,6 @@ read_spef $results/$::env(FLOW_FROM)_ss.spef
 read_constraints $func_sdc
 set block [ord::get_db_block]
 
-set port_limit_ps 25
 set port_margin_ps 5
 
 # Arrival midway between early and late at every register clock pin, as
@@ -72,13 +72,7 @@ proc eco_ports_grand_net {iterm} {
 
 set groups {}
 set late_count 0
-foreach {clock side ports} {
-    clk_core input  {pma_data[*] pma_valid[*]}
-    clk_core output {mac_strobe}
-    clk_div4 output {mac_data[*] mac_control[*] mac_valid[*]}
-    ring_clk input  {ring_in_data[*] ring_in_frame}
-    ring_clk output {ring_out_data[*] ring_out_frame}
-} {
+foreach {clock side ports} $port_groups {
     set pins [port_register_pins $side $ports $arrival]
     set mean [dict get $means $clock]
     set by_net {}

@@ -5,6 +5,7 @@
 set project_dir [file dirname [file dirname [file normalize [info script]]]]
 source $project_dir/flow/common.tcl
 source $project_dir/flow/clocks.tcl
+source $project_dir/flow/port_groups.tcl
 set corner $::env(FLOW_CORNER)
 open_stage $::env(FLOW_ODB) $corner
 set ::clock_tree_built 1
@@ -63,7 +64,6 @@ dict for {clock pins} [::clock_arrival::latencies] {
 
 # Insertion windows apply to the SS means only
 set skew_limit_ps 80
-set port_limit_ps 25
 set failures {}
 puts "\nInsertion delay and skew (ps)"
 puts [format "  %-10s %7s %9s %9s %9s %9s %9s" clock pins mean least greatest skew window]
@@ -100,13 +100,7 @@ dict for {clock values} $macro_pins {
 # clock's mean
 puts "\nPort registers against their clock's mean (ps)"
 puts [format "  %-10s %-8s %7s %9s %9s" clock side pins earliest latest]
-foreach {clock side ports} {
-    clk_core input  {pma_data[*] pma_valid[*]}
-    clk_core output {mac_strobe}
-    clk_div4 output {mac_data[*] mac_control[*] mac_valid[*]}
-    ring_clk input  {ring_in_data[*] ring_in_frame}
-    ring_clk output {ring_out_data[*] ring_out_frame}
-} {
+foreach {clock side ports} $port_groups {
     set offsets [lmap pin [port_register_pins $side $ports $arrival] {
         expr {[dict get $arrival $pin] - [dict get $means $clock]}
     }]
