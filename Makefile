@@ -68,8 +68,10 @@ signoff: gds views
 	$(MAKE) -k signoff-run scan-check clock-report crossing-report crossing-report-test \
 	    check-views check-floorplan-routed check-slvt check-fourstate check-fourstate-final check-divclk-netlist
 
+# The whole run writes its figures to runs/signoff.csv
+SIGNOFF_RECORD ?= --record
 signoff-run:
-	$(SIGNOFF) run signoff/pcs_rx.toml -D results=$(FLOW_RESULTS) -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/pcs_rx.toml -D results=$(FLOW_RESULTS) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 
 check-fourstate-final: $(FLOW_RESULTS)/final.odb
 	$(MAKE) check-fourstate FOURSTATE_NETLIST=$(FLOW_RESULTS)/final.v
