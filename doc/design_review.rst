@@ -286,3 +286,17 @@ The findings and their coverage are listed in the table below.
        extracted wires, judged by the timer on those wires, and routes
        only the sized cells' nets (plan section 5.2).
      - sign-off on the final database (run route-13)
+   * - C12
+     - Lane 5's clk_core pads, which bring its crossing pairs within
+       80 ps, also make its 33 input port registers (word and
+       word_valid) late: +21.8 to +27.2 ps from clk_core's mean at SS
+       against 25 ps on route-13's final database. Lane pads by
+       crossing offset (route-11) and trim-pass pads (route-12) left
+       them at +26.9 and +27.2 ps.
+     - minor
+     - A port pass after the slew pass lists the port registers over
+       20 ps late at SS and gives each group a leaf of its own one level
+       higher below the same gate, then repairs hold at FF and routes
+       only the changed nets (plan section 5.2).
+     - clock report at SS and FF and sign-off on the final database
+       (run route-14)

@@ -552,7 +552,21 @@ buffer or inverter driver, within the driver's threshold voltage, to
 the smallest size that the timer reads under 256 ps on the same wires;
 it routes only the sized cells' nets. On route-12's final database it
 sized five drivers, and no pin was left over the limit at any corner
-(worst 300.0 ps at SS, run route-13). On route-11's final database the trim pass padded
+(worst 300.0 ps at SS, run route-13). The lane pads that bring each
+lane's crossing pairs within 80 ps make a lane's whole clk_core tree
+late, and on route-13's final database lane 5's 33 word and word_valid
+registers, which take the pma\_ inputs, lay 21.8 to 27.2 ps after
+clk_core's mean at SS, on two leaves two levels below the lane's gate.
+They launch to no divided clock (run route-13, section 6), so their
+clock can move without touching a crossing pair. A port pass follows
+the slew pass: it lists at SS, on the slew pass's extracted wires, every
+port register more than 20 ps after its clock's mean, with the port
+registers of the same group whose leaves hang below the same net two
+levels up, and gives each such group a leaf buffer of its own on that
+net, below the lane's gate, one buffer level shorter. It then repairs
+hold at FF in the same session, since the scan paths from these
+registers into registers that stay lose what their clock gains, and
+routes only the changed cells' nets (run route-14). On route-11's final database the trim pass padded
 div4_level_q (+83.7 ps at its pairs), a reset synchronizer and the
 mac_strobe register (-28.3 ps from the mean), put a repeater on lane
 5's branch to its status counters (293 ps at their leaf drivers),
