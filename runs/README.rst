@@ -432,3 +432,13 @@ is not edited by hand.
      - n/a
      - n/a
      - ci-16.rst
+   * - route-14
+     - f28d513, 68b4912 (ECO port pass on route-13's final database)
+     - final database; clock report PASS at SS and FF (clk_core input port registers -16.8 to +7.8 ps at SS, route-13: +27.2); sign-off slack (48 of 48) and electrical (13 of 13) pass with --only (run stopped before its clocks check, since clean-1 signs off the same database)
+     - see clean-1
+     - see clean-1
+     - func at FF repaired to the 10 ps margin (9 buffers); figures in clean-1
+     - 0 (ECO global route)
+     - 0 (DRT)
+     - see clean-1
+     - route-14.rst
