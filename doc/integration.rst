@@ -11,9 +11,9 @@ pcs_rx Interface Specification and the implementation in the pcs_rx
 Design Plan. This note gives what a copy needs from the chip and what
 the chip receives with it.
 
-Sign-off says SIGNOFF PASS on route-13's final database, which is not
-yet the product of one make signoff on a clean checkout, and release
-1.0 is not made (section 11). Every measured figure in this note names
+Sign-off says SIGNOFF PASS on the final database of one make signoff
+on a clean checkout (run clean-1), from which the views in hand were
+written; release 1.0 is made from it, tag v1.0 (section 11). Every measured figure in this note names
 the run it comes from. The runs are listed below, and their records are
 in runs/.
 
@@ -50,9 +50,14 @@ route-12   route-11's final database through a trim pass at SS, a settle
            pass at FF and a last electrical pass (commits 5569fe7 to
            fdd663c) to a final database, with a sign-off run
 route-13   route-12's final database through the slew pass (commit
-           ecaecee) to the final database from which the views in hand
-           were written, with the sign-off run that wrote
-           runs/signoff.csv (SIGNOFF PASS)
+           ecaecee) to a final database with a sign-off run (SIGNOFF
+           PASS)
+route-14   route-13's final database through the port pass (commits
+           f28d513 and 68b4912), with the clock report at SS and FF
+clean-1    make signoff on a clean checkout (commits ecaecee to ca6d30f),
+           whose final database equals route-14's byte for byte: the
+           views in hand, the sign-off run that wrote runs/signoff.csv
+           (SIGNOFF PASS) and every own check
 ========== ==============================================================
 
 1. Clocks
@@ -106,9 +111,9 @@ through cells of the same kit on the same root, so their latency is
 taken to scale with the block's own between SS and FF, and the port
 registers and crossing pairs are judged at FF as at SS.
 
-The arrivals below, in ps, were measured on route-13's final database
-with extracted wires by the clock report at SS and FF (runs/route-13.rst,
-section 5).
+The arrivals below, in ps, were measured on clean-1's final database
+with extracted wires by the clock report at SS and FF (runs/clean-1.rst,
+section 4; route-14's reports are the same).
 
 ========= ====== ======= ======= ======= =======
 Clock     Pins   Mean SS Skew SS Mean FF Skew FF
@@ -157,11 +162,10 @@ netlist of the block over 17 resets, both without delays.
 -----------
 
 Port budgets count from the mean clock arrival at the block's port
-registers, which the plan holds within 25 ps of it. In route-13 the
-clk_core port registers lie from -16.8 to +27.2 ps (inputs; lane 5's
-over the plan's 25 ps, section 11; sign-off's 50 ps passes) and at
+registers, which the plan holds within 25 ps of it. In clean-1 the
+clk_core port registers lie from -16.8 to +7.8 ps (inputs) and at
 -15.3 ps (mac_strobe's register) of clk_core's mean at SS, within -12.3
-and +16.1 ps at FF, and the clk_div4 and ring_clk port registers within
+and +5.9 ps at FF, and the clk_div4 and ring_clk port registers within
 -10.1 and +14.2 ps. The
 budgets are listed below with what they leave the chip, taking the
 wrappers and the MAC at 350 ps.
@@ -201,7 +205,7 @@ from the block's launch to the MAC's capture.
 At each root edge the MAC captures before the block launches, because
 the MAC is clocked at about the clk_core insertion and the slot
 registers at the later clk_div4 insertion. The windows of section 1.2 keep the two
-means at least 35 ps apart at SS, and the route-13 means lie 50.1 ps
+means at least 35 ps apart at SS, and the clean-1 means lie 50.1 ps
 apart at SS and 35.7 ps apart at FF. New slot data changes no sooner
 than the block's clk_div4 mean, so that gap is the MAC's hold margin
 before its own wires and clock skew. mac_strobe changes no sooner than
@@ -338,13 +342,13 @@ strap of M8 pair 2 at y = 24.34 um.
 The limit is 3% static IR drop per rail. The drops of the chip's grid
 and of the block's own grid add, so the limit is shared between them.
 The block's share was measured from the feed points of section 5.2 to
-the cells, with ideal supplies at the feed points, on route-13's final
-database by sign-off (runs/route-13.rst, section 4). The chip's grid,
+the cells, with ideal supplies at the feed points, on clean-1's final
+database by sign-off (runs/clean-1.rst, section 3). The chip's grid,
 from its bumps down to the feed points, gets the rest, as listed below.
 
 ====== ===== ========================= ============================
 Rail   Limit Block, feed points to     Chip, bumps to feed points
-             cells (route-13)
+             cells (clean-1)
 ====== ===== ========================= ============================
 VDD    3%    1.10% (7.68 mV)           1.90%
 VSS    3%    1.02% (7.17 mV)           1.98%
@@ -352,7 +356,7 @@ VSS    3%    1.02% (7.17 mV)           1.98%
 
 The chip's grid is therefore held to about 1.9% per rail. The worst
 drop on both rails lies at lane 0's even macro. The block's drop rests
-on 64.95 mW at TT for one copy (route-13), with each of the 16 macros
+on 64.96 mW at TT for one copy (clean-1), with each of the 16 macros
 taken at 0.8 mW because the macros are uncharacterized. The activity
 comes from the bench's workload without cell delays, which leaves out
 glitch power. Route-6's routed database, before fill and the ECO, gave
@@ -440,15 +444,15 @@ Ports                           scan_in[15:0] on the west edge,
                                 same heights, bit 0 lowest
 Order                           stitched by location, chain c in the c-th
                                 of 16 bands by height, west to east
-Length (route-13)               1,043 or 1,044 flops, 16,693 in all
+Length (clean-1)                1,043 or 1,044 flops, 16,693 in all
 Port budget in shift mode       input and output 4,000 ps on scan_clk
 =============================== ==========================================
 
-The scan shift check shifted through all 16 chains of route-13's final
+The scan shift check shifted through all 16 chains of clean-1's final
 netlist in 1,244 cycles and passed. The divider's flops are on the
 chains, so a shift changes the divider's state. Both resets must
 therefore be applied after test_mode returns to 0 and before functional
-traffic. Hold in the shift mode is met at every corner (route-13).
+traffic. Hold in the shift mode is met at every corner (clean-1).
 
 9. Hand-off views
 =================
@@ -460,8 +464,8 @@ traffic. Hold in the shift mode is met at every corner (route-13).
 final database with flow/views.tcl, and ``make check-views`` reads them
 back. The GDS is build/pcs_rx/final.gds from ``make gds``, and the RTL is
 the files that design.json lists. The views in hand were written from
-route-13's final database by ``make views`` (runs/route-13.rst,
-section 5). They are listed below.
+clean-1's final database by ``make views`` in that run (runs/clean-1.rst,
+section 4). They are listed below.
 
 ================== =================== =====================================
 View               File                Content
@@ -521,11 +525,11 @@ chip.
 each timing model with flat timing of the block at the same corner. The
 flat timing uses func.sdc's own generated clocks, without drivers,
 budgets, derates or uncertainty, and gives each port zero delay against
-its clock and a 5 fF load. The checks and their results on route-13's
+its clock and a 5 fF load. The checks and their results on clean-1's
 final database are listed below (views-2 ran them on route-4's).
 
 ==================== ================================== ===========================
-Check                Compares                           Result (route-13)
+Check                Compares                           Result (clean-1)
 ==================== ================================== ===========================
 Layout               outline, every port and its        1,490 signal pins, 0 pin
                      direction, supply pins on M7       shapes differ, keep-out
@@ -549,7 +553,7 @@ Signal wires in the keep-out square are not read by the layout check.
 On route-4's database the outputs came out early in the models, by up
 to 19.4 ps on ring_out_frame, whose port wire (55.7 fF) the model took
 as a plain load without its resistance (run views-2). Every switching
-output now has a buffer at its pin, and on route-13's final database
+output now has a buffer at its pin, and on clean-1's final database
 every arc of the SS, TT and FF models lies within 0.4 ps of flat timing.
 
 10. Crossing report
@@ -558,7 +562,7 @@ every arc of the SS, TT and FF models lies within 0.4 ps of flat timing.
 doc/crossing_report.rst times every path among clk_core, clk_div2 and
 clk_div4, which are synchronous and have no false or multicycle path
 between them. It was generated by scripts/crossing_report.py from
-scripts/crossing_report.tcl on route-13's final database, with extracted
+scripts/crossing_report.tcl on clean-1's final database, with extracted
 wires at SS and FF (make crossing-report). All 2,892 register data pins
 that a register of another synchronous clock reaches have a setup and a
 hold check, and none is unconstrained. The worst figures per direction
@@ -569,9 +573,9 @@ From     To       Setup SS Hold SS Setup FF Hold FF Skew SS, FF
 ======== ======== ======== ======= ======== ======= ============
 clk_core clk_div2 488.4    53.8    714.3    10.5    75.9, 56.7
 clk_core clk_div4 420.6    53.0    653.9    11.8    58.2, 58.6
-clk_div4 clk_core 238.1    165.7   512.5    79.2    -74.0, -57.2
+clk_div4 clk_core 238.1    165.7   512.5    79.2    -73.9, -57.2
 clk_div2 clk_div4 1465.9   39.0    1641.6   10.2    34.4, 45.3
-clk_div4 clk_div2 445.0    105.3   1124.6   47.0    -23.1, -26.1
+clk_div4 clk_div2 445.1    105.3   1124.6   47.0    -23.1, -26.1
 ======== ======== ======== ======= ======== ======= ============
 
 clk_div2 reaches no clk_core register. The report passes: every
@@ -586,22 +590,21 @@ the MAC's capture of the clk_div4 outputs on clk_core (section 2.2).
 11. Open misses
 ===============
 
-Sign-off says SIGNOFF PASS on route-13's final database, from which
-every view in hand was written (runs/route-13.rst, section 4). One own
-target of the plan is missed and stands as a row of signoff/pending:
+Sign-off says SIGNOFF PASS on clean-1's final database, from which
+every view in hand was written (runs/clean-1.rst, section 3), and a
+sign-off run with the release bars on the same database passed with
+nothing open (section 5 of that record): release 1.0, tag v1.0. No own
+target of the plan is missed, and signoff/pending is empty. Lane 5's
+clk_core input port registers, up to +27.2 ps from the mean at SS in
+route-13, lie within +7.8 ps since the port pass (route-14).
 
-================= ======================================== =====================
-Row               Figure                                   Run
-================= ======================================== =====================
-port_registers    lane 5's clk_core input port registers   route-13 clock report
-                  up to +27.2 ps from the mean at SS,
-                  against the plan's 25 ps; sign-off's
-                  50 ps bar passes
-================= ======================================== =====================
-
-The final database comes from a chain of runs on one routed database,
-not from one ``make signoff`` on a clean checkout, and release 1.0 is
-not made; the views in hand are not a release.
+What a chip team should still know: the worst hold at FF, +7.9 ps in
+both modes, is a scan path inside lane 5 whose capture leaf the port
+pass routed again after its hold repair; ``make signoff`` takes longer
+than a working day's session at 10 threads (about 8.75 hours through
+the GDS in clean-1); and the ECO's routes restart on pins without
+access point (DRT-1231), five times in clean-1, each time ended by the
+retry.
 
 The timing models' arcs agree with flat timing within 0.4 ps (section 9). The macro has only a typical
 view, so every timing figure through it and the 0.8 mW per macro are

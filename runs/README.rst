@@ -438,7 +438,17 @@ is not edited by hand.
      - see clean-1
      - see clean-1
      - func at FF repaired to the 10 ps margin (9 buffers); figures in clean-1
-     - 0 (ECO global route)
+     - ECO global route writes no figure
      - 0 (DRT)
      - see clean-1
      - route-14.rst
+   * - clean-1
+     - ecaecee to ca6d30f (clean clone; stages rerun only where their inputs changed)
+     - make signoff from a clean checkout: every stage to GDS and views, sign-off with --record SIGNOFF PASS (27 checks; lock not applicable outside the checkout, LOCK PASS by signoff lock), every own check passes; release run SIGNOFF PASS (29 checks, --release); final database equal to route-14's
+     - +7.8 (SS)
+     - 0
+     - func and shift +7.9 at FF; output hold +9.2 at FF (shift)
+     - 0 (grt; the ECO global routes write no figure)
+     - 0 (DRT and every ECO route), 0 (sign-off DRC)
+     - 15,029
+     - clean-1.rst
