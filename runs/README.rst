@@ -452,3 +452,13 @@ is not edited by hand.
      - 0 (DRT and every ECO route), 0 (sign-off DRC)
      - 15,029
      - clean-1.rst
+   * - ci-17
+     - e5beacb
+     - CI on a clean clone with the committed .ci/run: passed in 891 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci-17.rst

@@ -175,7 +175,7 @@ clk_div2) and down to -73.9 ps (clk_div4 to clk_core) at SS, within
 +58.6 and -57.2 ps at FF; every direction is timed and none is cut.
 The floorplan check's item left out is utilization near 46%, which it
 judges on the placed database only (95.57% here, fill included); the
-placed database passed it in CI's test target. The views in
+placed database passed it in CI's test target (ci-17: 45.85%). The views in
 build/pcs_rx/views were written by this run from the final database.
 
 5. Release run

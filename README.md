@@ -32,9 +32,9 @@ database is route-14's, byte for byte: route-13's final database
 through the new port pass, which moved lane 5's 33 input port
 registers one clock buffer level earlier and brought the last own
 target in (clk_core's input port registers from +27.2 to +7.8 ps of the
-mean at SS, limit 25). Release 1.0 is made: a sign-off run with the release bars on the same database passed every check (29, lock and record among them) with nothing open, and tag v1.0 marks it. Each figure below names its run
+mean at SS, limit 25). Release 1.0 is made from the design and flow of commit ca6d30f: a sign-off run with the release bars on the same database passed every check (29, lock and record among them) with nothing open, and tag v1.0 marks the commit that records it. Each figure below names its run
 and commit; the figures come from runs clean-1 and route-14, on the design and
-flow of commit ca6d30f; the CI figure is ci-18's.
+flow of commit ca6d30f; the CI figure is ci-17's.
 
 ## Targets and results
 
@@ -70,7 +70,7 @@ The table gives each target, its limit and the latest measured figure.
 | Hand-off views | arcs for every port, keep-out free | every port has arcs, keep-out free, abstract pins match the layout; every arc within 0.4 ps of flat timing at SS, TT and FF | clean-1 check-views |
 | Scan chains | 16, balanced, shift through each | 16 chains of 1,043 or 1,044 flops; shift check passes on clean-1's final netlist (1,244 cycles) | clean-1 |
 | Four-state simulation | no unknown control output after reset | RTL and clean-1's final netlist pass | clean-1 |
-| CI | about 20 minutes | 1,020 s on a clean clone of 99e6145 beside a flow run (ci-16); 882 s on a63e8d2 on an idle machine (ci-15) | ci-16, ci-15 |
+| CI | about 20 minutes | 891 s on a clean clone of e5beacb (ci-17); 882 s on a63e8d2 on an idle machine (ci-15) | ci-17, ci-15 |
 
 ## Closed and open
 
