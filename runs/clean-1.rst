@@ -104,9 +104,9 @@ results=build/pcs_rx -j 6 --record``, which wrote runs/signoff.csv:
     PASS  goals        3 of 3 items passed, 0 s
     SIGNOFF PASS pcs_rx: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-The lock check was not applicable in this run: "there is no
-../shared/lock, so nothing was compared", since the clone lies outside
-the checkout's usual place. ``signoff lock`` in the same clone, with
+The lock check was not applicable in this run: the clone lies outside
+the checkout's usual place, where the tool found no locked files to
+compare with. ``signoff lock`` in the same clone, with
 the locked files linked beside it, then gave "LOCK PASS" (0 of 1
 locked files missing or changed), and the release run (section 5)
 passed lock with 2 of 2 items.
