@@ -63,9 +63,11 @@ early: $(EARLY_RESULTS)/scan.odb
 # Every stage from a clean checkout to the GDS and the hand-off views,
 # then the whole sign-off run and the own checks on the final database.
 # Each check runs even when another fails, and the target fails if any
-# of them did.
+# of them did. The checks run beside the sign-off run, which takes
+# SIGNOFF_JOBS cores, since most of them are single-threaded timing.
+SIGNOFF_CHECK_JOBS ?= 3
 signoff: gds views
-	$(MAKE) -k signoff-run scan-check clock-report crossing-report crossing-report-test \
+	$(MAKE) -k -j$(SIGNOFF_CHECK_JOBS) signoff-run scan-check clock-report crossing-report crossing-report-test \
 	    check-views check-floorplan-routed check-slvt check-fourstate check-fourstate-final check-divclk-netlist
 
 # The whole run writes its figures to runs/signoff.csv

@@ -15,7 +15,11 @@
 #   trim   at SS, after the hold passes: clock mends that only the
 #          final wires show (eco_clocks.tcl), electrical repair, setup
 #          and hold, on the wires that the FF passes' routes moved
-#   settle at FF: hold after the trim; a pass that finds nothing to
+#   ports  at FF, after the trim: the late port registers that
+#          eco_ports_list.tcl found at SS get a leaf one buffer level
+#          shorter (eco_ports.tcl), with hold repaired at FF
+#   settle at FF: hold after the trim and port passes, on the port
+#          pass's routed wires; a pass that finds nothing to
 #          change saves its database without a route
 #   electrical at SS: the electrical repair alone, with only the nets
 #          that it changes routed again
@@ -29,7 +33,7 @@ source [file join [file dirname [info script]] eco_clocks.tcl]
 set corner $::env(FLOW_CORNER)
 set mode [expr {[info exists ::env(FLOW_MODE)] ? $::env(FLOW_MODE) : "func"}]
 set pass $::env(FLOW_PASS)
-if {$pass ni {split slow hold trim settle electrical slew}} { utl::error FLW 52 "unknown ECO pass $pass" }
+if {$pass ni {split slow hold trim ports settle electrical slew}} { utl::error FLW 52 "unknown ECO pass $pass" }
 open_stage $results/$::env(FLOW_FROM).odb $corner
 file delete $results/$::env(FLOW_TO).unchanged
 set ::clock_tree_built 1
@@ -96,6 +100,9 @@ if {$pass eq "electrical"} {
 if {$pass eq "slew"} {
     source [file join [file dirname [info script]] eco_slew.tcl]
 }
+if {$pass eq "ports"} {
+    source [file join [file dirname [info script]] eco_ports.tcl]
+}
 if {$pass eq "slow"} {
     # The asynchronous reset inputs reach the reset synchronizers'
     # RESETN pins; a buffer at the pin keeps the port's load that of one
@@ -158,7 +165,7 @@ if {$pass in {slow trim}} {
 # shift mode at -29.8 ps on 15 ring_out_data outputs at FF. A pass that
 # adds far more buffers than its limit stops for its cause to be found
 # (clocks.tcl).
-if {$pass ni {split electrical slew}} {
+if {$pass ni {split electrical slew ports}} {
     set cells [llength [$block getInsts]]
     repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin $setup_margin_ps
     set added [expr {[llength [$block getInsts]] - $cells}]
@@ -228,7 +235,7 @@ set clock_inputs {clk_core ring_clk scan_clk}
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set neighbours 0
 foreach inst [$block getInsts] {
-    if {$pass in {electrical slew}} break
+    if {$pass in {electrical slew ports}} break
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
     if {[dict exists $before $name] && [dict get $before $name] eq $now} continue

@@ -1,7 +1,5 @@
 # ----------------------------------------------------------------------
-# eco_ports.tcl : the ECO's port pass, sourced by eco_slew.tcl when
-# eco.tcl runs at FF on the extracted wires of the slew pass's route
-# with FLOW_LAST=ports (flow.mk)
+# eco_ports.tcl : the ECO's port pass at FF, sourced by eco.tcl
 # ----------------------------------------------------------------------
 #
 # Each group that eco_ports_list.tcl found late at SS gets a leaf buffer
@@ -20,6 +18,11 @@
 # runs at FF and repairs hold in the functional mode after the move, in
 # the same session; the shift mode times these scan paths on the same
 # clock tree. Its route routes only the nets of the cells it changed.
+# The pass repairs hold on the old wires of the leaves that lose
+# registers, and their route moves those leaves' arrival: in clean-1,
+# lane 5's leaf 6 reached gearbox.block[21] 4.1 ps later at FF, which
+# left a scan path at +7.9 ps against the 10 ps margin. The settle pass
+# therefore follows this one and repairs hold at FF on its routed wires.
 
 # Hold buffers over this count stop the pass for their cause to be found
 set eco_ports_hold_limit 100
@@ -89,6 +92,7 @@ proc eco_ports_pass {} {
         incr index
     }
     puts "ECO port pass: $index groups, $moved registers moved"
+    if {!$index} return
 
     set cells [llength [$block getInsts]]
     repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin $setup_margin_ps

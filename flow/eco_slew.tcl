@@ -24,15 +24,6 @@
 # under it, clocks.tcl), since the pass's own route moves the sized
 # nets' wires.
 
-# eco.tcl's list of passes ends with this one. The port pass after it
-# (eco_ports.tcl) runs through eco.tcl as this pass at FF, with
-# FLOW_LAST=ports, which gives it the same legalization and the same
-# route of the changed cells' nets alone.
-if {[info exists ::env(FLOW_LAST)] && $::env(FLOW_LAST) eq "ports"} {
-    source [file join [file dirname [info script]] eco_ports.tcl]
-    return
-}
-
 set eco_slew_limit_ps 320
 set eco_slew_list_margin_pct 5
 

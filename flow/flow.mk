@@ -139,12 +139,12 @@ $(FLOW_RESULTS)/route.odb: $(FLOW_RESULTS)/grt.odb $(FLOW_STAMPS)/drt.sha
 # electrical limits, setup and hold at SS, hold at FF in the functional
 # mode, hold at FF in the shift mode, then the trim at SS on the wires
 # that those routes moved (clock mends, electrical limits, setup and
-# hold), hold at FF once more, the electrical limits at SS alone,
-# routing only the nets they change, the drivers of nets over the slew
-# margin on the extracted wires sized up, and the late port registers
-# given leaves of their own. Each pass saves its routed
-# database, from which the next one starts. The final route writes the
-# database, DEF and netlist that sign-off reads.
+# hold), the late port registers given leaves of their own, hold at FF
+# once more on the port pass's wires, the electrical limits at SS
+# alone, routing only the nets they change, and last the drivers of
+# nets over the slew margin on the extracted wires sized up. Each pass
+# saves its routed database, from which the next one starts. The last
+# route writes the database, DEF and netlist that sign-off reads.
 define eco_summary
 	@for log in $(1); do grep -hE "^(ECO|  clk|  ring|  scan|  bounded|Setup|Hold)" $(FLOW_RESULTS)/logs/$$log.log; done
 endef
@@ -165,24 +165,24 @@ $(eval $(call eco_pass,eco_ss,eco_split,SS,FLOW_PASS=slow,extract_split_ss,eco_s
 $(eval $(call eco_pass,eco_ff,eco_ss,FF,FLOW_PASS=hold,extract_eco_ff,eco_ff,eco_route_ff))
 $(eval $(call eco_pass,eco_shift,eco_ff,FF,FLOW_PASS=hold FLOW_MODE=shift,extract_ff_ff,eco_ff_shift,eco_route_shift))
 $(eval $(call eco_pass,eco_trim,eco_shift,SS,FLOW_PASS=trim,extract_shift_ss,eco_trim,eco_route_trim))
-$(eval $(call eco_pass,eco_settle,eco_trim,FF,FLOW_PASS=settle,extract_trim_ff,eco_settle,eco_route_settle))
-$(eval $(call eco_pass,eco_electrical,eco_settle,SS,FLOW_PASS=electrical,extract_settle_ss,eco_electrical,eco_route_electrical))
-$(eval $(call eco_pass,eco_slew,eco_electrical,SS,FLOW_PASS=slew,extract_electrical_ss,eco_slew,eco_route_slew))
-$(FLOW_RESULTS)/eco_slew.odb: $(FLOW_STAMPS)/eco_slew.sha
 
-# The port pass, last: the late port registers are listed at SS on the
-# slew pass's extracted wires (eco_ports_list.tcl), then moved and hold
-# repaired at FF on the same wires extracted at FF (eco_ports.tcl, run
-# through eco.tcl as its slew pass), and only the changed cells' nets
-# are routed.
-$(FLOW_RESULTS)/final.odb: $(FLOW_RESULTS)/eco_slew.odb $(FLOW_STAMPS)/eco.sha $(FLOW_STAMPS)/eco_slew.sha $(FLOW_STAMPS)/eco_ports.sha
-	$(call flow_run,env FLOW_CORNER=SS FLOW_FROM=eco_slew $(FLOW_OPENROAD) flow/extract.tcl,extract_slew_ss)
-	$(call flow_run,env FLOW_CORNER=SS FLOW_FROM=eco_slew $(FLOW_OPENROAD) flow/eco_ports_list.tcl,eco_ports_list)
+# The port pass: the late port registers are listed at SS on the trim
+# pass's extracted wires (eco_ports_list.tcl), then moved and hold
+# repaired at FF on the same wires extracted at FF (eco_ports.tcl), and
+# only the changed cells' nets are routed.
+$(FLOW_RESULTS)/eco_ports.odb: $(FLOW_RESULTS)/eco_trim.odb $(FLOW_STAMPS)/eco.sha $(FLOW_STAMPS)/eco_ports.sha
+	$(call flow_run,env FLOW_CORNER=SS FLOW_FROM=eco_trim $(FLOW_OPENROAD) flow/extract.tcl,extract_trim_ss)
+	$(call flow_run,env FLOW_CORNER=SS FLOW_FROM=eco_trim $(FLOW_OPENROAD) flow/eco_ports_list.tcl,eco_ports_list)
 	@grep -h "^Port list" $(FLOW_RESULTS)/logs/eco_ports_list.log
-	$(call flow_run,env FLOW_CORNER=FF FLOW_FROM=eco_slew $(FLOW_OPENROAD) flow/extract.tcl,extract_slew_ff)
-	$(call flow_run,env FLOW_CORNER=FF FLOW_PASS=slew FLOW_LAST=ports FLOW_FROM=eco_slew FLOW_TO=final $(FLOW_OPENROAD) flow/eco.tcl,eco_ports)
-	$(call flow_run,env FLOW_CORNER=FF FLOW_TO=final flow/eco_route.sh $(FLOW_OPENROAD),eco_route_final)
-	$(call eco_summary,eco_ports eco_route_final)
+	$(call flow_run,env FLOW_CORNER=FF FLOW_FROM=eco_trim $(FLOW_OPENROAD) flow/extract.tcl,extract_trim_ff)
+	$(call flow_run,env FLOW_CORNER=FF FLOW_PASS=ports FLOW_FROM=eco_trim FLOW_TO=eco_ports $(FLOW_OPENROAD) flow/eco.tcl,eco_ports)
+	$(call flow_run,env FLOW_CORNER=FF FLOW_TO=eco_ports flow/eco_route.sh $(FLOW_OPENROAD),eco_route_ports)
+	$(call eco_summary,eco_ports eco_route_ports)
+
+$(eval $(call eco_pass,eco_settle,eco_ports,FF,FLOW_PASS=settle,extract_ports_ff,eco_settle,eco_route_settle))
+$(eval $(call eco_pass,eco_electrical,eco_settle,SS,FLOW_PASS=electrical,extract_settle_ss,eco_electrical,eco_route_electrical))
+$(eval $(call eco_pass,final,eco_electrical,SS,FLOW_PASS=slew,extract_electrical_ss,eco_slew,eco_route_slew))
+$(FLOW_RESULTS)/final.odb: $(FLOW_STAMPS)/eco_slew.sha
 
 $(FLOW_RESULTS)/final.gds: $(FLOW_RESULTS)/final.odb $(FLOW_STAMPS)/gds.sha
 	$(call flow_run,klayout -zz -r flow/gds.py -rd results=$(FLOW_RESULTS) -rd platform=$(FLOW_HOME)/platforms/asap7,gds)

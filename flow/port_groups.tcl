@@ -1,8 +1,8 @@
 # ----------------------------------------------------------------------
 # port_groups.tcl : the registers that launch to or capture from a port,
 # by clock, side and ports, and their limit against the clock's mean
-# arrival (plan, section 5.4); read by the clock report and the ECO's
-# port list
+# arrival (plan, section 5.4); read by the clock report, the ECO's
+# port list and the views
 # ----------------------------------------------------------------------
 
 set port_limit_ps 25

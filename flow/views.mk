@@ -9,7 +9,7 @@ VIEWS_PARASITICS ?= spef
 VIEWS_DIR        := $(FLOW_RESULTS)/views
 VIEWS_WORK       := $(FLOW_RESULTS)/views_work
 VIEWS_CORNERS    := SS TT FF
-VIEWS_SOURCES    := flow/views.tcl flow/clocks.tcl $(FLOW_COMMON)
+VIEWS_SOURCES    := flow/views.tcl flow/clocks.tcl flow/port_groups.tcl $(FLOW_COMMON)
 VIEWS_ENV        := VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) VIEWS_PARASITICS=$(VIEWS_PARASITICS)
 VIEWS_OPENROAD   := $(VIEWS_ENV) VIEWS_ODB=$(VIEWS_ODB) $(FLOW_OPENROAD) flow/views.tcl
 

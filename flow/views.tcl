@@ -238,15 +238,9 @@ proc read_corner_spef {} {
     puts "parasitics: $spef"
 }
 
-# Ports of each clock in the flat block. In the models the mac_ slots
-# are timed from the clk_core pin.
-set port_clocks {
-    clk_core in  {pma_data[*] pma_valid[*]}
-    clk_core out {mac_strobe}
-    clk_div4 out {mac_data[*] mac_control[*] mac_valid[*]}
-    ring_clk in  {ring_in_data[*] ring_in_frame}
-    ring_clk out {ring_out_data[*] ring_out_frame}
-}
+# Ports of each clock in the flat block, from the table of port
+# groups. In the models the mac_ slots are timed from the clk_core pin.
+source [file join [file dirname [info script]] port_groups.tcl]
 
 # Worst arcs of every port against its clock from zero port delays,
 # in ps: setup and hold of inputs as a model gives them, and clock to
@@ -261,7 +255,7 @@ proc port_arcs {groups {scene ""}} {
     foreach {clock direction patterns} $groups {
         set ports [get_ports $patterns]
         set period [get_property [get_clocks $clock] period]
-        if {$direction eq "out"} {
+        if {$direction eq "output"} {
             set_output_delay 0 -clock $clock $ports
             set found {}
             foreach path [find_timing_paths -to $ports -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 1e9 {*}$scenes] {
@@ -358,7 +352,7 @@ if {$step eq "flat"} {
         set_wire_rc -clock -layer $clock_rc_layer
         estimate_parasitics -placement
     }
-    lassign [port_arcs $port_clocks] arcs problems
+    lassign [port_arcs $port_groups] arcs problems
     if {[llength $problems]} {
         puts [join [lrange $problems 0 49] \n]
         utl::error FLW 81 "[llength $problems] ports without their arcs in the flat block"
@@ -715,7 +709,7 @@ if {$step eq "check_liberty"} {
     create_clock -name ring_clk -period 5000 [get_ports ring_clk]
     set_propagated_clock [all_clocks]
     set_load 5 [all_outputs]
-    set model_clocks [string map {clk_div4 clk_core} $port_clocks]
+    set model_clocks [string map {clk_div4 clk_core} $port_groups]
 
     # Worst difference of each group of arcs, model less flat
     set groups {
