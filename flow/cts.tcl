@@ -115,6 +115,26 @@ foreach name $root_gates {
     $iterm connect $core_root
 }
 
+# The tree builder moves every clock gate to the centre of the net that
+# it drives, and the multiplexer with them, which left the root gates 16
+# and 38 um from the multiplexer at the end of its long net (108 ps of
+# clock slew at their clock pins in clean-1). They go back beside the
+# multiplexer and are fixed there with it, so that no later legalizer
+# moves them.
+set core_mux [$block findInst [dict get $clock_roots clk_core]]
+lassign [$core_mux getLocation] root_x root_y
+set offset 2160
+foreach name $root_gates {
+    set gate [$block findInst $name]
+    $gate setOrient [$core_mux getOrient]
+    $gate setLocation [expr {$root_x + $offset}] $root_y
+    incr offset 2160
+}
+detailed_placement
+foreach name [concat [dict get $clock_roots clk_core] $root_gates] {
+    [$block findInst $name] setPlacementStatus FIRM
+}
+
 # ======================================================================
 # Registers on branch nets
 # ======================================================================
@@ -230,6 +250,167 @@ set ::clock_tree_built 1
 read_constraints $func_sdc
 estimate_parasitics -placement
 report_clock_means "Clock arrival at SS after the tree"
+
+# ======================================================================
+# Port registers
+# ======================================================================
+
+# The registers on port paths of clk_core and clk_div4 get leaves of
+# their own below the gate or root gate that clocks them, each at most
+# one cluster within 20 um of half perimeter, so that the slew check
+# below leaves them whole. Each leaf is tried on the branch net above the
+# registers' old leaf and on the old leaf itself, and keeps the feed that
+# puts its registers nearest their clock's mean. A feed two levels up
+# was tried too: it took 13 of the MAC output leaves along the north
+# edge onto one branch net of clk_div4 and made that net's other leaves
+# 50 ps late. ring_clk is one short tree whose port registers lie within
+# a few ps of its mean.
+set port_leaf_span_um 20
+# Pins halved along the longer side of their box until each part holds
+# at most size pins within a half perimeter of span
+proc bisect_pins {iterms size span} {
+    set points [lmap iterm $iterms {
+        set box [$iterm getBBox]
+        list $iterm [$box xMin] [$box yMin]
+    }]
+    lassign [sinks_box $points] width height
+    if {[llength $iterms] < 2 || ([llength $iterms] <= $size && $width + $height <= $span)} { return [list $iterms] }
+    set points [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
+    set half [expr {[llength $points] / 2}]
+    concat [bisect_pins [lmap point [lrange $points 0 [expr {$half - 1}]] { lindex $point 0 }] $size $span]         [bisect_pins [lmap point [lrange $points $half end] { lindex $point 0 }] $size $span]
+}
+
+source $flow_dir/port_groups.tcl
+lassign [pin_arrivals] arrival means
+set port_leaves {}
+foreach {clock side ports} $port_groups {
+    if {$clock eq "ring_clk"} continue
+    set by_gate {}
+    foreach pin [port_register_pins $side $ports $arrival] {
+        set iterm [pin_iterm $pin]
+        if {[[$iterm getMTerm] getName] ne "CLK"} continue
+        set net [$iterm getNet]
+        set driver [net_driver $net]
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+        while {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+            set net [[$driver findITerm A] getNet]
+            set driver [net_driver $net]
+        }
+        dict lappend by_gate [$net getName] $iterm
+    }
+    dict for {gate_net iterms} $by_gate {
+        foreach members [bisect_pins $iterms $clock_cluster_size [expr {$port_leaf_span_um * [$block getDbUnitsPerMicron]}]] {
+            set leaf_count {}
+            foreach iterm $members { dict incr leaf_count [[$iterm getNet] getName] }
+            set old_leaf [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaf_count] 0]]
+            set branch [[[net_driver $old_leaf] findITerm A] getNet]
+            lappend port_leaves [dict create clock $clock gate $gate_net members $members \
+                feeds [dict create branch [$branch getName] leaf [$old_leaf getName]]]
+        }
+    }
+}
+
+# A buffer at each group's centre, first on the branch net
+set master [[ord::get_db] findMaster $clock_root_buffer]
+set emptied {}
+for {set index 0} {$index < [llength $port_leaves]} {incr index} {
+    set group [lindex $port_leaves $index]
+    set x 0
+    set y 0
+    foreach iterm [dict get $group members] {
+        set box [$iterm getBBox]
+        incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set count [llength [dict get $group members]]
+    set buffer [odb::dbInst_create $block $master clkbuf_port_$index]
+    set leaf [odb::dbNet_create $block clknet_port_$index]
+    $leaf setSigType CLOCK
+    $buffer setLocation [expr {$x / $count - [$master getWidth] / 2}] [expr {$y / $count}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [$block findNet [dict get $group feeds branch]]
+    [$buffer findITerm Y] connect $leaf
+    foreach iterm [dict get $group members] {
+        dict set emptied [[$iterm getNet] getName] 1
+        $iterm disconnect
+        $iterm connect $leaf
+    }
+    dict set group buffer $buffer
+    lset port_leaves $index $group
+}
+
+# Old leaves left without loads go, with their drivers
+set removed 0
+foreach name [dict keys $emptied] {
+    set net [$block findNet $name]
+    if {[llength [$net getITerms]] > 1} continue
+    set driver [net_driver $net]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+}
+
+proc port_leaf_offsets {port_leaves} {
+    lassign [pin_arrivals] arrival means
+    lmap group $port_leaves {
+        set values [lmap iterm [dict get $group members] {
+            dict get $arrival [get_full_name [get_cells [[$iterm getInst] getName]]]/CLK
+        }]
+        expr {[tcl::mathop::+ {*}$values] / [llength $values] - [dict get $means [dict get $group clock]]}
+    }
+}
+
+# A feed's net, or "" when it has none or lost it
+proc feed_net {group feed} {
+    set name [dict get $group feeds $feed]
+    if {$name eq ""} { return "" }
+    set net [[ord::get_db_block] findNet $name]
+    expr {$net eq "NULL" ? "" : $net}
+}
+
+# Each feed in turn, then the best
+set tried {}
+foreach feed {branch leaf} {
+    foreach group $port_leaves {
+        set net [feed_net $group $feed]
+        if {$net eq ""} continue
+        set input [[dict get $group buffer] findITerm A]
+        $input disconnect
+        $input connect $net
+    }
+    estimate_parasitics -placement
+    dict set tried $feed [port_leaf_offsets $port_leaves]
+}
+for {set index 0} {$index < [llength $port_leaves]} {incr index} {
+    set group [lindex $port_leaves $index]
+    set best ""
+    foreach feed {branch leaf} {
+        if {[feed_net $group $feed] eq ""} continue
+        set offset [lindex [dict get $tried $feed] $index]
+        if {$best eq "" || abs($offset) < abs($best_offset)} {
+            set best $feed
+            set best_offset $offset
+        }
+    }
+    set input [[dict get $group buffer] findITerm A]
+    $input disconnect
+    $input connect [feed_net $group $best]
+    puts [format "port leaf %d: %s, %d registers below %s, fed from the %s net, %s ps from the mean" \
+        $index [dict get $group clock] [llength [dict get $group members]] [dict get $group gate] $best \
+        [join [lmap feed {branch leaf} { expr {[feed_net $group $feed] eq "" ? "-" : [format %.1f [lindex [dict get $tried $feed] $index]]} }] " / "]]
+}
+puts "Port leaves: [llength $port_leaves], old leaves removed: $removed"
+
+# ======================================================================
+# Leaf slew
+# ======================================================================
+
+estimate_parasitics -placement
+split_slow_leaves $clock_leaf_slew_ps $clock_leaf_slew_error_ps
+detailed_placement
+global_connect
+estimate_parasitics -placement
+report_clock_means "Clock arrival at SS after the port leaves and slew split"
 
 # Each root is lengthened by buffers until the mean arrival of its
 # registers reaches the target, so that the ports meet the wrappers and
