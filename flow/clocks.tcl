@@ -22,13 +22,6 @@ set clock_leaf_limit_um     50
 # Widest leaf, half perimeter in um, that keeps 50 ps of clock slew at TT
 # on route-4's extracted wires for 40 registers on each driver
 set clock_leaf_span_um     [dict create BUFx8 20 BUFx12 30 BUFx16f 50]
-# The ECO splits leaves whose register clock pins are over 55 ps at SS
-# on extracted wires. On clean-1's routed database the estimate read the
-# worst pin of each of its 471 leaves 3.7 ps low on average, 21.8 ps at
-# the 99th percentile and 29.3 ps at most, so a leaf is split here once
-# its estimate comes within 20 ps of that target.
-set clock_leaf_slew_ps       55
-set clock_leaf_slew_error_ps 20
 set clock_root_gate_size   ICGx5
 set clock_gate_size        ICGx3
 set hold_margin_ps         5
@@ -211,9 +204,23 @@ proc split_wide_leaves {limit_um} {
         if {[$net getSigType] ne "CLOCK"} continue
         set driver [net_driver $net]
         if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
-        set sinks [leaf_sinks $net]
-        if {![llength $sinks] || [llength $sinks] != [llength [$net getITerms]] - 1} continue
-        lassign [sinks_box $sinks] width height
+        set sinks {}
+        set xs {}
+        set ys {}
+        set registers 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            if {[is_register [$iterm getInst]]} { incr registers }
+            set box [$iterm getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            lappend sinks [list $iterm $x $y]
+            lappend xs $x
+            lappend ys $y
+        }
+        if {$registers == 0 || $registers != [llength $sinks]} continue
+        set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
         set drive [lindex [split [[$driver getMaster] getName] _] 0]
         if {[dict exists $::clock_leaf_span_um $drive] && $width + $height > [dict get $::clock_leaf_span_um $drive] * $micron} {
             swap_size $driver BUFx16f
@@ -225,147 +232,62 @@ proc split_wide_leaves {limit_um} {
         set length [expr {max($limit - $shorter, $limit / 2)}]
         set groups [expr {min([llength $sinks], int(ceil(double($longer) / $length)))}]
         if {$groups < 2} continue
-        incr added [split_leaf $net $sinks $groups]
+
+        # Groups of equal count along the longer side
+        set axis [expr {$width >= $height ? 1 : 2}]
+        set sinks [lsort -integer -index $axis $sinks]
+        set size [expr {int(ceil(double([llength $sinks]) / $groups))}]
+        set parts {}
+        for {set i 0} {$i < [llength $sinks]} {incr i $size} {
+            lappend parts [lrange $sinks $i [expr {$i + $size - 1}]]
+        }
+        lassign [$driver getLocation] dx dy
+        set centres {}
+        set keep 0
+        set best 1e18
+        foreach part $parts {
+            set cx 0
+            set cy 0
+            foreach sink $part {
+                incr cx [lindex $sink 1]
+                incr cy [lindex $sink 2]
+            }
+            set cx [expr {$cx / [llength $part]}]
+            set cy [expr {$cy / [llength $part]}]
+            set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
+            if {$distance < $best} {
+                set best $distance
+                set keep [llength $centres]
+            }
+            lappend centres [list $cx $cy]
+        }
+
+        # A buffer for every group but the driver's
+        set input [[$driver findITerm A] getNet]
+        set master [$driver getMaster]
+        for {set index 0} {$index < [llength $parts]} {incr index} {
+            if {$index == $keep} continue
+            set inst [odb::dbInst_create $block $master "[$driver getName]_split$index"]
+            set group_net [odb::dbNet_create $block "[$net getName]_split$index"]
+            $group_net setSigType CLOCK
+            lassign [lindex $centres $index] cx cy
+            $inst setLocation [expr {$cx - [$master getWidth] / 2}] $cy
+            $inst setPlacementStatus PLACED
+            [$inst findITerm A] connect $input
+            [$inst findITerm Y] connect $group_net
+            foreach sink [lindex $parts $index] {
+                set iterm [lindex $sink 0]
+                $iterm disconnect
+                $iterm connect $group_net
+            }
+            incr added
+        }
         incr split
         puts [format "leaf split: %s, %d registers over %.1f x %.1f um, %d groups" \
-            [$net getName] [llength $sinks] [expr {$width / 1000.0}] [expr {$height / 1000.0}] $groups]
+            [$net getName] [llength $sinks] [expr {$width / 1000.0}] [expr {$height / 1000.0}] [llength $parts]]
     }
     puts "Leaf drivers sized up for their span: $upsized"
     puts "Leaves split: $split, buffers added: $added"
-}
-
-# Register clock pins of a net, each as {iterm x y} at its pin centre
-proc leaf_sinks {net} {
-    set sinks {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] || ![is_register [$iterm getInst]]} continue
-        set box [$iterm getBBox]
-        lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    }
-    return $sinks
-}
-
-proc sinks_box {sinks} {
-    set xs [lmap sink $sinks { lindex $sink 1 }]
-    set ys [lmap sink $sinks { lindex $sink 2 }]
-    list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
-        [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-}
-
-# Splits the registers of a leaf along the longer side of their box into
-# groups of equal count. The driver keeps the group nearest to it, and
-# every other group gets a buffer of the driver's cell at its centre,
-# fed from the driver's input. Other loads stay on the driver. Returns
-# the number of buffers added.
-proc split_leaf {net sinks groups} {
-    set block [ord::get_db_block]
-    set driver [net_driver $net]
-    lassign [sinks_box $sinks] width height
-    set axis [expr {$width >= $height ? 1 : 2}]
-    set sinks [lsort -integer -index $axis $sinks]
-    set size [expr {int(ceil(double([llength $sinks]) / $groups))}]
-    set parts {}
-    for {set i 0} {$i < [llength $sinks]} {incr i $size} {
-        lappend parts [lrange $sinks $i [expr {$i + $size - 1}]]
-    }
-    lassign [$driver getLocation] dx dy
-    set centres {}
-    set keep 0
-    set best 1e18
-    foreach part $parts {
-        set cx 0
-        set cy 0
-        foreach sink $part {
-            incr cx [lindex $sink 1]
-            incr cy [lindex $sink 2]
-        }
-        set cx [expr {$cx / [llength $part]}]
-        set cy [expr {$cy / [llength $part]}]
-        set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
-        if {$distance < $best} {
-            set best $distance
-            set keep [llength $centres]
-        }
-        lappend centres [list $cx $cy]
-    }
-
-    set input [[$driver findITerm A] getNet]
-    set master [$driver getMaster]
-    set added 0
-    for {set index 0} {$index < [llength $parts]} {incr index} {
-        if {$index == $keep} continue
-        set name [$driver getName]_split$index
-        while {[$block findInst $name] ne "NULL"} { append name _1 }
-        set inst [odb::dbInst_create $block $master $name]
-        set group_net [odb::dbNet_create $block "[$net getName][string range $name [string length [$driver getName]] end]"]
-        $group_net setSigType CLOCK
-        lassign [lindex $centres $index] cx cy
-        $inst setLocation [expr {$cx - [$master getWidth] / 2}] $cy
-        $inst setPlacementStatus PLACED
-        [$inst findITerm A] connect $input
-        [$inst findITerm Y] connect $group_net
-        foreach sink [lindex $parts $index] {
-            set iterm [lindex $sink 0]
-            $iterm disconnect
-            $iterm connect $group_net
-        }
-        incr added
-    }
-    return $added
-}
-
-# Worst clock slew in ps at a clock pin, rise or fall, on the timer
-proc clock_pin_slew_ps {iterm} {
-    set pin [get_pins [get_full_name [get_cells [[$iterm getInst] getName]]]/[[$iterm getMTerm] getName]]
-    expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}
-}
-
-# Leaves whose register clock pins, on the estimate, lie within
-# error_ps of limit_ps get a BUFx16f driver, and those still over after
-# it are split into one part for every 40 ps of their expected slew, at
-# least two, as the ECO's split pass splits them on extracted wires.
-proc split_slow_leaves {limit_ps error_ps} {
-    set block [ord::get_db_block]
-    set slow {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK"} continue
-        set driver [net_driver $net]
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
-        set worst 0
-        foreach sink [leaf_sinks $net] {
-            set worst [expr {max($worst, [clock_pin_slew_ps [lindex $sink 0]])}]
-        }
-        if {$worst + $error_ps > $limit_ps} { lappend slow $net }
-    }
-    set upsized 0
-    foreach net $slow {
-        set driver [net_driver $net]
-        if {![string match BUFx16f* [[$driver getMaster] getName]]} {
-            swap_size $driver BUFx16f
-            incr upsized
-        }
-    }
-    estimate_parasitics -placement
-
-    set split 0
-    set added 0
-    foreach net $slow {
-        set sinks [leaf_sinks $net]
-        set worst 0
-        foreach sink $sinks {
-            set worst [expr {max($worst, [clock_pin_slew_ps [lindex $sink 0]])}]
-        }
-        set expected [expr {$worst + $error_ps}]
-        if {$expected <= $limit_ps} continue
-        set groups [expr {min([llength $sinks], max(2, int(ceil($expected / 40.0))))}]
-        if {$groups < 2} continue
-        lassign [sinks_box $sinks] width height
-        incr added [split_leaf $net $sinks $groups]
-        incr split
-        puts [format "slow leaf split: %s, %d registers over %.1f x %.1f um, %.1f ps estimated, %d groups" \
-            [$net getName] [llength $sinks] [expr {$width / 1000.0}] [expr {$height / 1000.0}] $worst $groups]
-    }
-    puts "Slow leaves: [llength $slow], drivers sized up: $upsized, split: $split, buffers added: $added"
 }
 
 # ======================================================================
@@ -388,38 +310,6 @@ proc clock_arrivals {} {
         }
     }
     return $found
-}
-
-# Arrival in ps at every register clock pin by its timer name, with its
-# clock, and each clock's mean over its registers, macros left out
-proc pin_arrivals {} {
-    set macros [::clock_arrival::macros]
-    set arrival {}
-    set sums {}
-    dict for {clock pins} [::clock_arrival::latencies] {
-        dict for {pin corners} $pins {
-            dict for {corner seconds} $corners {
-                set ps [expr {$seconds * 1e12}]
-                dict set arrival [sta::get_full_name $pin] $ps
-                if {[[[$pin instance] cell] name] ni $macros} { dict lappend sums $clock $ps }
-            }
-        }
-    }
-    set means {}
-    dict for {clock values} $sums {
-        dict set means $clock [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    }
-    list $arrival $means
-}
-
-# The iterm of a clock pin given by its timer name
-proc pin_iterm {pin_name} {
-    set block [ord::get_db_block]
-    regexp {^(.*)/([^/]+)$} [string map {\\ ""} $pin_name] -> inst_name term
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]] }
-    if {$inst eq "NULL"} { utl::error FLW 43 "no instance for clock pin $pin_name" }
-    return [$inst findITerm $term]
 }
 
 proc clock_mean_ps {clock} {
