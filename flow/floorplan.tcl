@@ -158,19 +158,7 @@ dict for {lane pair} $macros {
     }
 }
 
-# ======================================================================
-# Lane channels
-# ======================================================================
-
-# The macro pins take much of the M4 tracks in each channel, so the
-# channels are held to a lower cell density than the north band, and
-# lane logic that does not fit spills north of its macros.
 set macro_top [expr {$y}]
-for {set lane 0} {$lane < 8 && $channel_density < 1.0} {incr lane} {
-    set left [expr {$keepout_size + $lane * $column_pitch + [$macro_master getWidth] / 1e3 + $macro_halo_x}]
-    set right [expr {$lane < 7 ? $keepout_size + ($lane + 1) * $column_pitch - $macro_halo_x : $width}]
-    create_blockage -region [list $left 0 $right $macro_top] -max_density [expr {round($channel_density * 100)}]
-}
 
 # A tie cell for every load, placed beside it
 repair_tie_fanout -separation 1.0 $tie_high/H
@@ -250,6 +238,22 @@ foreach row [$block getRows] {
 
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
+
+# ======================================================================
+# Lane fences
+# ======================================================================
+
+# Without a region the placer pulled the lanes out of their columns (in
+# release 1.0 only 18 to 94% of a lane's flops lay in its own column).
+# Each lane is fenced in its column up to a height above the macros that
+# holds its grown area at the lane density, and keeps the crossbar out
+# of the channels. The type makes no difference to either placer here:
+# with INCLUSIVE and EXCLUSIVE fences alike, global placement filled the
+# fences with dummy cells for the rest of the design and left the same
+# 544 cells of no group inside them, most of them tie cells at the macro
+# pins, and the legalizer failed on the same 464 of them (DPL-0036).
+# The fences are EXCLUSIVE, which is how both placers treat them.
+create_lane_fences $block [assign_units $block] $column_pitch $macro_top
 
 # ======================================================================
 # Pins

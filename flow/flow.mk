@@ -14,7 +14,7 @@ FLOW_SOURCES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(o
 export FLOW_SOURCES
 
 FLOW_STAMPS   := $(FLOW_RESULTS)/stamps
-FLOW_COMMON   := flow/settings.tcl flow/common.tcl flow/gate_libs.py
+FLOW_COMMON   := flow/settings.tcl flow/common.tcl flow/units.tcl flow/gate_libs.py
 FLOW_OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 
 .PHONY: synth floorplan pdn place dplace repair scan cts hold grt drt eco gds check-floorplan

@@ -31,16 +31,15 @@ set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-$max_signal_layer 0.10
 global_placement -routability_driven -density $place_density
 
-# The channel blockages only cap the density that global placement gives
-# the channels. The legalizer would take them as hard, so they go now.
-foreach blockage [[ord::get_db_block] getBlockages] {
-    if {[$blockage getMaxDensity] == round($channel_density * 100)} {
-        odb::dbBlockage_destroy $blockage
-    }
-}
-
 # Global placement lets a few cells drift over the keep-out, which has no
 # rows. They are legalized here, so that the placed database is legal.
+# The lane fences steer global placement only. Kept for the legalizer,
+# they fail check_placement, which tests each cell one row above where
+# it lies (the bottom row of the core is removed): every cell that the
+# legalizer put in a fence's top row failed (DPL-0008), and with that row
+# blocked the legalizer still filled it. Without them the legalizer
+# moved no cell more than 17.8 um.
+remove_lane_fences [ord::get_db_block]
 detailed_placement
 check_placement -verbose
 

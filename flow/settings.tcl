@@ -93,9 +93,6 @@ set keepout_size     24.0
 set keepout_margin   0.54
 set column_width     8.4
 set macro_y_grid     0.048
-# Global placement sees the lane channels at 40% of their capacity, so
-# that the crossbar stays in the north band (run place-2)
-set channel_density  0.40
 
 # Rows stay this far from every macro, which leaves room for the
 # router to reach the macro pins on the east side.

@@ -325,6 +325,97 @@ foreach bterm [$block getBTerms] {
 item "pins on their edges in the order of [file tail $pin_order]" [expr {![llength $faults]}] [join [lrange $faults 0 5] "; "]
 
 # ======================================================================
+# Lanes
+# ======================================================================
+
+# A lane's own cells are its registers and the cells that the units vote
+# gives it. Only their x is judged, because the lane may spill north of
+# its macros.
+set units [assign_units $block]
+set lanes [lane_cells $block $units]
+set faults {}
+set shares {}
+foreach column [lane_columns $block $column_pitch] lane {0 1 2 3 4 5 6 7} {
+    lassign $column x0 x1
+    set cells [expr {[dict exists $lanes $lane] ? [dict get $lanes $lane] : {}}]
+    set inside 0
+    foreach inst $cells {
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        if {$x >= $x0 && $x < $x1} { incr inside }
+    }
+    set share [expr {[llength $cells] ? 100.0 * $inside / [llength $cells] : 0.0}]
+    lappend shares [format "%.1f" $share]
+    if {$share < 90.0} { lappend faults [format "lane %d %.1f%% of %d" $lane $share [llength $cells]] }
+}
+item "lane cells at least 90% in their own columns" [expr {![llength $faults]}] \
+    "[join $faults {; }][expr {[llength $faults] ? "; " : ""}]lanes 0 to 7: [join $shares {, }]%"
+
+# The PMA pins of a lane lie in its channel at the south edge, and its
+# front end sits beside the even macro. A register anywhere in that part
+# of the channel lies within the channel width plus the macro height of
+# every pin of its lane (Manhattan), so the limit is 22.66 + 28.0 um.
+set macro_master [[ord::get_db] findMaster $macro_name]
+set channel_width [expr {$column_pitch - [um [$macro_master getWidth]]}]
+set port_limit [expr {$channel_width + [um [$macro_master getHeight]]}]
+
+# Registers behind each PMA pin, through its input buffers and at most
+# two gates (pma_valid meets the lock enable in an AND before its
+# register)
+proc port_registers {bterm} {
+    set found {}
+    set queue [list [$bterm getNet] 0]
+    while {[llength $queue]} {
+        set queue [lassign $queue net gates]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isSequential]} {
+                if {[[$iterm getMTerm] getName] eq "D"} { lappend found $inst }
+                continue
+            }
+            set depth [expr {[regexp {^(BUF|HB)} [$master getName]] ? $gates : $gates + 1}]
+            if {[$master isBlock] || $depth > 2} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] $depth }
+            }
+        }
+    }
+    return [lsort -unique $found]
+}
+
+set faults {}
+set worst {}
+set port_count 0
+for {set lane 0} {$lane < 8} {incr lane} {
+    set names [list "pma_valid\[$lane\]"]
+    for {set bit [expr {32 * $lane}]} {$bit < 32 * ($lane + 1)} {incr bit} { lappend names "pma_data\[$bit\]" }
+    set far 0
+    set longest 0.0
+    foreach name $names {
+        set bterm [$block findBTerm $name]
+        set box [pin_box $name]
+        if {$bterm eq "NULL" || $box eq ""} { lappend faults "$name not placed"; continue }
+        set registers [port_registers $bterm]
+        if {![llength $registers]} { lappend faults "$name reaches no register"; continue }
+        set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        foreach inst $registers {
+            set cell [$inst getBBox]
+            set distance [um [expr {abs(([$cell xMin] + [$cell xMax]) / 2 - $pin_x) + abs(([$cell yMin] + [$cell yMax]) / 2 - $pin_y)}]]
+            incr port_count
+            set longest [expr {max($longest, $distance)}]
+            if {$distance > $port_limit} { incr far }
+        }
+    }
+    lappend worst [format "%.1f" $longest]
+    if {$far} { lappend faults [format "lane %d %d registers over, up to %.1f um" $lane $far $longest] }
+}
+item [format "PMA input registers within %.2f um of their pins" $port_limit] [expr {![llength $faults] && $port_count > 0}] \
+    "[join [lrange $faults 0 7] {; }][expr {[llength $faults] ? "; " : ""}]$port_count registers, farthest per lane [join $worst {, }] um"
+
+# ======================================================================
 # Layers
 # ======================================================================
 

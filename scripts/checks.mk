@@ -2,7 +2,7 @@
 # checks.mk : own checks beside sign-off
 # ----------------------------------------------------------------------
 
-.PHONY: check-fourstate check-slvt check-floorplan-routed
+.PHONY: check-fourstate check-slvt check-floorplan-routed check-floorplan-bad
 
 # ======================================================================
 # Four-state simulation
@@ -37,3 +37,24 @@ FLOW_ROUTED_ODB ?= $(FLOW_RESULTS)/final.odb
 check-floorplan-routed: $(FLOW_ROUTED_ODB)
 	$(call flow_run,env FLOW_ODB=$(FLOW_ROUTED_ODB) FLOW_ROUTED=1 $(FLOW_OPENROAD) scripts/check_floorplan.tcl,check_floorplan_routed)
 	@sed -n '/^Floorplan check/,$$p' $(FLOW_RESULTS)/logs/check_floorplan_routed.log
+
+# ======================================================================
+# Floorplan check on a bad database
+# ======================================================================
+
+# The placed database with lane 1 moved into lane 4's column must fail
+# the lane column and PMA register items, and no other
+FLOW_BAD_ODB := $(FLOW_RESULTS)/place_lane_moved.odb
+
+check-floorplan-bad: $(FLOW_PLACED_ODB)
+	$(call flow_run,env FLOW_ODB=$(FLOW_PLACED_ODB) FLOW_BAD_ODB=$(FLOW_BAD_ODB) $(FLOW_OPENROAD) scripts/check_floorplan_bad.tcl,check_floorplan_move)
+	@log=$(FLOW_RESULTS)/logs/check_floorplan_bad.log; \
+	if env FLOW_ODB=$(FLOW_BAD_ODB) $(FLOW_OPENROAD) scripts/check_floorplan.tcl > $$log 2>&1; then \
+	    echo "floorplan check passed the moved lane, see $$log"; exit 1; \
+	fi; \
+	sed -n '/^Floorplan check/,$$p' $$log; \
+	failed=$$(awk '$$1 == "FAIL" { print $$2, $$3, $$4, $$5 }' $$log | LC_ALL=C sort | tr '\n' '|'); \
+	expected='PMA input registers within|lane cells at least|'; \
+	if [ "$$failed" != "$$expected" ]; then echo "expected to fail: $$expected"; echo "failed: $$failed"; exit 1; fi; \
+	if grep -E '^  FAIL' $$log | grep -qE 'lane [02-7] '; then echo "a lane other than lane 1 failed"; exit 1; fi; \
+	echo "floorplan check failed the moved lane on exactly its two items"
