@@ -214,49 +214,78 @@ foreach net [$block getNets] {
         dict set touched $name $net
     }
 }
-# A neighbour's pin can lose the access point that its wire ends on
-# when a new or moved cell abuts it: route-4's SS pass stopped with
-# DRT-1231 on g_slot[10].descrambled_payload[5]/SE, an untouched pin.
-# The signal nets of cells that abut a changed cell in its row are
-# therefore routed again too. Clock nets are left alone, since their
-# wires set the tree's delays; a stop on one of them is handled by the
-# retry of the route step.
-set rows {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isFiller]} continue
-    set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
-# The clock inputs' wires are left alone too: route-9's SS pass routed
+# The route holds every net that keeps its wires as fixed shapes
+# (eco_route.tcl), so a kept M2 wire or M1 to M2 via over a new or
+# moved cell would block its pins for good: a trial of the FF pass on
+# clean-1's placed database stopped at 104 violations, 93 of them M2
+# shorts at new hold buffers. The nets with such shapes over a changed
+# cell, or within a track of it, are routed again with the cell's own.
+# The clock inputs' wires are left alone: route-9's SS pass routed
 # clk_core's again beside a new neighbour of its multiplexer, and the
 # clock arrived 4.9 ps later at the multiplexer (20.4 to 25.3 ps), which
 # moved every clock alike.
 set clock_inputs {clk_core ring_clk scan_clk}
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set neighbours 0
+set margin [[[[ord::get_db] getTech] findLayer M2] getPitch]
+set bucket 5000
+set changed_boxes {}
 foreach inst [$block getInsts] {
-    if {$pass in {electrical slew ports}} break
+    if {[[$inst getMaster] isFiller]} continue
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
     if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
     set box [$inst getBBox]
-    if {![dict exists $rows [$box yMin]]} continue
-    foreach entry [dict get $rows [$box yMin]] {
-        lassign $entry x0 x1 other
-        if {$other eq $inst} continue
-        if {$x1 < [$box xMin] - $site_width || $x0 > [$box xMax] + $site_width} continue
-        foreach iterm [$other getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-            if {[lsearch -exact $clock_inputs [$net getName]] >= 0} continue
-            if {![dict exists $touched [$net getName]]} {
-                dict set touched [$net getName] $net
-                incr neighbours
-            }
+    set area [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    for {set bx [expr {[lindex $area 0] / $bucket}]} {$bx <= [lindex $area 2] / $bucket} {incr bx} {
+        for {set by [expr {[lindex $area 1] / $bucket}]} {$by <= [lindex $area 3] / $bucket} {incr by} {
+            dict lappend changed_boxes $bx,$by $area
         }
     }
 }
-puts "ECO touched [dict size $touched] nets, $neighbours of them on abutting cells"
+set low_layers {M1 M2}
+set over_cells 0
+set path_iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+    if {![dict size $changed_boxes]} break
+    if {[$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]]} continue
+    if {[lsearch -exact $clock_inputs [$net getName]] >= 0} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set hit 0
+    $path_iterator begin $wire
+    while {!$hit && [$path_iterator getNextPath $path]} {
+        while {[$path_iterator getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} { set via [$shape getVia] }
+                if {[[$via getBottomLayer] getName] ni $low_layers} continue
+            } elseif {[[$shape getTechLayer] getName] ni $low_layers} {
+                continue
+            }
+            set x0 [$shape xMin]
+            set y0 [$shape yMin]
+            set x1 [$shape xMax]
+            set y1 [$shape yMax]
+            for {set bx [expr {$x0 / $bucket}]} {!$hit && $bx <= $x1 / $bucket} {incr bx} {
+                for {set by [expr {$y0 / $bucket}]} {!$hit && $by <= $y1 / $bucket} {incr by} {
+                    if {![dict exists $changed_boxes $bx,$by]} continue
+                    foreach area [dict get $changed_boxes $bx,$by] {
+                        lassign $area ax0 ay0 ax1 ay1
+                        if {$x0 < $ax1 && $x1 > $ax0 && $y0 < $ay1 && $y1 > $ay0} { set hit 1; break }
+                    }
+                }
+            }
+            if {$hit} break
+        }
+    }
+    if {$hit} {
+        dict set touched [$net getName] $net
+        incr over_cells
+    }
+}
+puts "ECO touched [dict size $touched] nets, $over_cells of them with M1 or M2 shapes over changed cells"
 # A pass that changed nothing saves its database as it was, fillers
 # back in, and leaves a mark that tells eco_route.sh to skip the route
 if {![dict size $touched]} {

@@ -17,7 +17,7 @@ for attempt in 1 2 3 4 5; do
     status=$?
     if [ $status -eq 0 ]; then exit 0; fi
     if [ $status -ne 3 ]; then exit $status; fi
-    echo "eco_route.sh: try $attempt stopped on a pin without access point, trying again"
+    echo "eco_route.sh: try $attempt stopped on a pin without access point, which counts as a failure of the route; trying again"
 done
 echo "eco_route.sh: five tries stopped on pins without access point" >&2
 exit 1
