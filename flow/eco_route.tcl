@@ -61,129 +61,140 @@ puts "ECO route: $unrouted nets to route"
 # Access points
 # ======================================================================
 
-# The route reuses the access points that the last route stored in the
-# database, those that the kept wires end on, and skips pin access,
-# which took 8 of the 22 minutes of clean-1's port route. A new or
-# resized cell has none, so it takes the pin access class and the
-# preferred access points of a placed twin: the same master, orientation
-# and non-default rule, at the same offset to the M1 to M3 tracks, which
-# is how the router groups cells for pin access.
-set needy {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isCore]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        if {![llength [$iterm getPrefAccessPoints]]} {
-            lappend needy $inst
-            break
-        }
-    }
-}
-set x_step 1
-set y_step 1
-foreach grid [$block getTrackGrids] {
-    if {[[$grid getTechLayer] getRoutingLevel] > 3} continue
-    for {set i 0} {$i < [$grid getNumGridPatternsX]} {incr i} {
-        set step [lindex [$grid getGridPatternX $i] 2]
-        set x_step [expr {$x_step * $step / [gcd $x_step $step]}]
-    }
-    for {set i 0} {$i < [$grid getNumGridPatternsY]} {incr i} {
-        set step [lindex [$grid getGridPatternY $i] 2]
-        set y_step [expr {$y_step * $step / [gcd $y_step $step]}]
-    }
-}
-set wanted {}
-foreach inst $needy {
-    dict set wanted [access_class $inst $x_step $y_step] {}
-}
-set twins {}
-foreach inst [$block getInsts] {
-    if {![dict size $wanted]} break
-    if {[$inst getPinAccessIdx] < 0 || ![[$inst getMaster] isCore]} continue
-    set key [access_class $inst $x_step $y_step]
-    if {![dict exists $wanted $key]} continue
-    set complete 1
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        if {![llength [$iterm getPrefAccessPoints]]} { set complete 0 }
-    }
-    if {!$complete} continue
-    dict set twins $key $inst
-    dict unset wanted $key
-}
-foreach inst $needy {
-    set key [access_class $inst $x_step $y_step]
-    if {![dict exists $twins $key]} {
-        utl::error FLW 35 "no placed twin of [$inst getName] ([[$inst getMaster] getName]) gives it access points"
-    }
-    set twin [dict get $twins $key]
-    $inst setPinAccessIdx [$twin getPinAccessIdx]
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        $iterm clearPrefAccessPoints
-        foreach ap [[$twin findITerm [[$iterm getMTerm] getName]] getPrefAccessPoints] {
-            $iterm setAccessPoint [$ap getMPin] $ap
-        }
-    }
-}
-puts "ECO route: [llength $needy] cells take the access points of a placed twin"
-
-# ======================================================================
-# Held nets
-# ======================================================================
-
-# Every net that keeps its wires is held for the route as a special net,
-# its wires copied into special wire shapes, so that the router takes
-# them as fixed shapes and has work only in regions with a net to route.
-# The router reads no regular wire of a special net, and a route of the
-# whole database swept every region of the die twice (13 of the 22
-# minutes of clean-1's port route). The router also rewrites the wires
-# of every signal net when it ends, so the held nets' own wires and
-# guides are kept apart and put back afterwards.
-set tech [[ord::get_db] getTech]
+# A pass that changes many nets spread over the die gains nothing from
+# holding the others: in a trial on clean-1's FF pass (9,079 nets), each
+# held iteration took 11 minutes at 6 threads against 7 for the whole
+# database at 10, and the route stalled at 104 violations. Such a pass,
+# and a held route that ends with violations, is routed as a whole.
+set held_route_limit 2000
+set full_route [expr {[info exists ::env(FLOW_ROUTE_FULL)] || $unrouted > $held_route_limit}]
 set held {}
 set held_wires {}
 set held_guides {}
-proc hold_net {name shapes} {
-    global block tech held held_wires held_guides
-    set net [$block findNet $name]
-    if {$net eq "NULL"} { utl::error FLW 36 "held net $name is not in the database" }
-    set copy [odb::dbWire_create $block]
-    $copy append [$net getWire]
-    set guides {}
-    foreach guide [$net getGuides] {
-        set box [$guide getBox]
-        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
-    }
-    $net clearGuides
-    $net setSpecial
-    set swire [odb::dbSWire_create $net ROUTED]
-    set i 0
-    while {$i < [llength $shapes]} {
-        if {[lindex $shapes $i] eq "L"} {
-            lassign [lrange $shapes $i+1 $i+5] layer x0 y0 x1 y1
-            odb::dbSBox_create $swire [$tech findLayer $layer] $x0 $y0 $x1 $y1 COREWIRE
-            incr i 6
-        } else {
-            lassign [lrange $shapes $i+1 $i+3] via_name x y
-            set via [$tech findVia $via_name]
-            if {$via eq "NULL"} { set via [$block findVia $via_name] }
-            odb::dbSBox_create $swire $via $x $y COREWIRE
-            incr i 4
+if {!$full_route} {
+
+    # The route reuses the access points that the last route stored in the
+    # database, those that the kept wires end on, and skips pin access,
+    # which took 8 of the 22 minutes of clean-1's port route. A new or
+    # resized cell has none, so it takes the pin access class and the
+    # preferred access points of a placed twin: the same master, orientation
+    # and non-default rule, at the same offset to the M1 to M3 tracks, which
+    # is how the router groups cells for pin access.
+    set needy {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isCore]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            if {![llength [$iterm getPrefAccessPoints]]} {
+                lappend needy $inst
+                break
+            }
         }
     }
-    lappend held $net
-    lappend held_wires $copy
-    lappend held_guides $guides
+    set x_step 1
+    set y_step 1
+    foreach grid [$block getTrackGrids] {
+        if {[[$grid getTechLayer] getRoutingLevel] > 3} continue
+        for {set i 0} {$i < [$grid getNumGridPatternsX]} {incr i} {
+            set step [lindex [$grid getGridPatternX $i] 2]
+            set x_step [expr {$x_step * $step / [gcd $x_step $step]}]
+        }
+        for {set i 0} {$i < [$grid getNumGridPatternsY]} {incr i} {
+            set step [lindex [$grid getGridPatternY $i] 2]
+            set y_step [expr {$y_step * $step / [gcd $y_step $step]}]
+        }
+    }
+    set wanted {}
+    foreach inst $needy {
+        dict set wanted [access_class $inst $x_step $y_step] {}
+    }
+    set twins {}
+    foreach inst [$block getInsts] {
+        if {![dict size $wanted]} break
+        if {[$inst getPinAccessIdx] < 0 || ![[$inst getMaster] isCore]} continue
+        set key [access_class $inst $x_step $y_step]
+        if {![dict exists $wanted $key]} continue
+        set complete 1
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            if {![llength [$iterm getPrefAccessPoints]]} { set complete 0 }
+        }
+        if {!$complete} continue
+        dict set twins $key $inst
+        dict unset wanted $key
+    }
+    foreach inst $needy {
+        set key [access_class $inst $x_step $y_step]
+        if {![dict exists $twins $key]} {
+            utl::error FLW 35 "no placed twin of [$inst getName] ([[$inst getMaster] getName]) gives it access points"
+        }
+        set twin [dict get $twins $key]
+        $inst setPinAccessIdx [$twin getPinAccessIdx]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            $iterm clearPrefAccessPoints
+            foreach ap [[$twin findITerm [[$iterm getMTerm] getName]] getPrefAccessPoints] {
+                $iterm setAccessPoint [$ap getMPin] $ap
+            }
+        }
+    }
+    puts "ECO route: [llength $needy] cells take the access points of a placed twin"
+
+    # ======================================================================
+    # Held nets
+    # ======================================================================
+
+    # Every net that keeps its wires is held for the route as a special net,
+    # its wires copied into special wire shapes, so that the router takes
+    # them as fixed shapes and has work only in regions with a net to route.
+    # The router reads no regular wire of a special net, and a route of the
+    # whole database swept every region of the die twice (13 of the 22
+    # minutes of clean-1's port route). The router also rewrites the wires
+    # of every signal net when it ends, so the held nets' own wires and
+    # guides are kept apart and put back afterwards.
+    set tech [[ord::get_db] getTech]
+    proc hold_net {name shapes} {
+        global block tech held held_wires held_guides
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { utl::error FLW 36 "held net $name is not in the database" }
+        set copy [odb::dbWire_create $block]
+        $copy append [$net getWire]
+        set guides {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+        }
+        $net clearGuides
+        $net setSpecial
+        set swire [odb::dbSWire_create $net ROUTED]
+        set i 0
+        while {$i < [llength $shapes]} {
+            if {[lindex $shapes $i] eq "L"} {
+                lassign [lrange $shapes $i+1 $i+5] layer x0 y0 x1 y1
+                odb::dbSBox_create $swire [$tech findLayer $layer] $x0 $y0 $x1 $y1 COREWIRE
+                incr i 6
+            } else {
+                lassign [lrange $shapes $i+1 $i+3] via_name x y
+                set via [$tech findVia $via_name]
+                if {$via eq "NULL"} { set via [$block findVia $via_name] }
+                odb::dbSBox_create $swire $via $x $y COREWIRE
+                incr i 4
+            }
+        }
+        lappend held $net
+        lappend held_wires $copy
+        lappend held_guides $guides
+    }
+    write_def $results/${to}_held.def
+    exec python3 [file join $flow_dir eco_route_hold.py] $results/${to}_held.def $tech_lef $results/${to}_held.tcl
+    source $results/${to}_held.tcl
+    file delete $results/${to}_held.def $results/${to}_held.tcl
+    puts "ECO route: [llength $held] nets held with their wires"
 }
-write_def $results/${to}_held.def
-exec python3 [file join $flow_dir eco_route_hold.py] $results/${to}_held.def $tech_lef $results/${to}_held.tcl
-source $results/${to}_held.tcl
-file delete $results/${to}_held.def $results/${to}_held.tcl
-puts "ECO route: [llength $held] nets held with their wires"
+puts "ECO route: [expr {$full_route ? "the whole database" : "held nets"}]"
 
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 # The router's messages are kept in a file of their own, from which the
@@ -193,7 +204,11 @@ set attempt [expr {[llength $retry] + 1}]
 set router_log $results/${to}_route_$attempt.log
 utl::teeFileBegin $router_log
 set failed [catch {
-    detailed_route -output_drc $results/${to}_violations.rpt -droute_end_iter 20 -verbose 1 -no_pin_access
+    if {$full_route} {
+        detailed_route -output_drc $results/${to}_violations.rpt -droute_end_iter 20 -verbose 1
+    } else {
+        detailed_route -output_drc $results/${to}_violations.rpt -droute_end_iter 20 -verbose 1 -no_pin_access
+    }
 } message]
 utl::teeFileEnd
 foreach net $held copy $held_wires guides $held_guides {
@@ -231,13 +246,18 @@ if {$failed} {
     close $file
     exit 3
 }
+set violations [router_violations $results/${to}_violations.rpt]
+if {!$full_route && $violations} {
+    puts "ECO route: $violations violations after the held route, routing the whole database in a new session"
+    exit 4
+}
 place_fill
 
 # ======================================================================
 # Reports and checkpoint
 # ======================================================================
 
-puts "ECO route: [router_violations $results/${to}_violations.rpt] violations"
+puts "ECO route: $violations violations"
 save_stage $to
 write_def $results/$to.def
 write_verilog $results/$to.v
