@@ -7,7 +7,9 @@ worked concrete cases through it, and a second pass added five cases
 (S1 to S5). The clock structure was changed after run grt-1, so that the
 divided clocks are gated from the clk_core root, and that change was
 read in the same way (C1 to C3). C5 to C8 came from the clock report,
-the crossing offsets and the sign-off RTL comparison of later runs. Each finding below names its failing
+the crossing offsets and the sign-off RTL comparison of later runs,
+C9 to C12 from the ECO's runs, and C13 and C14 from release 1.0's lane
+placement and ECO route times. Each finding below names its failing
 case, its severity, the
 fix that the specification now carries and the bench run or flow run
 that covers it. Bench runs are named by their +test value.
@@ -294,9 +296,35 @@ The findings and their coverage are listed in the table below.
        crossing offset (route-11) and trim-pass pads (route-12) left
        them at +26.9 and +27.2 ps.
      - minor
-     - A port pass after the slew pass lists the port registers over
+     - A port pass after the trim pass lists the port registers over
        20 ps late at SS and gives each group a leaf of its own one level
        higher below the same gate, then repairs hold at FF and routes
-       only the changed nets (plan section 5.2).
+       only the changed nets; the settle pass then repairs hold at FF on
+       its routed wires (plan section 5.2).
      - clock report at SS and FF and sign-off on the final database
        (run route-14)
+   * - C13
+     - With no placement region the placer moved the lanes out of their
+       columns: 17.5 to 94.4% of each lane's flops lay in its own column
+       in release 1.0, lane 5 sat north of the macro band (mean y 78.6
+       um) and its input port registers up to 90.8 um from their pins.
+     - serious
+     - Each lane is fenced in its column during global placement, up to
+       a height that holds its grown cells at 0.65 density; the floorplan
+       check holds each lane's cells at least 90% in its column and its
+       PMA input registers within 50.66 um of their pins (plan section
+       9.2).
+     - floorplan check on the placed and final databases and its
+       bad-input test (runs place-3, clean-2)
+   * - C14
+     - An ECO route of 22 nets took 644 s against 2,177 s for the first
+       detailed route, since the router ran pin access on every cell and
+       swept every region of the die twice, and the ripped-up untouched
+       scan nets stopped five routes on DRT-1231.
+     - minor
+     - The ECO route holds every net that keeps its wires as fixed
+       special wires and reuses stored access points, for passes of at
+       most 2,000 changed nets; larger passes and held routes that end
+       with violations are routed as a whole database (plan section
+       5.2).
+     - ECO routes of run route-15 and clean-2

@@ -13,7 +13,8 @@ the chip receives with it.
 
 Sign-off says SIGNOFF PASS on the final database of one make signoff
 on a clean checkout (run clean-1), from which the views in hand were
-written; release 1.0 is made from it, tag v1.0 (section 11). Every measured figure in this note names
+written; release 1.0 is the design and flow of commit ca6d30f,
+recorded in commit 63e8934 (section 11). Every measured figure in this note names
 the run it comes from. The runs are listed below, and their records are
 in runs/.
 
@@ -593,7 +594,8 @@ the MAC's capture of the clk_div4 outputs on clk_core (section 2.2).
 Sign-off says SIGNOFF PASS on clean-1's final database, from which
 every view in hand was written (runs/clean-1.rst, section 3), and a
 sign-off run with the release bars on the same database passed with
-nothing open (section 5 of that record): release 1.0, tag v1.0. No own
+nothing open (section 5 of that record): release 1.0, the design and
+flow of commit ca6d30f, recorded in commit 63e8934. No own
 target of the plan is missed, and signoff/pending is empty. Lane 5's
 clk_core input port registers, up to +27.2 ps from the mean at SS in
 route-13, lie within +7.8 ps since the port pass (route-14).

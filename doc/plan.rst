@@ -559,19 +559,38 @@ registers, which take the pma\_ inputs, lay 21.8 to 27.2 ps after
 clk_core's mean at SS, on two leaves two levels below the lane's gate.
 They launch to no divided clock (run route-13, section 6), so their
 clock can move without touching a crossing pair. A port pass follows
-the slew pass: it lists at SS, on the slew pass's extracted wires, every
+the trim pass: it lists at SS, on the trim pass's extracted wires, every
 port register more than 20 ps after its clock's mean, with the port
 registers of the same group whose leaves hang below the same net two
 levels up, and gives each such group a leaf buffer of its own on that
 net, below the lane's gate, one buffer level shorter. It then repairs
 hold at FF in the same session, since the scan paths from these
 registers into registers that stay lose what their clock gains, and
-routes only the changed cells' nets (run route-14). On route-11's final database the trim pass padded
+routes only the changed cells' nets (run route-14). Its route moves the
+wires of the leaves that lose registers, which left one scan path at
++7.9 ps at FF in clean-1 against the pass's 10 ps margin, so the settle
+pass follows it and repairs hold at FF on its routed wires. The
+electrical and slew passes come last, since they route only the nets
+that they change. On route-11's final database the trim pass padded
 div4_level_q (+83.7 ps at its pairs), a reset synchronizer and the
 mac_strobe register (-28.3 ps from the mean), put a repeater on lane
 5's branch to its status counters (293 ps at their leaf drivers),
 buffered 112 nets and mended the one setup miss; the crossing pairs
 and every domain came within 80 ps at SS and FF (run route-12).
+
+Each pass's route runs in a session of its own (flow/eco_route.tcl).
+For a pass of at most 2,000 changed nets, every net that keeps its
+wires is held as a special net with its wires as fixed shapes, and the
+router reuses the access points that the last route stored, so that it
+runs no pin access and works only in the regions of the nets that it
+routes. A route of the whole database spent 8 of its 22 minutes on pin
+access of every cell and 13 on two sweeps of every region, and its
+rip-up of untouched scan nets stopped five of clean-1's routes on
+DRT-1231; held, route-13's port pass routed in 285 s against 644 s
+(run route-15). The nets whose M1 or M2 shapes lie over a changed cell
+are routed again with the pass's own nets, since a held wire over a new
+cell's pins would block them. A larger pass, and a held route that ends
+with violations, is routed as a whole database.
 
 5.3 Phase signal
 ----------------
@@ -923,11 +942,25 @@ logic may spill north of its macros. The channel of 20.5 um is wider
 than the 16.4 um of the first plan.
 The band north of the macros holds the crossbar across the width, then
 the descramblers, decoders and output registers of each slot under its
-pins. The ring node sits west of lane 0 above the keep-out, and the
-divider and clock multiplexers at the south centre next to clk_core. No
-placement region is imposed, and the placer arranges the logic from the
-pin and macro positions at a target density of 0.52 (0.56, the least
-the free area allows).
+pins. The divider and clock multiplexers sit at the south centre next
+to clk_core. Global placement runs at a target density of 0.52 (0.56,
+the least the free area allows).
+
+Each lane is fenced in its column during global placement, because
+without a region the placer moved the lanes out of their columns (in
+release 1.0 only 17.5 to 94.4% of a lane's flops lay in its own
+column, and lane 5 sat north of the macro band). A fence runs in x from
+the lane's macro x to the next lane's (lane 7 to the die edge) and in y
+from the south edge to the macro stack top plus a rise that holds the
+lane's cells, grown by 1.18 as from placement to the final database of
+release 1.0, at a density of 0.65 (review row R10). The fences end
+64.8 to 66.4 um above the south edge and keep the crossbar out of the
+channels. The legalizer cannot keep them, since its region check fails
+every cell in a fence's top row, so the fences are removed before it,
+and cells that later stages add are placed without them. The floorplan
+check holds each lane's own cells at least 90% in its column and each
+PMA input register within 50.66 um of its pin, the channel width plus
+the even macro's height (run place-3).
 
 Placement is routability-driven, with the layer adjustments of global
 route, so that its own global route sees the capacity that the router

@@ -462,3 +462,43 @@ is not edited by hand.
      - n/a
      - n/a
      - ci-17.rst
+   * - hold-1
+     - f972847 (scripts/hold_classes.tcl on clean-1's databases)
+     - analysis of release 1.0's 12,115 hold buffers by stage and path class at FF; no flow stage run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - hold-1.rst
+   * - cts-1
+     - 3601883 (trial, taken out in bb986fc)
+     - tree, hold and global route on release 1.0's placement with the root gates fixed, port leaves and a slew split at the tree stage; not taken into the flow
+     - -25.2 at grt (clk_core, 2 endpoints; clean-1 -16.3)
+     - -27.9 at grt
+     - 8,258 hold buffers before detailed route (clean-1 8,817)
+     - 0
+     - not run
+     - not measured
+     - cts-1.rst
+   * - place-3
+     - 39809e0 (lane fences in global placement)
+     - placement and repair; each lane's cells 93.4 to 96.3% in its own column (release 1.0: 15.0 to 90.7); floorplan check 18 of 20, 2 not checked without wires; its bad-input test fails the moved lane on exactly the two new items
+     - +31.3 after repair (-132.4 at detailed placement)
+     - 0 after repair
+     - not run
+     - not run
+     - not run
+     - not measured
+     - place-3.rst
+   * - route-15
+     - 7f9c10c, 7b6437c (held ECO route)
+     - port pass of route-13's final database routed with the kept wires held: 285 s at 6 threads and 261 s at 5 on a loaded machine against 644 s idle for the whole database, 0 violations, no untouched net changed; a held route of clean-1's FF pass stalled at 104 violations
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (DRT, port pass)
+     - n/a
+     - route-15.rst

@@ -199,5 +199,8 @@ Every check of section 3 passed again. The release run's rtl check
 adds a random comparison, "0 differences from the RTL in 64 random
 runs of 20000 cycles", and its record check compared the run's
 figures with the runs/signoff.csv that the make run had just written.
-report.json says verdict PASS, release true, nothing left out. The
-release is tagged v1.0.
+report.json says verdict PASS, release true, nothing left out.
+Release 1.0 is the design and flow of commit ca6d30f, and this record
+is in commit 63e8934. A tag v1.0 was set on that commit in the working
+repository, but tags do not travel with the repository, so the release
+is named by its commits.
