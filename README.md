@@ -21,20 +21,28 @@ register ring lavender and the output registers and buffers cream.
 Route-4's final database is in runs/route-4/units.png and its routed
 picture in runs/route-4/final.png.
 
-Sign-off says **SIGNOFF PASS** on the full-size layout built by one
-`make signoff` on a clean checkout (run clean-1, runs/clean-1.rst,
-whose sign-off run wrote runs/signoff.csv): every stage from synthesis
-to the GDS and the views was built in a clean clone, and the whole
-sign-off and every own check ran on its final database. That run
+## Releases
+
+Each release is named by the commit of its design and flow and the
+commit that records it, since tags do not travel with the repository.
+Release 1.0 is the signed-off design and stays buildable from main by
+checking out its commit.
+
+| Release | Design and flow | Recorded in | State |
+|---|---|---|---|
+| 1.0 | ca6d30f | 63e8934 | signed off: one `make signoff` on a clean checkout (clean-1) gives SIGNOFF PASS and every own check passes; `signoff run --release` on its final database passes (29 checks) |
+| 1.1 | main from 7b6437c | not yet | in progress: lane fences, held ECO routes, port pass before the settle pass; its first clean `make signoff` (clean-2) is not recorded yet |
+
+Sign-off says **SIGNOFF PASS** on the full-size layout of release 1.0,
+built by one `make signoff` on a clean checkout (run clean-1,
+runs/clean-1.rst, whose sign-off run wrote runs/signoff.csv). That run
 spanned two sessions and was pulled forward between them (section 1 of
 its record); no stage whose inputs changed was kept. Its final
-database is route-14's, byte for byte: route-13's final database
-through the new port pass, which moved lane 5's 33 input port
-registers one clock buffer level earlier and brought the last own
-target in (clk_core's input port registers from +27.2 to +7.8 ps of the
-mean at SS, limit 25). Release 1.0 is made from the design and flow of commit ca6d30f: a sign-off run with the release bars on the same database passed every check (29, lock and record among them) with nothing open, and tag v1.0 marks the commit that records it. Each figure below names its run
-and commit; the figures come from runs clean-1 and route-14, on the design and
-flow of commit ca6d30f; the CI figure is ci-17's.
+database is route-14's, byte for byte. The table below gives release
+1.0's figures, from runs clean-1 and route-14 on the design and flow of
+commit ca6d30f; the CI figure is ci-17's. Main's flow has changed since
+(section Closed and open), and its figures replace these once a clean
+run of it passes.
 
 ## Targets and results
 
@@ -74,19 +82,19 @@ The table gives each target, its limit and the latest measured figure.
 
 ## Closed and open
 
-Closed in this round, each with its run:
+Release 1.1 changes no target, limit, RTL or constraint, only how the
+layout is reached. Landed on main so far, each with its run:
 
-- Port registers: lane 5's 33 word and word_valid registers, the input port registers behind the lane pads that bring lane 5's crossing pairs within 80 ps, lay up to +27.2 ps from clk_core's mean at SS against the plan's 25 ps (route-11 and route-12 tried pads). A port pass after the slew pass lists the port registers over 20 ps late at SS, gives their group a leaf of its own one buffer level higher below the same clock gate, repairs hold at FF (9 buffers) and routes only the changed nets: -16.8 to +7.8 ps at SS, -12.3 to +5.9 ps at FF (route-14, clean-1).
-- One `make signoff` on a clean checkout gives SIGNOFF PASS and every own check passes on its final database (clean-1).
-- Release 1.0: `signoff run --release` on clean-1's final database, with the pending list empty, says SIGNOFF PASS (29 checks); tag v1.0 (clean-1, section 5).
-- Earlier rounds: signal slew with the slew pass (route-13); setup at every corner, the crossing pairs within 80 ps at SS and FF, clk_div4's skew within its domain and mac_strobe's register within 25 ps of the mean (route-12); hold in both modes at every corner, output hold included, and clock slew at TT (route-11); test_mode and scan_en slew, buffered inputs (route-10); routability-driven placement and a clean detailed route (route-9); insertion windows on extracted wires; every model arc within 0.4 ps of flat timing; register twins removed (rtl-2); parasitics, power and IR drop measured; CI within its aim.
+- Lane placement: each lane is fenced in its own column during global placement, up to a height that holds its grown cells at 0.65 density; 93.4 to 96.3% of each lane's cells lie in its column at placement against 15.0 to 90.7% in release 1.0, and the farthest PMA input register of a lane lies 4.7 to 21.8 um from its pin against 51.2 to 114.5 um (place-3). The floorplan check holds the lane share (at least 90%) and the register distance (at most 50.66 um), and its bad-input test fails a moved lane on exactly those items. The legalizer cannot keep the fences (its region check fails every cell of a fence's top row), so they steer global placement only.
+- ECO routes: a pass of at most 2,000 changed nets is routed with every kept wire held as a fixed special wire and the stored access points reused, so the router runs no pin access and works only where the pass changed nets. Route-13's port pass routed in 285 s at 6 threads on a loaded machine against 644 s idle, with 0 violations and no untouched net changed (route-15). Larger passes (the slow and FF passes in clean-1) and held routes that end with violations are routed as a whole database.
+- DRT-1231: the five stops of clean-1 came from the whole-database route, which recomputes pin access and rips up scan nets that the pass did not touch, not from the ECO's placement (route-15, section 5). A held route cannot stop so; the slow and FF passes, routed whole, still can, and their restart is reported as a failure.
+- The port pass has its own name in eco.tcl and runs after the trim pass, and the settle pass repairs hold at FF on its routed wires, which answers the +7.9 ps scan path of clean-1. The views read the port table of flow/port_groups.tcl. The own checks of `make signoff` run beside the sign-off run.
+- Hold buffers: release 1.0's 12,115 hold buffers are classed by stage and path: 3,219 mend clk_core to divided-clock paths, of which about 2,660 are owed to the divided trees arriving 26 to 34 ps after clk_core on average; 2,775 mend clk_div2 to clk_div4 paths and 2,386 scan inputs in the functional mode (hold-1).
 
 Open:
 
-- `make signoff` from a clean checkout takes longer than one session: its stages through the GDS took 8.75 hours at 10 threads in clean-1 (nine ECO routes, 1,291 to 4,360 s each), and sign-off with the own checks about 1.5 hours more. Clean-1 was resumed across a session end.
-- The ECO's routes restart on pins without access point (DRT-1231): five times in clean-1 (once in the SS, FF and trim routes, twice in the shift route), each time on a register's scan input (SI or SE); cause not found; the retry in a new session, with that net routed again, ends each with 0 violations.
-- The port pass repairs hold before its own route, on the old wires of the leaves that lose registers: lane 5's leaf 6, routed again, reaches gearbox.block[21] 4.1 ps later at FF, and that scan path's hold is +7.9 ps, under the pass's 10 ps margin though positive (clean-1, section 3).
-- eco.tcl's list of passes ends with the slew pass; the port pass runs through it as that pass at FF with FLOW_LAST=ports (flow/eco_slew.tcl), since a change to eco.tcl reruns the whole ECO chain. It gets its own name in eco.tcl at the next change that reruns the chain.
+- Release 1.1's clean `make signoff` (clean-2) is not recorded yet, so its time against the four-hour aim and its sign-off are not known.
+- Clock tree decisions at the tree stage (the root gates beside the multiplexer, port register leaves, leaf slew): a trial was judged at the tree and global route and taken out, since with the root gates fixed clk_core would start near 340 ps ahead of the slow pass's lane pads and pass its 350 ps cap (cts-1). The split, slow, trim and port passes stay after detailed routing.
 - Two mutants survive and stay listed (19 and 109, since bench-3).
 
 ## RTL freeze
@@ -113,8 +121,8 @@ the RTL in Icarus, the divided clock testbench on the RTL and on a bad
 divider, `signoff run signoff/pcs_rx.toml --only
 lock,design,bench,mutants,coverage` beside synthesis and placement, the
 flow through global placement,
-the floorplan check, and, after scan stitching on the globally placed
-database, the sign-off early check on it.
+the floorplan check and its bad-input test, and, after scan stitching
+on the globally placed database, the sign-off early check on it.
 
 `make signoff` builds every stage from a clean checkout to the GDS
 (synthesis, floorplan, power grid, placement, repair, scan, clock tree,
