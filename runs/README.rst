@@ -502,3 +502,13 @@ is not edited by hand.
      - 0 (DRT, port pass)
      - n/a
      - route-15.rst
+   * - ci-18
+     - 7b6437c
+     - CI on a clean clone with the committed .ci/run: passed in 1,076 s, beside clean-2's first stages
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci-18.rst
