@@ -89,8 +89,26 @@ changed nets is routed as a whole database, and a held route that ends
 with violations is routed again as a whole database in a new session.
 In clean-1 that limit holds the split, trim, settle, electrical, slew
 and port passes (10 to 1,388 nets) and routes the slow and FF passes
-(5,690 and 9,083 nets) as a whole. A held route of the FF pass with the
-new rule was not run.
+(5,690 and 9,083 nets) as a whole.
+
+The FF pass was then run again on clean-1's eco_ss.odb with 7b6437c's
+eco.tcl (9,962 nets, 4,661 of them over changed cells) and its held
+route, the limit raised in a copy of the script outside the
+repository, at 4 threads on a loaded machine. The route came down to 2
+violations after 20 iterations, 3,340 s in the router's steps, where
+the earlier trial had stalled at 104::
+
+    violation type: Short
+        srcs: net:_042589_ net:net12587
+        bbox = (134.1670, 87.3180) - (134.4110, 87.3360) on Layer M2
+    violation type: Short
+        srcs: net:_044024_ net:net12624
+        bbox = (132.7250, 86.5280) - (132.9070, 86.5600) on Layer M6
+
+so a held route of a pass this size is neither clean nor faster, and
+the limit of 2,000 nets stays. The full route that the fallback then
+started was stopped, since the whole-database route of this pass is
+known from clean-1.
 
 5. DRT-1231
 ===========
