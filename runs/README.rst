@@ -512,3 +512,13 @@ is not edited by hand.
      - n/a
      - n/a
      - ci-18.rst
+   * - clean-2
+     - 7b6437c (clean clone, one make signoff)
+     - release 1.1's first clean make signoff; in detailed route at the time of the record
+     - +49.8 at grt (clean-1 -16.3)
+     - 0 at grt
+     - 5,706 hold buffers before routing (clean-1 8,817)
+     - 0 (grt), hottest square 67.4%
+     - 514 after DRT iteration 6
+     - not measured
+     - clean-2.rst
