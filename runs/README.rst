@@ -514,11 +514,11 @@ is not edited by hand.
      - ci-18.rst
    * - clean-2
      - 7b6437c (clean clone, one make signoff)
-     - release 1.1's first clean make signoff; in detailed route at the time of the record
+     - release 1.1's first clean make signoff, attempt 1; stopped in detailed route, not converging (483 violations from iteration 7 on, 467 in the south end of lane 0's channel, packed to 91% by the fences)
      - +49.8 at grt (clean-1 -16.3)
      - 0 at grt
      - 5,706 hold buffers before routing (clean-1 8,817)
      - 0 (grt), hottest square 67.4%
-     - 514 after DRT iteration 6
+     - 483 after DRT iteration 8
      - not measured
      - clean-2.rst

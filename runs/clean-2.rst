@@ -93,7 +93,61 @@ pin access 7:34                      4:40
 3          7:19         1,080        4:31         1,130
 4          3:50         685          2:05         388
 5          3:21         566          1:18         194
+6          3:23         514          1:18         142
+7          3:34         483          1:23         115
+8          5:53         483          1:15         103
 ========== ============ ============ ============ ============
 
-At 03:55 UTC the route was in its 7th iteration with 514 violations;
-the later stages had not run.
+Clean-1's route reached 0 violations in its 17th iteration. Clean-2's
+stayed at 483 from the 7th to the 8th iteration, and the run was
+stopped in its 9th iteration (468 violations at 40% of it) at 04:08
+UTC, 9,035 s after its start, since it was not converging::
+
+    make signoff rc=2 9035 s end 2026-12-27T04:08:41Z
+
+5. Cause
+========
+
+The router's report after the 8th iteration places 467 of the 483
+violations in x = 30 to 50 um, y = 0 to 10 um, the south end of lane
+0's channel, and the other 16 at the keep-out's north-east corner
+(x = 20 to 30 um, y = 20 to 30 um); 170 are on M2, 125 on M4 and 117
+on M3. The cells in the south 10 um of each channel, counted on
+clean-2's grt.odb over a box 12 um wide east of each lane's macro, fill
+75 to 92% of the rows there:
+
+==== ============= ============
+Lane Cell area     Cells
+==== ============= ============
+0    109.6 um2     777
+1    102.0 um2     742
+2    89.3 um2      679
+3    92.5 um2      717
+4    97.6 um2      715
+5    91.0 um2      655
+6    110.2 um2     797
+7    93.7 um2      712
+==== ============= ============
+
+The fences hold each lane at 55% of its rows on average, but global
+placement packs the front end against the lane's PMA pins at the south
+edge. Every lane is so packed, and lane 0's channel alone failed, since
+the keep-out closes its west side on every signal layer up to M7, where
+the other lanes can route over the macro to their west. Release 1.0
+held the channels to 40% cell density during global placement, a cap
+that run place-3 dropped because the fences could not hold their lanes
+under it.
+
+Commit 20bb115 caps the channels beside the macros at the lane density
+of 0.65 during global placement (review row R10) and removes the caps
+before the legalizer, as the fences. At that density a channel and the
+part of its fence above the macros hold about 1,058 um2 against the
+lanes' 795 to 808 um2.
+
+6. Not run
+==========
+
+The ECO passes, the GDS, the views, sign-off and the own checks did not
+run, so this attempt gives no figure for them, no sign-off verdict and
+no total time. Through the 8th routing iteration it had taken 2.5
+hours, against 1.8 hours for clean-1's stages through detailed routing.
