@@ -955,7 +955,12 @@ from the south edge to the macro stack top plus a rise that holds the
 lane's cells, grown by 1.18 as from placement to the final database of
 release 1.0, at a density of 0.65 (review row R10). The fences end
 64.8 to 66.4 um above the south edge and keep the crossbar out of the
-channels. The legalizer cannot keep them, since its region check fails
+channels. The channels beside the macros are also held to 65% cell
+density during global placement, because the fences alone packed each
+lane's front end against its pins to 75 to 92% of the rows, and lane
+0's channel, which the keep-out closes on the west on every signal
+layer, did not route (run clean-2). The legalizer cannot keep the
+fences, since its region check fails
 every cell in a fence's top row, so the fences are removed before it,
 and cells that later stages add are placed without them. The floorplan
 check holds each lane's own cells at least 90% in its column and each
