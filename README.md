@@ -31,7 +31,7 @@ checking out its commit.
 | Release | Design and flow | Recorded in | State |
 |---|---|---|---|
 | 1.0 | ca6d30f | 63e8934 | signed off: one `make signoff` on a clean checkout (clean-1) gives SIGNOFF PASS and every own check passes; `signoff run --release` on its final database passes (29 checks) |
-| 1.1 | main from 7b6437c | not yet | in progress: lane fences, held ECO routes, port pass before the settle pass; its first clean `make signoff` (clean-2) is not recorded yet |
+| 1.1 | main | not yet | in progress: lane fences with channel density caps, held ECO routes, port pass before the settle pass; attempt 1 (clean-2, 7b6437c) stopped in detailed routing, not converging |
 
 Sign-off says **SIGNOFF PASS** on the full-size layout of release 1.0,
 built by one `make signoff` on a clean checkout (run clean-1,
@@ -93,7 +93,7 @@ layout is reached. Landed on main so far, each with its run:
 
 Open:
 
-- Release 1.1's clean `make signoff` (clean-2) is not recorded yet, so its time against the four-hour aim and its sign-off are not known.
+- Release 1.1's first clean `make signoff` (clean-2, attempt 1 of 3, on 7b6437c) was stopped in its detailed route after 2.5 hours: from the 7th iteration on it held 483 violations, 467 of them in the south 10 um of lane 0's channel, which the fences had packed to 91% of its rows and the keep-out closes on the west on every signal layer. Up to global route the fenced placement had setup at +49.8 ps (clean-1 -16.3), 5,706 hold buffers against 8,817, no overflow and no 20 um square over 70% of its M2 to M5 tracks (hottest 67.4%, clean-1 81.8%), but 16% more routing demand. Commit 20bb115 caps the channels at the lane density (0.65) during global placement; its run through detailed routing is route-16. No ECO pass, sign-off or total time of release 1.1's flow exists yet, so the four-hour aim is unmeasured.
 - Clock tree decisions at the tree stage (the root gates beside the multiplexer, port register leaves, leaf slew): a trial was judged at the tree and global route and taken out, since with the root gates fixed clk_core would start near 340 ps ahead of the slow pass's lane pads and pass its 350 ps cap (cts-1). The split, slow, trim and port passes stay after detailed routing.
 - Two mutants survive and stay listed (19 and 109, since bench-3).
 
