@@ -255,19 +255,6 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 # The fences are EXCLUSIVE, which is how both placers treat them.
 create_lane_fences $block [assign_units $block] $column_pitch $macro_top
 
-# The fences alone let global placement pack each lane's front end
-# against its pins: in run clean-2 the south 10 um of every channel
-# held its rows at 75 to 92%, and lane 0's, whose west side the
-# keep-out closes on every signal layer, kept 467 of the detailed
-# route's 483 violations after nine iterations. The channels beside the
-# macros are therefore held to the lane density, as review row R10
-# asks, and the caps go again before the legalizer.
-for {set lane 0} {$lane < 8} {incr lane} {
-    set left [expr {$keepout_size + $lane * $column_pitch + [$macro_master getWidth] / 1e3 + $macro_halo_x}]
-    set right [expr {$lane < 7 ? $keepout_size + ($lane + 1) * $column_pitch - $macro_halo_x : $width}]
-    create_blockage -region [list $left 0 $right $macro_top] -max_density [expr {round($lane_density * 100)}]
-}
-
 # ======================================================================
 # Pins
 # ======================================================================

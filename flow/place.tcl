@@ -40,11 +40,6 @@ global_placement -routability_driven -density $place_density
 # blocked the legalizer still filled it. Without them the legalizer
 # moved no cell more than 17.8 um.
 remove_lane_fences [ord::get_db_block]
-foreach blockage [[ord::get_db_block] getBlockages] {
-    if {[$blockage getMaxDensity] == round($lane_density * 100)} {
-        odb::dbBlockage_destroy $blockage
-    }
-}
 detailed_placement
 check_placement -verbose
 
