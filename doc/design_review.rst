@@ -310,8 +310,8 @@ The findings and their coverage are listed in the table below.
        um) and its input port registers up to 90.8 um from their pins.
      - serious
      - Each lane is fenced in its column during global placement, up to
-       a height that holds its grown cells at 0.65 density, with its
-       channel capped at the same density; the floorplan
+       a height that holds its grown cells at 0.50 density, below R10's
+       0.65 since the placer packs the front end at the pins; the floorplan
        check holds each lane's cells at least 90% in its column and its
        PMA input registers within 50.66 um of their pins (plan section
        9.2).
