@@ -522,3 +522,13 @@ is not edited by hand.
      - 483 after DRT iteration 8
      - not measured
      - clean-2.rst
+   * - route-16
+     - ed22a01 (fences at 0.50 density)
+     - clean-2's floorplan placed with taller fences, then through detailed route; in progress at the time of the record
+     - see record
+     - see record
+     - see record
+     - see record
+     - see record
+     - not measured
+     - route-16.rst
