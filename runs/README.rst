@@ -532,3 +532,13 @@ is not edited by hand.
      - see record
      - not measured
      - route-16.rst
+   * - ci-19
+     - 53eabed
+     - CI on a clean clone with the committed .ci/run: passed in 1,307 s, beside route-16
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci-19.rst
