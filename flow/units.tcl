@@ -85,12 +85,8 @@ proc assign_units {block} {
 # ======================================================================
 
 # Lane fences are held to this density once the lane has grown by the
-# repairs, the tree and hold buffers. Global placement packs each lane's
-# front end against its pins: at 0.65 (fences 55% full at placement)
-# the south 10 um of the channels reached 75 to 92% of their rows, and
-# lane 0's, which the keep-out closes on the west, did not route (run
-# clean-2). At 0.50 (42% full) the same boxes came to 47 to 63%.
-set lane_density  0.50
+# repairs, the tree and hold buffers
+set lane_density  0.65
 # The lanes grew from 790 to 803 um2 at placement to 900 to 943 um2
 # in the final database of release 1.0 (lane 5 by 1.177)
 set lane_growth   1.18
