@@ -310,13 +310,13 @@ The findings and their coverage are listed in the table below.
        um) and its input port registers up to 90.8 um from their pins.
      - serious
      - Each lane is fenced in its column during global placement, up to
-       a height that holds its grown cells at 0.50 density, below R10's
-       0.65 since the placer packs the front end at the pins; the floorplan
+       a height that holds its grown cells at 0.65 density; the floorplan
        check holds each lane's cells at least 90% in its column and its
        PMA input registers within 50.66 um of their pins (plan section
        9.2).
-     - floorplan check on the placed and final databases and its
-       bad-input test (runs place-3, clean-2, route-16)
+     - floorplan check on the placed database and its bad-input test
+       (runs place-3, clean-2); open: the fenced front end at lane 0's
+       pins does not route (clean-2, route-16)
    * - C14
      - An ECO route of 22 nets took 644 s against 2,177 s for the first
        detailed route, since the router ran pin access on every cell and

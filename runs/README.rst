@@ -524,12 +524,12 @@ is not edited by hand.
      - clean-2.rst
    * - route-16
      - ed22a01 (fences at 0.50 density)
-     - clean-2's floorplan placed with taller fences, then through detailed route; in progress at the time of the record
-     - see record
-     - see record
-     - see record
-     - see record
-     - see record
+     - clean-2's synthesis placed with fences at 0.50 density, through global route; stopped before detailed route on global route overflow at the corner of the keep-out and lane 0's macro; fences back at 0.65 (a90424b)
+     - +21.8 at grt
+     - 0 at grt
+     - 7,541 hold buffers before routing
+     - 65 (grt)
+     - not run
      - not measured
      - route-16.rst
    * - ci-19

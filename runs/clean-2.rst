@@ -138,11 +138,13 @@ held the channels to 40% cell density during global placement, a cap
 that run place-3 dropped because the fences could not hold their lanes
 under it.
 
-Commit 20bb115 caps the channels beside the macros at the lane density
-of 0.65 during global placement (review row R10) and removes the caps
-before the legalizer, as the fences. At that density a channel and the
-part of its fence above the macros hold about 1,058 um2 against the
-lanes' 795 to 808 um2.
+Two remedies were tried on clean-2's synthesis (run route-16). A cap
+of 65% on the channels inside the fences (20bb115) made global
+placement read a negative target density in every fence and diverge
+(GPL-0305), and was taken out. Fences sized at 0.50 density brought the
+south end of every channel to 47 to 63% of its rows at placement, but
+narrowed the north band and left 65 overflows at global route, so they
+were taken out too (a90424b) and main's flow is 7b6437c's again.
 
 6. Not run
 ==========

@@ -1,6 +1,6 @@
-=================================================
+==================================================
 cts-1: clock tree decisions moved to the CTS stage
-=================================================
+==================================================
 
 1. What was run
 ===============

@@ -1,6 +1,6 @@
-===========================================
+============================================
 route-15: ECO route with the kept wires held
-===========================================
+============================================
 
 1. Where an ECO route spent its time
 ====================================

@@ -31,7 +31,7 @@ checking out its commit.
 | Release | Design and flow | Recorded in | State |
 |---|---|---|---|
 | 1.0 | ca6d30f | 63e8934 | signed off: one `make signoff` on a clean checkout (clean-1) gives SIGNOFF PASS and every own check passes; `signoff run --release` on its final database passes (29 checks) |
-| 1.1 | main | not yet | in progress: lane fences, held ECO routes, port pass before the settle pass; attempt 1 (clean-2, 7b6437c) stopped in detailed routing, not converging; fences resized at 0.50 density since (ed22a01) |
+| 1.1 | main (flow of 7b6437c) | not yet | in progress: lane fences, held ECO routes, port pass before the settle pass; attempt 1 of 3 (clean-2, 7b6437c) stopped in detailed routing, not converging |
 
 Sign-off says **SIGNOFF PASS** on the full-size layout of release 1.0,
 built by one `make signoff` on a clean checkout (run clean-1,
@@ -78,22 +78,22 @@ The table gives each target, its limit and the latest measured figure.
 | Hand-off views | arcs for every port, keep-out free | every port has arcs, keep-out free, abstract pins match the layout; every arc within 0.4 ps of flat timing at SS, TT and FF | clean-1 check-views |
 | Scan chains | 16, balanced, shift through each | 16 chains of 1,043 or 1,044 flops; shift check passes on clean-1's final netlist (1,244 cycles) | clean-1 |
 | Four-state simulation | no unknown control output after reset | RTL and clean-1's final netlist pass | clean-1 |
-| CI | about 20 minutes | 891 s on a clean clone of e5beacb (ci-17); 882 s on a63e8d2 on an idle machine (ci-15); main's flow: 1,307 s on 53eabed beside a flow run (ci-19) | ci-17, ci-15, ci-19 |
+| CI | about 20 minutes | 891 s on a clean clone of e5beacb (ci-17); 882 s on a63e8d2 on an idle machine (ci-15); main's flow (that of 7b6437c): 1,076 s beside a flow run (ci-18) | ci-17, ci-15, ci-18 |
 
 ## Closed and open
 
 Release 1.1 changes no target, limit, RTL or constraint, only how the
 layout is reached. Landed on main so far, each with its run:
 
-- Lane placement: each lane is fenced in its own column during global placement, up to a height that holds its grown cells at 0.50 density; 93.4 to 96.3% of each lane's cells lie in its column at placement against 15.0 to 90.7% in release 1.0, and the farthest PMA input register of a lane lies 4.7 to 21.8 um from its pin against 51.2 to 114.5 um (place-3). The floorplan check holds the lane share (at least 90%) and the register distance (at most 50.66 um), and its bad-input test fails a moved lane on exactly those items. The legalizer cannot keep the fences (its region check fails every cell of a fence's top row), so they steer global placement only.
+- Lane placement: each lane is fenced in its own column during global placement, up to a height that holds its grown cells at 0.65 density; 93.4 to 96.3% of each lane's cells lie in its column at placement against 15.0 to 90.7% in release 1.0, and the farthest PMA input register of a lane lies 4.7 to 21.8 um from its pin against 51.2 to 114.5 um (place-3). The floorplan check holds the lane share (at least 90%) and the register distance (at most 50.66 um), and its bad-input test fails a moved lane on exactly those items. The legalizer cannot keep the fences (its region check fails every cell of a fence's top row), so they steer global placement only.
 - ECO routes: a pass of at most 2,000 changed nets is routed with every kept wire held as a fixed special wire and the stored access points reused, so the router runs no pin access and works only where the pass changed nets. Route-13's port pass routed in 285 s at 6 threads on a loaded machine against 644 s idle, with 0 violations and no untouched net changed (route-15). Larger passes (the slow and FF passes in clean-1) and held routes that end with violations are routed as a whole database.
 - DRT-1231: the five stops of clean-1 came from the whole-database route, which recomputes pin access and rips up scan nets that the pass did not touch, not from the ECO's placement (route-15, section 5). A held route cannot stop so; the slow and FF passes, routed whole, still can, and their restart is reported as a failure.
-- The port pass has its own name in eco.tcl and runs after the trim pass, and the settle pass repairs hold at FF on its routed wires, which answers the +7.9 ps scan path of clean-1. The views read the port table of flow/port_groups.tcl. The own checks of `make signoff` run beside the sign-off run.
+- The port pass has its own name in eco.tcl and runs after the trim pass, and the settle pass repairs hold at FF on its routed wires, for the +7.9 ps scan path that clean-1's port pass left; no run has reached these passes yet. The views read the port table of flow/port_groups.tcl. The own checks of `make signoff` run beside the sign-off run.
 - Hold buffers: release 1.0's 12,115 hold buffers are classed by stage and path: 3,219 mend clk_core to divided-clock paths, of which about 2,660 are owed to the divided trees arriving 26 to 34 ps after clk_core on average; 2,775 mend clk_div2 to clk_div4 paths and 2,386 scan inputs in the functional mode (hold-1).
 
 Open:
 
-- Release 1.1's first clean `make signoff` (clean-2, attempt 1 of 3, on 7b6437c) was stopped in its detailed route after 2.5 hours: from the 7th iteration on it held 483 violations, 467 of them in the south 10 um of lane 0's channel, which the fences had packed to 91% of its rows and the keep-out closes on the west on every signal layer. Up to global route the fenced placement had setup at +49.8 ps (clean-1 -16.3), 5,706 hold buffers against 8,817, no overflow and no 20 um square over 70% of its M2 to M5 tracks (hottest 67.4%, clean-1 81.8%), but 16% more routing demand. A density cap inside the fences made global placement diverge (GPL-0305, 20bb115, taken out in c4d2d7a). Commit ed22a01 sizes the fences at 0.50 density instead of 0.65 (42% full at placement, tops at 78.8 to 81.0 um), which brings the south 10 um of the channels from 75-92% to 47-63% of their rows on the placed database; its run through detailed routing is route-16. No ECO pass, sign-off or total time of release 1.1's flow exists yet, so the four-hour aim is unmeasured.
+- Release 1.1's first clean `make signoff` (clean-2, attempt 1 of 3, on 7b6437c) was stopped in its detailed route after 2.5 hours: from the 7th iteration on it held 483 violations, 467 of them in the south 10 um of lane 0's channel, where global placement had packed the fenced front end against the pins to 83% of the rows (91% after the hold stages) and the keep-out closes the west side on every signal layer. Up to global route the fenced placement had setup at +49.8 ps (clean-1 -16.3), 5,706 hold buffers against 8,817, no overflow and no 20 um square over 70% of its M2 to M5 tracks (hottest 67.4%, clean-1 81.8%), but 16% more routing demand. Two remedies failed: a density cap inside the fences made global placement diverge (GPL-0305), and fences sized at 0.50 density narrowed the north band and left 65 global route overflows at the corner of the keep-out and lane 0's macro (route-16). Main's flow is therefore 7b6437c's, and the lane 0 channel is the open item of the next attempt. No ECO pass, sign-off or total time of release 1.1's flow exists yet, so the four-hour aim is unmeasured.
 - Clock tree decisions at the tree stage (the root gates beside the multiplexer, port register leaves, leaf slew): a trial was judged at the tree and global route and taken out, since with the root gates fixed clk_core would start near 340 ps ahead of the slow pass's lane pads and pass its 350 ps cap (cts-1). The split, slow, trim and port passes stay after detailed routing.
 - Two mutants survive and stay listed (19 and 109, since bench-3).
 
