@@ -19,7 +19,8 @@ blue, orange, purple, cyan and magenta, the crossbar and descrambler
 history pink, the descrambler slots lime, the deskew control teal, the
 register ring lavender and the output registers and buffers cream.
 Route-4's final database is in runs/route-4/units.png and its routed
-picture in runs/route-4/final.png.
+picture in runs/route-4/final.png. Main's flow fences each lane in its
+own column during global placement, as runs/place-3/units.png shows.
 
 ## Releases
 
