@@ -45,7 +45,8 @@ clean-1.
 The fences end 64.80 um (lane 7) to 66.42 um above the south edge, and
 each lane's 795 to 808 um2 of cells fill 55% of its rows at placement.
 The placed database equals place-3's in every lane share, at 10 threads
-as at 4 and 8.
+as at 4 and 8. runs/clean-2/units.png shows the globally routed
+database (grt.odb), cells by unit as in the README.
 
 The table compares the stages up to global route with clean-1's
 (setup and hold in ps at SS unless named, hold buffers as the stages

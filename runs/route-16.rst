@@ -44,7 +44,10 @@ Lane Fences at 0.65          Fences at 0.50
 
 At 0.50 the eight boxes hold 55.1 to 73.3 um2, 47 to 63% of their
 rows. The wire length after legalization rose from 853,510 to 897,434
-um (5%). The floorplan check passes on the placed database: each lane's
+um (5%). runs/route-16/units.png shows the placed database, cells by
+unit as in the README: the fences reach about 80 um, and the crossbar
+and deskew control fill the narrower north band and the strip above the
+keep-out. The floorplan check passes on the placed database: each lane's
 own cells lie 93.8 to 96.8% in its column, and the farthest PMA input
 register of a lane lies 4.3 to 27.9 um from its pin.
 
