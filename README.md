@@ -84,7 +84,10 @@ The table gives each target, its limit and the latest measured figure.
 ## Closed and open
 
 Release 1.1 changes no target, limit, RTL or constraint, only how the
-layout is reached. Landed on main so far, each with its run:
+layout is reached. Its figures below come from runs place-3 (39809e0),
+route-15 (7f9c10c and 7b6437c), clean-2 and ci-18 (7b6437c), route-16
+(ed22a01, since reverted) and hold-1 and cts-1 (release 1.0's
+databases). Landed on main so far, each with its run:
 
 - Lane placement: each lane is fenced in its own column during global placement, up to a height that holds its grown cells at 0.65 density; 93.4 to 96.3% of each lane's cells lie in its column at placement against 15.0 to 90.7% in release 1.0, and the farthest PMA input register of a lane lies 4.7 to 21.8 um from its pin against 51.2 to 114.5 um (place-3). The floorplan check holds the lane share (at least 90%) and the register distance (at most 50.66 um), and its bad-input test fails a moved lane on exactly those items. The legalizer cannot keep the fences (its region check fails every cell of a fence's top row), so they steer global placement only.
 - ECO routes: a pass of at most 2,000 changed nets is routed with every kept wire held as a fixed special wire and the stored access points reused, so the router runs no pin access and works only where the pass changed nets. Route-13's port pass routed in 285 s at 6 threads on a loaded machine against 644 s idle, with 0 violations and no untouched net changed (route-15). Larger passes (the slow and FF passes in clean-1) and held routes that end with violations are routed as a whole database.
