@@ -471,8 +471,11 @@ module deskew_control (
         read_number_next[lane] = read_base[lane] + {5'd0, rounds[port]};
       end
 
-      // skew against a latest lane holding one or two blocks
-      if ((state_q[port] == CAPTURE) & (state_next[port] == ALIGNED)) begin
+      // skew against a latest lane holding one or two blocks; a lane
+      // that is not active reads 0, as the rest of its LANE_STATUS
+      if (~lane_active[lane]) begin
+        skew_next[lane] = 7'd0;
+      end else if ((state_q[port] == CAPTURE) & (state_next[port] == ALIGNED)) begin
         skew_next[lane] = 7'(available[lane] - 8'd1);
       end
     end
