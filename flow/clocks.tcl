@@ -67,15 +67,13 @@ set eco_hold_buffer_limits [dict create slow,func 500 hold,func 3500 hold,shift 
 # Slew margin of the ECO's electrical repair, percent of the limit
 set eco_slew_margin_pct 20
 
-# The wrappers and the MAC sit at 350 ps and 420 ps on the same root, and
-# these are caps. Each window lies at or below its cap, and each target
-# sits near the end of its window towards the other family, to keep the
-# offset at the crossing pairs small. The divided clocks' floor is 385
-# ps: at 395 ps it held the families at least 45 ps apart, and route-9's
-# lanes then needed clk_core pads that would have put its mean at 357 ps,
-# over its cap, to bring the crossing offsets under 80 ps (route-10).
-set clock_windows_ps [dict create clk_core {325 350} clk_div2 {385 420} clk_div4 {385 420}]
-set clock_targets_ps [dict create clk_core 345 clk_div2 400 clk_div4 400]
+# Insertion windows of the mean arrival at SS, 350 and 420 ps each within
+# 25 ps. The tree aims 15 ps above the middle of each window, since the
+# extracted means of release 1.0 came out 12 to 14 ps under the tree's
+# estimate, and at the same 55 ps offset between the families, since the
+# crossing pairs' offsets and clk_core's lane pads follow from it.
+set clock_windows_ps [dict create clk_core {325 375} clk_div2 {395 445} clk_div4 {395 445}]
+set clock_targets_ps [dict create clk_core 360 clk_div2 415 clk_div4 415]
 set clock_roots [list \
     clk_core u_clock_reset.u_core_mux.u_cell \
     clk_div2 u_clock_reset.u_div2_root_gate.u_cell \

@@ -37,7 +37,7 @@ set eco_crossing_target_ps 70
 # floor of their window, to 3 ps above it, since every pad moves their
 # crossing offsets away from clk_core. clk_core gets its pads by lane
 # alone (below): the crossing offsets, not its mean, set its delay, and
-# the check at the end holds it under its cap.
+# the check at the end holds it in its window.
 set eco_clock_targets_ps {}
 foreach clock {clk_div2 clk_div4} {
     dict set eco_clock_targets_ps $clock [expr {[lindex [dict get $clock_windows_ps $clock] 0] + 3}]
