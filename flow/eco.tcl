@@ -189,6 +189,7 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+pad_channel_ends $block
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED

@@ -235,6 +235,7 @@ global_route -start_incremental
 set cells_before [llength [[ord::get_db_block] getInsts]]
 repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $setup_margin_ps
 puts "Hold buffers added after global route: [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]"
+pad_channel_ends [ord::get_db_block]
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/grt_congestion_repair.rpt
 estimate_parasitics -global_routing

@@ -38,6 +38,7 @@ if {$added > $limit} {
     utl::error FLW 46 "$added hold buffers in $mode mode at $corner, over the limit of $limit"
 }
 global_connect
+pad_channel_ends [ord::get_db_block]
 detailed_placement
 check_placement -verbose
 

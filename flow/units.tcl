@@ -178,3 +178,54 @@ proc remove_lane_fences {block} {
         odb::dbRegion_destroy $region
     }
 }
+
+# ======================================================================
+# Channel ends
+# ======================================================================
+
+# Global placement packs each lane's front end against its PMA pins, and
+# hold repair adds to it. Clean-2's detailed route stalled at 483
+# violations, 467 of them in the south 10 um of lane 0's channel, whose
+# cells filled 83% of the rows at placement and 91% after hold repair,
+# and whose west side the keep-out closes on every signal layer. The
+# cells there, and in the pocket between the keep-out's north-east
+# corner and lane 0's macro, keep a free site on each side at every
+# legalization ahead of routing. Locked cells keep their place.
+set channel_end_height  10.0
+set keepout_corner_size 6.0
+set channel_end_padding 1
+
+proc channel_end_boxes {block} {
+    set column_pitch [expr {([[$block getDieArea] xMax] / 1000.0 - $::keepout_size) / 8.0}]
+    set height [expr {round($::channel_end_height * 1000)}]
+    set boxes {}
+    foreach column [lane_columns $block $column_pitch] {
+        lappend boxes [list {*}$column 0 $height]
+    }
+    set corner [expr {round($::keepout_size * 1000)}]
+    set size [expr {round($::keepout_corner_size * 1000)}]
+    lappend boxes [list [expr {$corner - $size}] [expr {$corner + $size}] $corner [expr {$corner + $size}]]
+    return $boxes
+}
+
+proc pad_channel_ends {block} {
+    set boxes [channel_end_boxes $block]
+    set counts [lrepeat [llength $boxes] 0]
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || ![logic_cell $inst]} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set index 0
+        foreach area $boxes {
+            lassign $area x0 x1 y0 y1
+            if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+                dpl::set_padding_inst $inst $::channel_end_padding $::channel_end_padding
+                lset counts $index [expr {[lindex $counts $index] + 1}]
+                break
+            }
+            incr index
+        }
+    }
+    puts "Cells padded at the channel ends, lanes 0 to 7 and the keep-out corner: $counts"
+}
