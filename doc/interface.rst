@@ -71,8 +71,9 @@ to be matched within the same 25 ps once integration states it.
 
 mac_strobe is high during the clk_core cycle that ends a clk_div4
 cycle, so the clk_core edge at which mac_strobe is seen high is also a
-rising edge of clk_div4, at which the mac_ outputs change. mac_strobe is
-low while the clk_core domain is in reset.
+rising edge of clk_div4, at which the mac\_ outputs change. After rst_n
+rises, mac_strobe is first seen high at the fourth clk_core edge. Its
+value while rst_n is low is given in section 5.1.
 
 2. Lane input
 =============
@@ -140,20 +141,20 @@ and any other block at that position returns the lane to search
 without becoming a candidate itself. In
 lock, the block at each expected marker position is removed from the
 stream whatever it holds. If it is not a marker of the locked identity
-it is a miss, and four consecutive misses drop marker lock. A good
-marker clears the miss count. Loss of block lock also drops marker
-lock. Markers are never delivered, and no block is delivered from a
-lane while its marker lock is low.
+it is a miss. Four consecutive misses drop marker lock, and the block of
+the fourth miss is not a candidate. A good marker clears the miss count.
+Loss of block lock also drops marker lock. Markers are never delivered,
+and no block is delivered from a lane while its marker lock is low.
 
-BIP. BIP3 bit k is the even parity of block bits 8m+k+2 (m = 0 to 7)
-of every block from the previous marker, included, to the current
-marker, excluded. Bit 3 also covers block bit 0 and bit 4 also covers
-block bit 1 (IEEE 802.3 section 82.2.8, Table 82-4). A marker that
-arrives at its expected position while marker lock is already asserted
-is checked, and a mismatch of any bit counts one BIP error for the
-lane. The marker that asserts lock is not checked. The sum restarts at
-every expected marker position, so a marker damaged on the line is
-summed into the next check and counts one error there.
+BIP. BIP3 bit k is the even parity of block bits 8m+k+2 (m = 0 to 7) of
+every block from the previous marker, included, to the current marker,
+excluded. Bit 3 also covers block bit 0 and bit 4 also covers block bit
+1 (IEEE 802.3 section 82.2.8, Table 82-4). A marker of the locked
+identity that arrives at its expected position while marker lock is
+already asserted is checked, and a mismatch of any bit counts one BIP
+error for the lane. The marker that asserts lock is not checked. The sum
+restarts at every expected marker position, so a marker damaged on the
+line is summed into the next check and counts one error there.
 
 2.4 Ports, logical lanes and block order
 ----------------------------------------
@@ -206,6 +207,13 @@ counted in ALIGN_LOSSES. When several causes meet in one cycle the
 recorded one is the first of 7, 3, 1, 2, 4, 5, 6. A lane start that no
 longer begins a port after a load reads cause 0.
 
+A line event is counted, shown in LANE_STATUS and PORT_STATUS and, where
+it drops its port, drops it within 64 clk_core cycles of the capture of
+the PMA word that ends its block. The line events are an invalid sync
+header, a marker miss, a BIP error, a loss of block or marker lock, and
+a lane buffer that would hold more than 120 blocks. A decode error is
+counted when its block is delivered (section 3.2).
+
 2.6 Descrambling and the first block
 ------------------------------------
 
@@ -235,8 +243,9 @@ rounds in a clk_div4 cycle. One round fills slots 2b to 2b+N-1, in
 logical lane order. Two rounds also fill slots 2b+N to 2b+2N-1 with the
 next round. The first of the two rounds is always in the lower slots.
 The valid slots of a port in one cycle are therefore none, the lower N,
-or all 2N, except in the cycle that carries the first delivered round
-after alignment, where the slot of logical lane 0 in that round is low.
+or all 2N, except in the cycle that carries round 0 after alignment,
+where the slot of logical lane 0 in round 0 is low. In a port of one
+lane that cycle has no valid slot, or only slot 2b+1 with round 1.
 Slots that no valid port owns stay invalid.
 
 3.2 Decoded block
@@ -276,7 +285,7 @@ When mac_valid[s] is low, slot s's mac_data and mac_control are 0.
 
 Latency is counted from the clk_core edge that captures the PMA word
 holding a block's last bit to the clk_div4 edge that launches that block
-at the mac_ pins. For the latest lane of a port it is at most 40
+at the mac\_ pins. For the latest lane of a port it is at most 40
 clk_core cycles.
 
 4. Register ring
@@ -306,21 +315,22 @@ block decrements the hop count by one, modulo 256. The block that
 receives a hop count of 0 with the done bit clear performs the command
 and sets the done bit. A read replaces bytes 3 and 4 with the register's
 value. A write takes effect only once its fifth byte has arrived, so a
-frame that ends early performs nothing, although its done bit may
-already have been set. Bytes after the fifth are forwarded unchanged and
-never performed. ring_out_data is 0 whenever ring_out_frame is low.
+frame that ends early performs nothing, although its done bit, and for
+a read byte 3, may already have been replaced. Bytes after the fifth
+are forwarded unchanged and never performed. ring_out_data is 0
+whenever ring_out_frame is low.
 
-After ring_rst_n ends, a block ignores frames and holds ring_out_frame
-low until ring_in_frame has been seen low for at least one cycle. It
-then forwards and performs only frames that start after that. A frame
-whose first byte is seen no later than the first ring_clk edge at which
-the block is out of reset is ignored whole.
+After ring_rst_n rises, a frame whose first byte is seen at or before
+the first ring_clk edge after the rise is ignored whole, and a frame
+that starts later is forwarded and performed. ring_out_frame stays low
+through an ignored frame.
 
 4.2 Registers
 -------------
 
 Registers are 16 bits wide. Unmapped addresses read 0 and ignore
-writes. Writes to read-only registers are ignored.
+writes. Writes to read-only registers are ignored. Bits outside the
+listed fields read 0 and ignore writes.
 
 ======= ============== ==== ======== =========================================
 Address Name           Type Reset    Fields
@@ -344,8 +354,9 @@ Address Name           Type Reset    Fields
                                      with cause 1 to 6
 ======= ============== ==== ======== =========================================
 
-The causes recorded in PORT_STATUS are below. A PORT_STATUS address whose
-lane does not start a port reads 0.
+A PORT_STATUS address whose lane does not start a port reads 0, and
+the ALIGN_LOSSES register of that lane keeps its count. The causes
+recorded in PORT_STATUS are listed below.
 
 ===== =======================================================
 Cause Meaning
@@ -370,12 +381,13 @@ error of 0 to +2 blocks.
 
 Counters are 16 bits and saturate at 0xFFFF. Each counts in the clock
 domain of its event, so several events in one clk_div4 cycle are all
-counted. A read returns a snapshot of the counter and status values
-taken at most 400 ns before the frame's address byte arrived. A counter
-clear (CONTROL bit 0) travels with the configuration and clears every
-counter in one clk_div4 cycle. An event in that cycle is not counted,
-and events after it are. A read that meets a clear returns the value
-before or after the clear, never a mix.
+counted. A line event reaches the counters and the status within the
+time given in section 2.5. A read returns a snapshot of the counter and
+status values taken at most 400 ns before the frame's address byte
+arrived. A counter clear (CONTROL bit 0) travels with the configuration
+and clears every counter in one clk_div4 cycle. An event in that cycle
+is not counted, and events after it are. A read that meets a clear
+returns the value before or after the clear, never a mix.
 
 4.4 Configuration transfer
 --------------------------
@@ -385,21 +397,22 @@ datapath works from a copy on clk_div4, which is loaded after every
 write that changes LANE_ENABLE, PORT_START, MARKER_PERIOD or CONTROL,
 and whenever either side leaves reset. Every performed write to 0x01
 to 0x04 starts a load, even one that leaves the value unchanged. A load
-reaches the datapath
-within 400 ns of the write's fifth byte. Writes that arrive while a load
-is under way are collected and sent by the next load, so the datapath
-always ends on the ring's last written values. A load realigns each port
-whose lanes, start or MARKER_PERIOD it changes, and leaves other ports
-aligned. After rst_n every port stays unaligned until the first load has
-arrived.
+reaches the datapath within 400 ns of the write's fifth byte. Writes
+that arrive while a load is under way are collected and sent by the
+next load, so the datapath always ends on the ring's last written
+LANE_ENABLE, PORT_START and MARKER_PERIOD. CONTROL bits collected for
+one load are merged, so each command written acts once. A load realigns
+each port whose lanes, start or MARKER_PERIOD it changes, and leaves
+other ports aligned. After rst_n every port stays unaligned until the
+first load has arrived.
 
 Disabling a lane drops its port's alignment within two clk_div4 cycles
 of the load, resets the lane's logic for four clk_div4 cycles, and then
 stops its three clocks. The lane reset clears the lane's BAD_HEADER and
-BIP_ERRORS counters and its lock state, so LANE_STATUS of a disabled
-lane reads 0.
-Enabling a lane starts its clocks and holds the lane in reset for four
-clk_div4 cycles before it starts to search for block lock.
+BIP_ERRORS counters and its lock state. Every field of a disabled
+lane's LANE_STATUS reads 0, the skew field included. Enabling a lane
+starts its clocks and holds the lane in reset for four clk_div4 cycles
+before it starts to search for block lock.
 
 5. Resets
 =========
@@ -409,15 +422,16 @@ clk_div4 cycles before it starts to search for block lock.
 
 rst_n must stay low for at least 32 clk_core cycles. While it is low,
 clk_core runs, clk_div2 and clk_div4 keep running, every datapath
-register is reset within 16 clk_core cycles, the mac_ outputs are 0,
-PMA words are ignored and all clock gates are open. rst_n alone clears
-the lock state, the buffers, alignment, the datapath's counters and its
-copy of the configuration. It leaves the ring node, its registers and
-frames in flight on the ring untouched. Counter reads then return 0
-once a snapshot taken after the reset has arrived, at most 400 ns after
-rst_n rises. When rst_n rises, the clk_core, clk_div2 and clk_div4
-domains leave reset within three cycles of their own clocks. PMA words
-are accepted from the 12th clk_core cycle after rst_n rises, words in
+register is reset within 16 clk_core cycles, PMA words are ignored and
+all clock gates are open. From the second clk_core edge after rst_n
+falls, mac_strobe and the mac\_ outputs are 0. rst_n alone clears the
+lock state, the buffers, alignment, the datapath's counters and its copy
+of the configuration. It leaves the ring node, its registers and frames
+in flight on the ring untouched. Counter reads then return 0 once a
+snapshot taken after the reset has arrived, at most 400 ns after rst_n
+rises. When rst_n rises, the clk_core, clk_div2 and clk_div4 domains
+leave reset within three cycles of their own clocks. PMA words are
+accepted from the 12th clk_core cycle after rst_n rises, words in
 earlier cycles may be ignored, and the configuration is loaded again
 (section 4.4).
 
@@ -429,9 +443,10 @@ low, ring_out_frame is 0 and frames on ring_in are ignored. ring_rst_n
 alone returns the configuration registers to their reset values and
 loads that configuration into the datapath after it ends, which
 realigns every port whose configuration changes. Counters, lock state
-and the alignment of unchanged ports are kept. The first frame accepted
-is one that starts after ring_in_frame has been low after ring_rst_n
-rose, as in section 4.1.
+and the alignment of unchanged ports are kept. A frame whose first byte
+is seen at or before the first ring_clk edge after ring_rst_n rises is
+ignored whole, and a frame that starts later is forwarded and performed
+(section 4.1).
 
 5.3 Both resets
 ---------------
