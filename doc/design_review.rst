@@ -201,11 +201,13 @@ The findings and their coverage are listed in the table below.
        insertions are caps. Route-6's tree aimed clk_core at 360 ps and
        gave a mean of 354.5 ps.
      - serious
-     - Each window lies at or below its cap (325 to 350 ps and 395 to
-       420 ps, SS means). The flow aims at 345 and 400 ps and stops
+     - The insertions are not caps. The target is two-sided, as in the
+       pcs_rx Interface Specification, section 1.2, and matches the
+       wrappers and the MAC. The flow holds its windows (325 to 375 ps
+       and 395 to 445 ps, SS means), aims at 360 and 415 ps, and stops
        when a padded mean leaves its window.
      - clock report at SS, which fails a mean outside its window
-       (route-7)
+       (route-7 with the earlier windows)
    * - C6
      - The BIP check kept its own copy of the marker's BIP field, the
        same byte that the marker lock registers in its payload on the
@@ -239,12 +241,14 @@ The findings and their coverage are listed in the table below.
        by lane that bring every lane to 70 ps would have put clk_core's
        mean at 357 ps with the divided clocks at 395 ps.
      - serious
-     - The divided clocks' window is 385 to 420 ps; the caps stay. The
-       ECO pads clk_core's lane gates against the offsets measured on
-       extracted wires and pads the divided clocks only below their
-       floor.
+     - The ECO pads clk_core's lane gates against the offsets measured
+       on extracted wires and pads the divided clocks only below their
+       floor. With the two-sided target of the pcs_rx Interface
+       Specification, section 1.2, clk_core's window reaches 375 ps, so
+       the case's 357 ps and 395 ps both lie in their windows, which the
+       flow holds (325 to 375 ps and 395 to 445 ps).
      - crossing report and clock report on the final database (run
-       route-10)
+       route-10 with the earlier windows)
    * - C9
      - The ECO split slow clock leaves and padded the lanes' clk_core
        gates in one pass. The split halves had no wires in the timer

@@ -91,30 +91,28 @@ root gate.
 1.2 Insertion
 -------------
 
-The trees were built to the windows below. Each is a mean at SS over the
-clock's register pins. The PMA wrappers and the MAC are clocked from the
-same clk_core root, and the port budgets of section 2 take them at the
-top of these windows, so each window lies at or below its cap.
-
-=================== ============= ====================================
-Clock               Window at SS  Counted from
-=================== ============= ====================================
-clk_core            325 to 350 ps clk_core pin
-clk_div2, clk_div4  385 to 420 ps clk_core pin, root gate included
-=================== ============= ====================================
-
-The tree step aims clk_core at 345 ps and the divided clocks at 400 ps
+The block's clock insertion target is given in the pcs_rx Interface
+Specification, section 1.2. It matches the block's port registers to the
+PMA wrappers and the MAC, which are clocked from the same clk_core root
+at 350 ps at SS, and gives SS windows of 325 to 375 ps for clk_core and
+395 to 445 ps for clk_div2 and clk_div4. The flow holds these windows.
+Its tree step aims clk_core at 360 ps and the divided clocks at 415 ps
 on the placement estimate. The ECO then pads each lane's clk_core gates
 on the extracted wires against the offset at the lane's crossing pairs,
 and pads a divided clock only below its floor. The FF corner has no
-absolute target. The wrappers and the MAC are clocked
-through cells of the same kit on the same root, so their latency is
-taken to scale with the block's own between SS and FF, and the port
-registers and crossing pairs are judged at FF as at SS.
+absolute target. The wrappers and the MAC are clocked through cells of
+the same kit on the same root, so their latency is taken to scale with
+the block's own between SS and FF, and the port registers and crossing
+pairs are judged at FF as at SS. ring_clk and scan_clk have no insertion
+target.
 
 The arrivals below, in ps, were measured on clean-1's final database
 with extracted wires by the clock report at SS and FF (runs/clean-1.rst,
-section 4; route-14's reports are the same).
+section 4; route-14's reports are the same). That layout is release
+1.0's, whose flow built the trees to windows of 325 to 350 ps and 385 to
+420 ps. Its clk_core mean lies in the target's window, and its divided
+means lie 5.8 and 9.0 ps below the floor of 395 ps. A layout built to
+the target will replace these figures.
 
 ========= ====== ======= ======= ======= =======
 Clock     Pins   Mean SS Skew SS Mean FF Skew FF
@@ -125,10 +123,10 @@ clk_div4  9,563  386.0   73.7    254.7   75.3
 ring_clk  953    274.7   16.4    188.9   15.5
 ========= ====== ======= ======= ======= =======
 
-Every SS mean lies in its window, every skew within its domain and at
-the crossing pairs is within the 80 ps target at SS and FF (section
-10). ring_clk and scan_clk have no insertion target. The timing models carry no clock tree path on clk_core
-(section 9.1), so the chip must take the block's insertion from this table.
+Every skew within its domain and at the crossing pairs is within the
+80 ps target at SS and FF (section 10). The timing models carry no
+clock tree path on clk_core (section 9.1), so the chip must take the
+block's insertion from this table.
 
 1.3 Divided clocks around reset
 -------------------------------
@@ -167,9 +165,12 @@ registers, which the plan holds within 25 ps of it. In clean-1 the
 clk_core port registers lie from -16.8 to +7.8 ps (inputs) and at
 -15.3 ps (mac_strobe's register) of clk_core's mean at SS, within -12.3
 and +5.9 ps at FF, and the clk_div4 and ring_clk port registers within
--10.1 and +14.2 ps. The
-budgets are listed below with what they leave the chip, taking the
-wrappers and the MAC at 350 ps.
+-10.1 and +14.2 ps. The budgets are listed below with what they leave
+the chip. The chip-side figures are derived from the target, with the
+wrappers and the MAC at 350 ps and the block's means at 350 ps for
+clk_core and 420 ps for clk_div4. The target lets each of the block's
+means lie up to 25 ps either side, which moves the chip-side figures by
+as much.
 
 =================== ========= ===================== ===========================
 Ports               Clock     Budget at the block   Chip side
@@ -204,17 +205,24 @@ the next rising edge of clk_div4, so every slot word has a 4 ns path
 from the block's launch to the MAC's capture.
 
 At each root edge the MAC captures before the block launches, because
-the MAC is clocked at about the clk_core insertion and the slot
-registers at the later clk_div4 insertion. The windows of section 1.2 keep the two
-means at least 35 ps apart at SS, and the clean-1 means lie 50.1 ps
-apart at SS and 35.7 ps apart at FF. New slot data changes no sooner
-than the block's clk_div4 mean, so that gap is the MAC's hold margin
-before its own wires and clock skew. mac_strobe changes no sooner than
-the block's clk_core mean, so its hold at the MAC rests on the block's
-clock-to-pin delay and the MAC's input wire. The timing models hold only
-the greatest clock-to-output (section 9.1), so neither hold can be timed
-from them. Both rest on the output minimum of 0 ps, which the block's
-sign-off checks.
+the MAC is clocked at 350 ps at SS and the slot registers at the later
+clk_div4 insertion. Derived from the target's windows (section 1.2), the
+block's clk_div4 mean lies at least 45 ps after the MAC's clock at SS
+(395 against 350 ps), and a slot register, which lies within 25 ps of
+that mean, at least 20 ps after it. New slot data changes no sooner than
+its register's clock, so the MAC's hold margin on the slots is at least
+20 ps at SS before its own wires and clock skew. The block's clk_core
+mean may lie 25 ps before the MAC's clock, and the mac_strobe register
+25 ps before that mean, so the hold of mac_strobe at the MAC rests on
+the block's clock-to-pin delay and the MAC's input wire. The target
+gives no FF figure.
+
+Measured in run clean-1, whose divided means lie below the target's
+window, the block's clk_div4 mean lay 36.0 ps after 350 ps at SS, and
+50.1 ps after its own clk_core mean at SS and 35.7 ps after it at FF.
+The timing models hold only the greatest clock-to-output (section 9.1),
+so neither hold can be timed from them. Both rest on the output minimum
+of 0 ps, which the block's sign-off checks.
 
 2.3 Ring joins
 --------------

@@ -63,9 +63,11 @@ asynchronous to clk_core.
 The block's clock insertion delay is a two-sided target, so that its
 port registers see the same edges as the PMA wrappers and the MAC that
 sit on the same chip root: 350 ps for clk_core and 420 ps for clk_div2
-and clk_div4 at SS, each within 25 ps. Port budgets are counted from the
-mean arrival at the block's port registers, which the target puts at
-the wrappers' and the MAC's latency. At FF the insertion is reported for
+and clk_div4 at SS, each within 25 ps (windows of 325 to 375 ps and 395
+to 445 ps). Each figure is the mean arrival over the clock's register
+pins, counted from the clk_core pin. Port budgets are counted from the
+mean arrival at the block's port registers, which the target puts at the
+wrappers' and the MAC's latency. At FF the insertion is reported for
 each clock, and the chip's own FF latency of the wrappers and the MAC is
 to be matched within the same 25 ps once integration states it.
 

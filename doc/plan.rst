@@ -365,18 +365,19 @@ paths and the 482 hold endpoints at the write pins (section 12). The
 5.1 Clocks
 ----------
 
-The block has the clocks below. Their SDC names are fixed.
+The block has the clocks below. Their SDC names are fixed, and their
+insertion targets are given in section 5.4.
 
-========= ========================================= ====== ===== =========
-SDC name  Source                                    Period Mode  Insertion
-========= ========================================= ====== ===== =========
-clk_core  port clk_core, south edge                 1.0 ns func  350 ps
-clk_div2  every second clk_core pulse, at the       2.0 ns func  420 ps
+========= ========================================= ====== =====
+SDC name  Source                                    Period Mode
+========= ========================================= ====== =====
+clk_core  port clk_core, south edge                 1.0 ns func
+clk_div2  every second clk_core pulse, at the       2.0 ns func
           output of its root gate
-clk_div4  every fourth clk_core pulse, likewise     4.0 ns func  420 ps
-ring_clk  port ring_clk, west edge                  5.0 ns func  none
-scan_clk  port scan_clk, west edge                  10 ns  shift none
-========= ========================================= ====== ===== =========
+clk_div4  every fourth clk_core pulse, likewise     4.0 ns func
+ring_clk  port ring_clk, west edge                  5.0 ns func
+scan_clk  port scan_clk, west edge                  10 ns  shift
+========= ========================================= ====== =====
 
 clk_core, clk_div2 and clk_div4 are synchronous and are timed against
 each other with no false or multicycle path. ring_clk is asynchronous
@@ -610,16 +611,18 @@ no such rule.
 5.4 Tree targets
 ----------------
 
-The targets of the clock tree are listed below. The insertion figures
-are caps, because the PMA wrappers and the MAC are clocked from the same
-root at these insertions and a later block clock would eat into their
-port budgets. Each window therefore lies at or below its cap.
+The insertion target is the two-sided one of the pcs_rx Interface
+Specification, section 1.2, since the PMA wrappers and the MAC are
+clocked from the same root and the block's port registers must see
+their edges. The targets of the clock tree are listed below, with the
+insertion windows that follow from that section. ring_clk and scan_clk
+have no insertion target.
 
 ==================================== ======================================
 Target                               Value
 ==================================== ======================================
-Insertion of clk_core                325 ps to 350 ps, mean at SS
-Insertion of clk_div2 and clk_div4   385 ps to 420 ps, mean at SS, from
+Insertion of clk_core                325 ps to 375 ps, mean at SS
+Insertion of clk_div2 and clk_div4   395 ps to 445 ps, mean at SS, from
                                      the clk_core pin, root gate included
 Skew within each domain              at most 80 ps
 Skew at each crossing register pair  at most 80 ps
@@ -630,21 +633,22 @@ mean arrival
 Sign-off holds port registers within 50 ps (5% of clk_core) of their
 clock's mean, and the plan keeps half of that for the registers' own
 spread. The offset between the two families counts against the 80 ps
-crossing target. The flow aims clk_core at 345 ps and the divided clocks
-at 400 ps on the placement estimate, with room for the padding step of
-about 6 ps. The divided trees start one root gate after clk_core and
+crossing target. The windows place the divided means from 20 to 120 ps
+after clk_core's. The flow aims clk_core at 360 ps and the divided
+clocks at 415 ps on the placement estimate, each on the side of its
+window towards the other family, to keep the offset at the crossing
+pairs small. The divided trees start one root gate after clk_core and
 otherwise match its tree, so the offset comes from that gate and from
 padding at the roots. The clock report fails a mean outside its window.
 
-The divided clocks' window first began at 395 ps, which held the
-families at least 45 ps apart. On route-9's routed database the
-crossing offsets of each lane, divided arrival minus clk_core's, reached
-70.5 to 94.2 ps at their worst pairs, and the ECO's lane pads (section
-5.2) that bring every lane to 70 ps would have put clk_core's mean at
-357 ps with the divided clocks at their floor (run route-10). The floor
-is therefore 385 ps. Only the caps come from the requirements, and the
-MAC's hold on the mac\_ slots rests on the block's output minimum,
-which sign-off checks, not on the gap between the families.
+The ECO's lane pads (section 5.2) raise clk_core's mean. On route-9's
+routed database the crossing offsets of each lane, divided arrival
+minus clk_core's, reached 70.5 to 94.2 ps at their worst pairs, and the
+pads that bring every lane to 70 ps would have put clk_core's mean at
+357 ps with the divided clocks at 395 ps (run route-10), inside both
+windows. The MAC's hold on the mac\_ slots rests on the block's output
+minimum, which sign-off checks, and is derived in the pcs_rx
+Integration Notes, section 2.2.
 
 The FF corner has no absolute insertion target. The wrappers and the
 MAC are clocked through cells of the same kit on the same root, so
@@ -1148,7 +1152,7 @@ Hold at SS and FF               0 ps             +13.0 at SS after repair, -27.9
                                                  on global route parasitics
 Skew within domains             80 ps            31.7, 39.2, 68.4 at SS           route-1
 Skew at crossing pairs          80 ps            73.7 at SS, 62.9 at FF           route-1
-Insertion at SS                 350 and 420 ps   350.7, 400.0, 401.2              route-1
+Insertion at SS                 section 5.4      350.7, 400.0, 401.2              route-1
 Port registers to clock mean    25 ps            -9.9 to +24.4                    route-1
 Utilization                     46%              45.99%                           route-1
 Outline ratio                   2                2.00                             route-1
