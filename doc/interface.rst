@@ -466,9 +466,9 @@ scan_in[c] to scan_out[c]. test_mode and scan_en are static in
 functional operation, and both resets must be applied after test_mode
 returns to 0.
 
-7. Revision status
-==================
+7. Revision
+===========
 
-The RTL that this specification describes is frozen at commit 38bcccc.
-A later RTL change needs a reason from a report, a review or a failing
-test, and is listed here with it.
+This specification describes the RTL in rtl/ of the same commit. A
+change to the RTL that is seen at the ports or through the register
+ring changes this specification in the same commit.
