@@ -193,10 +193,12 @@ ring_in, ring_out   ring_clk  input and output      see section 2.3
 --------------
 
 mac_strobe is a clk_core output. It is high during the clk_core cycle
-that ends each clk_div4 cycle, and low while the clk_core domain is in
-reset. Its register sits behind a clock gate of the same depth as the
-PMA input registers, so both kinds of clk_core port register see the
-same clock depth.
+that ends each clk_div4 cycle. It is 0 from the second clk_core edge
+after rst_n falls and is first seen high at the fourth clk_core edge
+after rst_n rises (pcs_rx Interface Specification, sections 1.2 and
+5.1). Its register sits behind a clock gate of the same depth as the PMA
+input registers, so both kinds of clk_core port register see the same
+clock depth.
 
 The mac\_ slot outputs (mac_data, mac_control and mac_valid) are launched
 on clk_div4 and change only at its rising edges. The MAC captures them
@@ -251,13 +253,15 @@ rst_n       32 clk_core    clk_core and both divided     each domain leaves rese
                            configuration copy reset      taken from the 12th
                            within 16 clk_core cycles,    clk_core cycle, and the
                            the mac\_ outputs and         configuration is loaded
-                           mac_strobe are 0, and PMA     again
-                           words are ignored
+                           mac_strobe are 0 from the     again
+                           second clk_core edge, and
+                           PMA words are ignored
 ring_rst_n  8 ring_clk     ring node and configuration   the reset configuration is
             cycles         registers reset,              loaded into the datapath,
-                           ring_out_frame is 0 and       and the first frame taken
-                           ring_in is ignored            starts after ring_in_frame
-                                                         has been low
+                           ring_out_frame is 0 and       and a frame is taken only
+                           ring_in is ignored            if its first byte is seen
+                                                         after the first ring_clk
+                                                         edge after the release
 =========== ============== ============================= ===========================
 
 clk_core must run while rst_n is low, and ring_clk while ring_rst_n is
