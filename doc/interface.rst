@@ -209,9 +209,11 @@ counted in ALIGN_LOSSES. When several causes meet in one cycle the
 recorded one is the first of 7, 3, 1, 2, 4, 5, 6. A lane start that no
 longer begins a port after a load reads cause 0.
 
-A line event is counted, shown in LANE_STATUS and PORT_STATUS and, where
-it drops its port, drops it within 64 clk_core cycles of the capture of
-the PMA word that ends its block. The line events are an invalid sync
+A line event is counted, shown in the status registers and drops its
+port within 64 clk_core cycles of the capture of the PMA word that ends
+its block, as far as it has each of these effects (a count in
+BAD_HEADER, BIP_ERRORS or ALIGN_LOSSES, a change of LANE_STATUS or
+PORT_STATUS, a drop of alignment). The line events are an invalid sync
 header, a marker miss, a BIP error, a loss of block or marker lock, and
 a lane buffer that would hold more than 120 blocks. A decode error is
 counted when its block is delivered (section 3.2).
