@@ -628,9 +628,9 @@ module pcs_rx_tb;
     return int'((lead_bits(lane) - least + 33) / 66);
   endfunction
 
-  // Transmitter with lane skew and bit offsets; one lane at zero skew and one at the maximum
+  // Transmitter with lane skew and bit offsets; one lane at zero skew and one (lead_lane if given) at the maximum
   task automatic start_stream(logic [7:0] port_start, int period, bit full, real max_skew_ns,
-                              longint first_marker, logic [7:0] tight = 8'h00);
+                              longint first_marker, logic [7:0] tight = 8'h00, int lead_lane = -1);
     int low_lane;
     int high_lane;
     int max_bits;
@@ -640,6 +640,8 @@ module pcs_rx_tb;
     tx.start(port_start);
     max_bits = int'(max_skew_ns * bits_per_ns());
     low_lane = $urandom_range(7, 0);
+    if (lead_lane >= 0)
+      low_lane = lead_lane;
     high_lane = (low_lane + $urandom_range(7, 1)) % 8;
     for (int lane = 0; lane < 8; lane++) begin
       advance_bits[lane] = $urandom_range(max_bits, 0);
@@ -1402,6 +1404,88 @@ module pcs_rx_tb;
   endtask
 
   // ----------------------------------------------------------------
+  // Lanes disabled in an aligned port with skew
+  // ----------------------------------------------------------------
+
+  // Lowest lane of the port among those furthest ahead on the line
+  function automatic int most_skewed_lane(port_stream port, int except);
+    int best;
+    best = -1;
+    for (int lane = port.first_lane; lane < port.first_lane + port.size; lane++)
+      if (lane != except && (best < 0 || lead_bits(lane) > lead_bits(best)))
+        best = lane;
+    return best;
+  endfunction
+
+  // The lane reset of a disable must clear the whole LANE_STATUS, skew included, and the lane's counters
+  task automatic disable_lane(int lane, string what);
+    port_stream port;
+    longint event_edge;
+    logic [15:0] aligned_status;
+    logic [15:0] value;
+
+    port = tx.lane_port[lane];
+
+    // one bad header counts in both BAD_HEADER and BIP_ERRORS
+    tx.damage_header(lane, tx.payload_round(40), 2'b01);
+    #(periods_ns(1.2));
+    settle();
+    check_counters(what);
+    reg_read(ADDR_LANE_STATUS + 8'(lane), aligned_status);
+    if (!aligned_status[5] || aligned_status[15:8] == 0 ||
+        tx.expect_bad_header[lane] == bad_header_base[lane] || tx.expect_bip[lane] == bip_base[lane])
+      tb_fail($sformatf("%s: lane %0d reads LANE_STATUS %04h with %0d bad headers and %0d BIP errors before its disable, expected aligned with nonzero skew and counts",
+                        what, lane, aligned_status, tx.expect_bad_header[lane] - bad_header_base[lane],
+                        tx.expect_bip[lane] - bip_base[lane]));
+
+    // disable
+    event_edge = core_edge;
+    set_lane_enable(reg_lane_enable[7:0] & ~(8'h01 << lane));
+    // well past the load, the lane reset and the age of a snapshot
+    #(3000.0);
+    check_port_status(port.first_lane, 0, 0, 3, what);
+    reg_read(ADDR_LANE_STATUS + 8'(lane), value);
+    if (value !== 16'h0000)
+      tb_fail($sformatf("%s: LANE_STATUS %0d of a disabled lane reads %04h, expected 0000 (it read %04h while aligned)",
+                        what, lane, value, aligned_status));
+    reg_check(ADDR_BAD_HEADER + 8'(lane), 16'h0000, 16'hFFFF, $sformatf("%s: BAD_HEADER of disabled lane %0d", what, lane));
+    reg_check(ADDR_BIP_ERRORS + 8'(lane), 16'h0000, 16'hFFFF, $sformatf("%s: BIP_ERRORS of disabled lane %0d", what, lane));
+    bad_header_base[lane] = tx.expect_bad_header[lane];
+    bip_base[lane] = tx.expect_bip[lane];
+    for (int other = port.first_lane; other < port.first_lane + port.size; other++)
+      if (other != lane)
+        check_lane_status(other, 0, what);
+
+    // enabled again
+    set_lane_enable(reg_lane_enable[7:0] | (8'h01 << lane));
+    wait_running(periods_ns(12.0), $sformatf("%s: lane %0d enabled again", what, lane));
+    if (port.restart_edge < event_edge)
+      tb_fail($sformatf("%s: %s did not align again after lane %0d was enabled", what, port.name(), lane));
+    check_all_status(what);
+    check_counters(what);
+  endtask
+
+  // The two lanes furthest ahead of the port at lane 0, one after the other
+  task automatic disable_skewed_lanes(string what);
+    int first;
+    first = most_skewed_lane(port_at(0), -1);
+    disable_lane(first, what);
+    disable_lane(most_skewed_lane(port_at(0), first), what);
+  endtask
+
+  task automatic test_lane_disable();
+    start_stream(8'h01, 300, 0, 150.0, 300, 8'h00, 0);
+    power_up(8'h01, 8'hFF, 300);
+
+    // one port of eight lanes
+    reg_write(ADDR_PORT_START, 16'h0001);
+    wait_running(periods_ns(10.0), "alignment");
+    run_cycles(2000);
+    check_all_status("aligned with skew");
+    disable_skewed_lanes("lane disable");
+  endtask
+
+  // ----------------------------------------------------------------
   // Registers and the ring protocol
   // ----------------------------------------------------------------
 
@@ -1798,6 +1882,9 @@ module pcs_rx_tb;
     wait_running(periods_ns(12.0), "after frames around ring_rst_n");
     settle();
     check_all_status("end of reset cycle test");
+
+    // lane resets by disable, after the resets above
+    disable_skewed_lanes("lanes disabled after the resets");
   endtask
 
   // ----------------------------------------------------------------
@@ -1886,6 +1973,7 @@ module pcs_rx_tb;
       "resets":       test_resets();
       "reset_cycles": test_reset_cycles();
       "lane_faults":  test_lane_faults();
+      "lane_disable": test_lane_disable();
       "vectors":      test_vectors();
       default:        tb_fail($sformatf("unknown test %s", test_name));
     endcase
