@@ -8,6 +8,7 @@ module pcs_rx_tb;
   localparam real SCAN_PERIOD_NS = 10.0;
   localparam real LINE_BITS_PER_NS = 25.78125;
   localparam real LOAD_NS = 400.0;
+  localparam real SNAPSHOT_AGE_NS = 400.0;
   localparam int  CORE_RESET_CYCLES = 32;
   localparam int  RING_RESET_CYCLES = 8;
 
@@ -153,6 +154,7 @@ module pcs_rx_tb;
   longint          slot_error_base [16];
   longint          bad_header_base [8];
   longint          bip_base [8];
+  real             lane_disabled_ns [8];
 
   // ================================================================
   // PMA drive
@@ -541,8 +543,12 @@ module pcs_rx_tb;
     ring_access(8'h00, 8'h01, address, value, 5, frame);
     if (!frame.performed())
       tb_fail($sformatf("write of %04h to register %02h not performed", value, address));
-    if (address == ADDR_LANE_ENABLE)
+    if (address == ADDR_LANE_ENABLE) begin
+      for (int lane = 0; lane < 8; lane++)
+        if (reg_lane_enable[lane] && !value[lane])
+          lane_disabled_ns[lane] = $realtime;
       reg_lane_enable = {8'h00, value[7:0]};
+    end
     if (address == ADDR_PORT_START)
       reg_port_start = {8'h00, value[7:1], 1'b1};
     if (address == ADDR_MARKER_PERIOD)
@@ -801,18 +807,28 @@ module pcs_rx_tb;
   // Status and counter checks
   // ================================================================
 
+  // Reads of a disabled lane wait until its load, lane reset and the snapshot age have passed
+  task automatic wait_disable_visible(int lane);
+    real visible_ns;
+    visible_ns = lane_disabled_ns[lane] + LOAD_NS + 16.0 * period_ns + SNAPSHOT_AGE_NS;
+    if ($realtime < visible_ns)
+      #(visible_ns - $realtime);
+  endtask
+
   task automatic check_lane_status(int lane, bit aligned, string what);
     logic [15:0] value;
     port_stream port;
     int identity;
     int skew;
-    reg_read(ADDR_LANE_STATUS + 8'(lane), value);
-    port = tx.lane_port[lane];
     if (!reg_lane_enable[lane]) begin
-      if (value[6] || value[5] || value[1] || value[0])
-        tb_fail($sformatf("%s: LANE_STATUS %0d of a disabled lane reads %04h", what, lane, value));
+      wait_disable_visible(lane);
+      reg_read(ADDR_LANE_STATUS + 8'(lane), value);
+      if (value !== 16'h0000)
+        tb_fail($sformatf("%s: LANE_STATUS %0d of a disabled lane reads %04h, expected 0000", what, lane, value));
       return;
     end
+    reg_read(ADDR_LANE_STATUS + 8'(lane), value);
+    port = tx.lane_port[lane];
     identity = (tx.identity_override[lane] >= 0) ? tx.identity_override[lane] : port.identity_of_lane(lane);
     if (value[1:0] != 2'b11 || value[6] != 1'b1 || value[5] != aligned || value[4:2] != 3'(identity))
       tb_fail($sformatf("%s: LANE_STATUS %0d reads %04h, expected locks 11, identity %0d, aligned %0d, enabled 1",
@@ -888,21 +904,20 @@ module pcs_rx_tb;
       slot_error_base[slot] = slot_errors_seen(slot);
   endtask
 
-  // A disabled lane's own counters may be kept or cleared by its lane reset
+  // Counts of a disabled lane start again from 0
   task automatic lane_counters_after_disable(int lane);
     logic [15:0] value;
+    wait_disable_visible(lane);
     reg_read(ADDR_BAD_HEADER + 8'(lane), value);
-    if (value == 0)
-      bad_header_base[lane] = tx.expect_bad_header[lane];
-    else if (longint'(value) != tx.expect_bad_header[lane] - bad_header_base[lane])
-      tb_fail($sformatf("BAD_HEADER %0d of a disabled lane reads %0d, expected %0d or 0", lane, value,
-                        tx.expect_bad_header[lane] - bad_header_base[lane]));
+    if (value !== 16'h0000)
+      tb_fail($sformatf("BAD_HEADER %0d of a disabled lane reads %0d, expected 0 (%0d counted before the disable)",
+                        lane, value, tx.expect_bad_header[lane] - bad_header_base[lane]));
     reg_read(ADDR_BIP_ERRORS + 8'(lane), value);
-    if (value == 0)
-      bip_base[lane] = tx.expect_bip[lane];
-    else if (tx.count_bip[lane] && longint'(value) != tx.expect_bip[lane] - bip_base[lane])
-      tb_fail($sformatf("BIP_ERRORS %0d of a disabled lane reads %0d, expected %0d or 0", lane, value,
-                        tx.expect_bip[lane] - bip_base[lane]));
+    if (value !== 16'h0000)
+      tb_fail($sformatf("BIP_ERRORS %0d of a disabled lane reads %0d, expected 0 (%0d counted before the disable)",
+                        lane, value, tx.expect_bip[lane] - bip_base[lane]));
+    bad_header_base[lane] = tx.expect_bad_header[lane];
+    bip_base[lane] = tx.expect_bip[lane];
   endtask
 
   // Let the line and the snapshots catch up with the stream
