@@ -542,3 +542,13 @@ is not edited by hand.
      - n/a
      - n/a
      - ci-19.rst
+   * - ci-20
+     - 92aa229
+     - CI on a clean clone with the committed .ci/run: passed in 1,015 s on three cores beside clean-3
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci-20.rst
