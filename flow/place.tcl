@@ -39,7 +39,7 @@ global_placement -routability_driven -density $place_density
 # legalizer put in a fence's top row failed (DPL-0008), and with that row
 # blocked the legalizer still filled it. Without them the legalizer
 # moved no cell more than 17.8 um.
-remove_lane_fences [ord::get_db_block]
+remove_fences [ord::get_db_block]
 detailed_placement
 check_placement -verbose
 

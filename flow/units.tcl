@@ -86,7 +86,7 @@ proc assign_units {block} {
 
 # Lane fences are held to this density once the lane has grown by the
 # repairs, the tree and hold buffers
-set lane_density  0.65
+set lane_density  0.50
 # The lanes grew from 790 to 803 um2 at placement to 900 to 943 um2
 # in the final database of release 1.0 (lane 5 by 1.177)
 set lane_growth   1.18
@@ -170,10 +170,34 @@ proc create_lane_fences {block units column_pitch stack_top} {
     }
 }
 
-# Regions and groups of the lane fences
-proc remove_lane_fences {block} {
+# The ring node's own fence over the strip west of lane 0, from the
+# rows above the keep-out to the top of the lane fences. Without it the
+# placer filled the strip with deskew control and crossbar cells, whose
+# wires to the lanes crossed lane 0's macros: route-16's global route
+# overflowed there, and clean-3's lane 0 channel was packed 3 to 4
+# points above its neighbours' at placement.
+proc create_ring_fence {block bottom} {
+    set top 0
     foreach region [$block getRegions] {
-        if {![string match lane_* [$region getName]]} continue
+        foreach box [$region getBoundaries] { set top [expr {max($top, [$box yMax])}] }
+    }
+    set region [odb::dbRegion_create $block ring_node]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region 0 $bottom [expr {round($::keepout_size * 1000)}] $top
+    set group [odb::dbGroup_create $region ring_node]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[string match u_register_ring.u_node* [$inst getName]]} {
+            $group addInst $inst
+            incr count
+        }
+    }
+    puts [format "ring node fence 0.000 %.3f %.3f %.3f um, %d cells" [expr {$bottom / 1e3}] $::keepout_size [expr {$top / 1e3}] $count]
+}
+
+# Regions and groups of every fence
+proc remove_fences {block} {
+    foreach region [$block getRegions] {
         foreach group [$region getGroups] { odb::dbGroup_destroy $group }
         odb::dbRegion_destroy $region
     }
