@@ -552,3 +552,13 @@ is not edited by hand.
      - n/a
      - n/a
      - ci-20.rst
+   * - clean-3
+     - f71c1d3 (clean clone, one make signoff; resumed on 2ffe96b)
+     - release 1.1's second clean make signoff, attempt 2, with the skew clear, the specification's insertion windows and padded channel ends; stopped in detailed route (441 violations after iteration 13, all but one in lane 0's channel south of y = 40 um)
+     - +10.4 at grt
+     - 0 at grt
+     - 6,286 hold buffers before routing
+     - 0 (grt)
+     - 441 after DRT iteration 13
+     - not measured
+     - clean-3.rst
