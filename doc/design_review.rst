@@ -89,7 +89,8 @@ The findings and their coverage are listed in the table below.
      - serious
      - Port registers within 25 ps of their clock's mean, the strobe
        register behind a gate of the PMA registers' depth.
-     - clock tree run and sign-off clock check (not run yet)
+     - clock report and sign-off's port skew on the final database
+       (runs clean-1 and route-17)
    * - R9
      - 5,400 um2 for 49,000 cells is below the smallest inverter's area
        per cell.
@@ -102,8 +103,9 @@ The findings and their coverage are listed in the table below.
      - serious
      - Lane pitch about 24.75 um, lane logic may spill north of the
        macros, channels below about 65%.
-     - placement density and global route congestion (global route not
-       run yet)
+     - placement density and global route congestion (runs clean-3,
+       route-17: the south 30 um of the channels at 63 to 78% of their
+       rows at global route)
    * - R11
      - The aligned-start rule forbade the valid mix 1+2+4+1.
      - minor
@@ -126,7 +128,7 @@ The findings and their coverage are listed in the table below.
        while the PMA wrappers and MAC on the same root see other edges.
      - serious
      - Insertion is a two-sided target.
-     - clock tree run (not run yet)
+     - clock report at SS on the final database (run route-17)
    * - S2
      - The first block after alignment has no descrambler history and
        was delivered with up to 58 wrong bits.
@@ -314,13 +316,15 @@ The findings and their coverage are listed in the table below.
        um) and its input port registers up to 90.8 um from their pins.
      - serious
      - Each lane is fenced in its column during global placement, up to
-       a height that holds its grown cells at 0.65 density; the floorplan
-       check holds each lane's cells at least 90% in its column and its
-       PMA input registers within 50.66 um of their pins (plan section
-       9.2).
+       a height that holds its grown cells at 0.50 density, and the ring
+       node has a fence of its own over the strip west of lane 0; the
+       floorplan check holds each lane's cells at least 90% in its
+       column and its PMA input registers within 50.66 um of their pins
+       (plan section 9.2).
      - floorplan check on the placed database and its bad-input test
-       (runs place-3, clean-2); open: the fenced front end at lane 0's
-       pins does not route (clean-2, route-16)
+       (runs place-3, ci-20); detailed route with no violation (run
+       route-17); at 0.65 lane 0's channel did not route (clean-2,
+       clean-3)
    * - C14
      - An ECO route of 22 nets took 644 s against 2,177 s for the first
        detailed route, since the router ran pin access on every cell and

@@ -957,26 +957,37 @@ column, and lane 5 sat north of the macro band). A fence runs in x from
 the lane's macro x to the next lane's (lane 7 to the die edge) and in y
 from the south edge to the macro stack top plus a rise that holds the
 lane's cells, grown by 1.18 as from placement to the final database of
-release 1.0, at a density of 0.65 (review row R10). The fences end 64.8
-to 66.4 um above the south edge, 55% full at placement, and keep the
-crossbar out of the channels. The legalizer cannot keep them, since its
-region check fails every cell in a fence's top row, so the fences are
-removed before it, and cells that later stages add are placed without
-them. The floorplan check holds each lane's own cells at least 90% in
-its column and each PMA input register within 50.66 um of its pin, the
-channel width plus the even macro's height (run place-3).
+release 1.0, at a density of 0.50 (review row R10). The fences end 79.4
+to 81.0 um above the south edge, 42% full at placement, and keep the
+crossbar out of the channels. The ring node has a fence of its own over
+the strip west of lane 0, from the rows above the keep-out to the top
+of the lane fences, so that no other logic is placed there. The
+legalizer cannot keep fences, since its region check fails every cell
+in a fence's top row, so they are removed before it, and cells that
+later stages add are placed without them. The floorplan check holds
+each lane's own cells at least 90% in its column and each PMA input
+register within 50.66 um of its pin, the channel width plus the even
+macro's height (run place-3).
 
-Global placement packs each lane's front end against its PMA pins
-inside the fence: the south 10 um of the channels held 75 to 92% of
-their rows, and lane 0's, which the keep-out closes on the west on
-every signal layer, did not route (run clean-2). Neither remedy tried
-so far serves. A density cap inside a fence makes global placement read
-a negative target density there and diverge (GPL-0305), and fences
-sized at 0.50 density, which bring those boxes to 47 to 63%, narrow the
-north band to 55 um, push shared logic into the strip west of lane 0
-and leave 65 overflows at global route where the lanes' read data cross
-the corner of the keep-out and lane 0's macro (run route-16). This is
-open.
+The fences' density sets the channels' local density, which the plan
+holds below about 65%. Global placement packs each lane's front end
+against its PMA pins inside the fence, and lane 0's channel, which the
+keep-out closes on the west on every signal layer, is the first to
+fail detailed routing. Fences at 0.65 put the south 30 um of lane 0's
+channel at 75 to 82% of its rows at placement and 82 to 95% at global
+route, and its detailed route stalled at several hundred violations
+(runs clean-2 and clean-3). At 0.50, with the strip west of lane 0
+kept for the ring node, the south 30 um of the channels hold 54 to 72%
+at placement and 63 to 78% at global route, and detailed routing ends
+with no violation in 11 iterations (run route-17). Without the ring
+node's fence, the placer filled that strip with deskew control and
+crossbar cells, and global route overflowed where their wires cross
+the corner of the keep-out and lane 0's macro (run route-16). A
+placement blockage cannot keep the strip free, because global
+placement counts every blockage in the fixed area of every fence.
+Cells in the south 10 um of each channel, and in the pocket between the
+keep-out's north-east corner and lane 0's macro, keep one free site on
+each side at every legalization ahead of routing.
 
 Placement is routability-driven, with the layer adjustments of global
 route, so that its own global route sees the capacity that the router
