@@ -562,3 +562,13 @@ is not edited by hand.
      - 441 after DRT iteration 13
      - not measured
      - clean-3.rst
+   * - route-17
+     - 4ad9606 (clean-3's synthesis; 3 threads through grt, 12 after)
+     - lane fences at 0.50 and the ring node's own fence; detailed route with no violation in 11 iterations; in the ECO stage at this record
+     - +140.4 at grt
+     - 0 at grt
+     - 7,044 hold buffers before routing
+     - 0 (grt)
+     - 0 after DRT iteration 11
+     - not measured
+     - route-17.rst

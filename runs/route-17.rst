@@ -1,0 +1,86 @@
+===============================================================
+route-17: lane fences at 0.50 and the ring node's fence
+===============================================================
+
+1. What was run
+===============
+
+Clean-3's synthesis (f71c1d3, whose synthesis inputs 4ad9606 keeps)
+was placed with the lane fences sized at 0.50 density and an EXCLUSIVE
+fence for the ring node (u_register_ring.u_node, 66 cells) over the
+strip west of lane 0, from the rows above the keep-out to the top of
+the lane fences (commit 4ad9606). The stages through global route ran
+at 3 threads on cores 12 to 14 beside clean-3's detailed route, since
+it was not known whether the fences would route; the detailed route
+and every later stage ran at 12 threads in ``make signoff
+FLOW_RESULTS=... THREADS=12 SIGNOFF_JOBS=6`` from 14:13 UTC, on a
+worktree of 4ad9606, once clean-3 had been stopped. The flow is
+deterministic only at a fixed thread count, so a ``make signoff`` of
+the same commit at 12 threads throughout would not give this layout
+byte for byte.
+
+2. Placement and global route
+=============================
+
+The fences end 79.4 to 81.0 um above the south edge, each 42% full at
+placement. The placed database passes the floorplan check, with 95.0 to
+96.3% of each lane's cells in its own column and every PMA input
+register within 33.3 um of its pin. runs/route-17/units.png shows the
+globally routed database, cells by unit: the strip west of lane 0
+holds the ring node and 46 um2 of lane 0's cells that the legalizer
+moved there, and no shared logic (clean-3: 71 um2 of deskew control
+and 48 um2 of crossbar).
+
+The table gives the cells' share of the rows in each lane's channel
+(22 um east of its macro) by height, against clean-3's.
+
+============ ========== ============ ============ =============
+Database     Height     Lane 0       Lanes 1-7    clean-3 lane 0
+============ ========== ============ ============ =============
+place.odb    0-10 um    62%          55-72%       82%
+place.odb    10-20 um   63%          57-65%       82%
+place.odb    20-30 um   54%          57-64%       75%
+grt.odb      0-10 um    71%          63-78%       82%
+grt.odb      10-20 um   67%          63-73%       95%
+grt.odb      20-30 um   63%          66-78%       91%
+============ ========== ============ ============ =============
+
+================================ ============= =============
+Figure                           route-17      clean-3
+================================ ============= =============
+Setup after global route (SS)    +140.4 ps     +10.4 ps
+Hold buffers before routing      7,044         6,286
+Overflow at global route         0             0
+Demand M2 to M7                  36.98%        34.56%
+Wire length at global route      1,370,536 um  1,290,526 um
+Clock means after the tree (SS)  355.3, 417.2, 360.8, 421.7,
+                                 421.8 ps      416.5 ps
+ring_clk spread after the tree   70.1 ps       19.5 ps
+================================ ============= =============
+
+The ring node's registers sit next to the ring_clk pin, so the ring_clk
+tree now spans the die from the strip to the status snapshots in the
+north band, and its spread on the estimate rose from 19.5 to 70.1 ps.
+
+3. Detailed route
+=================
+
+The detailed route took 2,425 s at 12 threads and ended with no
+violation after iteration 11:
+
+========== ============ ============
+Iteration  route-17     clean-3
+========== ============ ============
+0          51,803       44,307
+1          15,647       11,500
+2          13,951       9,855
+3          1,321        2,334
+4          180          1,603
+5          112          1,434
+6          65           1,131
+7          19           1,100
+8          4            991
+9          4            963
+10         4            618
+11         0            538
+========== ============ ============

@@ -20,7 +20,9 @@ history pink, the descrambler slots lime, the deskew control teal, the
 register ring lavender and the output registers and buffers cream.
 Route-4's final database is in runs/route-4/units.png and its routed
 picture in runs/route-4/final.png. Main's flow fences each lane in its
-own column during global placement, as runs/place-3/units.png shows.
+own column during global placement and keeps the strip west of lane 0
+for the ring node, as runs/route-17/units.png shows on route-17's
+globally routed database.
 
 ## Releases
 
@@ -31,8 +33,9 @@ checking out its commit.
 
 | Release | Design and flow | Recorded in | State |
 |---|---|---|---|
-| 1.0 | ca6d30f | 63e8934 | signed off: one `make signoff` on a clean checkout (clean-1) gives SIGNOFF PASS and every own check passes; `signoff run --release` on its final database passes (29 checks) |
-| 1.1 | main (flow of 7b6437c) | not yet | in progress: lane fences, held ECO routes, port pass before the settle pass; attempt 1 of 3 (clean-2, 7b6437c) stopped in detailed routing, not converging |
+| 1.0 | ca6d30f | 63e8934 | signed off: one `make signoff` on a clean checkout (clean-1) gives SIGNOFF PASS and every own check passes; `signoff run --release` on its final database passes (29 checks). Two faults were found in it since: a disabled lane's LANE_STATUS keeps its skew field, and its divided clocks' insertion means (389.2 and 386.0 ps at SS) lie under the specification's window of 395 to 445 ps, which its clock report did not hold |
+| 1.1 | main | not yet | in progress: lane fences, held ECO routes, port pass before the settle pass, for one clean `make signoff` within four hours; attempts 1 (clean-2, 7b6437c) and 2 (clean-3, f71c1d3) of 3 stopped in detailed routing on lane 0's channel; fences at 0.50 with the ring node's own fence (4ad9606) route with no violation (route-17) |
+| 1.2 | main (2f5c68b, 5bbc7b3 on the flow of 4ad9606) | not yet | in progress: the skew clear of a disabled lane and the specification's insertion windows; its layout (route-17) is in its ECO stage, and no sign-off verdict exists yet |
 
 Sign-off says **SIGNOFF PASS** on the full-size layout of release 1.0,
 built by one `make signoff` on a clean checkout (run clean-1,
@@ -41,9 +44,10 @@ spanned two sessions and was pulled forward between them (section 1 of
 its record); no stage whose inputs changed was kept. Its final
 database is route-14's, byte for byte. The table below gives release
 1.0's figures, from runs clean-1 and route-14 on the design and flow of
-commit ca6d30f; the CI figure is ci-17's. Main's flow has changed since
-(section Closed and open), and its figures replace these once a clean
-run of it passes.
+commit ca6d30f, except where a row names a later run; the CI figure is
+ci-20's. Main's RTL, clock windows and flow have changed since (section
+Closed and open), and the new layout's figures replace these once its
+sign-off run passes.
 
 ## Targets and results
 
@@ -53,14 +57,14 @@ The table gives each target, its limit and the latest measured figure.
 |---|---|---|---|
 | Throughput, eight lanes at line rate | at least 206.25 Gb/s | 206.25 Gb/s | clean-1 sign-off bench (RTL e348b71) |
 | Latency, latest lane, PMA to MAC pins | at most 40 clk_core cycles | 35 | same |
-| Bench, coverage, mutants | every run passes; sign-off bars | 17 of 17, 3 of 3 (lines 99.5%, branches 99.0%), 2 of 2 items (96.7% and 95.0% caught; survivors 19 and 109 listed since bench-3) | same |
+| Bench, coverage, mutants | every run passes; sign-off bars | 17 of 17, 3 of 3 (lines 99.5%, branches 99.0%), 2 of 2 items (96.7% and 95.0% caught; survivors 19 and 109 listed since bench-3); main's bench, with the disabled-lane checks: 17 of 17, 3 of 3, 2 of 2 (ci-20) | clean-1 sign-off bench (RTL e348b71), ci-20 |
 | Final netlist against the RTL | proved | pass on clean-1's final netlist; 0 next states differ on route-8's at the floorplan (route-6: 554 differ, 89 unpaired) | clean-1 sign-off, rtl-2 |
 | Gate simulation | every run passes | 24 of 24 items | clean-1 sign-off (RTL e348b71) |
 | Divided clocks rise with clk_core after every reset | every edge | pass on clock_reset and on clean-1's final netlist (134 and 90 edges after 17 resets); bad divider caught | clean-1, divclk-1 |
 | Outline | frozen 272.160 x 136.080 um, die area at most 37,036 um2 | 272.160 x 136.080 um; 45.85% utilization with e348b71 | route-8 floorplan |
 | Cells | 98,000 planned by the limits | 89,468 synthesized (e348b71); 108,699 placed cells in clean-1's final database, 15,029.5 um2 | clean-1 sign-off |
 | SLVT share | at most 25% of cells | 1.31% of 108,699 logic cells (route-13: 1.30%) | clean-1 |
-| Insertion at SS | clk_core 325 to 375 ps, divided 395 to 445 ps (means) | pending the new layout | clean-1 clock report |
+| Insertion at SS | clk_core 325 to 375 ps, divided 395 to 445 ps (means) | release 1.0 misses it: 335.9, 389.2, 386.0 ps; route-17's tree: 355.3, 417.2, 421.8 ps on the estimate, extracted figures pending | clean-1 clock report, route-17 tree stage |
 | Skew within each domain | at most 80 ps | 58.2, 38.8, 73.7 ps at SS; 39.1, 35.8, 75.3 ps at FF (route-11: clk_div4 86.9 at SS, 94.9 at FF) | clean-1 clock report |
 | Skew at crossing register pairs | at most 80 ps | +75.9 and -73.9 ps at SS, +58.6 and -57.2 at FF (route-11: +83.7 at SS) | clean-1 crossing report |
 | Port registers from their clock's mean | within 25 ps | clk_core inputs -16.8 to +7.8 ps at SS (route-13: +27.2, lane 5), -12.3 to +5.9 at FF; mac_strobe -15.3; clk_div4 -3.7 to +14.2 | clean-1 clock report |
@@ -79,37 +83,41 @@ The table gives each target, its limit and the latest measured figure.
 | Hand-off views | arcs for every port, keep-out free | every port has arcs, keep-out free, abstract pins match the layout; every arc within 0.4 ps of flat timing at SS, TT and FF | clean-1 check-views |
 | Scan chains | 16, balanced, shift through each | 16 chains of 1,043 or 1,044 flops; shift check passes on clean-1's final netlist (1,244 cycles) | clean-1 |
 | Four-state simulation | no unknown control output after reset | RTL and clean-1's final netlist pass | clean-1 |
-| CI | about 20 minutes | 891 s on a clean clone of e5beacb (ci-17); 882 s on a63e8d2 on an idle machine (ci-15); main's flow (that of 7b6437c): 1,076 s beside a flow run (ci-18) | ci-17, ci-15, ci-18 |
+| CI | about 20 minutes | 1,015 s on a clean clone of 92aa229 on three cores beside a flow run (ci-20); release 1.0: 891 s on e5beacb (ci-17) | ci-20, ci-17 |
 
 ## Closed and open
 
-Release 1.1 changes no target, limit, RTL or constraint, only how the
-layout is reached. Its figures below come from runs place-3 (39809e0),
-route-15 (7f9c10c and 7b6437c), clean-2 and ci-18 (7b6437c), route-16
-(ed22a01, since reverted) and hold-1 and cts-1 (release 1.0's
-databases). Landed on main so far, each with its run:
+Figures below name their runs: clean-2 (7b6437c), clean-3 (f71c1d3,
+resumed on 2ffe96b), route-17 (4ad9606), ci-20 (92aa229), and place-3,
+route-15, route-16, hold-1 and cts-1 as before.
 
-- Lane placement: each lane is fenced in its own column during global placement, up to a height that holds its grown cells at 0.65 density; 93.4 to 96.3% of each lane's cells lie in its column at placement against 15.0 to 90.7% in release 1.0, and the farthest PMA input register of a lane lies 4.7 to 21.8 um from its pin against 51.2 to 114.5 um (place-3). The floorplan check holds the lane share (at least 90%) and the register distance (at most 50.66 um), and its bad-input test fails a moved lane on exactly those items. The legalizer cannot keep the fences (its region check fails every cell of a fence's top row), so they steer global placement only.
-- ECO routes: a pass of at most 2,000 changed nets is routed with every kept wire held as a fixed special wire and the stored access points reused, so the router runs no pin access and works only where the pass changed nets. Route-13's port pass routed in 285 s at 6 threads on a loaded machine against 644 s idle, with 0 violations and no untouched net changed (route-15). Larger passes (the slow and FF passes in clean-1) and held routes that end with violations are routed as a whole database.
-- DRT-1231: the five stops of clean-1 came from the whole-database route, which recomputes pin access and rips up scan nets that the pass did not touch, not from the ECO's placement (route-15, section 5). A held route cannot stop so; the slow and FF passes, routed whole, still can, and their restart is reported as a failure.
-- The port pass has its own name in eco.tcl and runs after the trim pass, and the settle pass repairs hold at FF on its routed wires, for the +7.9 ps scan path that clean-1's port pass left; no run has reached these passes yet. The views read the port table of flow/port_groups.tcl. The own checks of `make signoff` run beside the sign-off run.
-- Hold buffers: release 1.0's 12,115 hold buffers are classed by stage and path: 3,219 mend clk_core to divided-clock paths, of which about 2,660 are owed to the divided trees arriving 26 to 34 ps after clk_core on average; 2,775 mend clk_div2 to clk_div4 paths and 2,386 scan inputs in the functional mode (hold-1).
+Closed on main:
+
+- A disabled lane reads LANE_STATUS 0, its skew field included (pcs_rx Interface Specification, section 4.4). The skew field clears while the lane is not active (2f5c68b). The bench disables lanes of aligned ports with nonzero skew in its reset_cycles run and requires the whole LANE_STATUS of a disabled lane to read 0000 and its BAD_HEADER and BIP_ERRORS to read 0 in every run; on the RTL before the change it fails (reset_cycles, lock and resets), and on main it passes (ci-20).
+- The flow, the ECO's clock check and the clock report hold the specification's insertion windows (pcs_rx Interface Specification, section 1.2): clk_core 325 to 375 ps and the divided clocks 395 to 445 ps, means at SS. The tree aims at 360 and 415 ps (5bbc7b3).
+- Lane placement: each lane is fenced in its own column during global placement, up to a height that holds its grown cells at 0.50 density, and the ring node has a fence of its own over the strip west of lane 0 (4ad9606). 95.0 to 96.3% of each lane's cells lie in its column at placement (release 1.0: 15.0 to 90.7%), every PMA input register within 33.3 um of its pin, and the south 30 um of the channels hold 63 to 78% of their rows at global route. Detailed routing ends with no violation after 11 iterations in 2,425 s at 12 threads (route-17). At 0.65 density lane 0's channel was packed to 91 to 95% and did not route (clean-2, clean-3). The floorplan check holds the lane share (at least 90%) and the register distance (at most 50.66 um), and its bad-input test fails a moved lane on exactly those items.
+- ECO routes: a pass of at most 2,000 changed nets is routed with every kept wire held as a fixed special wire and the stored access points reused (route-15). A held route that ends with violations is routed again as a whole database, as route-17's split pass was (3 violations after 20 held iterations, then 0 in 1,366 s in all).
+- DRT-1231: the stops of clean-1 came from the whole-database route, which recomputes pin access and rips up untouched scan nets (route-15, section 5). A held route cannot stop so; a whole-database route still can, and its restart is reported as a failure.
+- Hold buffers: release 1.0's 12,115 hold buffers are classed by stage and path (hold-1).
+- The documents close the points that a reader of the interface specification had to guess, and state the insertion target once, in the interface specification, section 1.2.
 
 Open:
 
-- Release 1.1's first clean `make signoff` (clean-2, attempt 1 of 3, on 7b6437c) was stopped in its detailed route after 2.5 hours: from the 7th iteration on it held 483 violations, 467 of them in the south 10 um of lane 0's channel, where global placement had packed the fenced front end against the pins to 83% of the rows (91% after the hold stages) and the keep-out closes the west side on every signal layer. Up to global route the fenced placement had setup at +49.8 ps (clean-1 -16.3), 5,706 hold buffers against 8,817, no overflow and no 20 um square over 70% of its M2 to M5 tracks (hottest 67.4%, clean-1 81.8%), but 16% more routing demand. Two remedies failed: a density cap inside the fences made global placement diverge (GPL-0305), and fences sized at 0.50 density narrowed the north band and left 65 global route overflows at the corner of the keep-out and lane 0's macro (route-16). Main's flow is therefore 7b6437c's, and the lane 0 channel is the open item of the next attempt. No ECO pass, sign-off or total time of release 1.1's flow exists yet, so the four-hour aim is unmeasured.
-- Clock tree decisions at the tree stage (the root gates beside the multiplexer, port register leaves, leaf slew): a trial was judged at the tree and global route and taken out, since with the root gates fixed clk_core would start near 340 ps ahead of the slow pass's lane pads and pass its 350 ps cap (cts-1). The split, slow, trim and port passes stay after detailed routing.
+- Release 1.2's layout (route-17, 4ad9606) is in its ECO stage: no sign-off verdict, clock report, crossing report or own check on it exists yet. Its stages through global route ran at 3 threads and the rest at 12, so a `make signoff` of the same commit at one thread count would not give it byte for byte.
+- Release 1.1: one clean `make signoff` within four hours. Attempts 1 and 2 of 3 stopped in detailed routing on lane 0's channel (clean-2, clean-3); the third is left, on the flow of 4ad9606. Through global route clean-3 took 1,973 s at 12 threads and route-17's detailed route 2,425 s, but the nine ECO passes, the GDS, the views and sign-off have no time on this flow yet.
+- The ring node's fence puts its registers next to the ring_clk pin and the rest of the ring_clk domain in the north band: the ring_clk spread on the tree's estimate rose from 19.5 ps (clean-3) to 70.1 ps (route-17), against the 80 ps skew target within each domain.
+- Clock tree decisions at the tree stage (root gates beside the multiplexer, port register leaves, leaf slew): a trial was taken out (cts-1), and the split, slow, trim and port passes stay after detailed routing.
+- Bench weaknesses: in most runs a lane that is disabled has no counts, so the strict counter check bites only in lock with seed 3 and in reset_cycles; the skew check of an enabled lane accepts -2 to +2 blocks where section 4.2 gives 0 to +2; the LANE_STATUS check after ring_rst_n masks out marker lock, identity and skew; raw-frame writes in the ring test bypass the bench's copy of LANE_ENABLE; and every one of the 12 sign-off runs is taken, so the lane_disable case runs only inside reset_cycles.
 - Two mutants survive and stay listed (19 and 109, since bench-3).
 
 ## RTL freeze
 
 The RTL was frozen at commit 38bcccc, the RTL of runs route-2 to
-route-4. Two changes since then came from the sign-off RTL comparison:
-the BIP check's copy of the marker's BIP field (637efa0, review row C6)
-and the deskew control's four register twins (e348b71, review row C7).
-Each passed the bench, mutants and coverage. The outline stays the
-frozen 272.160 x 136.080 um (die_area_um2 37,035.5), now at 45.85%
-utilization.
+route-4, and changed since in 637efa0 (review row C6), e348b71 (review
+row C7) and 2f5c68b (the skew field of a disabled lane), each with its
+reason in the commit message. Each passed the bench, mutants and
+coverage. The outline stays the frozen 272.160 x 136.080 um
+(die_area_um2 37,035.5), now at 45.87% utilization.
 
 ## Use
 
