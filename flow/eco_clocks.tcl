@@ -229,12 +229,28 @@ proc eco_resize {pads size} {
     }
 }
 
-# Pad stages go in ahead of the given loads, at most three, until their
+# Pad stages go in ahead of the given loads, at most five, until their
 # delay comes within 2 ps of the wanted delay; each stage is tried at
 # every drive, and the last keeps the drive nearest to the wanted delay,
-# the others their slowest. loads are iterms, each getting pads of its
-# own when apart is 1, or all one pad on their common net. The delay of
-# the first load's pads is returned; a wanted delay under 3 ps gets none.
+# the others their slowest. The chain's delay is read whole at every
+# try, since a new stage's load slows the stage before it. loads are
+# iterms, each getting pads of its own when apart is 1, or all one pad
+# on their common net. The delay of the first load's pads is returned;
+# a wanted delay under 3 ps gets none.
+# Three stages of the smallest pad give about 70 ps. In route-17's slow
+# pass lanes 1 and 2 wanted 88.8 and 91.4 ps once clk_div2 had been
+# padded to its window, and three stages left them 18 and 21 ps over
+# the crossing target.
+set eco_pad_stages 5
+
+proc eco_chain_delay {chain} {
+    set delay 0.0
+    foreach pad $chain {
+        set delay [expr {$delay + [eco_own_delay $pad]}]
+    }
+    return $delay
+}
+
 proc eco_pad {label loads apart wanted} {
     if {$wanted < 3} {
         puts [format "ECO pad, %s: %.1f ps wanted, no pad" $label $wanted]
@@ -243,9 +259,8 @@ proc eco_pad {label loads apart wanted} {
     set master [[ord::get_db] findMaster $::clock_pad_buffer]
     set groups [expr {$apart ? [lmap iterm $loads { list $iterm }] : [list $loads]}]
     set chain {}
-    set fixed 0.0
     set sizes {}
-    for {set stage 0} {$stage < 3} {incr stage} {
+    for {set stage 0} {$stage < $::eco_pad_stages} {incr stage} {
         set pads {}
         set index 0
         foreach group $groups {
@@ -260,7 +275,7 @@ proc eco_pad {label loads apart wanted} {
         set slowest 0.0
         foreach size $::clock_pad_sizes {
             eco_resize $pads $size
-            set delay [expr {$fixed + [eco_own_delay [lindex $pads 0]]}]
+            set delay [eco_chain_delay $chain]
             if {abs($delay - $wanted) < $best_error} {
                 set best_error [expr {abs($delay - $wanted)}]
                 set best_size $size
@@ -271,19 +286,15 @@ proc eco_pad {label loads apart wanted} {
                 set slowest_size $size
             }
         }
-        if {$best >= $wanted - 2 || $stage == 2} {
+        if {$best >= $wanted - 2 || $stage == $::eco_pad_stages - 1} {
             eco_resize $pads $best_size
             lappend sizes $best_size
             break
         }
         eco_resize $pads $slowest_size
         lappend sizes $slowest_size
-        set fixed $slowest
     }
-    set delay 0.0
-    foreach pad $chain {
-        set delay [expr {$delay + [eco_own_delay $pad]}]
-    }
+    set delay [eco_chain_delay $chain]
     puts [format "ECO pad, %s: %d stages of %d pads (%s), %.1f ps for %.1f wanted" \
         $label [llength $chain] [llength $groups] [join $sizes ", "] $delay $wanted]
     return $delay
