@@ -84,3 +84,47 @@ Iteration  route-17     clean-3
 10         4            618
 11         0            538
 ========== ============ ============
+
+4. ECO stage
+============
+
+The split pass split nine clock leaves over the slew target, among
+them ring_clk's leaf 24 (11 registers over 100.2 x 14.0 um, 117.5 ps
+of slew, three parts), and moved both divided root gates to the
+multiplexer. Its held route of 148 nets ended with 3 violations after
+20 iterations, so eco_route.sh routed the whole database, which ended
+with none; the route took 1,366 s in all.
+
+The slow pass read the split database's extracted wires at SS::
+
+      clock      pins        count      mean     least  greatest    spread
+      clk_div4   register     9563     410.0     360.3     474.5     114.2
+      clk_div2   register     3386     370.4     352.7     386.1      33.5
+      clk_core   register     2799     304.1     294.2     317.4      23.2
+      ring_clk   register      953     353.0     233.9     458.5     224.5
+
+clk_div2 was padded by 36.8 ps to its window, and the lanes' clk_core
+gates by 44.6 to 70.7 ps, but three pad stages left lanes 1 and 2 at
+88.1 and 91.0 ps on their worst crossing pairs against the 70 ps target
+(wanted 88.8 and 91.4 ps). The pass added 1,585 cells in its electrical
+repair and 308 hold buffers and touched 9,102 nets, so its route was a
+whole-database route, whose first iteration read 66,562 violations. The
+make was stopped there at 15:38.
+
+Commit cef25d4 lets a pad chain have up to five stages and reads the
+chain's delay whole at every try. Run on the same extracted wires, the
+clock step then gives every lane's worst pair 58.1 to 70.5 ps and
+clk_core an expected mean of 369.4 ps (clk_div2 407.2, clk_div4
+409.9 ps). The ECO stage was started again on cef25d4 at 15:38, from the
+split pass, since every ECO pass depends on eco_clocks.tcl.
+
+The ring_clk spread of 224.5 ps and the clk_div4 spread of 114.2 ps on
+the extracted wires come from the ring node's fence. The earliest
+ring_clk registers are the configuration transfer's in the north band
+at x = 54 to 105 um (271 to 331 ps), the ring node's in the strip at
+350 ps, and the latest the status transfer's request synchronizer at
+x = 214 um (445 ps). The configuration transfer's clk_div4 registers
+followed the ring node west and arrive at 438 to 467 ps. No ECO pass
+pads ring_clk, so this layout cannot meet the 80 ps skew within
+ring_clk, and the next floorplan fences the strip with the ring reset
+synchronizer alone (run route-18).
