@@ -68,10 +68,11 @@ set eco_hold_buffer_limits [dict create slow,func 500 hold,func 3500 hold,shift 
 set eco_slew_margin_pct 20
 
 # Insertion windows of the mean arrival at SS, 350 and 420 ps each within
-# 25 ps. The tree aims 15 ps above the middle of each window, since the
-# extracted means of release 1.0 came out 12 to 14 ps under the tree's
-# estimate, and at the same 55 ps offset between the families, since the
-# crossing pairs' offsets and clk_core's lane pads follow from it.
+# 25 ps. The tree's targets are read on the placement estimate, which
+# reads long: on route-17's routed wires the means were 304.1, 370.4 and
+# 410.0 ps for targets of 360 and 415 ps. The ECO's slow pass pads the
+# divided clocks up to their window and clk_core's lanes to the crossing
+# target, which brings clk_core's mean into its window (eco_clocks.tcl).
 set clock_windows_ps [dict create clk_core {325 375} clk_div2 {395 445} clk_div4 {395 445}]
 set clock_targets_ps [dict create clk_core 360 clk_div2 415 clk_div4 415]
 set clock_roots [list \
