@@ -254,7 +254,7 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 # pins, and the legalizer failed on the same 464 of them (DPL-0036).
 # The fences are EXCLUSIVE, which is how both placers treat them.
 create_lane_fences $block [assign_units $block] $column_pitch $macro_top
-create_strip_fence $block $row_floor
+create_ring_fence $block $row_floor
 
 # ======================================================================
 # Pins

@@ -170,38 +170,32 @@ proc create_lane_fences {block units column_pitch stack_top} {
     }
 }
 
-# A fence over the strip west of lane 0, from the rows above the keep-out
-# to the top of the lane fences, holds only the ring reset synchronizer,
-# next to the ring_rst_n pin, so that no other logic is placed there.
-# Left open, the strip took deskew control and crossbar cells, whose
+# The ring node's own fence over the strip west of lane 0, from the
+# rows above the keep-out to the top of the lane fences. Without it the
+# placer filled the strip with deskew control and crossbar cells, whose
 # wires to the lanes crossed lane 0's macros: route-16's global route
 # overflowed there, and clean-3's lane 0 channel was packed 3 to 4
-# points above its neighbours at placement. With the ring node fenced
-# there as well (route-17), its configuration transfer followed it west,
-# away from the status snapshots in the north-east, and the extracted
-# ring_clk and clk_div4 arrivals spread over 224.5 and 114.2 ps.
-set strip_cells {u_clock_reset.u_ring_reset_sync.*}
-
-proc create_strip_fence {block bottom} {
+# points above its neighbours' at placement. A fence that held the ring
+# reset synchronizer alone (route-18) left ring_clk wider on the tree's
+# estimate (96.5 ps, route-17 70.1 ps): the spread lies among the status
+# snapshots in the north band, not in the strip.
+proc create_ring_fence {block bottom} {
     set top 0
     foreach region [$block getRegions] {
         foreach box [$region getBoundaries] { set top [expr {max($top, [$box yMax])}] }
     }
-    set region [odb::dbRegion_create $block strip]
+    set region [odb::dbRegion_create $block ring_node]
     $region setRegionType EXCLUSIVE
     odb::dbBox_create $region 0 $bottom [expr {round($::keepout_size * 1000)}] $top
-    set group [odb::dbGroup_create $region strip]
+    set group [odb::dbGroup_create $region ring_node]
     set count 0
     foreach inst [$block getInsts] {
-        foreach pattern $::strip_cells {
-            if {[string match $pattern [$inst getName]]} {
-                $group addInst $inst
-                incr count
-                break
-            }
+        if {[string match u_register_ring.u_node* [$inst getName]]} {
+            $group addInst $inst
+            incr count
         }
     }
-    puts [format "strip fence 0.000 %.3f %.3f %.3f um, %d cells" [expr {$bottom / 1e3}] $::keepout_size [expr {$top / 1e3}] $count]
+    puts [format "ring node fence 0.000 %.3f %.3f %.3f um, %d cells" [expr {$bottom / 1e3}] $::keepout_size [expr {$top / 1e3}] $count]
 }
 
 # Regions and groups of every fence
