@@ -572,3 +572,13 @@ is not edited by hand.
      - 0 after DRT iteration 11
      - not measured
      - route-17.rst
+   * - route-18
+     - 774e6ef (clean-3's synthesis, 3 threads)
+     - strip west of lane 0 fenced for the ring reset synchronizer alone, through global route; ring_clk spread 96.5 ps on the tree's estimate, so main keeps route-17's floorplan (dea70c1)
+     - +18.2 at grt
+     - 0 at grt
+     - 7,783 hold buffers before routing
+     - 0 (grt)
+     - not run
+     - not measured
+     - route-18.rst
