@@ -119,12 +119,13 @@ clk_core an expected mean of 369.4 ps (clk_div2 407.2, clk_div4
 split pass, since every ECO pass depends on eco_clocks.tcl.
 
 The ring_clk spread of 224.5 ps and the clk_div4 spread of 114.2 ps on
-the extracted wires come from the ring node's fence. The earliest
-ring_clk registers are the configuration transfer's in the north band
-at x = 54 to 105 um (271 to 331 ps), the ring node's in the strip at
-350 ps, and the latest the status transfer's request synchronizer at
-x = 214 um (445 ps). The configuration transfer's clk_div4 registers
-followed the ring node west and arrive at 438 to 467 ps. No ECO pass
-pads ring_clk, so this layout cannot meet the 80 ps skew within
-ring_clk, and the next floorplan fences the strip with the ring reset
-synchronizer alone (run route-18).
+the extracted wires miss the 80 ps skew target within each domain, and
+no ECO pass pads ring_clk. The earliest ring_clk registers are the
+configuration transfer's in the north band at x = 54 to 105 um (271 to
+331 ps), the ring node's in the strip at 350 ps, and the latest the
+status transfer's request synchronizer at x = 214 um (445 ps); the
+configuration transfer's clk_div4 registers followed the ring node west
+and arrive at 438 to 467 ps. Route-18 fenced the strip for the ring
+reset synchronizer alone, and ring_clk spread wider on the tree's
+estimate (96.5 ps against 70.1 ps), among the status snapshots, so the
+ring_clk tree over the snapshots is the open item, not the strip.
