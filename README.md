@@ -35,7 +35,7 @@ checking out its commit.
 |---|---|---|---|
 | 1.0 | ca6d30f | 63e8934 | signed off: one `make signoff` on a clean checkout (clean-1) gives SIGNOFF PASS and every own check passes; `signoff run --release` on its final database passes (29 checks). Two faults were found in it since: a disabled lane's LANE_STATUS keeps its skew field, and its divided clocks' insertion means (389.2 and 386.0 ps at SS) lie under the specification's window of 395 to 445 ps, which its clock report did not hold |
 | 1.1 | main | not yet | in progress: lane fences, held ECO routes, port pass before the settle pass, for one clean `make signoff` within four hours; attempts 1 (clean-2, 7b6437c) and 2 (clean-3, f71c1d3) of 3 stopped in detailed routing on lane 0's channel; fences at 0.50 with the ring node's own fence (4ad9606) route with no violation (route-17) |
-| 1.2 | main (2f5c68b, 5bbc7b3 on the flow of 4ad9606) | not yet | in progress: the skew clear of a disabled lane and the specification's insertion windows; its layout (route-17) is in its ECO stage, and no sign-off verdict exists yet |
+| 1.2 | main (2f5c68b, 5bbc7b3, on the flow of cef25d4) | not yet | in progress: the skew clear of a disabled lane and the specification's insertion windows; its layout (route-17) routes with no violation, but ring_clk spreads over 224.5 ps on its extracted wires against 80 ps, so it cannot be signed off; no sign-off verdict exists |
 
 Sign-off says **SIGNOFF PASS** on the full-size layout of release 1.0,
 built by one `make signoff` on a clean checkout (run clean-1,
@@ -64,7 +64,7 @@ The table gives each target, its limit and the latest measured figure.
 | Outline | frozen 272.160 x 136.080 um, die area at most 37,036 um2 | 272.160 x 136.080 um; 45.85% utilization with e348b71 | route-8 floorplan |
 | Cells | 98,000 planned by the limits | 89,468 synthesized (e348b71); 108,699 placed cells in clean-1's final database, 15,029.5 um2 | clean-1 sign-off |
 | SLVT share | at most 25% of cells | 1.31% of 108,699 logic cells (route-13: 1.30%) | clean-1 |
-| Insertion at SS | clk_core 325 to 375 ps, divided 395 to 445 ps (means) | release 1.0 misses it: 335.9, 389.2, 386.0 ps; route-17's tree: 355.3, 417.2, 421.8 ps on the estimate, extracted figures pending | clean-1 clock report, route-17 tree stage |
+| Insertion at SS | clk_core 325 to 375 ps, divided 395 to 445 ps (means) | release 1.0 misses it: 335.9, 389.2, 386.0 ps; route-17's slow pass expects 369.4, 407.2, 409.9 ps after its pads (304.1, 370.4, 410.0 before them, extracted); no final figure yet | clean-1 clock report, route-17 slow pass |
 | Skew within each domain | at most 80 ps | 58.2, 38.8, 73.7 ps at SS; 39.1, 35.8, 75.3 ps at FF (route-11: clk_div4 86.9 at SS, 94.9 at FF) | clean-1 clock report |
 | Skew at crossing register pairs | at most 80 ps | +75.9 and -73.9 ps at SS, +58.6 and -57.2 at FF (route-11: +83.7 at SS) | clean-1 crossing report |
 | Port registers from their clock's mean | within 25 ps | clk_core inputs -16.8 to +7.8 ps at SS (route-13: +27.2, lane 5), -12.3 to +5.9 at FF; mac_strobe -15.3; clk_div4 -3.7 to +14.2 | clean-1 clock report |
@@ -88,13 +88,14 @@ The table gives each target, its limit and the latest measured figure.
 ## Closed and open
 
 Figures below name their runs: clean-2 (7b6437c), clean-3 (f71c1d3,
-resumed on 2ffe96b), route-17 (4ad9606), ci-20 (92aa229), and place-3,
+resumed on 2ffe96b), route-17 (4ad9606 through detailed routing,
+cef25d4 after), route-18 (774e6ef), ci-20 (92aa229), and place-3,
 route-15, route-16, hold-1 and cts-1 as before.
 
 Closed on main:
 
 - A disabled lane reads LANE_STATUS 0, its skew field included (pcs_rx Interface Specification, section 4.4). The skew field clears while the lane is not active (2f5c68b). The bench disables lanes of aligned ports with nonzero skew in its reset_cycles run and requires the whole LANE_STATUS of a disabled lane to read 0000 and its BAD_HEADER and BIP_ERRORS to read 0 in every run; on the RTL before the change it fails (reset_cycles, lock and resets), and on main it passes (ci-20).
-- The flow, the ECO's clock check and the clock report hold the specification's insertion windows (pcs_rx Interface Specification, section 1.2): clk_core 325 to 375 ps and the divided clocks 395 to 445 ps, means at SS. The tree aims at 360 and 415 ps (5bbc7b3).
+- The flow, the ECO's clock check and the clock report hold the specification's insertion windows (pcs_rx Interface Specification, section 1.2): clk_core 325 to 375 ps and the divided clocks 395 to 445 ps, means at SS. The tree aims at 360 and 415 ps on the placement estimate (5bbc7b3), and the ECO's slow pass pads the divided clocks up to their window and each lane's clk_core gates to the crossing target, with up to five pad stages (cef25d4).
 - Lane placement: each lane is fenced in its own column during global placement, up to a height that holds its grown cells at 0.50 density, and the ring node has a fence of its own over the strip west of lane 0 (4ad9606). 95.0 to 96.3% of each lane's cells lie in its column at placement (release 1.0: 15.0 to 90.7%), every PMA input register within 33.3 um of its pin, and the south 30 um of the channels hold 63 to 78% of their rows at global route. Detailed routing ends with no violation after 11 iterations in 2,425 s at 12 threads (route-17). At 0.65 density lane 0's channel was packed to 91 to 95% and did not route (clean-2, clean-3). The floorplan check holds the lane share (at least 90%) and the register distance (at most 50.66 um), and its bad-input test fails a moved lane on exactly those items.
 - ECO routes: a pass of at most 2,000 changed nets is routed with every kept wire held as a fixed special wire and the stored access points reused (route-15). A held route that ends with violations is routed again as a whole database, as route-17's split pass was (3 violations after 20 held iterations, then 0 in 1,366 s in all).
 - DRT-1231: the stops of clean-1 came from the whole-database route, which recomputes pin access and rips up untouched scan nets (route-15, section 5). A held route cannot stop so; a whole-database route still can, and its restart is reported as a failure.
@@ -103,9 +104,9 @@ Closed on main:
 
 Open:
 
-- Release 1.2's layout (route-17, 4ad9606) is in its ECO stage: no sign-off verdict, clock report, crossing report or own check on it exists yet. Its stages through global route ran at 3 threads and the rest at 12, so a `make signoff` of the same commit at one thread count would not give it byte for byte.
+- Release 1.2's layout (route-17): ring_clk spreads over 224.5 ps and clk_div4 over 114.2 ps on the split pass's extracted wires, against 80 ps within each domain. The 0.50 fences narrow the north band, which stretches the status snapshots along the die, and the tree leaves ring_clk unbalanced among them (route-18: 96.5 ps on the tree's estimate without the ring node in the strip). No ECO pass pads ring_clk. The ECO stage was started again on cef25d4, whose pads reach the crossing target in every lane on the estimate, and had not ended at this README's commit; no sign-off verdict, clock report, crossing report or own check on route-17 exists. Its stages through global route ran at 3 threads and the rest at 12, so a `make signoff` of the same commit at one thread count would not give it byte for byte, and main's flow differs from cef25d4 in comments of clocks.tcl and units.tcl.
+- The ECO stage's time: route-17's slow pass touched 9,102 nets, so its route is a whole-database route (66,562 violations in its first iteration), and the split pass's held route ended with 3 violations and was routed whole again (1,366 s). The four-hour aim for one clean `make signoff` depends on the slow and FF passes' routes.
 - Release 1.1: one clean `make signoff` within four hours. Attempts 1 and 2 of 3 stopped in detailed routing on lane 0's channel (clean-2, clean-3); the third is left, on the flow of 4ad9606. Through global route clean-3 took 1,973 s at 12 threads and route-17's detailed route 2,425 s, but the nine ECO passes, the GDS, the views and sign-off have no time on this flow yet.
-- The ring node's fence puts its registers next to the ring_clk pin and the rest of the ring_clk domain in the north band: the ring_clk spread on the tree's estimate rose from 19.5 ps (clean-3) to 70.1 ps (route-17), against the 80 ps skew target within each domain.
 - Clock tree decisions at the tree stage (root gates beside the multiplexer, port register leaves, leaf slew): a trial was taken out (cts-1), and the split, slow, trim and port passes stay after detailed routing.
 - Bench weaknesses: in most runs a lane that is disabled has no counts, so the strict counter check bites only in lock with seed 3 and in reset_cycles; the skew check of an enabled lane accepts -2 to +2 blocks where section 4.2 gives 0 to +2; the LANE_STATUS check after ring_rst_n masks out marker lock, identity and skew; raw-frame writes in the ring test bypass the bench's copy of LANE_ENABLE; and every one of the 12 sign-off runs is taken, so the lane_disable case runs only inside reset_cycles.
 - Two mutants survive and stay listed (19 and 109, since bench-3).
