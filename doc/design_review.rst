@@ -90,7 +90,7 @@ The findings and their coverage are listed in the table below.
      - Port registers within 25 ps of their clock's mean, the strobe
        register behind a gate of the PMA registers' depth.
      - clock report and sign-off's port skew on the final database
-       (runs clean-1 and route-17)
+       (run clean-1)
    * - R9
      - 5,400 um2 for 49,000 cells is below the smallest inverter's area
        per cell.
@@ -128,7 +128,9 @@ The findings and their coverage are listed in the table below.
        while the PMA wrappers and MAC on the same root see other edges.
      - serious
      - Insertion is a two-sided target.
-     - clock report at SS on the final database (run route-17)
+     - clock report at SS on the final database; release 1.0's
+       (clean-1) misses the divided window, and no layout on the
+       two-sided windows has reached its clock report yet
    * - S2
      - The first block after alignment has no descrambler history and
        was delivered with up to 58 wrong bits.
