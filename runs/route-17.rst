@@ -116,7 +116,11 @@ chain's delay whole at every try. Run on the same extracted wires, the
 clock step then gives every lane's worst pair 58.1 to 70.5 ps and
 clk_core an expected mean of 369.4 ps (clk_div2 407.2, clk_div4
 409.9 ps). The ECO stage was started again on cef25d4 at 15:38, from the
-split pass, since every ECO pass depends on eco_clocks.tcl.
+split pass, since every ECO pass depends on eco_clocks.tcl. Its slow
+pass printed the same pads and expected offsets as that trial, and the
+make was stopped at 16:09 in the slow pass's whole-database route, to
+give its cores to route-19, since this layout cannot meet the skew
+target below.
 
 The ring_clk spread of 224.5 ps and the clk_div4 spread of 114.2 ps on
 the extracted wires miss the 80 ps skew target within each domain, and
