@@ -86,13 +86,7 @@ proc assign_units {block} {
 
 # Lane fences are held to this density once the lane has grown by the
 # repairs, the tree and hold buffers
-set lane_density  0.65
-# Lane 0's channel is closed on the west by the keep-out on every signal
-# layer. At 0.65 its detailed route stalled at several hundred
-# violations (clean-2, clean-3). At 0.50 for every lane it routed clean
-# (route-17), but the north band narrowed, the status snapshots spread
-# along it, and ring_clk spread over 224.5 ps on the routed wires.
-set lane_zero_density 0.50
+set lane_density  0.50
 # The lanes grew from 790 to 803 um2 at placement to 900 to 943 um2
 # in the final database of release 1.0 (lane 5 by 1.177)
 set lane_growth   1.18
@@ -160,8 +154,7 @@ proc create_lane_fences {block units column_pitch stack_top} {
         lassign $column x0 x1
         set cells [dict get $lanes $lane]
         set area [cells_area $cells]
-        set density [expr {$lane == 0 ? $::lane_zero_density : $::lane_density}]
-        set needed [expr {$area * $::lane_growth / $density}]
+        set needed [expr {$area * $::lane_growth / $::lane_density}]
         set beside [row_area $block $x0 0 $x1 $stack_top]
         set rise [expr {max(0.0, ($needed - $beside) / (($x1 - $x0) / 1000.0))}]
         set top [expr {int(ceil(($stack_top + $rise * 1000) / (2.0 * $row_dbu))) * 2 * $row_dbu}]
