@@ -582,3 +582,13 @@ is not edited by hand.
      - not run
      - not measured
      - route-18.rst
+   * - route-19
+     - c799f9d (clean-3's synthesis)
+     - lane 0's fence alone at 0.50, the others at 0.65, placed only; lanes 1 and 2 packed to 86 and 84% of their rows from y = 10 to 20 um, so taken out (58eb8a8)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - not measured
+     - route-19.rst
