@@ -83,13 +83,14 @@ The table gives each target, its limit and the latest measured figure.
 | Hand-off views | arcs for every port, keep-out free | every port has arcs, keep-out free, abstract pins match the layout; every arc within 0.4 ps of flat timing at SS, TT and FF | clean-1 check-views |
 | Scan chains | 16, balanced, shift through each | 16 chains of 1,043 or 1,044 flops; shift check passes on clean-1's final netlist (1,244 cycles) | clean-1 |
 | Four-state simulation | no unknown control output after reset | RTL and clean-1's final netlist pass | clean-1 |
-| CI | about 20 minutes | 1,015 s on a clean clone of 92aa229 on three cores beside a flow run (ci-20); release 1.0: 891 s on e5beacb (ci-17) | ci-20, ci-17 |
+| CI | about 20 minutes | 700 s on a clean clone of dea70c1 on three cores (ci-21); 1,015 s on 92aa229 beside a flow run (ci-20); release 1.0: 891 s on e5beacb (ci-17) | ci-21, ci-20, ci-17 |
 
 ## Closed and open
 
 Figures below name their runs: clean-2 (7b6437c), clean-3 (f71c1d3,
 resumed on 2ffe96b), route-17 (4ad9606 through detailed routing,
-cef25d4 after), route-18 (774e6ef), ci-20 (92aa229), and place-3,
+cef25d4 after), route-18 (774e6ef), route-19 (c799f9d), ci-20 (92aa229), ci-21
+(dea70c1), and place-3,
 route-15, route-16, hold-1 and cts-1 as before.
 
 Closed on main:
@@ -105,7 +106,7 @@ Closed on main:
 Open:
 
 - signoff/pending holds two rows of the project's own: release 1.0's divided insertion under the specification's window (clean-1) and route-17's ring_clk and clk_div4 spreads (below).
-- Release 1.2's layout (route-17): ring_clk spreads over 224.5 ps and clk_div4 over 114.2 ps on the split pass's extracted wires, against 80 ps within each domain. The 0.50 fences narrow the north band, which stretches the status snapshots along the die, and the tree leaves ring_clk unbalanced among them (route-18: 96.5 ps on the tree's estimate without the ring node in the strip). No ECO pass pads ring_clk. The ECO stage was started again on cef25d4, whose pads reach the crossing target in every lane on the estimate, and had not ended at this README's commit; no sign-off verdict, clock report, crossing report or own check on route-17 exists. Its stages through global route ran at 3 threads and the rest at 12, so a `make signoff` of the same commit at one thread count would not give it byte for byte, and main's flow differs from cef25d4 in comments of clocks.tcl and units.tcl.
+- Release 1.2's layout (route-17): ring_clk spreads over 224.5 ps and clk_div4 over 114.2 ps on the split pass's extracted wires, against 80 ps within each domain. The 0.50 fences narrow the north band, which stretches the status snapshots along the die, and the tree leaves ring_clk unbalanced among them (route-18: 96.5 ps on the tree's estimate without the ring node in the strip). No ECO pass pads ring_clk. The ECO stage was started again on cef25d4, whose pads reach the crossing target in every lane on the estimate, and was stopped in the slow pass's route, since this layout cannot meet the skew target; no sign-off verdict, clock report, crossing report or own check on route-17 exists. Fencing lane 0 alone at 0.50 (route-19) packed lanes 1 and 2 to 84 to 86% of their rows at placement, so main keeps route-17's fences, and the ring_clk tree over the status snapshots is the next item. Its stages through global route ran at 3 threads and the rest at 12, so a `make signoff` of the same commit at one thread count would not give it byte for byte, and main's flow differs from cef25d4 in comments of clocks.tcl and units.tcl.
 - The ECO stage's time: route-17's slow pass touched 9,102 nets, so its route is a whole-database route (66,562 violations in its first iteration), and the split pass's held route ended with 3 violations and was routed whole again (1,366 s). The four-hour aim for one clean `make signoff` depends on the slow and FF passes' routes.
 - Release 1.1: one clean `make signoff` within four hours. Attempts 1 and 2 of 3 stopped in detailed routing on lane 0's channel (clean-2, clean-3); the third is left, on the flow of 4ad9606. Through global route clean-3 took 1,973 s at 12 threads and route-17's detailed route 2,425 s, but the nine ECO passes, the GDS, the views and sign-off have no time on this flow yet.
 - Clock tree decisions at the tree stage (root gates beside the multiplexer, port register leaves, leaf slew): a trial was taken out (cts-1), and the split, slow, trim and port passes stay after detailed routing.
