@@ -592,3 +592,13 @@ is not edited by hand.
      - not run
      - not measured
      - route-19.rst
+   * - ci-21
+     - dea70c1
+     - CI on a clean clone with the committed .ci/run: passed in 700 s on three cores
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci-21.rst
