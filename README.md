@@ -45,7 +45,7 @@ its record); no stage whose inputs changed was kept. Its final
 database is route-14's, byte for byte. The table below gives release
 1.0's figures, from runs clean-1 and route-14 on the design and flow of
 commit ca6d30f, except where a row names a later run; the CI figure is
-ci-20's. Main's RTL, clock windows and flow have changed since (section
+ci-21's. Main's RTL, clock windows and flow have changed since (section
 Closed and open), and the new layout's figures replace these once its
 sign-off run passes.
 
@@ -89,13 +89,13 @@ The table gives each target, its limit and the latest measured figure.
 
 Figures below name their runs: clean-2 (7b6437c), clean-3 (f71c1d3,
 resumed on 2ffe96b), route-17 (4ad9606 through detailed routing,
-cef25d4 after), route-18 (774e6ef), route-19 (c799f9d), ci-20 (92aa229), ci-21
-(dea70c1), and place-3,
-route-15, route-16, hold-1 and cts-1 as before.
+cef25d4 after), route-18 (774e6ef), route-19 (c799f9d), ci-20
+(92aa229), ci-21 (dea70c1), and place-3, route-15, route-16, hold-1 and
+cts-1 as before.
 
 Closed on main:
 
-- A disabled lane reads LANE_STATUS 0, its skew field included (pcs_rx Interface Specification, section 4.4). The skew field clears while the lane is not active (2f5c68b). The bench disables lanes of aligned ports with nonzero skew in its reset_cycles run and requires the whole LANE_STATUS of a disabled lane to read 0000 and its BAD_HEADER and BIP_ERRORS to read 0 in every run; on the RTL before the change it fails (reset_cycles, lock and resets), and on main it passes (ci-20).
+- A disabled lane reads LANE_STATUS 0, its skew field included (pcs_rx Interface Specification, section 4.4). The skew field clears while the lane is not active (2f5c68b). The bench disables lanes of aligned ports with nonzero skew in its reset_cycles run and requires the whole LANE_STATUS of a disabled lane to read 0000 and its BAD_HEADER and BIP_ERRORS to read 0 in every run; on the RTL before the change it fails (reset_cycles, lock and resets), and on main it passes (ci-20, ci-21).
 - The flow, the ECO's clock check and the clock report hold the specification's insertion windows (pcs_rx Interface Specification, section 1.2): clk_core 325 to 375 ps and the divided clocks 395 to 445 ps, means at SS. The tree aims at 360 and 415 ps on the placement estimate (5bbc7b3), and the ECO's slow pass pads the divided clocks up to their window and each lane's clk_core gates to the crossing target, with up to five pad stages (cef25d4).
 - Lane placement: each lane is fenced in its own column during global placement, up to a height that holds its grown cells at 0.50 density, and the ring node has a fence of its own over the strip west of lane 0 (4ad9606). 95.0 to 96.3% of each lane's cells lie in its column at placement (release 1.0: 15.0 to 90.7%), every PMA input register within 33.3 um of its pin, and the south 30 um of the channels hold 63 to 78% of their rows at global route. Detailed routing ends with no violation after 11 iterations in 2,425 s at 12 threads (route-17). At 0.65 density lane 0's channel was packed to 91 to 95% and did not route (clean-2, clean-3). The floorplan check holds the lane share (at least 90%) and the register distance (at most 50.66 um), and its bad-input test fails a moved lane on exactly those items.
 - ECO routes: a pass of at most 2,000 changed nets is routed with every kept wire held as a fixed special wire and the stored access points reused (route-15). A held route that ends with violations is routed again as a whole database, as route-17's split pass was (3 violations after 20 held iterations, then 0 in 1,366 s in all).
@@ -108,7 +108,7 @@ Open:
 - signoff/pending holds two rows of the project's own: release 1.0's divided insertion under the specification's window (clean-1) and route-17's ring_clk and clk_div4 spreads (below).
 - Release 1.2's layout (route-17): ring_clk spreads over 224.5 ps and clk_div4 over 114.2 ps on the split pass's extracted wires, against 80 ps within each domain. The 0.50 fences narrow the north band, which stretches the status snapshots along the die, and the tree leaves ring_clk unbalanced among them (route-18: 96.5 ps on the tree's estimate without the ring node in the strip). No ECO pass pads ring_clk. The ECO stage was started again on cef25d4, whose pads reach the crossing target in every lane on the estimate, and was stopped in the slow pass's route, since this layout cannot meet the skew target; no sign-off verdict, clock report, crossing report or own check on route-17 exists. Fencing lane 0 alone at 0.50 (route-19) packed lanes 1 and 2 to 84 to 86% of their rows at placement, so main keeps route-17's fences, and the ring_clk tree over the status snapshots is the next item. Its stages through global route ran at 3 threads and the rest at 12, so a `make signoff` of the same commit at one thread count would not give it byte for byte, and main's flow differs from cef25d4 in comments of clocks.tcl and units.tcl.
 - The ECO stage's time: route-17's slow pass touched 9,102 nets, so its route is a whole-database route (66,562 violations in its first iteration), and the split pass's held route ended with 3 violations and was routed whole again (1,366 s). The four-hour aim for one clean `make signoff` depends on the slow and FF passes' routes.
-- Release 1.1: one clean `make signoff` within four hours. Attempts 1 and 2 of 3 stopped in detailed routing on lane 0's channel (clean-2, clean-3); the third is left, on the flow of 4ad9606. Through global route clean-3 took 1,973 s at 12 threads and route-17's detailed route 2,425 s, but the nine ECO passes, the GDS, the views and sign-off have no time on this flow yet.
+- Release 1.1: one clean `make signoff` within four hours. Attempts 1 and 2 of 3 stopped in detailed routing on lane 0's channel (clean-2, clean-3); the third is left, on main's flow. Through global route clean-3 took 1,973 s at 12 threads and route-17's detailed route 2,425 s, but the nine ECO passes, the GDS, the views and sign-off have no time on this flow yet.
 - Clock tree decisions at the tree stage (root gates beside the multiplexer, port register leaves, leaf slew): a trial was taken out (cts-1), and the split, slow, trim and port passes stay after detailed routing.
 - Bench weaknesses: in most runs a lane that is disabled has no counts, so the strict counter check bites only in lock with seed 3 and in reset_cycles; the skew check of an enabled lane accepts -2 to +2 blocks where section 4.2 gives 0 to +2; the LANE_STATUS check after ring_rst_n masks out marker lock, identity and skew; raw-frame writes in the ring test bypass the bench's copy of LANE_ENABLE; and every one of the 12 sign-off runs is taken, so the lane_disable case runs only inside reset_cycles.
 - Two mutants survive and stay listed (19 and 109, since bench-3).
