@@ -133,3 +133,22 @@ and arrive at 438 to 467 ps. Route-18 fenced the strip for the ring
 reset synchronizer alone, and ring_clk spread wider on the tree's
 estimate (96.5 ps against 70.1 ps), among the status snapshots, so the
 ring_clk tree over the snapshots is the open item, not the strip.
+
+5. Clock leaves on the extracted wires
+======================================
+
+Each leaf's register arrivals at SS on the split pass's extracted wires
+(arrival_max_rise, with the derates) show that the spreads lie between
+branches of the trees, not inside leaves:
+
+- ring_clk, 41 leaves: the earliest at x = 142 to 161 um in the north
+  band, 251.6 to 266.8 ps; the latest at x = 190 to 236 um, 490.5 to
+  503.7 ps, each leaf within 14 ps.
+- clk_div4, 272 leaves: the lanes' deskew buffer leaves from 387.9 ps
+  (lanes 0, 1 and 6); the leaves of the ungated root branch
+  (clk_div4_root_regs) at x = 107 to 130 um, y = 84 to 113 um, the
+  latest, 492.2 to 510.7 ps.
+
+The tree builder balanced these branches on its estimate (ring_clk
+70.1 ps, clk_div4 38.4 ps after the root pads), and the routed wires
+part them by about 240 and 120 ps.
