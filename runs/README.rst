@@ -602,3 +602,13 @@ is not edited by hand.
      - n/a
      - n/a
      - ci-21.rst
+   * - ci-22
+     - addf16b
+     - CI on a clean clone with the committed .ci/run: passed in 489 s on the idle machine
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci-22.rst
