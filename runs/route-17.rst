@@ -152,3 +152,19 @@ branches of the trees, not inside leaves:
 The tree builder balanced these branches on its estimate (ring_clk
 70.1 ps, clk_div4 38.4 ps after the root pads), and the routed wires
 part them by about 240 and 120 ps.
+
+The clock path of a late and an early ring_clk register shows where
+(arrivals at the drivers' outputs, SS, extracted)::
+
+    snapshot_q[869]  clkbuf_leaf_7_ring_clk_root  (221.1, 129.6)  493.9 ps
+                     clkbuf_1_1_0_ring_clk_root   (161.1, 101.8)  197.4 ps
+                     clkbuf_0_ring_clk_root       (126.0, 101.8)  155.6 ps
+                     u_clock_reset.u_ring_mux     (135.8, 100.2)  125.3 ps
+    snapshot_q[717]  clkbuf_leaf_4_ring_clk_root_split2 (161.9, 113.1)  247.6 ps
+                     clkbuf_1_1_0_ring_clk_root   (161.1, 101.8)  197.4 ps
+
+One branch buffer drives leaf buffers up to 88 um away, and its net
+takes 296 ps to the farthest against 50 ps to the nearest. The trim
+pass puts repeaters on such branch nets (over 50 um, over 150 ps of
+slew), but only in the trees below clk_core's and the divided clocks'
+roots, so ring_clk's branch nets get none.
