@@ -106,7 +106,7 @@ Closed on main:
 Open:
 
 - signoff/pending holds two rows of the project's own: release 1.0's divided insertion under the specification's window (clean-1) and route-17's ring_clk and clk_div4 spreads (below).
-- Release 1.2's layout (route-17): ring_clk spreads over 224.5 ps and clk_div4 over 114.2 ps on the split pass's extracted wires, against 80 ps within each domain. The 0.50 fences narrow the north band, which stretches the status snapshots along the die, and the tree leaves ring_clk unbalanced among them (route-18: 96.5 ps on the tree's estimate without the ring node in the strip). No ECO pass pads ring_clk. The ECO stage was started again on cef25d4, whose pads reach the crossing target in every lane on the estimate, and was stopped in the slow pass's route, since this layout cannot meet the skew target; no sign-off verdict, clock report, crossing report or own check on route-17 exists. Fencing lane 0 alone at 0.50 (route-19) packed lanes 1 and 2 to 84 to 86% of their rows at placement, so main keeps route-17's fences, and the ring_clk tree over the status snapshots is the next item. Its stages through global route ran at 3 threads and the rest at 12, so a `make signoff` of the same commit at one thread count would not give it byte for byte, and main's flow differs from cef25d4 in comments of clocks.tcl and units.tcl.
+- Release 1.2's layout (route-17): ring_clk spreads over 224.5 ps and clk_div4 over 114.2 ps on the split pass's extracted wires, against 80 ps within each domain. The 0.50 fences narrow the north band, which stretches the status snapshots along the die, and the tree leaves ring_clk unbalanced among them (route-18: 96.5 ps on the tree's estimate without the ring node in the strip). On the routed wires one ring_clk branch net drives leaf buffers up to 88 um away and takes 296 ps to the farthest against 50 ps to the nearest; the trim pass's repeaters, which mend such nets, reach only the clk_core and divided trees, and no ECO pass pads ring_clk (route-17, section 5). The ECO stage was started again on cef25d4, whose pads reach the crossing target in every lane on the estimate, and was stopped in the slow pass's route, since this layout cannot meet the skew target; no sign-off verdict, clock report, crossing report or own check on route-17 exists. Fencing lane 0 alone at 0.50 (route-19) packed lanes 1 and 2 to 84 to 86% of their rows at placement, so main keeps route-17's fences, and the ring_clk tree over the status snapshots is the next item. Its stages through global route ran at 3 threads and the rest at 12, so a `make signoff` of the same commit at one thread count would not give it byte for byte, and main's flow differs from cef25d4 in comments of clocks.tcl and units.tcl.
 - The ECO stage's time: route-17's slow pass touched 9,102 nets, so its route is a whole-database route (66,562 violations in its first iteration), and the split pass's held route ended with 3 violations and was routed whole again (1,366 s). The four-hour aim for one clean `make signoff` depends on the slow and FF passes' routes.
 - Release 1.1: one clean `make signoff` within four hours. Attempts 1 and 2 of 3 stopped in detailed routing on lane 0's channel (clean-2, clean-3); the third is left, on main's flow. Through global route clean-3 took 1,973 s at 12 threads and route-17's detailed route 2,425 s, but the nine ECO passes, the GDS, the views and sign-off have no time on this flow yet.
 - Clock tree decisions at the tree stage (root gates beside the multiplexer, port register leaves, leaf slew): a trial was taken out (cts-1), and the split, slow, trim and port passes stay after detailed routing.
