@@ -47,3 +47,9 @@ comes from the status snapshots, which the narrower north band of the
 Main keeps route-17's floorplan, with the ring node fenced in the strip
 (dea70c1). The ring_clk tree over the status snapshots is open: no ECO
 pass pads ring_clk, and the clock report holds every domain to 80 ps.
+
+No layout picture of this run exists. Its database was written over
+when the picture was drawn afterwards: make, run from main's checkout
+on the run's results folder, rebuilt the stages from the floorplan with
+main's fences (route-17's), so the picture would have shown another
+layout, and it was not kept.

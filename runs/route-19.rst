@@ -30,3 +30,9 @@ Lane 0 was relieved, but lanes 1 and 2 packed to 86 and 84% from 10 to
 once its cells had grown by the hold repair. The change was taken out
 (58eb8a8), and main keeps route-17's fences. The ring_clk tree over the
 status snapshots remains the open item of that floorplan.
+
+No layout picture of this run exists. Its database was written over
+when the picture was drawn afterwards: make, run from main's checkout
+on the run's results folder, rebuilt the stages from the floorplan with
+main's fences (route-17's), so the picture would have shown another
+layout, and it was not kept.
