@@ -195,10 +195,52 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+# Clock branch nets, the tree nets that drive clock buffers or gates,
+# keep their wires through a pass that changes neither their pins nor
+# their cells: their M1 and M2 shapes, a track around, are placement
+# blockages while the new and resized cells are legalized, so that no
+# such cell lands under them and the rule below does not route them
+# again. In route-20 each branch net that a pass routed again as a net
+# over a changed cell came back longer: clknet_0_clk_div4_root_regs,
+# rerouted in the slow pass, went from 137 um and 51 vias to 187 um and
+# 139 vias, and the west half of the north band's clk_div4 branch below
+# it from 43 to 74 ps after that net's driver input on the SS
+# extraction, which no later pass measured before it moved again.
+# Leaf nets, which the passes pad and split, are left to the rule.
+set changed_nets {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} { dict set changed_nets [$net getName] 1 }
+    }
+}
+set branch_margin [[[[ord::get_db] getTech] findLayer M2] getPitch]
+set branch_blockages {}
+proc eco_branch_blockage {x0 y0 x1 y1} {
+    set m $::branch_margin
+    lappend ::branch_blockages [odb::dbBlockage_create $::block [expr {$x0 - $m}] [expr {$y0 - $m}] [expr {$x1 + $m}] [expr {$y1 + $m}]]
+    return 0
+}
+set kept_branches {}
+foreach net [eco_tree_nets] {
+    set name [$net getName]
+    if {[dict exists $changed_nets $name] || [$net getWire] eq "NULL"} continue
+    if {![dict exists $net_pins $name] || [dict get $net_pins $name] != [llength [$net getITerms]]} continue
+    if {![llength [lsearch -all -inline -not -exact [lmap iterm [eco_loads $net] { eco_tree_output $iterm }] ""]]} continue
+    dict set kept_branches $name $net
+    wire_hits [$net getWire] {M1 M2} eco_branch_blockage
+}
+puts "ECO clock branches: [dict size $kept_branches] nets keep their wires, [llength $branch_blockages] placement blockages over their M1 and M2 shapes"
+
 pad_channel_ends $block
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
+}
+foreach blockage $branch_blockages {
+    odb::dbBlockage_destroy $blockage
 }
 check_placement -verbose
 
@@ -274,6 +316,11 @@ foreach net [$block getNets] {
     }
 }
 puts "ECO touched [dict size $touched] nets, $over_cells of them with M1 or M2 shapes over changed cells"
+set branches_over 0
+foreach name [dict keys $kept_branches] {
+    if {[dict exists $touched $name]} { incr branches_over }
+}
+puts "ECO clock branches over changed cells after legalization: $branches_over"
 # A pass that changed nothing saves its database as it was, fillers
 # back in, and leaves a mark that tells eco_route.sh to skip the route
 if {![dict size $touched]} {

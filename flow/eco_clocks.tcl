@@ -801,9 +801,10 @@ set eco_port_offset_ps 20
 # input port register past the port bound. On route-20's trim pass
 # database the registers' two-stage pads, judged by their own delay
 # without the new wires, gave up to 14 ps more than wanted, and 75 ps
-# left clk_core at 89.8 ps of spread; 65 leaves 15 ps to the 80 ps
-# target for that error.
-set eco_core_spread_ps 65
+# left clk_core at 89.8 ps of spread. 65 left it at 81.8 ps on the trim
+# pass of bf52935 (earliest 323.2 ps, latest 405.0 ps); 60 leaves 20 ps
+# to the 80 ps target for that error.
+set eco_core_spread_ps 60
 # The leaves outside the lanes are raised toward the lane registers'
 # wanted arrivals less this many ps
 set eco_core_floor_ps 75

@@ -13,11 +13,15 @@
 # while they launch to no divided clock (run route-13, section 6).
 #
 # A register later than the limit less a margin is late. The port
-# registers of the same port group whose leaves hang below the same
-# net two levels above the leaf are listed together with it, so that
-# a group moves as one and the scan paths between its registers keep
-# their timing. The port pass (eco_ports.tcl) gives each listed group a
-# leaf of its own on that net, one buffer level shorter.
+# registers of the same port group on its leaf are listed together with
+# it, so that a leaf's port registers move as one and the scan paths
+# among them keep their timing. The port pass (eco_ports.tcl) gives
+# each listed group a leaf of its own on the net two levels above the
+# old leaf, one buffer level shorter. Route-20's list took in every
+# port register below that net instead: on the trim pass's database 605
+# clk_div4 output registers of two level-3 nets went with their late
+# ones, and their move needed 779 hold buffers at FF against the pass's
+# limit of 300.
 #
 # Divided-clock registers late at a crossing pair are listed too (below).
 #
@@ -77,31 +81,34 @@ set late_count 0
 foreach {clock side ports} $port_groups {
     set pins [port_register_pins $side $ports $arrival]
     set mean [dict get $means $clock]
-    set by_net {}
-    set late_nets {}
+    set by_leaf {}
+    set grand_of {}
+    set late_leaves {}
     foreach pin $pins {
         set offset [expr {[dict get $arrival $pin] - $mean}]
         set iterm [eco_pin_iterm $pin]
+        set leaf [[$iterm getNet] getName]
         set grand [eco_ports_grand_net $iterm]
-        set key [expr {$grand eq "" ? "" : [$grand getName]}]
-        dict lappend by_net $key [list [[$iterm getInst] getName] $offset]
+        dict set grand_of $leaf [expr {$grand eq "" ? "" : [$grand getName]}]
+        dict lappend by_leaf $leaf [list [[$iterm getInst] getName] $offset]
         if {$offset > $port_limit_ps - $port_margin_ps} {
             incr late_count
-            if {$key eq ""} {
+            if {$grand eq ""} {
                 puts [format "Port list: %s late by %.1f ps, but its leaf is not two buffers below a net; not listed" $pin $offset]
                 continue
             }
-            dict set late_nets $key 1
+            dict set late_leaves $leaf 1
         }
         if {$offset < -($port_limit_ps - $port_margin_ps)} {
             puts [format "Port list: %s early by %.1f ps; the port pass moves only late registers" $pin $offset]
         }
     }
-    foreach key [dict keys $late_nets] {
-        set members [dict get $by_net $key]
+    foreach leaf [dict keys $late_leaves] {
+        set members [dict get $by_leaf $leaf]
+        set key [dict get $grand_of $leaf]
         set offsets [lmap member $members { lindex $member 1 }]
-        puts [format "Port list: %s %s, %d registers below %s, %.1f to %.1f ps from the mean of %.1f ps" \
-            $clock $side [llength $members] $key [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean]
+        puts [format "Port list: %s %s, %d registers on %s below %s, %.1f to %.1f ps from the mean of %.1f ps" \
+            $clock $side [llength $members] $leaf $key [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean]
         lappend groups [list $key [lmap member $members { lindex $member 0 }]]
     }
 }
