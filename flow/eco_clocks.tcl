@@ -706,7 +706,7 @@ proc eco_clock_tree {} {
         dict set means $clock [expr {$total / [dict get $counts $clock]}]
     }
     set offsets [eco_lane_offsets $arrival]
-    eco_balance_leaves ring_clk $arrival {} {} $eco_leaf_spread_ps
+    eco_balance_leaves ring_clk $arrival {} {} $::eco_leaf_spread_ps
     set lane_pins {}
     dict for {pin entry} $arrival {
         if {[lindex $entry 0] eq "clk_core"} { dict incr lane_pins [eco_gate_lane $pin] }
