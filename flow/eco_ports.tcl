@@ -24,8 +24,14 @@
 # left a scan path at +7.9 ps against the 10 ps margin. The settle pass
 # therefore follows this one and repairs hold at FF on its routed wires.
 
-# Hold buffers over this count stop the pass for their cause to be found
-set eco_ports_hold_limit 300
+# Hold buffers over this count stop the pass for their cause to be found.
+# The pass is the first at FF after the trim pass, whose clock pads and
+# crossing pads at SS move hold at FF, so its repair mends those paths
+# too: on route-20's trim database of bf52935, hold at FF stood at -8.2
+# ps on clk_core and -11.8 ps on clk_div4 before the pass, a settle pass
+# on that database alone added 683 buffers, and the port pass with its
+# 145 registers moved added 769. 1,000 stops a pass beyond that.
+set eco_ports_hold_limit 1000
 
 # The registers' clock pin arrival at FF on the timer, ps
 proc eco_ports_span {insts} {
