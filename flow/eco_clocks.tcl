@@ -288,11 +288,14 @@ proc eco_subtree_pins {net} {
 # branch, doubled the path back to the ring node, and ring_clk's spread
 # rose from 65.8 to 133.0 ps, so that grouping was taken out.
 set eco_cluster_loads 8
+# A net is grouped when it has four tree loads or more, one of them over
+# this many um from its driver, and an input over eco_repeater_slew_ps
+set eco_cluster_far_um 50
 
 proc eco_cluster_repeaters {} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $::clock_root_buffer]
-    set far_dbu [expr {$::eco_repeater_far_um * [$block getDbUnitsPerMicron]}]
+    set far_dbu [expr {$::eco_cluster_far_um * [$block getDbUnitsPerMicron]}]
     set candidates {}
     foreach net [eco_tree_nets] {
         set loads {}
@@ -777,9 +780,9 @@ proc eco_clock_tree {} {
 #  - the mac_strobe register arrived 28.3 ps before clk_core's mean,
 #    against the plan's 25 ps for port registers.
 
-# A clock buffer or gate input in the trees below the clock roots and
-# ring_clk's (eco_tree_roots) that lies over 50 um from its driver and
-# has over 150 ps of slew at SS gets a repeater, midway between the
+# A clock buffer or gate input in the trees below the clock roots that
+# lies over eco_repeater_far_um from its driver and has over 150 ps of
+# slew at SS gets a repeater, midway between the
 # driver and the centroid of such inputs on its net; the nearer inputs
 # stay on the driver. Route-12's first
 # trim pass put a repeater ahead of every input over 100 ps: on lane
@@ -788,9 +791,22 @@ proc eco_clock_tree {} {
 # later, and hold at FF fell to -38.7 ps on 185 endpoints. It also took
 # the scan_clk net ahead of the clock multiplexer, which no functional
 # clock uses, and two branch nets of 120 to 130 ps with no input over
-# 90 um from its driver.
+# 90 um from its driver. On route-21's slow database clk_div4's branch
+# net clknet_4_3__leaf_clk_div4_root_regs reached its three far leaf
+# buffers, 40.2 to 49.4 um from its driver, with 235.5 to 239.0 ps of
+# slew and 103 to 105 ps after its driver's input; the leaves below
+# them held clk_div4's latest registers (leaf means 473.3 to 476.9 ps,
+# where no leaf below another level-4 net came over 442.0 ps), and at
+# 50 um the net had no repeater. 40 um takes those three and leaves
+# its near inputs on the driver. ring_clk's tree
+# gets no repeater here. The trim pass of bf52935 chose its repeaters
+# after its pads and added none, and ring_clk met its bounds (40.3 ps
+# at SS, 37.1 ps at FF); on the same shift database, chosen before the
+# pads as now, the rule takes three of the seven inputs of ring_clk's
+# branch net clknet_1_0_0, the branch where a regrouping had raised
+# ring_clk's spread from 65.8 to 133.0 ps (eb384d9).
 set eco_repeater_slew_ps 150
-set eco_repeater_far_um 50
+set eco_repeater_far_um 40
 
 # Port registers of clk_core are brought to within this many ps of its
 # mean when they arrive earlier: 5 ps inside the plan's 25 ps.
@@ -810,10 +826,12 @@ set eco_core_spread_ps 60
 set eco_core_floor_ps 75
 
 # Nets of the trees below the clock roots and ring_clk's
-# (eco_tree_roots), through clock buffers and gates
-proc eco_tree_nets {} {
+# (eco_tree_roots, or the roots given as clock and cell), through clock
+# buffers and gates
+proc eco_tree_nets {{roots ""}} {
+    if {$roots eq ""} { set roots $::eco_tree_roots }
     set nets {}
-    set queue [lmap {clock cell} $::eco_tree_roots { clock_root_net $cell }]
+    set queue [lmap {clock cell} $roots { clock_root_net $cell }]
     while {[llength $queue]} {
         set queue [lassign $queue net]
         if {[dict exists $nets [$net getName]]} continue
@@ -828,11 +846,12 @@ proc eco_tree_nets {} {
     return [dict values $nets]
 }
 
-proc eco_clock_repeaters {} {
-    set master [[ord::get_db] findMaster $::clock_root_buffer]
+# The nets that get a repeater and their far inputs, as a list of net,
+# driver, far inputs, worst slew and count of loads
+proc eco_clock_repeater_plan {} {
     set far_dbu [expr {$::eco_repeater_far_um * [[ord::get_db_block] getDbUnitsPerMicron]}]
     set candidates {}
-    foreach net [eco_tree_nets] {
+    foreach net [eco_tree_nets $::clock_roots] {
         set far {}
         set worst 0
         foreach load [eco_tree_loads $net] {
@@ -844,6 +863,24 @@ proc eco_clock_repeaters {} {
         }
         if {[llength $far]} { lappend candidates $net [net_driver $net] $far $worst [llength [eco_loads $net]] }
     }
+    return $candidates
+}
+
+# Register clock pins below the far inputs of a repeater plan
+proc eco_clock_repeater_pins {candidates} {
+    set pins {}
+    foreach {net driver far worst loads} $candidates {
+        foreach iterm $far {
+            set below [[$iterm getInst] findITerm [eco_tree_output $iterm]]
+            if {$below eq "NULL" || [$below getNet] eq "NULL"} continue
+            lappend pins {*}[eco_subtree_pins [$below getNet]]
+        }
+    }
+    return $pins
+}
+
+proc eco_clock_repeaters {candidates} {
+    set master [[ord::get_db] findMaster $::clock_root_buffer]
     set added 0
     foreach {net driver far worst loads} $candidates {
         lassign [$driver getLocation] dx dy
@@ -871,6 +908,20 @@ proc eco_clock_repeaters {} {
 proc eco_trim_clocks {} {
     report_clock_means "Clock arrival at SS on the extracted wires before the trim"
     set arrival [eco_arrivals]
+    # Registers below the far inputs that get a repeater (at the end of
+    # this pass) are left out of every measure here: the repeater brings
+    # them earlier by an amount that only its route shows, and the pads
+    # would otherwise chase their present arrival (the crossing pads and
+    # the leaf pads toward the latest register).
+    set repeaters [eco_clock_repeater_plan]
+    set set_aside 0
+    foreach pin [eco_clock_repeater_pins $repeaters] {
+        if {[dict exists $arrival $pin]} {
+            dict unset arrival $pin
+            incr set_aside
+        }
+    }
+    puts "ECO trim, [expr {[llength $repeaters] / 5}] nets to get a repeater, $set_aside register clock pins below their far inputs left out of the pads' measures"
     set total 0.0
     set count 0
     dict for {pin entry} $arrival {
@@ -1035,5 +1086,5 @@ proc eco_trim_clocks {} {
             eco_balance_leaves $clock $arrival $offsets $wanted $spread
         }
     }
-    eco_clock_repeaters
+    eco_clock_repeaters $repeaters
 }
