@@ -41,6 +41,24 @@ proc eco_ports_span {insts} {
 
 # The pass runs in a procedure of its own, since eco.tcl reads its own
 # variables (the cells recorded before the repair among them) after it
+# A register that the trim pass padded alone hangs on its pad's net; once
+# it moves, the pad drives nothing, and a net with a driver alone gets no
+# route guide, which stopped route-21's port route (DRT-0222 on
+# trim_g_lane_2__u_lane_word_valid_CLK_eco_pad0_016910/Y). Buffers left
+# driving nothing are taken out, up the chain, with their nets.
+proc eco_ports_prune {net} {
+    while {[llength [eco_loads $net]] == 0} {
+        set driver [net_driver $net]
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} return
+        set input [[$driver findITerm A] getNet]
+        puts "ECO port pass: [$driver getName] drives nothing once its registers moved; taken out with [$net getName]"
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        if {$input eq "NULL"} return
+        set net $input
+    }
+}
+
 proc eco_ports_pass {} {
     global block corner mode results clock_root_buffer eco_hold_margin_ps setup_margin_ps eco_ports_hold_limit
     if {$corner ne "FF"} { utl::error FLW 61 "the port pass runs at FF, not $corner" }
@@ -52,6 +70,7 @@ proc eco_ports_pass {} {
 
     set index 0
     set moved 0
+    set old_nets {}
     foreach line $lines {
         if {[string trim $line] eq ""} continue
         set names [lassign $line net_name]
@@ -88,6 +107,7 @@ proc eco_ports_pass {} {
         [$buffer findITerm Y] connect $leaf
         foreach inst $insts {
             set iterm [$inst findITerm CLK]
+            dict set old_nets [[$iterm getNet] getName] [$iterm getNet]
             $iterm disconnect
             $iterm connect $leaf
         }
@@ -98,6 +118,9 @@ proc eco_ports_pass {} {
         incr index
     }
     puts "ECO port pass: $index groups, $moved registers moved"
+    foreach net [dict values $old_nets] {
+        eco_ports_prune $net
+    }
     if {!$index} return
 
     set cells [llength [$block getInsts]]
