@@ -552,19 +552,25 @@ extracted database. It pads every clk_core register outside the lanes'
 gates whose crossing pairs lie over 70 ps by its own pad, as the lanes
 were padded, and every clk_core port register that arrives more than
 20 ps before the clock's mean. Since route-20 it also pads the lanes'
-clk_core registers toward the crossing target, within 65 ps of
+clk_core registers toward the crossing target, within 60 ps of
 clk_core's earliest register and the port bound, after raising
 clk_core's leaves outside the lanes toward the lanes' wanted arrivals
 less 75 ps; and it pads the early leaves of clk_div2 and clk_div4 to
 60 ps and ring_clk's to 20 ps under each clock's latest register,
 within the crossing and port targets. On route-20 the lane pads gave
-up to 14 ps more than their own-delay estimate, and clk_div4's
-north-band branch kept its spread at the FF corner (run route-20,
-section 8), so the trim pass's clock mends are not yet shown to
-close. It puts a repeater midway between a
-driver in the trees below the clock roots or ring_clk's and its clock buffer or gate
-inputs that lie over 50 um away with over 150 ps of slew at SS, the
-nearer inputs left on the driver; and it repeats the electrical repair,
+up to 14 ps more than their own-delay estimate (hence 60 ps, not the
+65 of route-20), and clk_div4's north-band branch kept its spread at
+the FF corner (run route-20, section 8). Before any pad, it chooses a
+repeater, midway between a driver in the trees below the clock roots
+(not ring_clk's) and its clock buffer or gate inputs that lie over
+40 um away with over 150 ps of slew at SS, the nearer inputs left on
+the driver, and leaves the registers below those inputs out of the
+measures that its pads are sized by, since the repeater moves them by
+an amount that only its route shows; the repeaters go in after the
+pads. On route-21's trim database, whose repeater took the three far
+inputs of a clk_div4 branch net with 236 ps of slew, the clock report
+passed at SS and FF (run route-21, section 7). The pass then repeats
+the electrical repair,
 20% under the slew limit, and the setup and hold repair at SS. A settle
 pass at FF then mends the hold that these changes move, and saves its
 database without a route when it finds nothing. A pass at SS then
@@ -587,9 +593,12 @@ They launch to no divided clock (run route-13, section 6), so their
 clock can move without touching a crossing pair. A port pass follows
 the trim pass: it lists at SS, on the trim pass's extracted wires, every
 port register more than 20 ps after its clock's mean, with the port
-registers of the same group whose leaves hang below the same net two
-levels up, and gives each such group a leaf buffer of its own on that
-net, below the lane's gate, one buffer level shorter. It then repairs
+registers of the same group on its leaf, and gives each such group a
+leaf buffer of its own on the net two levels above that leaf, one
+buffer level shorter (route-20's rule took every port register below
+that net, 605 of them for a few late ones, and needed 779 hold buffers).
+A pad left driving nothing once its register moves is taken out with
+its net (run route-21). It then repairs
 hold at FF in the same session, since the scan paths from these
 registers into registers that stay lose what their clock gains, and
 routes only the changed cells' nets (run route-14). Its route moves the
@@ -615,7 +624,16 @@ rip-up of untouched scan nets stopped five of clean-1's routes on
 DRT-1231; held, route-13's port pass routed in 285 s against 644 s
 (run route-15). The nets whose M1 or M2 shapes lie over a changed cell
 are routed again with the pass's own nets, since a held wire over a new
-cell's pins would block them. A held route that ends with violations
+cell's pins would block them. Clock branch nets, the tree nets that
+drive a clock buffer or gate, are kept out of that rule when the pass
+leaves their pins and cells alone: their M1 and M2 shapes are placement
+blockages while the pass legalizes its cells. Routed again, such a net
+came back longer and slower: in route-20 clknet_0_clk_div4_root_regs
+went from 51 to 139 vias in the slow pass, and the west half of the
+north band's clk_div4 branch below it arrived about 30 ps later; kept
+in route-21, its step from driver input to the west half took 45 ps,
+against 43 ps on the routed database and 74 ps in route-20 (run
+route-21, section 4). A held route that ends with violations
 runs once more, held, with every net that has a wire within 2 um of a
 violation routed again, since the router cannot move the held wires
 that the violations meet. A larger pass, and a second held route that
