@@ -20,6 +20,21 @@ proc gcd {a b} {
     return $a
 }
 
+# Whether a cell lacks access points of its own master on a signal pin
+proc stale_access {inst} {
+    set master [$inst getMaster]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set points [$iterm getPrefAccessPoints]
+        if {![llength $points]} { return 1 }
+        foreach point $points {
+            if {[[[$point getMPin] getMTerm] getMaster] ne $master} { return 1 }
+        }
+    }
+    return 0
+}
+
 # Pin access class of a cell as the router forms it
 proc access_class {inst x_step y_step} {
     lassign [$inst getLocation] x y
@@ -81,17 +96,14 @@ if {!$full_route} {
     # preferred access points of a placed twin: the same master, orientation
     # and non-default rule, at the same offset to the M1 to M3 tracks, which
     # is how the router groups cells for pin access.
+    # A resized cell keeps the access points of its old master: in
+    # route-21's slew pass, wire1503 (BUFx16f to BUFx24) kept BUFx16f's,
+    # and the held route stopped on DRT-0218 (guides not connected to
+    # their pins) on the sized nets. Such a cell counts as one without.
     set needy {}
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isCore]} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-            if {![llength [$iterm getPrefAccessPoints]]} {
-                lappend needy $inst
-                break
-            }
-        }
+        if {[stale_access $inst]} { lappend needy $inst }
     }
     set x_step 1
     set y_step 1
@@ -116,21 +128,24 @@ if {!$full_route} {
         if {[$inst getPinAccessIdx] < 0 || ![[$inst getMaster] isCore]} continue
         set key [access_class $inst $x_step $y_step]
         if {![dict exists $wanted $key]} continue
-        set complete 1
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-            if {![llength [$iterm getPrefAccessPoints]]} { set complete 0 }
-        }
-        if {!$complete} continue
+        if {[stale_access $inst]} continue
         dict set twins $key $inst
         dict unset wanted $key
     }
+    # A cell with no placed twin, such as a master new to the design, has
+    # its access points found by a route of the whole database
     foreach inst $needy {
         set key [access_class $inst $x_step $y_step]
         if {![dict exists $twins $key]} {
-            utl::error FLW 35 "no placed twin of [$inst getName] ([[$inst getMaster] getName]) gives it access points"
+            puts "ECO route: no placed twin of [$inst getName] ([[$inst getMaster] getName]) gives it access points; the whole database is routed"
+            set full_route 1
+            break
         }
+    }
+}
+if {!$full_route} {
+    foreach inst $needy {
+        set key [access_class $inst $x_step $y_step]
         set twin [dict get $twins $key]
         $inst setPinAccessIdx [$twin getPinAccessIdx]
         foreach iterm [$inst getITerms] {

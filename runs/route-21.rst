@@ -216,3 +216,27 @@ on this floorplan (route-20's trim database: 5 misses at SS, 4 at FF).
 The clk_core input port register at +25.0 ps at SS (g_lane[2]'s
 word_valid register, on its own trim pad) is the one the port list then
 took.
+
+8. Port, settle and electrical passes
+=====================================
+
+The port list, on the trim pass's SS extraction, found one port
+register over 20 ps from its clock's mean (g_lane[2]'s word_valid
+register, +25.0 ps, alone on its trim pad's net) and no divided register
+over 75 ps at a crossing pair. The port pass moved it to a leaf of its
+own one level up (260.6 to 236.9 ps at FF, the new leaf without wire)
+and added 399 hold buffers at FF (hold at FF before it: -7.2 ps on
+clk_core and -27.1 ps on clk_div4, from the trim's pads). Its first
+route stopped at once on DRT-0222: the moved register had left its
+trim pad driving nothing, and a net with a driver alone gets no route
+guide. 98c57ef takes such a pad out with its net; the pass ran again
+from its list (143 s), its held route ended with one violation, and
+with the 317 nets within 2 um of it the count came to 2,234 nets, over
+the held route's 2,000, so the retry routed the whole database: 1,136 s
+in all, no violation.
+
+The settle pass added 33 hold buffers at FF and routed 182 nets held in
+179 s. The electrical pass added 83 cells and touched 642 nets; its held
+route ended with 7 violations after 20 iterations (11 minutes), and
+with the 1,684 nets within 2 um of them (2,214 in all) the retry routed
+the whole database.
