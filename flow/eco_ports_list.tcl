@@ -76,6 +76,35 @@ proc eco_ports_grand_net {iterm} {
     return $net
 }
 
+# Arrivals by clock and the crossing offsets, divided arrival minus
+# clk_core's, at every crossing register pair
+set clocked [eco_arrivals]
+set lane_offsets [eco_lane_offsets $clocked]
+set crossing_margin_ps 5
+set crossing_leaf_ps 20
+
+# A register's leaf moved up comes earlier by about its arrival less the
+# arrival at the net two levels up, less one buffer (crossing_leaf_ps)
+proc eco_ports_gain {iterm grand} {
+    set load [lindex [eco_loads $grand] 0]
+    set inst [$iterm getInst]
+    expr {[eco_arrival_ps $inst [[$iterm getMTerm] getName]] - [eco_arrival_ps [$load getInst] [[$load getMTerm] getName]] - $::crossing_leaf_ps}
+}
+
+# A clk_core register that moves earlier widens its crossing pairs by
+# the same amount. On route-21's final database the port pass had moved
+# g_lane[2]'s word_valid register (+25.0 ps from clk_core's mean at SS)
+# 26 ps earlier, and its pair with u_lane_enable_control.reset_q[2]
+# went to 81.7 ps, over the 80 ps target. Such a leaf is not listed when
+# a register of it would pass the crossing target with its margin.
+set core_worst {}
+dict for {lane entries} $lane_offsets {
+    foreach entry $entries {
+        lassign $entry offset other core divided
+        if {![dict exists $core_worst $core] || [dict get $core_worst $core] < $offset} { dict set core_worst $core $offset }
+    }
+}
+
 set groups {}
 set late_count 0
 foreach {clock side ports} $port_groups {
@@ -90,7 +119,7 @@ foreach {clock side ports} $port_groups {
         set leaf [[$iterm getNet] getName]
         set grand [eco_ports_grand_net $iterm]
         dict set grand_of $leaf [expr {$grand eq "" ? "" : [$grand getName]}]
-        dict lappend by_leaf $leaf [list [[$iterm getInst] getName] $offset]
+        dict lappend by_leaf $leaf [list [[$iterm getInst] getName] $offset $pin]
         if {$offset > $port_limit_ps - $port_margin_ps} {
             incr late_count
             if {$grand eq ""} {
@@ -106,6 +135,21 @@ foreach {clock side ports} $port_groups {
     foreach leaf [dict keys $late_leaves] {
         set members [dict get $by_leaf $leaf]
         set key [dict get $grand_of $leaf]
+        set blocked ""
+        foreach member $members {
+            set pin [lindex $member 2]
+            if {![dict exists $core_worst $pin]} continue
+            set gain [eco_ports_gain [eco_pin_iterm $pin] [$block findNet $key]]
+            set after [expr {[dict get $core_worst $pin] + $gain}]
+            if {$after > $eco_crossing_target_ps + $crossing_margin_ps} {
+                set blocked [format "%s at %.1f ps at a crossing pair, %.1f after about %.1f ps earlier" $pin [dict get $core_worst $pin] $after $gain]
+                break
+            }
+        }
+        if {$blocked ne ""} {
+            puts "Port list: $clock $side, [llength $members] registers on $leaf not listed: $blocked"
+            continue
+        }
         set offsets [lmap member $members { lindex $member 1 }]
         puts [format "Port list: %s %s, %d registers on %s below %s, %.1f to %.1f ps from the mean of %.1f ps" \
             $clock $side [llength $members] $leaf $key [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean]
@@ -129,14 +173,11 @@ foreach {clock side ports} $port_groups {
 # the target before a clk_core register of its pairs, or more than
 # crossing_domain_ps before its clock's latest register, is reported and
 # left alone.
-set crossing_margin_ps 5
-set crossing_leaf_ps 20
 set crossing_domain_ps 75
 set listed {}
 foreach group $groups {
     foreach name [lindex $group 1] { dict set listed $name 1 }
 }
-set clocked [eco_arrivals]
 set latest {}
 dict for {pin entry} $clocked {
     lassign $entry clock value
@@ -145,7 +186,7 @@ dict for {pin entry} $clocked {
 }
 set worst {}
 set least {}
-dict for {lane entries} [eco_lane_offsets $clocked] {
+dict for {lane entries} $lane_offsets {
     foreach entry $entries {
         lassign $entry offset clock core divided
         if {![dict exists $worst $divided] || [dict get $worst $divided] < $offset} { dict set worst $divided $offset }
@@ -165,8 +206,7 @@ dict for {pin offset} $worst {
         puts [format "Crossing list: %s at %.1f ps, but its leaf is not two buffers below a net; not listed" $pin $offset]
         continue
     }
-    set load [lindex [eco_loads $grand] 0]
-    set gain [expr {[eco_arrival_ps $inst CLK] - [eco_arrival_ps [$load getInst] [[$load getMTerm] getName]] - $crossing_leaf_ps}]
+    set gain [eco_ports_gain $iterm $grand]
     lassign [dict get $clocked $pin] clock value
     set floor [expr {[dict get $latest $clock] - $crossing_domain_ps}]
     if {[dict get $least $pin] - $gain < -$eco_crossing_target_ps || $value - $gain < $floor} {
