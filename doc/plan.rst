@@ -584,7 +584,11 @@ buffer or inverter driver, within the driver's threshold voltage, to
 the smallest size that the timer reads under 256 ps on the same wires;
 it routes only the sized cells' nets. On route-12's final database it
 sized five drivers, and no pin was left over the limit at any corner
-(worst 300.0 ps at SS, run route-13). The lane pads that bring each
+(worst 300.0 ps at SS, run route-13). On route-21's layout it sized 135
+drivers, 33 of whose nets stayed over the limit on their largest
+buffer, and its route of the whole database lengthened nets it had not
+listed: sign-off found 312 pins over 320 ps at SS (run route-21,
+section 11). Sizing does not mend a net whose slew is its wire's. The lane pads that bring each
 lane's crossing pairs within 80 ps make a lane's whole clk_core tree
 late, and on route-13's final database lane 5's 33 word and word_valid
 registers, which take the pma\_ inputs, lay 21.8 to 27.2 ps after
@@ -598,7 +602,11 @@ leaf buffer of its own on the net two levels above that leaf, one
 buffer level shorter (route-20's rule took every port register below
 that net, 605 of them for a few late ones, and needed 779 hold buffers).
 A pad left driving nothing once its register moves is taken out with
-its net (run route-21). It then repairs
+its net, and a clk_core register's leaf is not listed when the move,
+about its arrival less that of the net two levels up less one buffer,
+would widen one of its crossing pairs past 75 ps: on route-21's final
+database lane 2's word_valid register, moved 26 ps earlier, met
+reset_q[2] at 81.7 ps (run route-21). It then repairs
 hold at FF in the same session, since the scan paths from these
 registers into registers that stay lose what their clock gains, and
 routes only the changed cells' nets (run route-14). Its route moves the
@@ -637,7 +645,10 @@ route-21, section 4). A held route that ends with violations
 runs once more, held, with every net that has a wire within 2 um of a
 violation routed again, since the router cannot move the held wires
 that the violations meet. A larger pass, and a second held route that
-ends with violations, is routed as a whole database.
+ends with violations, is routed as a whole database. A cell that the
+pass resized keeps its old master's access points, so it takes a
+placed twin's as a new cell does, and a route with a cell that has no
+placed twin is routed as a whole database (run route-21).
 
 5.3 Phase signal
 ----------------

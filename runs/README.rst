@@ -642,3 +642,23 @@ is not edited by hand.
      - n/a
      - n/a
      - ci-24.rst
+   * - route-21
+     - route-20's split database (fefc442, 402cd92); ECO passes on bb7e4b7 (slow, FF, shift), fe10114 (trim), 98c57ef (ports, settle, electrical), c92d15d (slew) at 14 threads
+     - ECO through the slew pass, GDS, views and sign-off: SIGNOFF FAIL (electrical: 312 pins over 320 ps at SS, worst 1.042 ns, after the slew pass's whole-database route; clocks: clock slew 98.6 ps at TT on 58 pins; slack: hold -9.2 ps at FF on 5 endpoints); clock report PASS at SS and FF on the trim database, FAIL at SS on the final one by one crossing pair (-81.7 ps) that the port pass made
+     - +65.0 (sign-off, SS)
+     - n/a
+     - -9.2 at FF (sign-off); 2,560 FF, 529 shift, 18 trim, 399 port and 33 settle hold buffers
+     - n/a
+     - 0 after each ECO route
+     - not measured
+     - route-21.rst
+   * - ci-25
+     - c92d15d
+     - CI on a clean clone with the committed .ci/run: passed in 512 s beside route-21's ECO route
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci-25.rst

@@ -109,8 +109,16 @@ written anew from main's files and the databases touched in stage
 order, and ``make signoff FLOW_RESULTS=... THREADS=14 SIGNOFF_JOBS=6``
 ran from a worktree from the slow pass on: the slow, FF and shift
 passes on bb7e4b7 (the port pass's list and limit, 038584b and
-14cda8c, are not read by them), the trim pass and every later one on
-fe10114. A ``make`` of main from route-17's routed database would run
+14cda8c, are not read by them), the trim pass on fe10114, the port,
+settle and electrical passes on 98c57ef and the slew pass on c92d15d.
+c92d15d's access-point rule would also have reached the electrical
+pass's held route, whose cells the electrical repair may have resized;
+that route ended with 7 violations here. Each restart after a change to a file of the ECO
+stage's stamp wrote the stamps anew and touched the finished passes'
+databases, so that make went on from the pass that had stopped; one
+restart missed that step, and its make began the split pass again and
+was stopped within a minute, before it wrote a database. A ``make`` of
+main from route-17's routed database would run
 the split pass again with main's held retry and branch-wire rule, so it
 would not give this layout byte for byte.
 
@@ -240,3 +248,165 @@ The settle pass added 33 hold buffers at FF and routed 182 nets held in
 route ended with 7 violations after 20 iterations (11 minutes), and
 with the 1,684 nets within 2 um of them (2,214 in all) the retry routed
 the whole database.
+
+9. Slew pass
+============
+
+On the electrical pass's SS extraction the slew pass listed 138 nets
+with an input over 304 ps (route-13's pass on route-12's final
+database: 5) and sized 135 buffer drivers toward 256 ps; 3 drivers are
+no buffer or inverter (two OA21x2, one SDFHx1) and stay as they are.
+The timer, on the same wires, still read 33 of the sized nets over
+320 ps, 301 to 668 ps, most behind BUFx24 (the largest buffer): these
+nets carry 169 to 395 um of wire with 133 to 308 vias for 2 to 8
+loads, 12 to 60% of it on M2 and M3, so their slew is the wire's. 22
+of the 33 were over 320 ps already on the trim pass's extraction
+(eco_trim_ss.spef, written for the port list), before the later
+routes, among them net1491 (660.8 ps,
+329 um, 221 vias) and net17160 (529.2 ps, 301 um).
+
+Its first route stopped on DRT-0218 (guides not connected to their
+pins) on the sized nets: a cell resized by the timer keeps the access
+points of its old master (wire1503, BUFx16f to BUFx24, kept BUFx16f's),
+and the held route reuses stored access points. c92d15d gives a resized
+cell a placed twin's access points as a new cell gets them, and routes
+the whole database when a needy cell has no placed twin; the pass ran
+again (221 s) and, with no twin for _093635_ (BUFx6f_ASAP7_75t_R),
+routed the whole database.
+The route ended with no violation (886 s), and the GDS (19 s) and the
+views followed in the same make.
+
+10. Clock report on the final database
+======================================
+
+``scripts/clock_report.tcl`` on final.odb (scratch folder, one corner
+a session; the same script in ``make signoff``'s own clock report gave
+the same FAIL at SS):
+
+::
+
+    SS   clock       pins      mean     least  greatest      skew
+         clk_core    2799     354.0     315.4     387.6      72.2
+         clk_div2    3386     412.2     396.8     429.3      32.5
+         clk_div4    9563     409.0     383.1     449.5      66.4
+         ring_clk     953     319.2     298.5     336.9      38.4
+    SS   port registers: clk_core inputs -12.6 to +13.7, output -18.5,
+         clk_div4 outputs -13.8 to +6.2, ring_clk inputs -6.5 to -3.9,
+         outputs -20.6 to -20.3 ps
+    SS   crossings: clk_core to clk_div2 +24.2 to +74.0, clk_core to
+         clk_div4 +17.6 to +70.9, clk_div2 to clk_div4 -22.8 to +30.8,
+         clk_div4 to clk_core -81.7 to -11.4, clk_div4 to clk_div2
+         -34.9 to +27.2 ps
+      miss: clk_div4 to clk_core skew from -81.7 to -11.4 ps, over 80 ps
+    CLOCK REPORT FAIL at SS: 1 misses
+
+    FF   means 227.0, 262.0, 269.8, 222.2 ps; skews 50.0, 27.9, 69.0,
+         32.3 ps; clk_div4 outputs -10.0 to +16.5 ps; crossings from
+         -78.6 (clk_div4 to clk_core) to +48.7 ps
+    CLOCK REPORT PASS at FF
+
+The one miss is a pair that the port pass made: an analysis session on
+the same extraction found g_lane[2].u_lane.word_valid (clk_core,
+352.8 ps) against u_lane_enable_control.reset_q[2] (clk_div4, 434.4 ps),
+81.7 ps, where the trim database had 53.7 ps. The port pass had moved
+word_valid's leaf one level up for its port offset (+25.0 ps) and so
+brought it 26 ps earlier; its list checked the crossing pairs of the
+divided registers it moves but not those of a clk_core register.
+378e1dc adds that check: on the trim database the list now leaves the
+register where it is (53.7 ps, about 81.5 ps after the move). It has not
+run in a full chain.
+
+11. Sign-off
+============
+
+``make signoff`` ran sign-off and the project's own checks on the final
+database (logs in the worktree's build/signoff/pcs_rx):
+
+::
+
+    SIGNOFF FAIL pcs_rx (not signed off): 25 passed; failed: slack,
+    clocks, electrical; not applicable: frozen, antenna, rebuilt,
+    levels, faults, record
+
+- electrical: signal slew over 320 ps on 312 pins at SS, 193 at TT and
+  175 at FF, the worst wire1972/A at 1.042 ns; capacitance passes.
+- clocks: clock slew at TT 98.6 ps on u_lane_crossbar.crossbar_payload
+  [342]/CLK, 58 of 16,701 pins over 60 ps; every port skew item passes
+  (clk_core 18.5 ps of 50, clk_div4 13.8 of 200 at SS).
+- slack: hold at FF -9.2 ps, u_deskew_control.slot_select[68] to
+  u_lane_crossbar.crossbar_payload[344]/SI, 5 of 34,626 endpoints, in
+  both modes; setup +65.0 ps at SS, +316.1 at TT, +385.4 at FF; hold
+  +20.6 ps at SS and +5.6 at TT.
+- Passed: lock, size, structure, design, equiv, coverage, bench (17 of
+  17), placement, grid, rtl, lvs, crossings, macros, gatesim,
+  parasitics, corners, power, drc, mutants, exceptions, constrained,
+  sdc, ir, routing, goals.
+
+Own checks in the same make: the clock report FAIL at SS (section 10)
+and PASS at FF; the crossing report FAIL on the same pair (-81.7 ps);
+its cut-SDC test failed the cut constraints as it should; scan shift
+check passed (16 chains, 1,244 cycles); floorplan check on the routed
+database passed (19 of 20 items, 1 not checked on it); SLVT share
+1.33% of 109,485 logic cells; four-state checks passed on the RTL and
+the final netlist; the divided-clock check passed.
+
+The slew misses come from the slew pass's own route. net1973, which
+wire1972 drives into and _104338_/A2 reads, had 104.1 um of wire with
+85 vias on the trim and electrical databases and 369.3 um with 313 vias
+(152.6 um on M2 and M3) on the final one. The slew pass sized 135
+drivers, 33 of them to BUFx24, and touched 1,158 nets; with a needy
+cell that had no placed twin, c92d15d's rule routed them as a whole
+database, and that route moved nets that the pass had not listed. On
+the electrical database, before it, 138 nets were over 304 ps and 33 of
+them over 320 ps even on their largest buffer.
+
+12. Cause and next step
+=======================
+
+The clock tree now holds its bounds through the ECO: the trim pass's
+database passed the clock report at both corners, and the final
+database misses it only on the pair that the port pass made, for which
+378e1dc adds the check (not yet run in a chain). Keeping the branch
+nets' wires (section 4) removed the 30 ps that route-20's slow pass had
+put on the west half of the north band, and the trim pass, with its
+repeater on clknet_4_3__leaf and its leaf pads, took clk_div4's spread
+from 113.7 ps on the shift database to 67.8 ps.
+
+What fails sign-off is the signal wiring after the ECO's routes. Every
+pass but the settle pass ended in a route of the whole database (the
+port and electrical passes' held routes ended with violations, and the
+retry with the nets around them went over the held route's 2,000
+nets), and those routes lengthen long nets: 22 nets were over 320 ps
+on the trim database already, 138 over 304 ps after the electrical
+pass, and the slew pass's own whole-database route made 312 pins over
+320 ps. The slew pass sizes drivers, which moves cells and their
+neighbours, and cannot mend a net whose slew is its wire's. The next
+attempt would keep the last passes' routes held (a retry that holds all
+but the violations' own nets, not a whole-database route), mend long
+nets on their extracted wires by a buffer at the far loads rather than
+by a larger driver, and run the port list of 378e1dc.
+
+This was the third layout of release 1.2 (route-17, route-20,
+route-21). Its sign-off misses stand in signoff/pending.
+
+13. Times
+=========
+
+At 14 threads: slow pass 266 s and route 1,154 s; FF pass 278 s and
+route 885 s; shift pass 137 s and route 586 s; trim pass 269 s and
+route 816 s; port list 59 to 62 s; port pass 143 s and route 1,136 s;
+settle pass 132 s and route 179 s; electrical pass 157 s and route
+2,251 s (held route 11 minutes, then the whole database with one
+DRT-1231 restart); slew pass 221 s and route 886 s; extractions 51 to
+59 s each; GDS 19 s; Liberty views 52 to 59 s a corner; sign-off and
+the own checks about 33 minutes with 6 jobs. The ECO stage's logged
+times from the slow pass add up to about 2 hours 50 minutes, not
+counting the stopped port and slew routes and the split pass that a
+restamped make began and that was stopped at once (section 3).
+
+14. Picture
+===========
+
+runs/route-21/units.png is unit_image.tcl and unit_image.py (the
+``make unit-image`` recipe, run by hand in a scratch folder) on the
+final database, cells by unit as in the README's picture.

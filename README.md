@@ -22,8 +22,9 @@ Route-4's final database is in runs/route-4/units.png and its routed
 picture in runs/route-4/final.png. Main's flow fences each lane in its
 own column during global placement and keeps the strip west of lane 0
 for the ring node, as runs/route-17/units.png shows on route-17's
-globally routed database and runs/route-20/units.png on route-20's
-trim pass database, the latest routed database of that floorplan.
+globally routed database, runs/route-20/units.png on route-20's
+trim pass database and runs/route-21/units.png on route-21's final
+database, the latest layout of that floorplan (not signed off).
 
 ## Releases
 
@@ -36,7 +37,7 @@ checking out its commit.
 |---|---|---|---|
 | 1.0 | ca6d30f | 63e8934 | signed off: one `make signoff` on a clean checkout (clean-1) gives SIGNOFF PASS and every own check passes; `signoff run --release` on its final database passes (29 checks). Two faults were found in it since: a disabled lane's LANE_STATUS keeps its skew field, and its divided clocks' insertion means (389.2 and 386.0 ps at SS) lie under the specification's window of 395 to 445 ps, which its clock report did not hold |
 | 1.1 | main | not yet | set aside until release 1.2 is signed off: lane fences, held ECO routes, port pass before the settle pass, for one clean `make signoff` within four hours; attempts 1 (clean-2, 7b6437c) and 2 (clean-3, f71c1d3) of 3 stopped in detailed routing on lane 0's channel; fences at 0.50 with the ring node's own fence (4ad9606) route with no violation (route-17) and are main's floorplan |
-| 1.2 | main (2f5c68b, 5bbc7b3; ECO stage of route-20, bf52935) | not yet | in progress, not signed off: the skew clear of a disabled lane and the specification's insertion windows. Its layout (route-17's routed database, ECO passes of route-20) reaches the trim pass with every insertion mean in its window and ring_clk within its bounds, but its clock report fails at SS and FF on clk_div4's north-band branch (skew 80.7 ps at SS and 90.9 at FF, pairs with clk_core to -89.3 and -91.9 ps, output port registers to +32.1 ps) and on clk_core's skew by 1.8 ps at SS; no final database or sign-off verdict exists |
+| 1.2 | main (2f5c68b, 5bbc7b3; ECO stage of route-21, bb7e4b7 to c92d15d) | not yet | not signed off: the skew clear of a disabled lane and the specification's insertion windows. Its third layout (route-21: route-17's routed database, route-20's split pass, ECO passes of bb7e4b7 to c92d15d) passes the clock report at SS and FF on the trim pass's database and meets every insertion window on the final one (354.0, 412.2, 409.0 ps), but sign-off says SIGNOFF FAIL on the final database: signal slew (312 pins over 320 ps at SS, after the slew pass's whole-database route), clock slew (58 pins over 60 ps at TT) and hold (-9.2 ps at FF on 5 endpoints); its clock report misses one crossing pair at SS (-81.7 ps) that the port pass made. The misses stand in signoff/pending |
 
 Sign-off says **SIGNOFF PASS** on the full-size layout of release 1.0,
 built by one `make signoff` on a clean checkout (run clean-1,
@@ -46,9 +47,11 @@ its record); no stage whose inputs changed was kept. Its final
 database is route-14's, byte for byte. The table below gives release
 1.0's figures, from runs clean-1 and route-14 on the design and flow of
 commit ca6d30f, except where a row names a later run; the CI figure is
-ci-24's. Main's RTL, clock windows and flow have changed since (section
-Closed and open), and the new layout's figures replace these once its
-sign-off run passes.
+ci-25's. Main's RTL, clock windows and flow have changed since (section
+Closed and open). Where a row gives release 1.2's layout, the figure is
+route-21's final database (ECO code bb7e4b7 to c92d15d), which sign-off
+does not pass; release 1.0's figures stay until a release 1.2 layout
+passes.
 
 ## Targets and results
 
@@ -65,15 +68,15 @@ The table gives each target, its limit and the latest measured figure.
 | Outline | frozen 272.160 x 136.080 um, die area at most 37,036 um2 | 272.160 x 136.080 um; 45.85% utilization with e348b71 | route-8 floorplan |
 | Cells | 98,000 planned by the limits | 89,468 synthesized (e348b71); 108,699 placed cells in clean-1's final database, 15,029.5 um2 | clean-1 sign-off |
 | SLVT share | at most 25% of cells | 1.31% of 108,699 logic cells (route-13: 1.30%) | clean-1 |
-| Insertion at SS | clk_core 325 to 375 ps, divided 395 to 445 ps (means) | release 1.0 misses it: 335.9, 389.2, 386.0 ps; route-20's trim pass database meets it: 354.9, 407.8, 423.1 ps; no final database yet | clean-1 clock report, route-20 clock report on eco_trim.odb (bf52935) |
-| Skew within each domain | at most 80 ps | 58.2, 38.8, 73.7 ps at SS; 39.1, 35.8, 75.3 ps at FF (route-11: clk_div4 86.9 at SS, 94.9 at FF); route-20's trim pass database misses it: 81.8, 30.1, 80.7 and ring_clk 40.3 ps at SS, 56.7, 25.9, 90.9 and 37.1 ps at FF | clean-1 clock report, route-20 (bf52935) |
-| Skew at crossing register pairs | at most 80 ps | +75.9 and -73.9 ps at SS, +58.6 and -57.2 at FF (route-11: +83.7 at SS); route-20's trim pass database: +71.8 and -89.3 ps at SS, down to -91.9 ps at FF | clean-1 crossing report, route-20 clock report (bf52935) |
-| Port registers from their clock's mean | within 25 ps | clk_core inputs -16.8 to +7.8 ps at SS (route-13: +27.2, lane 5), -12.3 to +5.9 at FF; mac_strobe -15.3; clk_div4 -3.7 to +14.2 | clean-1 clock report |
-| Clock slew | at most 60 ps at TT | 52.0 ps, no clock pin over | clean-1 sign-off |
-| Signal slew | at most 320 ps | no pin over at SS, TT or FF, worst 0.300 ns at SS (route-12: 5 pins at SS, 0.342 ns); every input buffered | clean-1 sign-off |
-| Setup | 0 ps | +7.8 (SS), +298.4 (TT), +366.5 ps (FF); shift +5,081 ps at SS (route-11: -6.4 at SS) | clean-1 sign-off |
-| Hold, func mode | 0 ps | +31.1 (SS), +17.6 (TT), +7.9 ps (FF); output hold +38.1 ps at FF | clean-1 sign-off |
-| Hold, shift mode | 0 ps | +31.1 (SS), +17.6 (TT), +7.9 ps (FF); output hold +9.2 ps at FF | clean-1 sign-off |
+| Insertion at SS | clk_core 325 to 375 ps, divided 395 to 445 ps (means) | release 1.0 misses it: 335.9, 389.2, 386.0 ps; release 1.2's layout meets it: 354.0, 412.2, 409.0 ps on route-21's final database (not signed off) | clean-1 clock report, route-21 clock report on final.odb |
+| Skew within each domain | at most 80 ps | 58.2, 38.8, 73.7 ps at SS; 39.1, 35.8, 75.3 ps at FF (route-11: clk_div4 86.9 at SS, 94.9 at FF); release 1.2's layout (route-21's final database): 72.2, 32.5, 66.4 and ring_clk 38.4 ps at SS, 50.0, 27.9, 69.0 and 32.3 ps at FF (route-20's trim database: 81.8 and 80.7 at SS, clk_div4 90.9 at FF) | clean-1 clock report, route-21 clock report |
+| Skew at crossing register pairs | at most 80 ps | +75.9 and -73.9 ps at SS, +58.6 and -57.2 at FF (route-11: +83.7 at SS); release 1.2's layout misses it at SS by one pair: +74.0 and -81.7 ps at SS (g_lane[2]'s word_valid against reset_q[2], made by the port pass), +48.7 and -78.6 ps at FF; route-21's trim database: +73.4 and -70.7 ps at SS | clean-1 crossing report, route-21 clock and crossing reports |
+| Port registers from their clock's mean | within 25 ps | clk_core inputs -16.8 to +7.8 ps at SS (route-13: +27.2, lane 5), -12.3 to +5.9 at FF; mac_strobe -15.3; clk_div4 -3.7 to +14.2; release 1.2's layout: clk_core inputs -12.6 to +13.7, mac_strobe -18.5, clk_div4 -13.8 to +16.5 ps over both corners | clean-1 clock report, route-21 clock report |
+| Clock slew | at most 60 ps at TT | 52.0 ps, no clock pin over; release 1.2's layout misses it: 98.6 ps, 58 pins over | clean-1 sign-off, route-21 sign-off |
+| Signal slew | at most 320 ps | no pin over at SS, TT or FF, worst 0.300 ns at SS (route-12: 5 pins at SS, 0.342 ns); every input buffered; release 1.2's layout misses it: 312 pins over at SS, worst 1.042 ns | clean-1 sign-off, route-21 sign-off |
+| Setup | 0 ps | +7.8 (SS), +298.4 (TT), +366.5 ps (FF); shift +5,081 ps at SS (route-11: -6.4 at SS); release 1.2's layout: +65.0 (SS), +316.1 (TT), +385.4 ps (FF) | clean-1 sign-off, route-21 sign-off |
+| Hold, func mode | 0 ps | +31.1 (SS), +17.6 (TT), +7.9 ps (FF); output hold +38.1 ps at FF; release 1.2's layout misses it at FF: -9.2 ps on 5 endpoints (+20.6 at SS, +5.6 at TT) | clean-1 sign-off, route-21 sign-off |
+| Hold, shift mode | 0 ps | +31.1 (SS), +17.6 (TT), +7.9 ps (FF); output hold +9.2 ps at FF; release 1.2's layout misses it at FF: -9.2 ps on 5 endpoints | clean-1 sign-off, route-21 sign-off |
 | Global route overflow | 0 | route-9: 0, hottest 20 um square 81.8% of its M2 to M5 tracks (route-8: 0 and 95.6%); route-7: 348; route-4: 44 | route-9 record |
 | Detailed route | no violation | clean-1: none after drt (4,507 s at 10 threads) and after each of its nine ECO routes (five DRT-1231 restarts in the SS, FF, shift and trim routes, each ended by the retry); route-14: none after the port route (22 nets, one try) | clean-1, route-14 |
 | DRC, LVS, routing | the kit's deck; every pin on its net | pass | clean-1 sign-off |
@@ -84,7 +87,7 @@ The table gives each target, its limit and the latest measured figure.
 | Hand-off views | arcs for every port, keep-out free | every port has arcs, keep-out free, abstract pins match the layout; every arc within 0.4 ps of flat timing at SS, TT and FF | clean-1 check-views |
 | Scan chains | 16, balanced, shift through each | 16 chains of 1,043 or 1,044 flops; shift check passes on clean-1's final netlist (1,244 cycles) | clean-1 |
 | Four-state simulation | no unknown control output after reset | RTL and clean-1's final netlist pass | clean-1 |
-| CI | about 20 minutes | 405 s on a clean clone of e109f0d and 409 s on 80319ed (ci-24); 403 s on e191bf6 beside an ECO pass (ci-23); 489 s on a clean clone of addf16b on the idle machine (ci-22); 700 s on dea70c1 on three cores (ci-21); 1,015 s on 92aa229 beside a flow run (ci-20); release 1.0: 891 s on e5beacb (ci-17) | ci-24, ci-23, ci-22, ci-21, ci-20, ci-17 |
+| CI | about 20 minutes | 512 s on a clean clone of c92d15d beside an ECO route (ci-25); 405 s on a clean clone of e109f0d and 409 s on 80319ed (ci-24); 403 s on e191bf6 beside an ECO pass (ci-23); 489 s on a clean clone of addf16b on the idle machine (ci-22); 700 s on dea70c1 on three cores (ci-21); 1,015 s on 92aa229 beside a flow run (ci-20); release 1.0: 891 s on e5beacb (ci-17) | ci-25, ci-24, ci-23, ci-22, ci-21, ci-20, ci-17 |
 
 ## Closed and open
 
@@ -92,9 +95,10 @@ Figures below name their runs: clean-2 (7b6437c), clean-3 (f71c1d3,
 resumed on 2ffe96b), route-17 (4ad9606 through detailed routing,
 cef25d4 after), route-18 (774e6ef), route-19 (c799f9d), route-20
 (route-17's routed database, ECO passes on fefc442 to bf52935, each
-pass's commit in its record; main's later ECO code, e191bf6 and 80319ed,
-only factors shared loops and gives the same results on route-20's
-databases), ci-20
+pass's commit in its record), route-21 (route-20's split database, ECO
+passes on bb7e4b7, fe10114, 98c57ef and c92d15d, each pass's commit in
+its record; main's later port list, 378e1dc, has not run), ci-25
+(c92d15d), ci-20
 (92aa229), ci-21 (dea70c1), ci-23 (e191bf6), ci-24 (e109f0d and 80319ed), and place-3, route-15, route-16, hold-1 and
 cts-1 as before.
 
@@ -103,7 +107,10 @@ Closed on main:
 - A disabled lane reads LANE_STATUS 0, its skew field included (pcs_rx Interface Specification, section 4.4). The skew field clears while the lane is not active (2f5c68b). The bench disables lanes of aligned ports with nonzero skew in its reset_cycles run and requires the whole LANE_STATUS of a disabled lane to read 0000 and its BAD_HEADER and BIP_ERRORS to read 0 in every run; on the RTL before the change it fails (reset_cycles, lock and resets), and on main it passes (ci-20, ci-21).
 - The flow, the ECO's clock check and the clock report hold the specification's insertion windows (pcs_rx Interface Specification, section 1.2): clk_core 325 to 375 ps and the divided clocks 395 to 445 ps, means at SS. The tree aims at 360 and 415 ps on the placement estimate (5bbc7b3), and the ECO's slow pass pads the divided clocks up to their window and each lane's clk_core gates to the crossing target, with up to five pad stages (cef25d4).
 - Lane placement: each lane is fenced in its own column during global placement, up to a height that holds its grown cells at 0.50 density, and the ring node has a fence of its own over the strip west of lane 0 (4ad9606). 95.0 to 96.3% of each lane's cells lie in its column at placement (release 1.0: 15.0 to 90.7%), every PMA input register within 33.3 um of its pin, and the south 30 um of the channels hold 63 to 78% of their rows at global route. Detailed routing ends with no violation after 11 iterations in 2,425 s at 12 threads (route-17). At 0.65 density lane 0's channel was packed to 91 to 95% and did not route (clean-2, clean-3). The floorplan check holds the lane share (at least 90%) and the register distance (at most 50.66 um), and its bad-input test fails a moved lane on exactly those items.
-- ECO routes: a pass of at most 2,000 changed nets is routed with every kept wire held as a fixed special wire and the stored access points reused (route-15). A held route that ends with violations is routed once more, held, with every net that has a wire within 2 um of a violation routed again (8ec4573), and a second held route with violations is routed as a whole database. Route-20's split pass, on the retry of 402cd92 (the violations' own nets only), ended with 5 violations on the second held route and 0 on the whole database, 1,456 s in all; the 2 um retry has not yet run in a pass.
+- ECO routes: a pass of at most 2,000 changed nets is routed with every kept wire held as a fixed special wire and the stored access points reused (route-15). A held route that ends with violations is routed once more with every net that has a wire within 2 um of a violation routed again (8ec4573), held when that stays within 2,000 nets; in route-21 the port and electrical passes' retries came to 2,234 and 2,214 nets and were routed as whole databases. A resized cell takes a placed twin's access points, as a new cell does, and a cell without a placed twin sends the route to the whole database (c92d15d): route-21's slew pass had stopped on DRT-0218 at cells that kept their old master's access points.
+- Clock branch wires through the ECO (038584b): a pass that leaves a clock branch net's pins and cells alone keeps its wires, its M1 and M2 shapes being placement blockages while the pass legalizes its cells. In route-21 no kept branch net lay under a changed cell in any pass, and the west half of clk_div4's north-band branch arrived 29 to 35 ps earlier than in route-20's slow pass.
+- The trim pass's clock repeaters are chosen before its pads, at 40 um for the synchronous trees, with the registers below them left out of the pads' measures (fe10114); the lane crossing pads stay within 60 ps of clk_core's floor (038584b). On route-21's trim database the clock report passes at SS and FF: means 354.1, 411.8, 408.6 ps; skews 72.5, 32.2, 67.8 and ring_clk 37.8 ps at SS, 50.1, 28.0, 65.1 and 32.4 at FF; crossing pairs +73.4 to -70.7 ps at SS; port registers within 25 ps.
+- Port pass: the list moves the port registers of a late register's leaf, not every port register two levels up (route-20 had listed 605 for a few late ones), its hold limit is 1,000 since it mends the trim's hold at FF too (399 buffers in route-21), and a pad left driving nothing once its register moves is taken out (038584b, 14cda8c, 98c57ef).
 - Clock mends on the extracted wires (route-20): the split pass groups the inputs of a far-spread branch net in any tree, ring_clk's included (ring_clk's clknet_1_1_0 drove 27 leaf buffers over 109 um), and feeds a divided clock's late branch from an earlier stage of its pad chain (clk_div4's north-band branch, 62.8 ps); ring_clk's spread fell from 224.5 to 95.4 ps on the split database, to 65.8 ps after the slow pass's leaf pads, and to 40.3 ps at SS and 37.1 ps at FF after the trim pass's (bf52935), with its port registers within 20 ps of its mean. On the trim pass's database every insertion mean lies in its window (354.9, 407.8, 423.1 ps).
 - DRT-1231: the stops of clean-1 came from the whole-database route, which recomputes pin access and rips up untouched scan nets (route-15, section 5). A held route cannot stop so; a whole-database route still can, and its restart is reported as a failure.
 - Hold buffers: release 1.0's 12,115 hold buffers are classed by stage and path (hold-1).
@@ -111,10 +118,11 @@ Closed on main:
 
 Open:
 
-- signoff/pending holds two rows of the project's own: release 1.0's divided insertion under the specification's window (clean-1) and release 1.2's clock report misses on route-20 (below).
-- Release 1.2's layout (route-20, the second layout of this release after route-17): on the trim pass's database of bf52935 its clock report fails at SS with 5 misses and at FF with 4 (route-20, section 8): clk_div4 spreads over 80.7 ps at SS and 90.9 ps at FF, its pairs with clk_core reach -89.3 ps at SS and -91.9 ps at FF and with clk_div2 -88.1 ps at FF, and its output port registers lie -25.8 to +32.1 ps from its mean, all from clk_div4's north-band branch of seven buffer levels whose leaves spread over 90 ps by themselves on the routed wires; clk_core spreads over 81.8 ps at SS, since the trim pass's lane pads, judged by their own delay without the new wires, give up to 14 ps more than wanted, and a lane input register lies +32.9 ps from its mean. The port pass of the earlier trim (eb384d9) listed 617 registers, 605 of them whole clk_div4 output groups below two level-3 nets, added 779 hold buffers and stopped on its limit of 300; the passes after the trim have not run on bf52935. No sign-off verdict exists. The ECO passes also route again that branch's clock nets when they touch them, onto longer wires and lower layers (clknet_0_clk_div4_root_regs, touched by the slow pass: 137 um and 51 vias before, 187 um and 139 vias with 76 um on M2/M3 after; 36.0 to 53.7 ps of wire delay against 4.9 to 5.2 ps on the tree's estimate), while untouched clock nets keep their wires. The next attempt is at the tree stage and in the ECO's routes: a balanced, shallower north-band clk_div4 tree, ring_clk's branches bounded in span and fanout when the tree is built, the u_clock_reset clk_core registers level with the lanes, and the clock tree's wires kept, or routed on the clock layers under a rule, through the ECO's passes (route-20, section 9).
-- The ECO stage's time: every route of route-20's passes ended as a whole-database route (split 1,456 s, slow 1,413 s, FF 961 s, shift 1,302 s with one DRT-1231 restart, trim 889 and 970 s at 12 threads), since each pass but the split touched over 2,000 nets. The four-hour aim for one clean `make signoff` depends on these routes.
-- Release 1.1, set aside until release 1.2 is signed off: one clean `make signoff` within four hours. Attempts 1 and 2 of 3 stopped in detailed routing on lane 0's channel (clean-2, clean-3); the third is left, on main's flow. Through global route clean-3 took 1,973 s at 12 threads and route-17's detailed route 2,425 s, but the nine ECO passes, the GDS, the views and sign-off have no time on this flow yet.
+- signoff/pending holds three rows of the project's own: release 1.0's divided insertion under the specification's window (clean-1), and release 1.2's clock report pair and sign-off misses on route-21 (below).
+- Release 1.2's layout, third attempt (route-21, the last of three after route-17 and route-20): sign-off says SIGNOFF FAIL on its final database, with 25 checks passed and three failed (route-21, section 11). Signal slew: 312 pins over 320 ps at SS, worst wire1972/A at 1.042 ns; the slew pass sized 135 drivers and its route of the whole database took net1973 from 104 to 369 um, and 138 nets were over 304 ps before it, 33 of them beyond what their largest driver could mend. Clock slew: 98.6 ps at TT on 58 pins against 60 ps. Hold: -9.2 ps at FF on 5 scan endpoints in the crossbar. The own clock report passes at FF and misses at SS one crossing pair, -81.7 ps, which the port pass made by moving lane 2's word_valid register 26 ps earlier; 378e1dc's port list leaves such a register and has not run in a chain. The next layout needs the last passes' routes held rather than whole, long nets mended on their extracted wires by buffers at their far loads rather than by larger drivers, and 378e1dc's list (route-21, section 12). The three layouts this release was given are spent; issue 27's layout stays open with these misses in signoff/pending.
+- Release 1.2's second layout (route-20), for the record: on the trim pass's database of bf52935 its clock report fails at SS with 5 misses and at FF with 4 (route-20, section 8): clk_div4 spreads over 80.7 ps at SS and 90.9 ps at FF, its pairs with clk_core reach -89.3 ps at SS and -91.9 ps at FF and with clk_div2 -88.1 ps at FF, and its output port registers lie -25.8 to +32.1 ps from its mean, all from clk_div4's north-band branch of seven buffer levels whose leaves spread over 90 ps by themselves on the routed wires; clk_core spreads over 81.8 ps at SS, since the trim pass's lane pads, judged by their own delay without the new wires, give up to 14 ps more than wanted, and a lane input register lies +32.9 ps from its mean. The port pass of the earlier trim (eb384d9) listed 617 registers, 605 of them whole clk_div4 output groups below two level-3 nets, added 779 hold buffers and stopped on its limit of 300; the passes after the trim have not run on bf52935. No sign-off verdict exists. The ECO passes also route again that branch's clock nets when they touch them, onto longer wires and lower layers (clknet_0_clk_div4_root_regs, touched by the slow pass: 137 um and 51 vias before, 187 um and 139 vias with 76 um on M2/M3 after; 36.0 to 53.7 ps of wire delay against 4.9 to 5.2 ps on the tree's estimate), while untouched clock nets keep their wires. Route-21 then read that branch on the tree stage's estimate, found it balanced there, and took the part of that plan that keeps the clock tree's wires through the ECO's passes (route-21, section 1).
+- The ECO stage's time: every route of route-21's passes but the settle pass's ended as a whole-database route; their logged times from the slow pass add up to about 2 hours 50 minutes at 14 threads (route-21, section 13), and sign-off with the own checks took about 33 minutes. The four-hour aim for one clean `make signoff` depends on these routes.
+- Release 1.1, set aside until release 1.2 is signed off: one clean `make signoff` within four hours. Attempts 1 and 2 of 3 stopped in detailed routing on lane 0's channel (clean-2, clean-3); the third is left, on main's flow. Through global route clean-3 took 1,973 s at 12 threads and route-17's detailed route 2,425 s, and route-21's ECO passes from the slow pass on about 2 hours 50 minutes at 14 threads, its GDS and views about 4 minutes and sign-off with the own checks about 33 minutes; the split pass and a clean run of the whole chain have no time yet.
 - Clock tree decisions at the tree stage (root gates beside the multiplexer, port register leaves, leaf slew): a trial was taken out (cts-1), and the split, slow, trim and port passes stay after detailed routing.
 - Bench weaknesses: in most runs a lane that is disabled has no counts, so the strict counter check bites only in lock with seed 3 and in reset_cycles; the skew check of an enabled lane accepts -2 to +2 blocks where section 4.2 gives 0 to +2; the LANE_STATUS check after ring_rst_n masks out marker lock, identity and skew; raw-frame writes in the ring test bypass the bench's copy of LANE_ENABLE; and every one of the 12 sign-off runs is taken, so the lane_disable case runs only inside reset_cycles.
 - Two mutants survive and stay listed (19 and 109, since bench-3).
