@@ -662,3 +662,13 @@ is not edited by hand.
      - n/a
      - n/a
      - ci-25.rst
+   * - ci-26
+     - c9cd08d
+     - CI on a clean clone with the committed .ci/run: passed in 812 s beside a route trial
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci-26.rst

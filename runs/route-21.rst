@@ -410,3 +410,17 @@ restamped make began and that was stopped at once (section 3).
 runs/route-21/units.png is unit_image.tcl and unit_image.py (the
 ``make unit-image`` recipe, run by hand in a scratch folder) on the
 final database, cells by unit as in the README's picture.
+
+15. A trial after sign-off
+==========================
+
+The fallback of c92d15d, a whole-database route when a resized or new
+cell has no placed twin, is what moved net1973. A held route that runs
+pin access itself, in place of that fallback, was tried on the slew
+pass's placed database in a scratch folder and worktree (12 threads,
+the change not committed): iteration 0 ended with 21,280 violations,
+and the route was stopped in its tenth iteration at 118, about 14
+minutes in, since held wires cannot move for the violations that
+remain, and pin access run anew moves the access points that the held
+wires end on. The fallback stays as c92d15d has it, and the slew pass's
+route is left open (section 12).
