@@ -119,7 +119,7 @@ Closed on main:
 Open:
 
 - signoff/pending holds three rows of the project's own: release 1.0's divided insertion under the specification's window (clean-1), and release 1.2's clock report pair and sign-off misses on route-21 (below).
-- Release 1.2's layout, third attempt (route-21, the last of three after route-17 and route-20): sign-off says SIGNOFF FAIL on its final database, with 25 checks passed and three failed (route-21, section 11). Signal slew: 312 pins over 320 ps at SS, worst wire1972/A at 1.042 ns; the slew pass sized 135 drivers and its route of the whole database took net1973 from 104 to 369 um, and 138 nets were over 304 ps before it, 33 of them beyond what their largest driver could mend. Clock slew: 98.6 ps at TT on 58 pins against 60 ps. Hold: -9.2 ps at FF on 5 scan endpoints in the crossbar. The own clock report passes at FF and misses at SS one crossing pair, -81.7 ps, which the port pass made by moving lane 2's word_valid register 26 ps earlier; 378e1dc's port list leaves such a register and has not run in a chain. The next layout needs the last passes' routes held rather than whole, long nets mended on their extracted wires by buffers at their far loads rather than by larger drivers, and 378e1dc's list (route-21, section 12). The three layouts this release was given are spent; issue 27's layout stays open with these misses in signoff/pending.
+- Release 1.2's layout, third attempt (route-21, the last of three after route-17 and route-20): sign-off says SIGNOFF FAIL on its final database, with 25 checks passed and three failed (route-21, section 11). Signal slew: 312 pins over 320 ps at SS, worst wire1972/A at 1.042 ns; the slew pass sized 135 drivers and its route of the whole database took net1973 from 104 to 369 um, and 138 nets were over 304 ps before it, 33 of them beyond what their largest driver could mend. Clock slew: 98.6 ps at TT on 58 pins against 60 ps. Hold: -9.2 ps at FF on 5 scan endpoints in the crossbar. The own clock report passes at FF and misses at SS one crossing pair, -81.7 ps, which the port pass made by moving lane 2's word_valid register 26 ps earlier; 378e1dc's port list leaves such a register and has not run in a chain. The next layout needs the last passes' routes held rather than whole, long nets mended on their extracted wires by buffers at their far loads rather than by larger drivers, and 378e1dc's list (route-21, section 12). The three layouts this release was given are spent; its layout stays open, with these misses in signoff/pending.
 - Release 1.2's second layout (route-20), for the record: on the trim pass's database of bf52935 its clock report fails at SS with 5 misses and at FF with 4 (route-20, section 8): clk_div4 spreads over 80.7 ps at SS and 90.9 ps at FF, its pairs with clk_core reach -89.3 ps at SS and -91.9 ps at FF and with clk_div2 -88.1 ps at FF, and its output port registers lie -25.8 to +32.1 ps from its mean, all from clk_div4's north-band branch of seven buffer levels whose leaves spread over 90 ps by themselves on the routed wires; clk_core spreads over 81.8 ps at SS, since the trim pass's lane pads, judged by their own delay without the new wires, give up to 14 ps more than wanted, and a lane input register lies +32.9 ps from its mean. The port pass of the earlier trim (eb384d9) listed 617 registers, 605 of them whole clk_div4 output groups below two level-3 nets, added 779 hold buffers and stopped on its limit of 300; the passes after the trim have not run on bf52935. No sign-off verdict exists. The ECO passes also route again that branch's clock nets when they touch them, onto longer wires and lower layers (clknet_0_clk_div4_root_regs, touched by the slow pass: 137 um and 51 vias before, 187 um and 139 vias with 76 um on M2/M3 after; 36.0 to 53.7 ps of wire delay against 4.9 to 5.2 ps on the tree's estimate), while untouched clock nets keep their wires. Route-21 then read that branch on the tree stage's estimate, found it balanced there, and took the part of that plan that keeps the clock tree's wires through the ECO's passes (route-21, section 1).
 - The ECO stage's time: every route of route-21's passes but the settle pass's ended as a whole-database route; their logged times from the slow pass add up to about 2 hours 50 minutes at 14 threads (route-21, section 13), and sign-off with the own checks took about 33 minutes. The four-hour aim for one clean `make signoff` depends on these routes.
 - Release 1.1, set aside until release 1.2 is signed off: one clean `make signoff` within four hours. Attempts 1 and 2 of 3 stopped in detailed routing on lane 0's channel (clean-2, clean-3); the third is left, on main's flow. Through global route clean-3 took 1,973 s at 12 threads and route-17's detailed route 2,425 s, and route-21's ECO passes from the slow pass on about 2 hours 50 minutes at 14 threads, its GDS and views about 4 minutes and sign-off with the own checks about 33 minutes; the split pass and a clean run of the whole chain have no time yet.
