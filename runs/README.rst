@@ -672,3 +672,13 @@ is not edited by hand.
      - n/a
      - n/a
      - ci-26.rst
+   * - ci-27
+     - 1739d28
+     - CI on a clean clone with the committed .ci/run: passed in 436 s on the idle machine
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci-27.rst
