@@ -11,11 +11,12 @@ pcs_rx Interface Specification and the implementation in the pcs_rx
 Design Plan. This note gives what a copy needs from the chip and what
 the chip receives with it.
 
-Sign-off says SIGNOFF PASS on the final database of one make signoff
-on a clean checkout (run clean-1), from which the views in hand were
-written; release 1.0 is the design and flow of commit ca6d30f,
-recorded in commit 63e8934 (section 11). Every measured figure in this note names
-the run it comes from. The runs are listed below, and their records are
+The views in hand are release 1.0's: they were written from the final
+database of one make signoff on a clean checkout (run clean-1), on the
+design and flow of commit ca6d30f, recorded in commit 63e8934. Release
+1.0 is not signed off, and no later layout is: section 11 lists the
+misses. Every measured figure in this note names the run it comes
+from. The runs are listed below, and their records are
 in runs/.
 
 ========== ==============================================================
@@ -52,13 +53,18 @@ route-12   route-11's final database through a trim pass at SS, a settle
            fdd663c) to a final database, with a sign-off run
 route-13   route-12's final database through the slew pass (commit
            ecaecee) to a final database with a sign-off run (SIGNOFF
-           PASS)
+           PASS beside a clock report with a divided floor of 385 ps)
 route-14   route-13's final database through the port pass (commits
            f28d513 and 68b4912), with the clock report at SS and FF
 clean-1    make signoff on a clean checkout (commits ecaecee to ca6d30f),
            whose final database equals route-14's byte for byte: the
            views in hand, the sign-off run that wrote runs/signoff.csv
-           (SIGNOFF PASS) and every own check
+           (SIGNOFF PASS) and every own check, the clock report then
+           with a divided floor of 385 ps
+route-21   release 1.2's third layout: route-17's routed database (flow
+           4ad9606), route-20's split pass and the ECO passes of
+           bb7e4b7 to c92d15d to a final database, with a sign-off run
+           (SIGNOFF FAIL) and the clock and crossing reports
 ========== ==============================================================
 
 1. Clocks
@@ -603,18 +609,42 @@ the MAC's capture of the clk_div4 outputs on clk_core (section 2.2).
 11. Open misses
 ===============
 
-Sign-off says SIGNOFF PASS on clean-1's final database, from which
-every view in hand was written (runs/clean-1.rst, section 3), and a
-sign-off run with the release bars on the same database passed with
-nothing open (section 5 of that record): release 1.0, the design and
-flow of commit ca6d30f, recorded in commit 63e8934. No own
-target of the plan is missed, and signoff/pending is empty. Lane 5's
-clk_core input port registers, up to +27.2 ps from the mean at SS in
-route-13, lie within +7.8 ps since the port pass (route-14).
+Release 1.0 is not signed off. Clean-1's sign-off run on its final
+database said SIGNOFF PASS, and a run with the release bars on the same
+database passed (runs/clean-1.rst, section 5), while the clock report
+failed a divided clock only below 385 ps. The views in hand were
+written from that database (runs/clean-1.rst, section 4). Release 1.2's
+layout, which carries the mends of both release 1.0 misses, fails
+sign-off. signoff/pending lists each miss with its figure; they are:
 
-What a chip team should still know: the worst hold at FF, +7.9 ps in
-both modes, is a scan path inside lane 5 whose capture leaf the port
-pass routed again after its hold repair; ``make signoff`` takes longer
+- Release 1.0, divided-clock insertion under the window (clean-1): the
+  means of clk_div2 and clk_div4 are 389.2 and 386.0 ps at SS, under the
+  window of 395 to 445 ps of the pcs_rx Interface Specification,
+  section 1.2 (section 1.2 of this note).
+- Release 1.0, LANE_STATUS of a disabled lane: its skew field (bits
+  15:8) keeps the skew measured when the lane's port last aligned, where
+  the pcs_rx Interface Specification, section 4.4, has the whole
+  register read 0. Main's RTL clears the field while
+  the lane is not active (commit 2f5c68b); release 1.0's netlist does
+  not, so software on release 1.0 must ignore the skew field of a
+  disabled lane.
+- Release 1.2's layout (route-21's final database): SIGNOFF FAIL with
+  25 checks passed. Signal slew over 320 ps on 312 pins at SS, worst
+  wire1972/A at 1.042 ns, from the slew pass's route of the whole
+  database, which took net1973 from 104 to 369 um; clock slew 98.6 ps at
+  TT on 58 of 16,701 pins, against 60 ps; hold -9.2 ps at FF on 5
+  endpoints. Its clock report passes at FF and fails at SS on one
+  crossing pair, g_lane[2].u_lane.word_valid against
+  u_lane_enable_control.reset_q[2] at -81.7 ps against 80 ps, which the
+  port pass made; its insertion means, 354.0, 412.2 and 409.0 ps at SS,
+  lie in the windows. No views are delivered from it.
+
+Lane 5's clk_core input port registers, up to +27.2 ps from the mean at
+SS in route-13, lie within +7.8 ps since the port pass (route-14).
+
+Of release 1.0's layout a chip team should also know: the worst hold
+at FF, +7.9 ps in both modes, is a scan path inside lane 5 whose
+capture leaf the port pass routed again after its hold repair; ``make signoff`` takes longer
 than a working day's session at 10 threads (about 8.75 hours through
 the GDS in clean-1); and the ECO's routes restart on pins without
 access point (DRT-1231), five times in clean-1, each time ended by the

@@ -30,20 +30,27 @@ database, the latest layout of that floorplan (not signed off).
 
 Each release is named by the commit of its design and flow and the
 commit that records it, since tags do not travel with the repository.
-Release 1.0 is the signed-off design and stays buildable from main by
-checking out its commit.
+
+**The design is not signed off.** Release 1.0's `make signoff` (run
+clean-1) gave SIGNOFF PASS while its own clock report failed a divided
+clock only below 385 ps; held to the specification's windows (pcs_rx
+Interface Specification, section 1.2) that clock report fails, and
+release 1.0 also carries the LANE_STATUS fault of a disabled lane.
+Release 1.2's layout (route-21) fails sign-off on the misses that
+signoff/pending lists. Release 1.0 stays buildable from main by
+checking out its commit, and the hand-off views in hand are its own.
 
 | Release | Design and flow | Recorded in | State |
 |---|---|---|---|
-| 1.0 | ca6d30f | 63e8934 | signed off: one `make signoff` on a clean checkout (clean-1) gives SIGNOFF PASS and every own check passes; `signoff run --release` on its final database passes (29 checks). Two faults were found in it since: a disabled lane's LANE_STATUS keeps its skew field, and its divided clocks' insertion means (389.2 and 386.0 ps at SS) lie under the specification's window of 395 to 445 ps, which its clock report did not hold |
+| 1.0 | ca6d30f | 63e8934 | not signed off: its divided clocks' insertion means (389.2 and 386.0 ps at SS) lie under the specification's window of 395 to 445 ps, and a disabled lane's LANE_STATUS keeps its skew field. One `make signoff` on a clean checkout (clean-1) gave SIGNOFF PASS and `signoff run --release` on its final database passed (29 checks) while its clock report's divided floor was 385 ps |
 | 1.1 | main | not yet | set aside until release 1.2 is signed off: lane fences, held ECO routes, port pass before the settle pass, for one clean `make signoff` within four hours; attempts 1 (clean-2, 7b6437c) and 2 (clean-3, f71c1d3) of 3 stopped in detailed routing on lane 0's channel; fences at 0.50 with the ring node's own fence (4ad9606) route with no violation (route-17) and are main's floorplan |
 | 1.2 | main (2f5c68b, 5bbc7b3; ECO stage of route-21, bb7e4b7 to c92d15d) | not yet | not signed off: the skew clear of a disabled lane and the specification's insertion windows. Its third layout (route-21: route-17's routed database, route-20's split pass, ECO passes of bb7e4b7 to c92d15d) passes the clock report at SS and FF on the trim pass's database and meets every insertion window on the final one (354.0, 412.2, 409.0 ps), but sign-off says SIGNOFF FAIL on the final database: signal slew (312 pins over 320 ps at SS, after the slew pass's whole-database route), clock slew (58 pins over 60 ps at TT) and hold (-9.2 ps at FF on 5 endpoints); its clock report misses one crossing pair at SS (-81.7 ps) that the port pass made. The misses stand in signoff/pending |
 
-Sign-off says **SIGNOFF PASS** on the full-size layout of release 1.0,
-built by one `make signoff` on a clean checkout (run clean-1,
-runs/clean-1.rst, whose sign-off run wrote runs/signoff.csv). That run
-spanned two sessions and was pulled forward between them (section 1 of
-its record); no stage whose inputs changed was kept. Its final
+Release 1.0's full-size layout was built by one `make signoff` on a
+clean checkout (run clean-1, runs/clean-1.rst, whose sign-off run wrote
+runs/signoff.csv). That run spanned two sessions and was pulled forward
+between them (section 1 of its record); no stage whose inputs changed
+was kept. Its final
 database is route-14's, byte for byte. The table below gives release
 1.0's figures, from runs clean-1 and route-14 on the design and flow of
 commit ca6d30f, except where a row names a later run; the CI figure is
