@@ -682,3 +682,13 @@ is not edited by hand.
      - n/a
      - n/a
      - ci-27.rst
+   * - ci-28
+     - 1000a7a
+     - CI on a clean clone with the committed .ci/run: passed in 436 s on the idle machine
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci-28.rst
