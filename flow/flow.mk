@@ -145,8 +145,13 @@ $(FLOW_RESULTS)/route.odb: $(FLOW_RESULTS)/grt.odb $(FLOW_STAMPS)/drt.sha
 # nets over the slew margin on the extracted wires sized up. Each pass
 # saves its routed database, from which the next one starts. The last
 # route writes the database, DEF and netlist that sign-off reads.
+
+# The summary lines of each log of a pass, its route's included: a
+# route log holds eco_route.tcl's "ECO route" lines, or eco_route.sh's
+# line that the pass changed nothing and its route was skipped. Every
+# log must give a line, and a missing log or one without any fails.
 define eco_summary
-	@for log in $(1); do grep -hE "^(ECO|  clk|  ring|  scan|  bounded|Setup|Hold)" $(FLOW_RESULTS)/logs/$$log.log; done
+	@for log in $(1); do grep -hE "^(ECO|eco_route.sh: |  clk|  ring|  scan|  bounded|Setup|Hold)" $(FLOW_RESULTS)/logs/$$log.log || exit 1; done
 endef
 
 # A pass: $(1) the database it writes, $(2) the one it reads, $(3) its
