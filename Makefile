@@ -38,7 +38,7 @@ ci-bench:
 # CI entry point
 # ======================================================================
 
-test: check-model check-fourstate check-divclk check-divclk-bad ci-bench place check-floorplan check-floorplan-bad early
+test: check-eco-summary check-model check-fourstate check-divclk check-divclk-bad ci-bench place check-floorplan check-floorplan-bad early
 
 # The early check needs scan chains, since the scan_out bounds of
 # func.sdc match paths only once chains exist. The chains are stitched

@@ -58,3 +58,28 @@ check-floorplan-bad: $(FLOW_PLACED_ODB)
 	if [ "$$failed" != "$$expected" ]; then echo "expected to fail: $$expected"; echo "failed: $$failed"; exit 1; fi; \
 	if grep -E '^  FAIL' $$log | grep -qE 'lane [02-7] '; then echo "a lane other than lane 1 failed"; exit 1; fi; \
 	echo "floorplan check failed the moved lane on exactly its two items"
+
+# ======================================================================
+# ECO pass summary
+# ======================================================================
+
+# The summary that closes each ECO pass's recipe (eco_summary in
+# flow.mk) on the logs of tests/cases/eco_summary: a port pass that
+# changed nothing, whose route eco_route.sh skipped, must pass; a route
+# log without any summary line, and a log that is missing, must fail.
+ECO_SUMMARY_CASES := tests/cases/eco_summary
+ECO_SUMMARY_LOGS  ?=
+
+.PHONY: check-eco-summary eco-summary-case
+eco-summary-case:
+	$(call eco_summary,$(ECO_SUMMARY_LOGS))
+
+check-eco-summary:
+	@$(MAKE) -s --no-print-directory eco-summary-case FLOW_RESULTS=$(ECO_SUMMARY_CASES)/skipped ECO_SUMMARY_LOGS="eco_ports eco_route_ports" \
+	    || { echo "ECO summary check: FAIL, a pass whose route was skipped fails the summary"; exit 1; }
+	@for bad in "no_summary:eco_settle eco_route_settle" "skipped:eco_ports eco_route_absent"; do \
+	    if $(MAKE) -s --no-print-directory eco-summary-case FLOW_RESULTS=$(ECO_SUMMARY_CASES)/$${bad%%:*} ECO_SUMMARY_LOGS="$${bad#*:}" > /dev/null 2>&1; then \
+	        echo "ECO summary check: FAIL, the summary passed $${bad%%:*}'s logs $${bad#*:}"; exit 1; \
+	    fi; \
+	done
+	@echo "ECO summary check: PASS (skipped route passes; route log without summary and missing log fail)"

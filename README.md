@@ -152,7 +152,10 @@ The test command, which CI runs through `.ci/run`, is
 with 8 threads for each flow stage and 6 cores for each sign-off run
 (THREADS and SIGNOFF_JOBS).
 
-It runs the reference model's self-check, the four-state simulation of
+It runs the check of the ECO passes' summary on the logs of
+tests/cases/eco_summary (a pass whose route was skipped passes, a route
+log without a summary line or a missing log fails), the reference
+model's self-check, the four-state simulation of
 the RTL in Icarus, the divided clock testbench on the RTL and on a bad
 divider, `signoff run signoff/pcs_rx.toml --only
 lock,design,bench,mutants,coverage` beside synthesis and placement, the
