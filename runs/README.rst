@@ -692,3 +692,13 @@ is not edited by hand.
      - n/a
      - n/a
      - ci-28.rst
+   * - ci-29
+     - c998809
+     - CI on a clean clone with the committed .ci/run: passed in 840 s beside clean-4's placement
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci-29.rst
