@@ -641,11 +641,11 @@ went from 51 to 139 vias in the slow pass, and the west half of the
 north band's clk_div4 branch below it arrived about 30 ps later; kept
 in route-21, its step from driver input to the west half took 45 ps,
 against 43 ps on the routed database and 74 ps in route-20 (run
-route-21, section 4). A held route that ends with violations
-runs once more, held, with every net that has a wire within 2 um of a
-violation routed again, since the router cannot move the held wires
-that the violations meet. A larger pass, and a second held route that
-ends with violations, is routed as a whole database. A cell that the
+route-21, section 4). A held route that ends with violations, and
+a larger pass, is routed as a whole database, since the router cannot
+move the held wires that the violations meet; a second held route with
+every net within 2 um of the violations routed again did not converge
+(run clean-4, section 3). A cell that the
 pass resized keeps its old master's access points, so it takes a
 placed twin's as a new cell does, and a route with a cell that has no
 placed twin is routed as a whole database (run route-21).

@@ -264,61 +264,10 @@ if {$failed} {
 }
 set violations [router_violations $results/${to}_violations.rpt]
 # A held route that ends with violations has them between a net it
-# routed and a held net, whose wires it could not move: route-17's and
-# route-20's split passes ended with 3 and 4 such shorts, and each was
-# then routed as a whole database (about 20 minutes). Routing again only
-# the nets named in the violations met the same nets in the same place
-# (route-20: 5 violations, all on one net at x = 44 um among fixed
-# wires), so once per pass every net with a wire within
-# held_retry_margin_um of a violation loses its wires and goes to the
-# retry list, and the held route runs again in a new session;
-# violations after that route the whole database. The clock inputs
-# stay out, as in eco.tcl.
-set held_retry_margin_um 2.0
-set held_retry_mark $results/$to.held_retry
-if {!$full_route && $violations && ![file exists $held_retry_mark]} {
-    set file [open $results/${to}_violations.rpt]
-    set text [read $file]
-    close $file
-    set dbu [$block getDbUnitsPerMicron]
-    set margin [expr {round($held_retry_margin_um * $dbu)}]
-    set boxes {}
-    foreach {-> x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
-        lappend boxes [list [expr {round($x0 * $dbu) - $margin}] [expr {round($y0 * $dbu) - $margin}] \
-            [expr {round($x1 * $dbu) + $margin}] [expr {round($y1 * $dbu) + $margin}]]
-    }
-    set names {}
-    foreach {-> name} [regexp -all -inline {net:(\S+)} $text] {
-        if {$name ni $names} { lappend names $name }
-    }
-    proc violation_area_hit {x0 y0 x1 y1} {
-        foreach box $::boxes {
-            lassign $box bx0 by0 bx1 by1
-            if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} { return 1 }
-        }
-        return 0
-    }
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND} || [$net getName] in $names} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL" && [wire_hits $wire {} violation_area_hit]} { lappend names [$net getName] }
-    }
-    set added {}
-    foreach name $names {
-        set net [$block findNet $name]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        if {$name in {clk_core ring_clk scan_clk} || $name in $retry} continue
-        lappend added $name
-    }
-    if {[llength $added]} {
-        set file [open $retry_file a]
-        foreach name $added { puts $file $name }
-        close $file
-        close [open $held_retry_mark w]
-        puts "ECO route: $violations violations after the held route, [llength $added] nets within $held_retry_margin_um um of them go to the retry list for a second held route"
-        exit 5
-    }
-}
+# routed and a held net, whose wires it cannot move, so the pass is
+# routed again as a whole database in a new session; a second held route
+# with the nets around the violations freed does not converge (run
+# clean-4, section 3).
 if {!$full_route && $violations} {
     puts "ECO route: $violations violations after the held route, routing the whole database in a new session"
     exit 4
