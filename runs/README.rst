@@ -702,3 +702,23 @@ is not edited by hand.
      - n/a
      - n/a
      - ci-29.rst
+   * - ci-30
+     - 93e6654
+     - CI on a clean clone with the committed .ci/run: passed in 1,436 s beside clean-4's split pass route
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci-30.rst
+   * - clean-4
+     - bedd502; 93e6654 from the split pass
+     - make signoff on a clean clone: every stage through detailed routing; split pass's held retry stopped (2,407 violations after 13 iterations); second start on 93e6654: split pass routed whole with no violation (2,777 s), stopped in the slow pass
+     - +117.5 (routed, before the ECO)
+     - 0
+     - -15.7 at SS (clk_div4, 44 endpoints, before the ECO)
+     - 0
+     - drt 0
+     - 15,484.3 (synthesis)
+     - clean-4.rst

@@ -54,7 +54,7 @@ was kept. Its final
 database is route-14's, byte for byte. The table below gives release
 1.0's figures, from runs clean-1 and route-14 on the design and flow of
 commit ca6d30f, except where a row names a later run; the CI figure is
-ci-29's. Main's RTL, clock windows and flow have changed since (section
+ci-30's. Main's RTL, clock windows and flow have changed since (section
 Closed and open). Where a row gives release 1.2's layout, the figure is
 route-21's final database (ECO code bb7e4b7 to c92d15d), which sign-off
 does not pass; release 1.0's figures stay until a release 1.2 layout
@@ -84,8 +84,8 @@ The table gives each target, its limit and the latest measured figure.
 | Setup | 0 ps | +7.8 (SS), +298.4 (TT), +366.5 ps (FF); shift +5,081 ps at SS (route-11: -6.4 at SS); release 1.2's layout: +65.0 (SS), +316.1 (TT), +385.4 ps (FF) | clean-1 sign-off, route-21 sign-off |
 | Hold, func mode | 0 ps | +31.1 (SS), +17.6 (TT), +7.9 ps (FF); output hold +38.1 ps at FF; release 1.2's layout misses it at FF: -9.2 ps on 5 endpoints (+20.6 at SS, +5.6 at TT) | clean-1 sign-off, route-21 sign-off |
 | Hold, shift mode | 0 ps | +31.1 (SS), +17.6 (TT), +7.9 ps (FF); output hold +9.2 ps at FF; release 1.2's layout misses it at FF: -9.2 ps on 5 endpoints | clean-1 sign-off, route-21 sign-off |
-| Global route overflow | 0 | route-9: 0, hottest 20 um square 81.8% of its M2 to M5 tracks (route-8: 0 and 95.6%); route-7: 348; route-4: 44 | route-9 record |
-| Detailed route | no violation | clean-1: none after drt (4,507 s at 10 threads) and after each of its nine ECO routes (five DRT-1231 restarts in the SS, FF, shift and trim routes, each ended by the retry); route-14: none after the port route (22 nets, one try) | clean-1, route-14 |
+| Global route overflow | 0 | clean-4: 0; route-9: 0, hottest 20 um square 81.8% of its M2 to M5 tracks (route-8: 0 and 95.6%); route-7: 348; route-4: 44 | clean-4, route-9 records |
+| Detailed route | no violation | clean-4 (bedd502): none after drt (3,406 s at 14 threads, 12 iterations); clean-1: none after drt (4,507 s at 10 threads) and after each of its nine ECO routes (five DRT-1231 restarts in the SS, FF, shift and trim routes, each ended by the retry); route-14: none after the port route (22 nets, one try) | clean-4, clean-1, route-14 |
 | DRC, LVS, routing | the kit's deck; every pin on its net | pass | clean-1 sign-off |
 | Equivalence, synthesized to final netlist | proved | pass | clean-1 sign-off |
 | Power | reported | 64.96 mW at TT | clean-1 sign-off |
@@ -94,17 +94,19 @@ The table gives each target, its limit and the latest measured figure.
 | Hand-off views | arcs for every port, keep-out free | every port has arcs, keep-out free, abstract pins match the layout; every arc within 0.4 ps of flat timing at SS, TT and FF | clean-1 check-views |
 | Scan chains | 16, balanced, shift through each | 16 chains of 1,043 or 1,044 flops; shift check passes on clean-1's final netlist (1,244 cycles) | clean-1 |
 | Four-state simulation | no unknown control output after reset | RTL and clean-1's final netlist pass | clean-1 |
-| CI | about 20 minutes | 840 s on a clean clone of c998809 beside clean-4's placement (ci-29); 436 s on a clean clone of 1000a7a on the idle machine (ci-28); 436 s on 1739d28 (ci-27); 812 s on c9cd08d beside a route trial (ci-26); 512 s on c92d15d beside an ECO route (ci-25); 405 s on a clean clone of e109f0d and 409 s on 80319ed (ci-24); 403 s on e191bf6 beside an ECO pass (ci-23); 489 s on a clean clone of addf16b on the idle machine (ci-22); 700 s on dea70c1 on three cores (ci-21); 1,015 s on 92aa229 beside a flow run (ci-20); release 1.0: 891 s on e5beacb (ci-17) | ci-29, ci-28, ci-27, ci-26, ci-25, ci-24, ci-23, ci-22, ci-21, ci-20, ci-17 |
+| CI | about 20 minutes | 1,436 s on a clean clone of 93e6654 beside clean-4's split pass route (ci-30); 840 s on a clean clone of c998809 beside clean-4's placement (ci-29); 436 s on a clean clone of 1000a7a on the idle machine (ci-28); 436 s on 1739d28 (ci-27); 812 s on c9cd08d beside a route trial (ci-26); 512 s on c92d15d beside an ECO route (ci-25); 405 s on a clean clone of e109f0d and 409 s on 80319ed (ci-24); 403 s on e191bf6 beside an ECO pass (ci-23); 489 s on a clean clone of addf16b on the idle machine (ci-22); 700 s on dea70c1 on three cores (ci-21); 1,015 s on 92aa229 beside a flow run (ci-20); release 1.0: 891 s on e5beacb (ci-17) | ci-30, ci-29, ci-28, ci-27, ci-26, ci-25, ci-24, ci-23, ci-22, ci-21, ci-20, ci-17 |
 
 ## Closed and open
 
-Figures below name their runs: clean-2 (7b6437c), clean-3 (f71c1d3,
+Figures below name their runs: clean-4 (bedd502 through the split
+pass's held retry, 93e6654 from the split pass on), clean-2 (7b6437c), clean-3 (f71c1d3,
 resumed on 2ffe96b), route-17 (4ad9606 through detailed routing,
 cef25d4 after), route-18 (774e6ef), route-19 (c799f9d), route-20
 (route-17's routed database, ECO passes on fefc442 to bf52935, each
 pass's commit in its record), route-21 (route-20's split database, ECO
 passes on bb7e4b7, fe10114, 98c57ef and c92d15d, each pass's commit in
-its record; main's later port list, 378e1dc, has not run), ci-25
+its record; main's later port list, 378e1dc, has not run), ci-29
+(c998809), ci-30 (93e6654), ci-25
 (c92d15d), ci-26 (c9cd08d), ci-27 (1739d28), ci-28 (1000a7a), ci-20
 (92aa229), ci-21 (dea70c1), ci-23 (e191bf6), ci-24 (e109f0d and 80319ed), and place-3, route-15, route-16, hold-1 and
 cts-1 as before.
@@ -114,7 +116,8 @@ Closed on main:
 - A disabled lane reads LANE_STATUS 0, its skew field included (pcs_rx Interface Specification, section 4.4). The skew field clears while the lane is not active (2f5c68b). The bench disables lanes of aligned ports with nonzero skew in its reset_cycles run and requires the whole LANE_STATUS of a disabled lane to read 0000 and its BAD_HEADER and BIP_ERRORS to read 0 in every run; on the RTL before the change it fails (reset_cycles, lock and resets), and on main it passes (ci-20, ci-21).
 - The flow, the ECO's clock check and the clock report hold the specification's insertion windows (pcs_rx Interface Specification, section 1.2): clk_core 325 to 375 ps and the divided clocks 395 to 445 ps, means at SS. The tree aims at 360 and 415 ps on the placement estimate (5bbc7b3), and the ECO's slow pass pads the divided clocks up to their window and each lane's clk_core gates to the crossing target, with up to five pad stages (cef25d4).
 - Lane placement: each lane is fenced in its own column during global placement, up to a height that holds its grown cells at 0.50 density, and the ring node has a fence of its own over the strip west of lane 0 (4ad9606). 95.0 to 96.3% of each lane's cells lie in its column at placement (release 1.0: 15.0 to 90.7%), every PMA input register within 33.3 um of its pin, and the south 30 um of the channels hold 63 to 78% of their rows at global route. Detailed routing ends with no violation after 11 iterations in 2,425 s at 12 threads (route-17). At 0.65 density lane 0's channel was packed to 91 to 95% and did not route (clean-2, clean-3). The floorplan check holds the lane share (at least 90%) and the register distance (at most 50.66 um), and its bad-input test fails a moved lane on exactly those items.
-- ECO routes: a pass of at most 2,000 changed nets is routed with every kept wire held as a fixed special wire and the stored access points reused (route-15). A held route that ends with violations is routed once more with every net that has a wire within 2 um of a violation routed again (8ec4573), held when that stays within 2,000 nets; in route-21 the port and electrical passes' retries came to 2,234 and 2,214 nets and were routed as whole databases. A resized cell takes a placed twin's access points, as a new cell does, and a cell without a placed twin sends the route to the whole database (c92d15d): route-21's slew pass had stopped on DRT-0218 at cells that kept their old master's access points.
+- An ECO pass that changes nothing saves its database without a route, and its summary now prints eco_route.sh's line that the route was skipped (bedd502): on 3c6338a the summary found no line in that route log and its status ended `make signoff` after a port pass that changed nothing. A route log without a summary line, or a missing one, still fails the recipe. check-eco-summary, first in `make test`, runs the summary on such a pass's logs (tests/cases/eco_summary) and on the two bad cases, and fails on the summary before bedd502 (c998809, ci-29). The fix has not yet met a pass that changed nothing in a full run (clean-4 stopped before the port pass); on the split pass it printed the route's lines.
+- ECO routes: a pass of at most 2,000 changed nets is routed with every kept wire held as a fixed special wire and the stored access points reused (route-15). A held route that ends with violations is routed again as a whole database in a new session (93e6654): the second held route with every net within 2 um of the violations freed did not converge in clean-4's split pass (4 shorts, 823 nets freed, 17,734 violations after its first iteration and 2,407 after its thirteenth, stopped after 2 hours 40 minutes at 14 threads). A resized cell takes a placed twin's access points, as a new cell does, and a cell without a placed twin sends the route to the whole database (c92d15d): route-21's slew pass had stopped on DRT-0218 at cells that kept their old master's access points.
 - Clock branch wires through the ECO (038584b): a pass that leaves a clock branch net's pins and cells alone keeps its wires, its M1 and M2 shapes being placement blockages while the pass legalizes its cells. In route-21 no kept branch net lay under a changed cell in any pass, and the west half of clk_div4's north-band branch arrived 29 to 35 ps earlier than in route-20's slow pass.
 - The trim pass's clock repeaters are chosen before its pads, at 40 um for the synchronous trees, with the registers below them left out of the pads' measures (fe10114); the lane crossing pads stay within 60 ps of clk_core's floor (038584b). On route-21's trim database the clock report passes at SS and FF: means 354.1, 411.8, 408.6 ps; skews 72.5, 32.2, 67.8 and ring_clk 37.8 ps at SS, 50.1, 28.0, 65.1 and 32.4 at FF; crossing pairs +73.4 to -70.7 ps at SS; port registers within 25 ps.
 - Port pass: the list moves the port registers of a late register's leaf, not every port register two levels up (route-20 had listed 605 for a few late ones), its hold limit is 1,000 since it mends the trim's hold at FF too (399 buffers in route-21), and a pad left driving nothing once its register moves is taken out (038584b, 14cda8c, 98c57ef).
@@ -125,6 +128,7 @@ Closed on main:
 
 Open:
 
+- No clean `make signoff` of main has ended. Clean-4, on a clean clone of bedd502 at 14 threads, built every stage through detailed routing with no violation and no global-route overflow in 6,041 s, and its split pass's held retry did not converge (stopped after 2 hours 40 minutes at 2,407 violations; runs/clean-4.rst, section 3). Started again on 93e6654, which routes such a pass as a whole database, its split pass's held route ended with the same 4 violations and the whole-database route ended with none (2,777 s for the route in all), and the run was stopped in the slow pass at the end of the session; the later ECO passes, the GDS, the views, the sign-off run and the own checks did not run on main's flow.
 - signoff/pending holds three rows of the project's own: release 1.0's divided insertion under the specification's window (clean-1), and release 1.2's clock report pair and sign-off misses on route-21 (below).
 - Release 1.2's layout, third attempt (route-21, the last of three after route-17 and route-20): sign-off says SIGNOFF FAIL on its final database, with 25 checks passed and three failed (route-21, section 11). Signal slew: 312 pins over 320 ps at SS, worst wire1972/A at 1.042 ns; the slew pass sized 135 drivers and its route of the whole database took net1973 from 104 to 369 um, and 138 nets were over 304 ps before it, 33 of them beyond what their largest driver could mend. Clock slew: 98.6 ps at TT on 58 pins against 60 ps. Hold: -9.2 ps at FF on 5 scan endpoints in the crossbar. The own clock report passes at FF and misses at SS one crossing pair, -81.7 ps, which the port pass made by moving lane 2's word_valid register 26 ps earlier; 378e1dc's port list leaves such a register and has not run in a chain. The next layout needs the last passes' routes held rather than whole, long nets mended on their extracted wires by buffers at their far loads rather than by larger drivers, and 378e1dc's list (route-21, section 12). The three layouts this release was given are spent; its layout stays open, with these misses in signoff/pending.
 - Release 1.2's second layout (route-20), for the record: on the trim pass's database of bf52935 its clock report fails at SS with 5 misses and at FF with 4 (route-20, section 8): clk_div4 spreads over 80.7 ps at SS and 90.9 ps at FF, its pairs with clk_core reach -89.3 ps at SS and -91.9 ps at FF and with clk_div2 -88.1 ps at FF, and its output port registers lie -25.8 to +32.1 ps from its mean, all from clk_div4's north-band branch of seven buffer levels whose leaves spread over 90 ps by themselves on the routed wires; clk_core spreads over 81.8 ps at SS, since the trim pass's lane pads, judged by their own delay without the new wires, give up to 14 ps more than wanted, and a lane input register lies +32.9 ps from its mean. The port pass of the earlier trim (eb384d9) listed 617 registers, 605 of them whole clk_div4 output groups below two level-3 nets, added 779 hold buffers and stopped on its limit of 300; the passes after the trim have not run on bf52935. No sign-off verdict exists. The ECO passes also route again that branch's clock nets when they touch them, onto longer wires and lower layers (clknet_0_clk_div4_root_regs, touched by the slow pass: 137 um and 51 vias before, 187 um and 139 vias with 76 um on M2/M3 after; 36.0 to 53.7 ps of wire delay against 4.9 to 5.2 ps on the tree's estimate), while untouched clock nets keep their wires. Route-21 then read that branch on the tree stage's estimate, found it balanced there, and took the part of that plan that keeps the clock tree's wires through the ECO's passes (route-21, section 1).
@@ -179,7 +183,9 @@ takes longer than a session: on a clean clone at 10 threads (run
 clean-1) the stages through detailed routing took 1.8 hours (drt
 4,507 s), the nine ECO passes' routes 21 to 73 minutes each, 8.75 hours
 through the GDS in all, then the views, the sign-off run (51 minutes
-at 6 cores) and the own checks (about 50 minutes). Started again after a
+at 6 cores) and the own checks (about 50 minutes). At 14 threads
+(run clean-4, bedd502) the stages through detailed routing took 1.7
+hours (drt 3,406 s). Started again after a
 stop, make takes up at the first stage whose database is missing or out
 of date. The release verdict comes from `signoff run
 signoff/pcs_rx.toml -D results=build/pcs_rx --release` on the same
