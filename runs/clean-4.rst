@@ -86,3 +86,13 @@ ran in this record; the routed split database
 checkout of 3c6338a when it changed nothing, was not reached; bedd502's
 summary is shown on logs of such a pass by check-eco-summary, which
 fails on the summary before bedd502 (ci-29 ran it).
+
+6. Picture
+==========
+
+runs/clean-4/units.png is unit_image.tcl and unit_image.py (the
+``make unit-image`` recipe, run by hand in a scratch folder at 8
+threads) on the second start's routed split database, cells by unit as
+in the README's picture: each lane in its own column over the macros,
+the ring node's strip west of lane 0 and the keep-out square hatched at
+the south-west corner.
