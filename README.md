@@ -23,8 +23,10 @@ picture in runs/route-4/final.png. Main's flow fences each lane in its
 own column during global placement and keeps the strip west of lane 0
 for the ring node, as runs/route-17/units.png shows on route-17's
 globally routed database, runs/route-20/units.png on route-20's
-trim pass database and runs/route-21/units.png on route-21's final
-database, the latest layout of that floorplan (not signed off).
+trim pass database, runs/route-21/units.png on route-21's final
+database (not signed off), and runs/clean-4/units.png on clean-4's
+routed split database, the latest layout of that floorplan (93e6654,
+no later pass run).
 
 ## Releases
 
