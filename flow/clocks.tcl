@@ -44,26 +44,6 @@ set eco_hold_margin_ps     10
 # the divided clocks' under scan_clk): a known cause, not a runaway.
 set hold_buffer_limits [dict create func,FF 7500 func,SS 500 shift,SS 1500 shift,FF 1000]
 
-# The ECO's passes on the routed database. Route-9's SS pass left hold
-# at -14.6 ps on 366 endpoints at FF, where route-10's FF pass added
-# 3,109 buffers because its split leaves had moved clk_div4 registers
-# 12 to 18 ps later. Route-11's FF pass added 2,682 cells (2,047 hold
-# buffers in the resizer's count) and stopped at the first limit of
-# 2,500: hold at FF was -37.9 ps on 342 clk_div4 endpoints before it,
-# since the slow pass's lane pads (up to 58.9 ps) spread clk_core's
-# registers from 305 to 373 ps at SS and the split leaf of lane 5 put
-# its clk_div4 registers at 438 ps. 3,500 stops a pass beyond that. The
-# shift pass mends output hold and the ring handshake. Route-10's added
-# 94 cells, judging scan_out against a reference register chosen
-# without wires; route-11's, against sign-off's register, read -66.3 ps
-# on scan_out[5] and 57 endpoints under 0 (188 under its margin) and
-# added 386 cells, over the first limit of 200. The slow pass mends a
-# few paths (55 in route-10, 30 in route-11). The resizer's own count of
-# hold buffers falls short of the cells a pass adds (15 of route-10's
-# 3,109), so the cells are counted.
-# The trim pass at SS and the settle pass at FF after it mend the few
-# paths that the trim's changes move.
-set eco_hold_buffer_limits [dict create slow,func 500 hold,func 3500 hold,shift 600 trim,func 200 settle,func 500]
 # Slew margin of the ECO's electrical repair, percent of the limit
 set eco_slew_margin_pct 20
 

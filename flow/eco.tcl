@@ -169,8 +169,26 @@ if {$pass in {slow trim}} {
 # Hold in the mode of the pass. The shift pass at FF mends what the
 # functional passes cannot see: route-9's sign-off had output hold in
 # shift mode at -29.8 ps on 15 ring_out_data outputs at FF. A pass that
-# adds far more buffers than its limit stops for its cause to be found
-# (clocks.tcl).
+# adds far more buffers than its limit stops for its cause to be found.
+#
+# Expected cells a pass, counted as cells added since the resizer's own
+# count of hold buffers falls short (15 of route-10's 3,109):
+#   slow   a few paths (55 in route-10, 30 in route-11)
+#   hold, func at FF: the slow pass's lane pads (up to 58.9 ps in
+#          route-11) spread clk_core's registers, and split leaves move
+#          clk_div4 registers 12 to 18 ps later; route-10 took 3,109,
+#          route-11 2,682 (342 clk_div4 endpoints at -37.9 ps before
+#          it), clean-4 2,475
+#   hold, shift at FF: output hold, the ring handshake and the inputs.
+#          Shift mode budgets every input at scan_clk's mean arrival, so
+#          the lane registers that the slow pass's lane pads put later
+#          take input hold buffers: in clean-4, 253 of the 499
+#          endpoints under the margin were pma_data inputs into lane
+#          registers, about 32 in each lane (lane pads of 41 to 63 ps),
+#          and the pass added 629 cells (route-11: 386, route-21: 529)
+#   trim, settle: the few paths that the trim's changes move (18 and 33
+#          in route-21)
+set eco_hold_buffer_limits [dict create slow,func 500 hold,func 3500 hold,shift 800 trim,func 200 settle,func 500]
 if {$pass ni {split electrical slew ports}} {
     set cells [llength [$block getInsts]]
     repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin $setup_margin_ps
