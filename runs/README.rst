@@ -712,9 +712,19 @@ is not edited by hand.
      - n/a
      - n/a
      - ci-30.rst
+   * - ci-31
+     - bd0b914
+     - CI on a clean clone with the committed .ci/run: passed in 1,281 s beside clean-4's shift pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci-31.rst
    * - clean-4
-     - bedd502; 93e6654 from the split pass
-     - make signoff on a clean clone: every stage through detailed routing; split pass's held retry stopped (2,407 violations after 13 iterations); second start on 93e6654: split pass routed whole with no violation (2,777 s), stopped in the slow pass
+     - bedd502; 93e6654 from the split pass; bd0b914 from the shift pass
+     - make signoff on a clean clone: every stage through detailed routing; split pass's held retry stopped (2,407 violations after 13 iterations); on 93e6654 the split, slow and FF passes routed with no violation and the shift pass stopped on its hold limit (629 of 600); on bd0b914 the shift, trim, port and settle passes routed with no violation; electrical pass running at this record
      - +117.5 (routed, before the ECO)
      - 0
      - -15.7 at SS (clk_div4, 44 endpoints, before the ECO)

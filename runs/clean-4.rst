@@ -1,5 +1,5 @@
 =====================================================================
-clean-4: make signoff on a clean clone, stopped in the ECO split pass
+clean-4: make signoff on a clean clone, resumed on 93e6654 and bd0b914
 =====================================================================
 
 1. What was run
@@ -14,7 +14,11 @@ route (section 3). The build was then pulled to 93e6654, which routes a
 held route with violations as a whole database, and ``make signoff``
 was started again at 14:31 on the same build folder; only the ECO
 stage's inputs had changed, so it began again at the split pass's
-extraction (section 4).
+extraction (section 4). In a later session, on an otherwise idle
+machine, a new worktree of 419eaf9 (93e6654 with records only) on the
+same build folder took up at the split pass's extraction at 16:22 UTC
+(section 5); the shift pass stopped on its hold limit, bd0b914 raised
+it, and ``make signoff`` was started again at 18:22 (section 6).
 
 2. Stage times and results through detailed routing
 ===================================================
@@ -76,18 +80,101 @@ printed the route's lines. The slow pass's extraction followed
 (141 s), and the run was stopped at 15:28 in the slow pass, since the
 session's time was up.
 
-5. What did not run
+5. Third start: slow, FF and shift passes
+=========================================
+
+Make ran the split pass's SS extraction again (102 s) and the later
+passes in order. Timing before each pass is the pass's own report on
+the previous pass's extracted wires.
+
+The slow pass (507 s) read setup at SS of +129.9 ps on clk_core and
+hold of -16.8 ps on 11 clk_div4 endpoints and -3.1 ps on 3 ring_clk
+endpoints. On the split database's wires the means at SS were 303.8 ps
+(clk_core), 370.3 (clk_div2) and 374.2 (clk_div4); it padded clk_div2
+by 36.8 ps and clk_div4 by 23.6 ps, the lanes' clk_core gates by 40.8
+to 63.2 ps (two or three stages) and 6 ring_clk leaves, added 1,585
+cells in its electrical repair, none for setup and 41 hold buffers,
+kept 202 clock branch nets' wires and touched 8,193 nets, routed as a
+whole database with no violation: 2,747 s.
+
+The FF pass (608 s) read hold at FF of -46.6 ps on 227 clk_div4
+endpoints, -42.1 ps on 23 ring_clk, -8.9 ps on 34 clk_core and -3.2 ps
+on 2 clk_div2 endpoints, added 2,475 hold buffers (limit 3,500),
+touched 10,425 nets and routed as a whole database with no violation:
+2,162 s.
+
+The shift pass read hold at FF in shift mode of -22.7 ps on 163
+endpoints and stopped (FLW-0050) after adding 629 cells, over its limit
+of 600. Its 499 endpoints under the 10 ps margin, listed by
+find_timing_paths on the FF pass's database and FF extraction with
+shift.sdc (a probe script in a scratch folder): 253 from pma_data
+inputs into lane registers (31 or 32 in each lane), 169 between lane
+registers, 11 from lanes to the register ring, 8 from pma_valid, 8 from
+scan_in and 50 others. Shift mode sets every input's budget at
+scan_clk's mean arrival, and the slow pass's lane pads put the lane
+registers later than that mean, so the input paths need hold buffers:
+a known cause, not a runaway. bd0b914 moves the ECO's hold limits from
+clocks.tcl to eco.tcl, the one file that reads them, and raises the
+shift pass's to 800 (route-11's pass: 386 cells, route-21's: 529).
+
+6. Fourth start on bd0b914
+==========================
+
+bd0b914 changes clocks.tcl, which the stamps of the tree, hold and
+global route stages hash, and eco.tcl, which the ECO stage's stamp
+hashes, so a clean clone rebuilds from the tree. Here the four stamps
+were written with the new hashes and their old dates by hand (the old
+stamps are kept with the run's logs), since the tree, hold and global
+route stages do not read the limits and the passes before the shift
+pass only compare their counts with them; make then took up at the
+shift pass's extraction.
+
+The shift pass (102 s extraction, 369 s pass) added the same 629
+cells (limit 800), touched 2,517 nets and routed as a whole database
+with no violation: 1,493 s.
+
+The trim pass (94 s extraction, 424 s pass) read setup at SS of
++128.6 ps on clk_core and hold at SS of +18.8 ps at the worst
+(clk_div4). On the shift database's wires the means at SS were 353.2
+(clk_core), 410.0 (clk_div2) and 406.4 ps (clk_div4), spreads 72.6,
+32.4 and 97.5 ps, and ring_clk 289.0 ps with a spread of 76.3 ps. It
+padded 32 ring_clk leaves, added 285 cells in its electrical repair
+and 19 hold buffers, and touched 2,839 nets. Its whole-database route
+stopped in its third iteration on DRT-1231 (no access point on
+mac_data[154]'s SE pin); eco_route.sh put net4562 on the retry list,
+and the second route of the whole database (2,840 nets) ended with no
+violation: 3,687 s in all.
+
+The port list, on the trim pass's SS extraction, found one port
+register later than 20 ps (g_lane[2]'s word_valid, +25.5 ps from
+clk_core's mean of 354.7 ps), 75 output port registers of clk_div4
+20.1 to 23.3 ps early (mac_data, mac_control, ring_out_data and
+ring_out_frame), which the pass does not move since it moves only late
+registers, and 8 clk_div2 registers of lanes 6 and 7 over 75 ps at a
+crossing pair (75.0 to 77.3 ps). The port pass (230 s) moved 9
+registers in 3 groups, took out word_valid's trim pad once it drove
+nothing, added 186 hold buffers at FF (limit 1,000) and touched 865
+nets; its held route (109,286 nets held, 189 cells on a placed twin's
+access points) ended with no violation: 869 s.
+
+The settle pass (238 s) read hold at FF of +2.9 ps at the worst
+(clk_div4), added 48 hold buffers and touched 223 nets. Its held route
+ended with 2 violations after 20 iterations, and the whole database
+then routed with no violation: 1,949 s in all.
+
+The electrical pass (109 s extraction, 342 s pass) added 93 cells and
+touched 740 nets, routed held.
+
+7. What did not run
 ===================
 
-No pass after the split pass, no GDS, view, sign-off run or own check
-ran in this record; the routed split database
-(build/pcs_rx/eco_split.odb of the run's folder) is where a later
-``make signoff`` takes up. The port pass, whose summary ended make in a clean
-checkout of 3c6338a when it changed nothing, was not reached; bedd502's
-summary is shown on logs of such a pass by check-eco-summary, which
-fails on the summary before bedd502 (ci-29 ran it).
+At the time of this record the electrical pass's route is running;
+the slew pass, the GDS, the views, the sign-off run and the own checks
+have not run, and no pass has changed nothing, so the summary of such
+a pass (bedd502) has been shown only on the logs in check-eco-summary,
+which fails on the summary before bedd502 (ci-29 and ci-31 ran it).
 
-6. Picture
+8. Picture
 ==========
 
 runs/clean-4/units.png is unit_image.tcl and unit_image.py (the

@@ -25,8 +25,8 @@ for the ring node, as runs/route-17/units.png shows on route-17's
 globally routed database, runs/route-20/units.png on route-20's
 trim pass database, runs/route-21/units.png on route-21's final
 database (not signed off), and runs/clean-4/units.png on clean-4's
-routed split database, the latest layout of that floorplan (93e6654,
-no later pass run).
+routed split database, the latest layout of that floorplan with a
+picture (93e6654; clean-4's later passes have no picture yet).
 
 ## Releases
 
@@ -96,12 +96,13 @@ The table gives each target, its limit and the latest measured figure.
 | Hand-off views | arcs for every port, keep-out free | every port has arcs, keep-out free, abstract pins match the layout; every arc within 0.4 ps of flat timing at SS, TT and FF | clean-1 check-views |
 | Scan chains | 16, balanced, shift through each | 16 chains of 1,043 or 1,044 flops; shift check passes on clean-1's final netlist (1,244 cycles) | clean-1 |
 | Four-state simulation | no unknown control output after reset | RTL and clean-1's final netlist pass | clean-1 |
-| CI | about 20 minutes | 1,436 s on a clean clone of 93e6654 beside clean-4's split pass route (ci-30); 840 s on a clean clone of c998809 beside clean-4's placement (ci-29); 436 s on a clean clone of 1000a7a on the idle machine (ci-28); 436 s on 1739d28 (ci-27); 812 s on c9cd08d beside a route trial (ci-26); 512 s on c92d15d beside an ECO route (ci-25); 405 s on a clean clone of e109f0d and 409 s on 80319ed (ci-24); 403 s on e191bf6 beside an ECO pass (ci-23); 489 s on a clean clone of addf16b on the idle machine (ci-22); 700 s on dea70c1 on three cores (ci-21); 1,015 s on 92aa229 beside a flow run (ci-20); release 1.0: 891 s on e5beacb (ci-17) | ci-30, ci-29, ci-28, ci-27, ci-26, ci-25, ci-24, ci-23, ci-22, ci-21, ci-20, ci-17 |
+| CI | about 20 minutes | 1,281 s on a clean clone of bd0b914 beside clean-4's shift pass (ci-31); 1,436 s on a clean clone of 93e6654 beside clean-4's split pass route (ci-30); 840 s on a clean clone of c998809 beside clean-4's placement (ci-29); 436 s on a clean clone of 1000a7a on the idle machine (ci-28); 436 s on 1739d28 (ci-27); 812 s on c9cd08d beside a route trial (ci-26); 512 s on c92d15d beside an ECO route (ci-25); 405 s on a clean clone of e109f0d and 409 s on 80319ed (ci-24); 403 s on e191bf6 beside an ECO pass (ci-23); 489 s on a clean clone of addf16b on the idle machine (ci-22); 700 s on dea70c1 on three cores (ci-21); 1,015 s on 92aa229 beside a flow run (ci-20); release 1.0: 891 s on e5beacb (ci-17) | ci-31, ci-30, ci-29, ci-28, ci-27, ci-26, ci-25, ci-24, ci-23, ci-22, ci-21, ci-20, ci-17 |
 
 ## Closed and open
 
 Figures below name their runs: clean-4 (bedd502 through the split
-pass's held retry, 93e6654 from the split pass on), clean-2 (7b6437c), clean-3 (f71c1d3,
+pass's held retry, 93e6654 from the split pass to the shift pass's
+stop, bd0b914 from the shift pass on), ci-31 (bd0b914), clean-2 (7b6437c), clean-3 (f71c1d3,
 resumed on 2ffe96b), route-17 (4ad9606 through detailed routing,
 cef25d4 after), route-18 (774e6ef), route-19 (c799f9d), route-20
 (route-17's routed database, ECO passes on fefc442 to bf52935, each
@@ -119,6 +120,7 @@ Closed on main:
 - The flow, the ECO's clock check and the clock report hold the specification's insertion windows (pcs_rx Interface Specification, section 1.2): clk_core 325 to 375 ps and the divided clocks 395 to 445 ps, means at SS. The tree aims at 360 and 415 ps on the placement estimate (5bbc7b3), and the ECO's slow pass pads the divided clocks up to their window and each lane's clk_core gates to the crossing target, with up to five pad stages (cef25d4).
 - Lane placement: each lane is fenced in its own column during global placement, up to a height that holds its grown cells at 0.50 density, and the ring node has a fence of its own over the strip west of lane 0 (4ad9606). 95.0 to 96.3% of each lane's cells lie in its column at placement (release 1.0: 15.0 to 90.7%), every PMA input register within 33.3 um of its pin, and the south 30 um of the channels hold 63 to 78% of their rows at global route. Detailed routing ends with no violation after 11 iterations in 2,425 s at 12 threads (route-17). At 0.65 density lane 0's channel was packed to 91 to 95% and did not route (clean-2, clean-3). The floorplan check holds the lane share (at least 90%) and the register distance (at most 50.66 um), and its bad-input test fails a moved lane on exactly those items.
 - An ECO pass that changes nothing saves its database without a route, and its summary now prints eco_route.sh's line that the route was skipped (bedd502): on 3c6338a the summary found no line in that route log and its status ended `make signoff` after a port pass that changed nothing. A route log without a summary line, or a missing one, still fails the recipe. check-eco-summary, first in `make test`, runs the summary on such a pass's logs (tests/cases/eco_summary) and on the two bad cases, and fails on the summary before bedd502 (c998809, ci-29). The fix has not yet met a pass that changed nothing in a full run (clean-4 stopped before the port pass); on the split pass it printed the route's lines.
+- ECO hold limits (bd0b914): the shift pass's limit is 800 cells. Clean-4's shift pass added 629 and stopped on the limit of 600: 253 of its 499 endpoints under the margin were pma_data inputs into lane registers, which shift mode budgets at scan_clk's mean arrival while the slow pass's lane pads (41 to 63 ps) put the lane registers later (runs/clean-4.rst, section 5). The limits are set in eco.tcl, their only reader, so a change to one no longer rebuilds the tree.
 - ECO routes: a pass of at most 2,000 changed nets is routed with every kept wire held as a fixed special wire and the stored access points reused (route-15). A held route that ends with violations is routed again as a whole database in a new session (93e6654): the second held route with every net within 2 um of the violations freed did not converge in clean-4's split pass (4 shorts, 823 nets freed, 17,734 violations after its first iteration and 2,407 after its thirteenth, stopped after 2 hours 40 minutes at 14 threads). A resized cell takes a placed twin's access points, as a new cell does, and a cell without a placed twin sends the route to the whole database (c92d15d): route-21's slew pass had stopped on DRT-0218 at cells that kept their old master's access points.
 - Clock branch wires through the ECO (038584b): a pass that leaves a clock branch net's pins and cells alone keeps its wires, its M1 and M2 shapes being placement blockages while the pass legalizes its cells. In route-21 no kept branch net lay under a changed cell in any pass, and the west half of clk_div4's north-band branch arrived 29 to 35 ps earlier than in route-20's slow pass.
 - The trim pass's clock repeaters are chosen before its pads, at 40 um for the synchronous trees, with the registers below them left out of the pads' measures (fe10114); the lane crossing pads stay within 60 ps of clk_core's floor (038584b). On route-21's trim database the clock report passes at SS and FF: means 354.1, 411.8, 408.6 ps; skews 72.5, 32.2, 67.8 and ring_clk 37.8 ps at SS, 50.1, 28.0, 65.1 and 32.4 at FF; crossing pairs +73.4 to -70.7 ps at SS; port registers within 25 ps.
@@ -130,7 +132,7 @@ Closed on main:
 
 Open:
 
-- No clean `make signoff` of main has ended. Clean-4, on a clean clone of bedd502 at 14 threads, built every stage through detailed routing with no violation and no global-route overflow in 6,041 s, and its split pass's held retry did not converge (stopped after 2 hours 40 minutes at 2,407 violations; runs/clean-4.rst, section 3). Started again on 93e6654, which routes such a pass as a whole database, its split pass's held route ended with the same 4 violations and the whole-database route ended with none (2,777 s for the route in all), and the run was stopped in the slow pass at the end of the session; the later ECO passes, the GDS, the views, the sign-off run and the own checks did not run on main's flow.
+- No clean `make signoff` of main has ended. Clean-4, on a clean clone of bedd502 at 14 threads, built every stage through detailed routing with no violation and no global-route overflow in 6,041 s; its split pass's held retry did not converge (runs/clean-4.rst, section 3), and on 93e6654 the split pass routed whole with no violation. Taken up in a later session, the slow and FF passes routed whole with no violation (2,747 and 2,162 s), the shift pass stopped on its hold limit of 600 (629 cells; raised to 800 by bd0b914, the build's stamps carried over by hand, section 6), and on bd0b914 the shift, trim and port passes ended with no violation (the trim route after one DRT-1231 restart, the port pass held); the settle pass's held route ended with 2 violations and routed the whole database. The electrical and slew passes, the GDS, the views, the sign-off run and the own checks are still to run, and no pass of this run has changed nothing, so bedd502's summary has met such a pass only in check-eco-summary.
 - signoff/pending holds three rows of the project's own: release 1.0's divided insertion under the specification's window (clean-1), and release 1.2's clock report pair and sign-off misses on route-21 (below).
 - Release 1.2's layout, third attempt (route-21, the last of three after route-17 and route-20): sign-off says SIGNOFF FAIL on its final database, with 25 checks passed and three failed (route-21, section 11). Signal slew: 312 pins over 320 ps at SS, worst wire1972/A at 1.042 ns; the slew pass sized 135 drivers and its route of the whole database took net1973 from 104 to 369 um, and 138 nets were over 304 ps before it, 33 of them beyond what their largest driver could mend. Clock slew: 98.6 ps at TT on 58 pins against 60 ps. Hold: -9.2 ps at FF on 5 scan endpoints in the crossbar. The own clock report passes at FF and misses at SS one crossing pair, -81.7 ps, which the port pass made by moving lane 2's word_valid register 26 ps earlier; 378e1dc's port list leaves such a register and has not run in a chain. The next layout needs the last passes' routes held rather than whole, long nets mended on their extracted wires by buffers at their far loads rather than by larger drivers, and 378e1dc's list (route-21, section 12). The three layouts this release was given are spent; its layout stays open, with these misses in signoff/pending.
 - Release 1.2's second layout (route-20), for the record: on the trim pass's database of bf52935 its clock report fails at SS with 5 misses and at FF with 4 (route-20, section 8): clk_div4 spreads over 80.7 ps at SS and 90.9 ps at FF, its pairs with clk_core reach -89.3 ps at SS and -91.9 ps at FF and with clk_div2 -88.1 ps at FF, and its output port registers lie -25.8 to +32.1 ps from its mean, all from clk_div4's north-band branch of seven buffer levels whose leaves spread over 90 ps by themselves on the routed wires; clk_core spreads over 81.8 ps at SS, since the trim pass's lane pads, judged by their own delay without the new wires, give up to 14 ps more than wanted, and a lane input register lies +32.9 ps from its mean. The port pass of the earlier trim (eb384d9) listed 617 registers, 605 of them whole clk_div4 output groups below two level-3 nets, added 779 hold buffers and stopped on its limit of 300; the passes after the trim have not run on bf52935. No sign-off verdict exists. The ECO passes also route again that branch's clock nets when they touch them, onto longer wires and lower layers (clknet_0_clk_div4_root_regs, touched by the slow pass: 137 um and 51 vias before, 187 um and 139 vias with 76 um on M2/M3 after; 36.0 to 53.7 ps of wire delay against 4.9 to 5.2 ps on the tree's estimate), while untouched clock nets keep their wires. Route-21 then read that branch on the tree stage's estimate, found it balanced there, and took the part of that plan that keeps the clock tree's wires through the ECO's passes (route-21, section 1).
