@@ -722,6 +722,16 @@ is not edited by hand.
      - n/a
      - n/a
      - ci-31.rst
+   * - ci-32
+     - 259da30
+     - CI on a clean clone with the committed .ci/run: passed in 1,234 s beside clean-4's electrical pass route
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci-32.rst
    * - clean-4
      - bedd502; 93e6654 from the split pass; bd0b914 from the shift pass
      - make signoff on a clean clone: every stage through detailed routing; split pass's held retry stopped (2,407 violations after 13 iterations); on 93e6654 the split, slow and FF passes routed with no violation and the shift pass stopped on its hold limit (629 of 600); on bd0b914 the shift, trim, port and settle passes routed with no violation; electrical pass running at this record
