@@ -163,18 +163,62 @@ ended with 2 violations after 20 iterations, and the whole database
 then routed with no violation: 1,949 s in all.
 
 The electrical pass (109 s extraction, 342 s pass) added 93 cells and
-touched 740 nets, routed held.
+touched 740 nets. Its held route ended with violations (51 in its last
+iterations) and the whole database then routed with no violation:
+3,281 s in all.
 
-7. What did not run
-===================
+The slew pass (121 s extraction, 466 s pass) found 168 nets with an
+input over 304 ps on the electrical pass's SS extraction and sized 163
+buffer drivers toward 256 ps; five drivers are no buffer or inverter
+(two SDFHx1, two OA21x2, one AND2x2) and stay as they are. On the same
+wires several sized nets stay far over the limit: net17584 892.4 to
+767.4 ps, net2435 830.3 to 820.2 ps, net1768 699.7 to 691.6 ps. The
+pass touched 1,422 nets; with no placed twin for _093537_
+(BUFx5_ASAP7_75t_L) the whole database was routed, with no violation:
+2,241 s. The GDS followed (32 s), then the views.
 
-At the time of this record the electrical pass's route is running;
-the slew pass, the GDS, the views, the sign-off run and the own checks
-have not run, and no pass has changed nothing, so the summary of such
-a pass (bedd502) has been shown only on the logs in check-eco-summary,
-which fails on the summary before bedd502 (ci-29 and ci-31 ran it).
+7. Sign-off run and own checks
+==============================
 
-8. Picture
+``make signoff`` then ran the views, the sign-off run (6 jobs) and the
+own checks (3 jobs) on the final database. Read from make's output at
+23:45 UTC, with the sign-off run still going:
+
+- Sign-off checks passed so far: design 14 of 14, size 2 of 2,
+  structure 6 of 6, equiv 6 of 6, bench 17 of 17, coverage 3 of 3,
+  crossings 6 of 6, placement 4 of 4, lvs 7 of 7, rtl 6 of 6.
+- Clock report at SS: FAIL, 2 misses. Means 355.0 (clk_core), 412.7
+  (clk_div2) and 405.9 ps (clk_div4), each in its window; skews 84.1
+  (clk_core, 302.0 to 386.1 ps), 45.5 and 92.3 ps (clk_div4, 377.4 to
+  469.7 ps) against 80 ps, ring_clk 44.9 ps; port registers -23.0 to
+  +13.9 ps from their clock's mean; crossing pairs -69.7 to +79.3 ps.
+  Clk_core's and clk_div4's spreads are the misses; route-21's trim
+  database had 72.5 and 67.8 ps.
+- Own checks that passed: scan shift check (16 chains, 16,693 scan
+  flops, 1,244 shift cycles on final.v), floorplan check on the routed
+  database (19 of 20 items, 1 not checked on this database), SLVT share
+  (1.25% of 109,187 logic cells, limit 25%), four-state simulation of
+  the RTL (400 cycles) and of the final netlist (200 cycles), divided
+  clock check on the final netlist; the crossing report test failed the
+  cut SDC, as it must.
+
+The sign-off verdict, the views check and the FF clock report are in
+section 8 where they ended before this record was written; what is not
+there did not end in the session.
+
+8. Last results
+===============
+
+By 23:49 UTC the sign-off run had also passed grid 7 of 7 and gatesim
+24 of 24. Its routing, antenna, drc, power, ir, slack, clocks,
+electrical and later checks, its verdict, the views check and the FF
+clock report had not ended when this record was committed, so no
+verdict exists for this database and runs/signoff.csv is not changed.
+The slew pass left nets far over the 320 ps limit on its own
+extraction (section 6), so the electrical check is expected to miss,
+as on route-21; that is not yet a result.
+
+9. Picture
 ==========
 
 runs/clean-4/units.png is unit_image.tcl and unit_image.py (the
