@@ -132,7 +132,7 @@ Closed on main:
 
 Open:
 
-- No clean `make signoff` of main has ended with a verdict. Clean-4 (a clean clone of bedd502 at 14 threads, 93e6654 from the split pass, bd0b914 from the shift pass, the build's stamps carried over to bd0b914 by hand; runs/clean-4.rst) built every stage through detailed routing with no violation and no global-route overflow, and every ECO pass from the split pass to the slew pass ended with no routing violation (whole-database routes of 20 to 61 minutes each; the port pass routed held). The shift pass first stopped on its hold limit of 600 (629 cells), which bd0b914 raised to 800 with its cause. The GDS and views were made; the own clock report fails at SS with skews of 84.1 ps on clk_core and 92.3 ps on clk_div4 against 80 ps, and the slew pass left nets over 320 ps on its own extraction (worst 820.2 ps). The sign-off run had passed design, size, structure, equiv, bench, coverage, crossings, placement, lvs, rtl, grid and gatesim when the session ended, without a verdict. No pass of the run changed nothing, so bedd502's summary has met such a pass only in check-eco-summary.
+- No clean `make signoff` of main has ended with a verdict. Clean-4 (a clean clone of bedd502 at 14 threads, 93e6654 from the split pass, bd0b914 from the shift pass, the build's stamps carried over to bd0b914 by hand; runs/clean-4.rst) built every stage through detailed routing with no violation and no global-route overflow, and every ECO pass from the split pass to the slew pass ended with no routing violation (whole-database routes of 25 to 61 minutes each; the port pass routed held). The shift pass first stopped on its hold limit of 600 (629 cells), which bd0b914 raised to 800 with its cause. The GDS and views were made; the own clock report fails at SS with skews of 84.1 ps on clk_core and 92.3 ps on clk_div4 against 80 ps, and the slew pass left nets over 320 ps on its own extraction (worst 820.2 ps). The sign-off run had passed design, size, structure, equiv, bench, coverage, crossings, placement, lvs, rtl, grid and gatesim when the session ended, without a verdict. No pass of the run changed nothing, so bedd502's summary has met such a pass only in check-eco-summary.
 - signoff/pending holds three rows of the project's own: release 1.0's divided insertion under the specification's window (clean-1), and release 1.2's clock report pair and sign-off misses on route-21 (below).
 - Release 1.2's layout, third attempt (route-21, the last of three after route-17 and route-20): sign-off says SIGNOFF FAIL on its final database, with 25 checks passed and three failed (route-21, section 11). Signal slew: 312 pins over 320 ps at SS, worst wire1972/A at 1.042 ns; the slew pass sized 135 drivers and its route of the whole database took net1973 from 104 to 369 um, and 138 nets were over 304 ps before it, 33 of them beyond what their largest driver could mend. Clock slew: 98.6 ps at TT on 58 pins against 60 ps. Hold: -9.2 ps at FF on 5 scan endpoints in the crossbar. The own clock report passes at FF and misses at SS one crossing pair, -81.7 ps, which the port pass made by moving lane 2's word_valid register 26 ps earlier; 378e1dc's port list leaves such a register and has not run in a chain. The next layout needs the last passes' routes held rather than whole, long nets mended on their extracted wires by buffers at their far loads rather than by larger drivers, and 378e1dc's list (route-21, section 12). The three layouts this release was given are spent; its layout stays open, with these misses in signoff/pending.
 - Release 1.2's second layout (route-20), for the record: on the trim pass's database of bf52935 its clock report fails at SS with 5 misses and at FF with 4 (route-20, section 8): clk_div4 spreads over 80.7 ps at SS and 90.9 ps at FF, its pairs with clk_core reach -89.3 ps at SS and -91.9 ps at FF and with clk_div2 -88.1 ps at FF, and its output port registers lie -25.8 to +32.1 ps from its mean, all from clk_div4's north-band branch of seven buffer levels whose leaves spread over 90 ps by themselves on the routed wires; clk_core spreads over 81.8 ps at SS, since the trim pass's lane pads, judged by their own delay without the new wires, give up to 14 ps more than wanted, and a lane input register lies +32.9 ps from its mean. The port pass of the earlier trim (eb384d9) listed 617 registers, 605 of them whole clk_div4 output groups below two level-3 nets, added 779 hold buffers and stopped on its limit of 300; the passes after the trim have not run on bf52935. No sign-off verdict exists. The ECO passes also route again that branch's clock nets when they touch them, onto longer wires and lower layers (clknet_0_clk_div4_root_regs, touched by the slow pass: 137 um and 51 vias before, 187 um and 139 vias with 76 um on M2/M3 after; 36.0 to 53.7 ps of wire delay against 4.9 to 5.2 ps on the tree's estimate), while untouched clock nets keep their wires. Route-21 then read that branch on the tree stage's estimate, found it balanced there, and took the part of that plan that keeps the clock tree's wires through the ECO's passes (route-21, section 1).
