@@ -227,3 +227,7 @@ threads) on the second start's routed split database, cells by unit as
 in the README's picture: each lane in its own column over the macros,
 the ring node's strip west of lane 0 and the keep-out square hatched at
 the south-west corner.
+
+The final database of this run has no picture: its layout changed in
+every ECO pass after the split pass, and no picture of it was made in
+the session.
