@@ -752,3 +752,13 @@ is not edited by hand.
      - drt 0
      - 15,484.3 (synthesis)
      - clean-4.rst
+   * - clean-5
+     - 18b1d75
+     - make signoff on a clean clone, no stop: every stage through detailed routing and every ECO pass through the settle pass with no routing violation, the same changes as clean-4; in the electrical pass's route at this row's commit, the rest in the record
+     - +140.4 (global route)
+     - 0
+     - +5.4 at SS (clk_div4, after global route)
+     - 0
+     - drt 0; every ECO route 0
+     - 14,165.9 (repair)
+     - clean-5.rst

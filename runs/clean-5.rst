@@ -1,0 +1,74 @@
+========================================================
+clean-5: make signoff of main on a clean clone, 18b1d75
+========================================================
+
+1. What was run
+===============
+
+A clean clone of 18b1d75 (bd0b914's design and flow with records
+only after it) ran ``make signoff THREADS=14 SIGNOFF_JOBS=6`` from
+06:32 UTC with an empty build folder, on an otherwise idle machine.
+Nothing was carried over from an earlier build, no stamp was written
+by hand and the run was not stopped or pulled forward.
+
+2. Stage times and results through detailed routing
+===================================================
+
+================= ========= ===============================================
+Stage             Time      Note
+================= ========= ===============================================
+synth             198 s
+floorplan         33 s      utilization 45.87%, 16,693 scan flops planned
+pdn               12 s
+place             217 s
+dplace            196 s
+repair            137 s     95,681 cells, 14,165.9 um2; reports 24 and 26 s
+scan              40 s
+cts               511 s     means at SS 355.4 (clk_core), 418.3 (clk_div2), 422.6 ps (clk_div4 registers)
+hold, four passes 265 s     88, 60, 60 and 57 s
+grt               216 s     no overflow; setup +140.4 ps on clk_core at SS
+drt               2,213 s   12 iterations, 51,803 violations after the first, none after the last
+================= ========= ===============================================
+
+Through global route the stages took 1,845 s, and through detailed
+routing 4,058 s, at 14 threads. Every figure that clean-4 also logged
+is the same: synthesis, utilization, scan flops, setup at global route
+and the detailed route's violations after each iteration. Clean-4's
+times were longer, as ci-29 ran beside its placement and its build was
+stopped and taken up four times.
+
+3. ECO passes
+=============
+
+Every pass made the same changes as in clean-4 (runs/clean-4.rst,
+sections 4 to 6), on main's flow without a stop:
+
+============== ========== ========== ===============================================
+Pass           Extraction Pass       Route
+============== ========== ========== ===============================================
+split          69 s       147 s      1,237 s: held route 4 violations, whole database none; 9 leaves split, 198 nets
+slow (SS)      68 s       386 s      1,547 s whole database, none; 1,585 electrical cells, 41 hold buffers, 8,193 nets
+FF             69 s       362 s      1,168 s whole database, none; 2,475 hold buffers (limit 3,500), 10,425 nets
+shift          72 s       194 s      904 s whole database, none; 629 hold buffers (limit 800), 2,517 nets
+trim           84 s       327 s      2,060 s whole database, DRT-1231 on mac_data[154]'s SE pin, retry none; 285 + 19 cells, 2,839 nets
+ports          76 + 73 s  84 + 193 s 538 s held, none; 9 registers in 3 groups, 186 hold buffers, 865 nets
+settle         81 s       197 s      1,121 s: held route 2 violations, whole database none; 48 hold buffers, 223 nets
+electrical     71 s       218 s      see section 4
+============== ========== ========== ===============================================
+
+For the port pass, the extractions are the trim database's at SS and
+FF, and the pass's times are the port list's and the pass's own. No
+pass changed nothing.
+
+4. Where the run stood when this record was written
+===================================================
+
+At 11:10 UTC the electrical pass's route was running. The slew pass,
+the GDS, the views, the sign-off run and the own checks follow in make's
+order. What ended before this record was committed is in section 5;
+what is not there had not ended.
+
+5. Last results
+===============
+
+(filled in when they end)
