@@ -742,6 +742,16 @@ is not edited by hand.
      - n/a
      - n/a
      - ci-33.rst
+   * - ci-34
+     - 8183c71
+     - CI on a clean clone with the committed .ci/run: passed in 1,045 s at nice 10 beside clean-5's electrical pass route
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci-34.rst
    * - clean-4
      - bedd502; 93e6654 from the split pass; bd0b914 from the shift pass
      - make signoff on a clean clone: every stage through detailed routing; split pass's held retry stopped (2,407 violations after 13 iterations); on 93e6654 the split, slow and FF passes routed with no violation and the shift pass stopped on its hold limit (629 of 600); on bd0b914 every later pass routed with no violation, GDS and views made; own clock report FAIL at SS (skew clk_core 84.1, clk_div4 92.3 ps); sign-off run not ended in the session
@@ -754,11 +764,11 @@ is not edited by hand.
      - clean-4.rst
    * - clean-5
      - 18b1d75
-     - make signoff on a clean clone, no stop: every stage through detailed routing and every ECO pass through the settle pass with no routing violation, the same changes as clean-4; in the electrical pass's route at this row's commit, the rest in the record
+     - make signoff on a clean clone, no stop: every stage through detailed routing and every ECO pass through the electrical pass with no routing violation, the same changes as clean-4; in the slew pass's route at this row's commit, the rest in the record
      - +140.4 (global route)
      - 0
      - +5.4 at SS (clk_div4, after global route)
      - 0
-     - drt 0; every ECO route 0
+     - drt 0; every ECO route through the electrical pass 0
      - 14,165.9 (repair)
      - clean-5.rst

@@ -53,8 +53,15 @@ shift          72 s       194 s      904 s whole database, none; 629 hold buffer
 trim           84 s       327 s      2,060 s whole database, DRT-1231 on mac_data[154]'s SE pin, retry none; 285 + 19 cells, 2,839 nets
 ports          76 + 73 s  84 + 193 s 538 s held, none; 9 registers in 3 groups, 186 hold buffers, 865 nets
 settle         81 s       197 s      1,121 s: held route 2 violations, whole database none; 48 hold buffers, 223 nets
-electrical     71 s       218 s      see section 4
+electrical     71 s       218 s      1,861 s: held route 15 violations, whole database none; 93 cells, 740 nets
+slew           102 s      320 s      whole database (no placed twin for _093537_, BUFx5), see section 4
 ============== ========== ========== ===============================================
+
+The slew pass found the same 168 nets with an input over 304 ps on the
+electrical pass's SS extraction as clean-4's and sized the same 163
+buffer drivers toward 256 ps, leaving five drivers that are no buffer
+or inverter; on the same wires net17584 goes from 892.4 to 767.4 ps and
+net2435 from 830.3 to 820.2 ps, so nets over the 320 ps limit remain.
 
 For the port pass, the extractions are the trim database's at SS and
 FF, and the pass's times are the port list's and the pass's own. No
@@ -63,8 +70,8 @@ pass changed nothing.
 4. Where the run stood when this record was written
 ===================================================
 
-At 11:10 UTC the electrical pass's route was running. The slew pass,
-the GDS, the views, the sign-off run and the own checks follow in make's
+At 11:35 UTC the slew pass's whole-database route was running. The
+GDS, the views, the sign-off run and the own checks follow in make's
 order. What ended before this record was committed is in section 5;
 what is not there had not ended.
 

@@ -87,7 +87,7 @@ The table gives each target, its limit and the latest measured figure.
 | Hold, func mode | 0 ps | +31.1 (SS), +17.6 (TT), +7.9 ps (FF); output hold +38.1 ps at FF; release 1.2's layout misses it at FF: -9.2 ps on 5 endpoints (+20.6 at SS, +5.6 at TT) | clean-1 sign-off, route-21 sign-off |
 | Hold, shift mode | 0 ps | +31.1 (SS), +17.6 (TT), +7.9 ps (FF); output hold +9.2 ps at FF; release 1.2's layout misses it at FF: -9.2 ps on 5 endpoints | clean-1 sign-off, route-21 sign-off |
 | Global route overflow | 0 | clean-5: 0; clean-4: 0; route-9: 0, hottest 20 um square 81.8% of its M2 to M5 tracks (route-8: 0 and 95.6%); route-7: 348; route-4: 44 | clean-5, clean-4, route-9 records |
-| Detailed route | no violation | clean-5 (18b1d75): none after drt (2,213 s at 14 threads, 12 iterations) and after every ECO route from the split pass to the settle pass (one DRT-1231 restart in the trim route, ended by the retry); clean-4 (bedd502): none after drt (3,406 s at 14 threads, 12 iterations); clean-1: none after drt (4,507 s at 10 threads) and after each of its nine ECO routes (five DRT-1231 restarts in the SS, FF, shift and trim routes, each ended by the retry); route-14: none after the port route (22 nets, one try) | clean-5, clean-4, clean-1, route-14 |
+| Detailed route | no violation | clean-5 (18b1d75): none after drt (2,213 s at 14 threads, 12 iterations) and after every ECO route from the split pass to the electrical pass (one DRT-1231 restart in the trim route, ended by the retry); clean-4 (bedd502): none after drt (3,406 s at 14 threads, 12 iterations); clean-1: none after drt (4,507 s at 10 threads) and after each of its nine ECO routes (five DRT-1231 restarts in the SS, FF, shift and trim routes, each ended by the retry); route-14: none after the port route (22 nets, one try) | clean-5, clean-4, clean-1, route-14 |
 | DRC, LVS, routing | the kit's deck; every pin on its net | pass | clean-1 sign-off |
 | Equivalence, synthesized to final netlist | proved | pass | clean-1 sign-off |
 | Power | reported | 64.96 mW at TT | clean-1 sign-off |
@@ -96,12 +96,12 @@ The table gives each target, its limit and the latest measured figure.
 | Hand-off views | arcs for every port, keep-out free | every port has arcs, keep-out free, abstract pins match the layout; every arc within 0.4 ps of flat timing at SS, TT and FF | clean-1 check-views |
 | Scan chains | 16, balanced, shift through each | 16 chains of 1,043 or 1,044 flops; shift check passes on clean-1's final netlist (1,244 cycles) | clean-1 |
 | Four-state simulation | no unknown control output after reset | RTL and clean-1's final netlist pass | clean-1 |
-| CI | about 20 minutes | 1,020 s on a clean clone of 6235725 beside clean-4's sign-off run (ci-33); 1,234 s on a clean clone of 259da30 beside clean-4's electrical pass route (ci-32); 1,281 s on a clean clone of bd0b914 beside clean-4's shift pass (ci-31); 1,436 s on a clean clone of 93e6654 beside clean-4's split pass route (ci-30); 840 s on a clean clone of c998809 beside clean-4's placement (ci-29); 436 s on a clean clone of 1000a7a on the idle machine (ci-28); 436 s on 1739d28 (ci-27); 812 s on c9cd08d beside a route trial (ci-26); 512 s on c92d15d beside an ECO route (ci-25); 405 s on a clean clone of e109f0d and 409 s on 80319ed (ci-24); 403 s on e191bf6 beside an ECO pass (ci-23); 489 s on a clean clone of addf16b on the idle machine (ci-22); 700 s on dea70c1 on three cores (ci-21); 1,015 s on 92aa229 beside a flow run (ci-20); release 1.0: 891 s on e5beacb (ci-17) | ci-33, ci-32, ci-31, ci-30, ci-29, ci-28, ci-27, ci-26, ci-25, ci-24, ci-23, ci-22, ci-21, ci-20, ci-17 |
+| CI | about 20 minutes | 1,045 s on a clean clone of 8183c71 beside clean-5's electrical pass route (ci-34); 1,020 s on a clean clone of 6235725 beside clean-4's sign-off run (ci-33); 1,234 s on a clean clone of 259da30 beside clean-4's electrical pass route (ci-32); 1,281 s on a clean clone of bd0b914 beside clean-4's shift pass (ci-31); 1,436 s on a clean clone of 93e6654 beside clean-4's split pass route (ci-30); 840 s on a clean clone of c998809 beside clean-4's placement (ci-29); 436 s on a clean clone of 1000a7a on the idle machine (ci-28); 436 s on 1739d28 (ci-27); 812 s on c9cd08d beside a route trial (ci-26); 512 s on c92d15d beside an ECO route (ci-25); 405 s on a clean clone of e109f0d and 409 s on 80319ed (ci-24); 403 s on e191bf6 beside an ECO pass (ci-23); 489 s on a clean clone of addf16b on the idle machine (ci-22); 700 s on dea70c1 on three cores (ci-21); 1,015 s on 92aa229 beside a flow run (ci-20); release 1.0: 891 s on e5beacb (ci-17) | ci-34, ci-33, ci-32, ci-31, ci-30, ci-29, ci-28, ci-27, ci-26, ci-25, ci-24, ci-23, ci-22, ci-21, ci-20, ci-17 |
 
 ## Closed and open
 
 Figures below name their runs: clean-5 (18b1d75, a clean clone with
-bd0b914's design and flow), clean-4 (bedd502 through the split
+bd0b914's design and flow), ci-34 (8183c71), clean-4 (bedd502 through the split
 pass's held retry, 93e6654 from the split pass to the shift pass's
 stop, bd0b914 from the shift pass on), ci-31 (bd0b914), ci-32 (259da30), ci-33 (6235725), clean-2 (7b6437c), clean-3 (f71c1d3,
 resumed on 2ffe96b), route-17 (4ad9606 through detailed routing,
@@ -133,7 +133,7 @@ Closed on main:
 
 Open:
 
-- No clean `make signoff` of main has ended with a verdict yet. Clean-5, a clean clone of 18b1d75 (bd0b914's design and flow) at 14 threads with an empty build folder, nothing carried over and no stop (runs/clean-5.rst), built every stage through detailed routing with no violation and no global-route overflow in 4,058 s, and every ECO pass from the split pass to the settle pass ended with no routing violation, each with the same changes as clean-4's. At 11:10 UTC, when this README was committed, the run was in the electrical pass's route; the slew pass, the GDS, the views, the sign-off run and the own checks follow, and the record gives what had ended by its last commit. Clean-4, on the same flow, made the GDS and views of the same layout: its own clock report fails at SS with skews of 84.1 ps on clk_core and 92.3 ps on clk_div4 against 80 ps (signoff/pending), and the slew pass left nets over 320 ps on its own SS extraction (worst 820.2 ps), so sign-off's electrical check is expected to miss; its sign-off run ended without a verdict. No pass of either run changed nothing, so bedd502's summary has met a skipped route only in check-eco-summary. The last layout that reached a sign-off verdict is route-21's final database (ECO code bb7e4b7 to c92d15d): SIGNOFF FAIL. The hand-off views in hand are release 1.0's (ca6d30f).
+- No clean `make signoff` of main has ended with a verdict yet. Clean-5, a clean clone of 18b1d75 (bd0b914's design and flow) at 14 threads with an empty build folder, nothing carried over and no stop (runs/clean-5.rst), built every stage through detailed routing with no violation and no global-route overflow in 4,058 s, and every ECO pass from the split pass to the electrical pass ended with no routing violation, each with the same changes as clean-4's. At 11:35 UTC, when this README was committed, the run was in the slew pass's route; the GDS, the views, the sign-off run and the own checks follow, and the record gives what had ended by its last commit. Clean-4, on the same flow, made the GDS and views of the same layout: its own clock report fails at SS with skews of 84.1 ps on clk_core and 92.3 ps on clk_div4 against 80 ps (signoff/pending), and the slew pass left nets over 320 ps on its own SS extraction (worst 820.2 ps), so sign-off's electrical check is expected to miss; its sign-off run ended without a verdict. No pass of either run changed nothing, so bedd502's summary has met a skipped route only in check-eco-summary. The last layout that reached a sign-off verdict is route-21's final database (ECO code bb7e4b7 to c92d15d): SIGNOFF FAIL. The hand-off views in hand are release 1.0's (ca6d30f).
 - signoff/pending holds four rows of the project's own: release 1.0's divided insertion under the specification's window (clean-1), release 1.2's clock report pair and sign-off misses on route-21 (below), and the clock report's skew misses at SS on main's layout (clean-4's final database, above).
 - Release 1.2's layout, third attempt (route-21, the last of three after route-17 and route-20): sign-off says SIGNOFF FAIL on its final database, with 25 checks passed and three failed (route-21, section 11). Signal slew: 312 pins over 320 ps at SS, worst wire1972/A at 1.042 ns; the slew pass sized 135 drivers and its route of the whole database took net1973 from 104 to 369 um, and 138 nets were over 304 ps before it, 33 of them beyond what their largest driver could mend. Clock slew: 98.6 ps at TT on 58 pins against 60 ps. Hold: -9.2 ps at FF on 5 scan endpoints in the crossbar. The own clock report passes at FF and misses at SS one crossing pair, -81.7 ps, which the port pass made by moving lane 2's word_valid register 26 ps earlier; 378e1dc's port list leaves such a register and has not run in a chain. The next layout needs the last passes' routes held rather than whole, long nets mended on their extracted wires by buffers at their far loads rather than by larger drivers, and 378e1dc's list (route-21, section 12). The three layouts this release was given are spent; its layout stays open, with these misses in signoff/pending.
 - Release 1.2's second layout (route-20), for the record: on the trim pass's database of bf52935 its clock report fails at SS with 5 misses and at FF with 4 (route-20, section 8): clk_div4 spreads over 80.7 ps at SS and 90.9 ps at FF, its pairs with clk_core reach -89.3 ps at SS and -91.9 ps at FF and with clk_div2 -88.1 ps at FF, and its output port registers lie -25.8 to +32.1 ps from its mean, all from clk_div4's north-band branch of seven buffer levels whose leaves spread over 90 ps by themselves on the routed wires; clk_core spreads over 81.8 ps at SS, since the trim pass's lane pads, judged by their own delay without the new wires, give up to 14 ps more than wanted, and a lane input register lies +32.9 ps from its mean. The port pass of the earlier trim (eb384d9) listed 617 registers, 605 of them whole clk_div4 output groups below two level-3 nets, added 779 hold buffers and stopped on its limit of 300; the passes after the trim have not run on bf52935. No sign-off verdict exists. The ECO passes also route again that branch's clock nets when they touch them, onto longer wires and lower layers (clknet_0_clk_div4_root_regs, touched by the slow pass: 137 um and 51 vias before, 187 um and 139 vias with 76 um on M2/M3 after; 36.0 to 53.7 ps of wire delay against 4.9 to 5.2 ps on the tree's estimate), while untouched clock nets keep their wires. Route-21 then read that branch on the tree stage's estimate, found it balanced there, and took the part of that plan that keeps the clock tree's wires through the ECO's passes (route-21, section 1).
