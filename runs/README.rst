@@ -764,11 +764,11 @@ is not edited by hand.
      - clean-4.rst
    * - clean-5
      - 18b1d75
-     - make signoff on a clean clone, no stop: every stage through detailed routing and every ECO pass through the electrical pass with no routing violation, the same changes as clean-4; in the slew pass's route at this row's commit, the rest in the record
+     - make signoff on a clean clone, no stop: every stage and every ECO pass with no routing violation, the same changes as clean-4; GDS and views; SIGNOFF FAIL (24 passed; electrical: slew 312 pins over at SS, worst 1.003 ns; slack: hold -7.6 ps at FF on 1 endpoint; clocks: clock slew 68.37 ps at TT); own clock report FAIL at SS (skew 84.1 and 92.3 ps), every other own check passes
      - +140.4 (global route)
      - 0
      - +5.4 at SS (clk_div4, after global route)
      - 0
-     - drt 0; every ECO route through the electrical pass 0
+     - drt 0; every ECO route 0; sign-off drc pass
      - 14,165.9 (repair)
      - clean-5.rst

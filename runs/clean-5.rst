@@ -67,15 +67,59 @@ For the port pass, the extractions are the trim database's at SS and
 FF, and the pass's times are the port list's and the pass's own. No
 pass changed nothing.
 
-4. Where the run stood when this record was written
-===================================================
+4. GDS, views, sign-off run and own checks
+==========================================
 
-At 11:35 UTC the slew pass's whole-database route was running. The
-GDS, the views, the sign-off run and the own checks follow in make's
-order. What ended before this record was committed is in section 5;
-what is not there had not ended.
+The slew pass's whole-database route ended with no violation
+(1,175 s), the GDS followed (24 s, 11:48 UTC), then the views (LEF,
+netlists, Liberty and SPEF at SS, TT and FF, each corner in a session
+of its own). ``make signoff`` then ran the sign-off run (6 jobs) and the
+own checks (3 jobs) on the final database, and exited with 2 at about
+12:38 UTC, 6 hours 6 minutes after its start.
 
-5. Last results
-===============
+Sign-off run: **SIGNOFF FAIL**, 24 checks passed; failed slack, clocks
+and electrical; not applicable lock (no lock folder beside the clone),
+frozen, antenna, rebuilt, levels, faults and record. It wrote
+runs/signoff.csv.
 
-(filled in when they end)
+- electrical, 1 of 13 items: signal slew over 320 ps on 312 pins at
+  SS, 202 at TT and 183 at FF in each mode, worst _103358_/A2 1.003 ns
+  at SS; capacitance 51.77 fF against 46.08 fF on
+  u_lane_crossbar.crossbar_payload[755]/QN at SS.
+- slack, 46 of 48 items: hold -7.6 ps at FF in func and shift mode on
+  one endpoint, u_deskew_control.slot_select[105]/QN to
+  slot_select[145]/SI.
+- clocks, 14 of 16 items: clock slew 68.37 ps at TT against 60 ps on
+  22 of 16,701 clock pins, worst u_deskew_control.slot_select[22]/CLK,
+  in each mode.
+- Passed: design, size, structure, equiv, bench, coverage, mutants
+  (survivors 19 and 109), gatesim, rtl, crossings, placement, macros,
+  grid, routing, drc, lvs, power, ir, corners, parasitics, exceptions,
+  constrained, sdc and goals.
+
+Own checks: the clock report at SS fails with 2 misses, skew 84.1 ps
+on clk_core (302.0 to 386.1 ps) and 92.3 ps on clk_div4 (377.4 to
+469.7 ps) against 80 ps; means 355.0, 412.7 and 405.9 ps in their
+windows; port registers -23.0 to +13.9 ps from their clock's mean;
+crossing pairs -69.7 to +79.3 ps. At FF it passes (clk_div4 skew
+79.7 ps). Passed: scan shift check (16 chains, 16,693 flops, 1,244
+cycles on final.v), crossing report (PASS at SS and FF, rewritten into
+doc/crossing_report.rst) and its bad-input test (the cut SDC fails),
+views check (every modelled port has its arcs, worst 0.4 ps from flat
+timing, pins match the layout, keep-out free), floorplan check on the
+routed database (19 of 20 items, 1 not checked on this database), SLVT
+share (1.25% of 109,187 logic cells), four-state simulation of the RTL
+(400 cycles) and of the final netlist (200 cycles), divided clock check
+on the final netlist (134 and 90 edges after 17 resets).
+
+The misses are the rows pcs_rx:electrical, pcs_rx:slack, pcs_rx:clocks
+and clock-report-skew of signoff/pending.
+
+5. Picture
+==========
+
+runs/clean-5/units.png is unit_image.tcl and unit_image.py (the
+``make unit-image`` recipe, run by hand in a scratch folder at 2
+threads) on the final database: 109,187 cells, 108,340 given a unit,
+each lane in its own column over the macros and the ring node's strip
+west of lane 0.

@@ -24,9 +24,9 @@ own column during global placement and keeps the strip west of lane 0
 for the ring node, as runs/route-17/units.png shows on route-17's
 globally routed database, runs/route-20/units.png on route-20's
 trim pass database, runs/route-21/units.png on route-21's final
-database (not signed off), and runs/clean-4/units.png on clean-4's
-routed split database, the latest layout of that floorplan with a
-picture (93e6654; clean-4's later passes have no picture yet).
+database (not signed off), runs/clean-4/units.png on clean-4's
+routed split database, and runs/clean-5/units.png on clean-5's final
+database, main's layout (18b1d75, SIGNOFF FAIL).
 
 ## Releases
 
@@ -38,8 +38,8 @@ clean-1) gave SIGNOFF PASS while its own clock report failed a divided
 clock only below 385 ps; held to the specification's windows (pcs_rx
 Interface Specification, section 1.2) that clock report fails, and
 release 1.0 also carries the LANE_STATUS fault of a disabled lane.
-Release 1.2's layout (route-21) fails sign-off on the misses that
-signoff/pending lists. Release 1.0 stays buildable from main by
+Release 1.2's layout (route-21) and main's layout (clean-5, 18b1d75)
+fail sign-off on the misses that signoff/pending lists. Release 1.0 stays buildable from main by
 checking out its commit, and the hand-off views in hand are its own.
 
 | Release | Design and flow | Recorded in | State |
@@ -50,7 +50,7 @@ checking out its commit, and the hand-off views in hand are its own.
 
 Release 1.0's full-size layout was built by one `make signoff` on a
 clean checkout (run clean-1, runs/clean-1.rst, whose sign-off run wrote
-runs/signoff.csv). That run spanned two sessions and was pulled forward
+runs/signoff.csv then; that file now holds clean-5's run). That run spanned two sessions and was pulled forward
 between them (section 1 of its record); no stage whose inputs changed
 was kept. Its final
 database is route-14's, byte for byte. The table below gives release
@@ -78,14 +78,14 @@ The table gives each target, its limit and the latest measured figure.
 | Cells | 98,000 planned by the limits | 89,468 synthesized (e348b71); 108,699 placed cells in clean-1's final database, 15,029.5 um2 | clean-1 sign-off |
 | SLVT share | at most 25% of cells | 1.31% of 108,699 logic cells (route-13: 1.30%) | clean-1 |
 | Insertion at SS | clk_core 325 to 375 ps, divided 395 to 445 ps (means) | release 1.0 misses it: 335.9, 389.2, 386.0 ps; release 1.2's layout meets it: 354.0, 412.2, 409.0 ps on route-21's final database (not signed off) | clean-1 clock report, route-21 clock report on final.odb |
-| Skew within each domain | at most 80 ps | 58.2, 38.8, 73.7 ps at SS; 39.1, 35.8, 75.3 ps at FF (route-11: clk_div4 86.9 at SS, 94.9 at FF); release 1.2's layout (route-21's final database): 72.2, 32.5, 66.4 and ring_clk 38.4 ps at SS, 50.0, 27.9, 69.0 and 32.3 ps at FF (route-20's trim database: 81.8 and 80.7 at SS, clk_div4 90.9 at FF); main's flow misses it at SS on clean-4's final database (bd0b914): clk_core 84.1 ps (302.0 to 386.1 ps), clk_div2 45.5, clk_div4 92.3 ps (377.4 to 469.7 ps), ring_clk 44.9 ps | clean-1 clock report, route-21 clock report, clean-4 clock report at SS |
+| Skew within each domain | at most 80 ps | 58.2, 38.8, 73.7 ps at SS; 39.1, 35.8, 75.3 ps at FF (route-11: clk_div4 86.9 at SS, 94.9 at FF); release 1.2's layout (route-21's final database): 72.2, 32.5, 66.4 and ring_clk 38.4 ps at SS, 50.0, 27.9, 69.0 and 32.3 ps at FF (route-20's trim database: 81.8 and 80.7 at SS, clk_div4 90.9 at FF); main's layout misses it at SS (clean-5's final database, 18b1d75, as clean-4's): clk_core 84.1 ps (302.0 to 386.1 ps), clk_div2 45.5, clk_div4 92.3 ps (377.4 to 469.7 ps), ring_clk 44.9 ps | clean-1 clock report, route-21 clock report, clean-5 clock report at SS |
 | Skew at crossing register pairs | at most 80 ps | +75.9 and -73.9 ps at SS, +58.6 and -57.2 at FF (route-11: +83.7 at SS); release 1.2's layout misses it at SS by one pair: +74.0 and -81.7 ps at SS (g_lane[2]'s word_valid against reset_q[2], made by the port pass), +48.7 and -78.6 ps at FF; route-21's trim database: +73.4 and -70.7 ps at SS | clean-1 crossing report, route-21 clock and crossing reports |
 | Port registers from their clock's mean | within 25 ps | clk_core inputs -16.8 to +7.8 ps at SS (route-13: +27.2, lane 5), -12.3 to +5.9 at FF; mac_strobe -15.3; clk_div4 -3.7 to +14.2; release 1.2's layout: clk_core inputs -12.6 to +13.7, mac_strobe -18.5, clk_div4 -13.8 to +16.5 ps over both corners | clean-1 clock report, route-21 clock report |
-| Clock slew | at most 60 ps at TT | 52.0 ps, no clock pin over; release 1.2's layout misses it: 98.6 ps, 58 pins over | clean-1 sign-off, route-21 sign-off |
-| Signal slew | at most 320 ps | no pin over at SS, TT or FF, worst 0.300 ns at SS (route-12: 5 pins at SS, 0.342 ns); every input buffered; release 1.2's layout misses it: 312 pins over at SS, worst 1.042 ns; main's flow on clean-4: nets over 320 ps after the slew pass on its own SS extraction (worst 820.2 ps), no sign-off figure yet | clean-1 sign-off, route-21 sign-off, clean-4 slew pass |
+| Clock slew | at most 60 ps at TT | 52.0 ps, no clock pin over; release 1.2's layout misses it: 98.6 ps, 58 pins over; main's layout misses it: 68.37 ps, 22 pins over (clean-5) | clean-1 sign-off, route-21 sign-off, clean-5 sign-off |
+| Signal slew | at most 320 ps | no pin over at SS, TT or FF, worst 0.300 ns at SS (route-12: 5 pins at SS, 0.342 ns); every input buffered; release 1.2's layout misses it: 312 pins over at SS, worst 1.042 ns; main's layout misses it: 312 pins over at SS, 202 at TT, 183 at FF, worst 1.003 ns (clean-5) | clean-1 sign-off, route-21 sign-off, clean-5 sign-off |
 | Setup | 0 ps | +7.8 (SS), +298.4 (TT), +366.5 ps (FF); shift +5,081 ps at SS (route-11: -6.4 at SS); release 1.2's layout: +65.0 (SS), +316.1 (TT), +385.4 ps (FF) | clean-1 sign-off, route-21 sign-off |
-| Hold, func mode | 0 ps | +31.1 (SS), +17.6 (TT), +7.9 ps (FF); output hold +38.1 ps at FF; release 1.2's layout misses it at FF: -9.2 ps on 5 endpoints (+20.6 at SS, +5.6 at TT) | clean-1 sign-off, route-21 sign-off |
-| Hold, shift mode | 0 ps | +31.1 (SS), +17.6 (TT), +7.9 ps (FF); output hold +9.2 ps at FF; release 1.2's layout misses it at FF: -9.2 ps on 5 endpoints | clean-1 sign-off, route-21 sign-off |
+| Hold, func mode | 0 ps | +31.1 (SS), +17.6 (TT), +7.9 ps (FF); output hold +38.1 ps at FF; release 1.2's layout misses it at FF: -9.2 ps on 5 endpoints (+20.6 at SS, +5.6 at TT); main's layout misses it at FF: -7.6 ps on 1 endpoint (clean-5) | clean-1 sign-off, route-21 sign-off, clean-5 sign-off |
+| Hold, shift mode | 0 ps | +31.1 (SS), +17.6 (TT), +7.9 ps (FF); output hold +9.2 ps at FF; release 1.2's layout misses it at FF: -9.2 ps on 5 endpoints; main's layout misses it at FF: -7.6 ps on 1 endpoint (clean-5) | clean-1 sign-off, route-21 sign-off, clean-5 sign-off |
 | Global route overflow | 0 | clean-5: 0; clean-4: 0; route-9: 0, hottest 20 um square 81.8% of its M2 to M5 tracks (route-8: 0 and 95.6%); route-7: 348; route-4: 44 | clean-5, clean-4, route-9 records |
 | Detailed route | no violation | clean-5 (18b1d75): none after drt (2,213 s at 14 threads, 12 iterations) and after every ECO route from the split pass to the electrical pass (one DRT-1231 restart in the trim route, ended by the retry); clean-4 (bedd502): none after drt (3,406 s at 14 threads, 12 iterations); clean-1: none after drt (4,507 s at 10 threads) and after each of its nine ECO routes (five DRT-1231 restarts in the SS, FF, shift and trim routes, each ended by the retry); route-14: none after the port route (22 nets, one try) | clean-5, clean-4, clean-1, route-14 |
 | DRC, LVS, routing | the kit's deck; every pin on its net | pass | clean-1 sign-off |
@@ -133,8 +133,8 @@ Closed on main:
 
 Open:
 
-- No clean `make signoff` of main has ended with a verdict yet. Clean-5, a clean clone of 18b1d75 (bd0b914's design and flow) at 14 threads with an empty build folder, nothing carried over and no stop (runs/clean-5.rst), built every stage through detailed routing with no violation and no global-route overflow in 4,058 s, and every ECO pass from the split pass to the electrical pass ended with no routing violation, each with the same changes as clean-4's. At 11:35 UTC, when this README was committed, the run was in the slew pass's route; the GDS, the views, the sign-off run and the own checks follow, and the record gives what had ended by its last commit. Clean-4, on the same flow, made the GDS and views of the same layout: its own clock report fails at SS with skews of 84.1 ps on clk_core and 92.3 ps on clk_div4 against 80 ps (signoff/pending), and the slew pass left nets over 320 ps on its own SS extraction (worst 820.2 ps), so sign-off's electrical check is expected to miss; its sign-off run ended without a verdict. No pass of either run changed nothing, so bedd502's summary has met a skipped route only in check-eco-summary. The last layout that reached a sign-off verdict is route-21's final database (ECO code bb7e4b7 to c92d15d): SIGNOFF FAIL. The hand-off views in hand are release 1.0's (ca6d30f).
-- signoff/pending holds four rows of the project's own: release 1.0's divided insertion under the specification's window (clean-1), release 1.2's clock report pair and sign-off misses on route-21 (below), and the clock report's skew misses at SS on main's layout (clean-4's final database, above).
+- `make signoff` of main on a clean checkout ends with a verdict: SIGNOFF FAIL. Clean-5, a clean clone of 18b1d75 (bd0b914's design and flow) at 14 threads with an empty build folder and no stop (runs/clean-5.rst, 6 hours 6 minutes), built every stage and every ECO pass with no routing violation, the GDS and views, then ran the whole sign-off (24 checks passed; runs/signoff.csv) and every own check. Misses, each a row of signoff/pending: signal slew over 320 ps on 312 pins at SS (worst _103358_/A2 1.003 ns) and one pin's capacitance 51.77 fF against 46.08 fF (electrical); hold -7.6 ps at FF on one scan endpoint in the deskew control (slack); clock slew 68.37 ps at TT on 22 of 16,701 pins against 60 ps (clocks); and the own clock report at SS, skews of 84.1 ps on clk_core and 92.3 ps on clk_div4 against 80 ps (it passes at FF). Every other own check passes. No pass of the run changed nothing, so bedd502's summary has met a skipped route only in check-eco-summary. The hand-off views in hand stay release 1.0's (ca6d30f).
+- signoff/pending holds clean-5's three sign-off misses (electrical, slack, clocks) and four rows of the project's own: release 1.0's divided insertion under the specification's window (clean-1), release 1.2's clock report pair and sign-off misses on route-21 (below), and the clock report's skew misses at SS on main's layout (clean-5, above).
 - Release 1.2's layout, third attempt (route-21, the last of three after route-17 and route-20): sign-off says SIGNOFF FAIL on its final database, with 25 checks passed and three failed (route-21, section 11). Signal slew: 312 pins over 320 ps at SS, worst wire1972/A at 1.042 ns; the slew pass sized 135 drivers and its route of the whole database took net1973 from 104 to 369 um, and 138 nets were over 304 ps before it, 33 of them beyond what their largest driver could mend. Clock slew: 98.6 ps at TT on 58 pins against 60 ps. Hold: -9.2 ps at FF on 5 scan endpoints in the crossbar. The own clock report passes at FF and misses at SS one crossing pair, -81.7 ps, which the port pass made by moving lane 2's word_valid register 26 ps earlier; 378e1dc's port list leaves such a register and has not run in a chain. The next layout needs the last passes' routes held rather than whole, long nets mended on their extracted wires by buffers at their far loads rather than by larger drivers, and 378e1dc's list (route-21, section 12). The three layouts this release was given are spent; its layout stays open, with these misses in signoff/pending.
 - Release 1.2's second layout (route-20), for the record: on the trim pass's database of bf52935 its clock report fails at SS with 5 misses and at FF with 4 (route-20, section 8): clk_div4 spreads over 80.7 ps at SS and 90.9 ps at FF, its pairs with clk_core reach -89.3 ps at SS and -91.9 ps at FF and with clk_div2 -88.1 ps at FF, and its output port registers lie -25.8 to +32.1 ps from its mean, all from clk_div4's north-band branch of seven buffer levels whose leaves spread over 90 ps by themselves on the routed wires; clk_core spreads over 81.8 ps at SS, since the trim pass's lane pads, judged by their own delay without the new wires, give up to 14 ps more than wanted, and a lane input register lies +32.9 ps from its mean. The port pass of the earlier trim (eb384d9) listed 617 registers, 605 of them whole clk_div4 output groups below two level-3 nets, added 779 hold buffers and stopped on its limit of 300; the passes after the trim have not run on bf52935. No sign-off verdict exists. The ECO passes also route again that branch's clock nets when they touch them, onto longer wires and lower layers (clknet_0_clk_div4_root_regs, touched by the slow pass: 137 um and 51 vias before, 187 um and 139 vias with 76 um on M2/M3 after; 36.0 to 53.7 ps of wire delay against 4.9 to 5.2 ps on the tree's estimate), while untouched clock nets keep their wires. Route-21 then read that branch on the tree stage's estimate, found it balanced there, and took the part of that plan that keeps the clock tree's wires through the ECO's passes (route-21, section 1).
 - The ECO stage's time: every route of route-21's passes but the settle pass's ended as a whole-database route; their logged times from the slow pass add up to about 2 hours 50 minutes at 14 threads (route-21, section 13), and sign-off with the own checks took about 33 minutes. The four-hour aim for one clean `make signoff` depends on these routes.
@@ -190,8 +190,9 @@ clean-1) the stages through detailed routing took 1.8 hours (drt
 through the GDS in all, then the views, the sign-off run (51 minutes
 at 6 cores) and the own checks (about 50 minutes). At 14 threads
 on an otherwise idle machine (run clean-5, 18b1d75) the stages through
-detailed routing took 4,058 s (drt 2,213 s) and the ECO passes' routes
-9 to 34 minutes each. Started again after a
+detailed routing took 4,058 s (drt 2,213 s), the ECO passes' routes
+9 to 34 minutes each, through the GDS 5 hours 15 minutes, and the whole
+`make signoff` 6 hours 6 minutes. Started again after a
 stop, make takes up at the first stage whose database is missing or out
 of date. The release verdict comes from `signoff run
 signoff/pcs_rx.toml -D results=build/pcs_rx --release` on the same
