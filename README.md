@@ -120,7 +120,7 @@ Closed on main:
 - A disabled lane reads LANE_STATUS 0, its skew field included (pcs_rx Interface Specification, section 4.4). The skew field clears while the lane is not active (2f5c68b). The bench disables lanes of aligned ports with nonzero skew in its reset_cycles run and requires the whole LANE_STATUS of a disabled lane to read 0000 and its BAD_HEADER and BIP_ERRORS to read 0 in every run; on the RTL before the change it fails (reset_cycles, lock and resets), and on main it passes (ci-20, ci-21).
 - The flow, the ECO's clock check and the clock report hold the specification's insertion windows (pcs_rx Interface Specification, section 1.2): clk_core 325 to 375 ps and the divided clocks 395 to 445 ps, means at SS. The tree aims at 360 and 415 ps on the placement estimate (5bbc7b3), and the ECO's slow pass pads the divided clocks up to their window and each lane's clk_core gates to the crossing target, with up to five pad stages (cef25d4).
 - Lane placement: each lane is fenced in its own column during global placement, up to a height that holds its grown cells at 0.50 density, and the ring node has a fence of its own over the strip west of lane 0 (4ad9606). 95.0 to 96.3% of each lane's cells lie in its column at placement (release 1.0: 15.0 to 90.7%), every PMA input register within 33.3 um of its pin, and the south 30 um of the channels hold 63 to 78% of their rows at global route. Detailed routing ends with no violation after 11 iterations in 2,425 s at 12 threads (route-17). At 0.65 density lane 0's channel was packed to 91 to 95% and did not route (clean-2, clean-3). The floorplan check holds the lane share (at least 90%) and the register distance (at most 50.66 um), and its bad-input test fails a moved lane on exactly those items.
-- An ECO pass that changes nothing saves its database without a route, and its summary now prints eco_route.sh's line that the route was skipped (bedd502): on 3c6338a the summary found no line in that route log and its status ended `make signoff` after a port pass that changed nothing. A route log without a summary line, or a missing one, still fails the recipe. check-eco-summary, first in `make test`, runs the summary on such a pass's logs (tests/cases/eco_summary) and on the two bad cases, and fails on the summary before bedd502 (c998809, ci-29). The fix has not yet met a pass that changed nothing in a full run (clean-4 stopped before the port pass); on the split pass it printed the route's lines.
+- An ECO pass that changes nothing saves its database without a route, and its summary now prints eco_route.sh's line that the route was skipped (bedd502): on 3c6338a the summary found no line in that route log and its status ended `make signoff` after a port pass that changed nothing. A route log without a summary line, or a missing one, still fails the recipe. check-eco-summary, first in `make test`, runs the summary on such a pass's logs (tests/cases/eco_summary) and on the two bad cases, and fails on the summary before bedd502 (c998809, ci-29). No pass of clean-4 or clean-5 changed nothing, so the fix has met such a pass only in check-eco-summary; on every pass of clean-5 the summary printed the route's lines.
 - ECO hold limits (bd0b914): the shift pass's limit is 800 cells. Clean-4's shift pass added 629 and stopped on the limit of 600: 253 of its 499 endpoints under the margin were pma_data inputs into lane registers, which shift mode budgets at scan_clk's mean arrival while the slow pass's lane pads (41 to 63 ps) put the lane registers later (runs/clean-4.rst, section 5). The limits are set in eco.tcl, their only reader, so a change to one no longer rebuilds the tree.
 - ECO routes: a pass of at most 2,000 changed nets is routed with every kept wire held as a fixed special wire and the stored access points reused (route-15). A held route that ends with violations is routed again as a whole database in a new session (93e6654): the second held route with every net within 2 um of the violations freed did not converge in clean-4's split pass (4 shorts, 823 nets freed, 17,734 violations after its first iteration and 2,407 after its thirteenth, stopped after 2 hours 40 minutes at 14 threads). A resized cell takes a placed twin's access points, as a new cell does, and a cell without a placed twin sends the route to the whole database (c92d15d): route-21's slew pass had stopped on DRT-0218 at cells that kept their old master's access points.
 - Clock branch wires through the ECO (038584b): a pass that leaves a clock branch net's pins and cells alone keeps its wires, its M1 and M2 shapes being placement blockages while the pass legalizes its cells. In route-21 no kept branch net lay under a changed cell in any pass, and the west half of clk_div4's north-band branch arrived 29 to 35 ps earlier than in route-20's slow pass.
