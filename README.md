@@ -55,12 +55,13 @@ between them (section 1 of its record); no stage whose inputs changed
 was kept. Its final
 database is route-14's, byte for byte. The table below gives release
 1.0's figures, from runs clean-1 and route-14 on the design and flow of
-commit ca6d30f, except where a row names a later run; the CI figure is
-ci-30's. Main's RTL, clock windows and flow have changed since (section
-Closed and open). Where a row gives release 1.2's layout, the figure is
-route-21's final database (ECO code bb7e4b7 to c92d15d), which sign-off
-does not pass; release 1.0's figures stay until a release 1.2 layout
-passes.
+commit ca6d30f, except where a row names a later run; the CI row's
+first figure is ci-35's (f272384). Main's RTL, clock windows and flow
+have changed since (section Closed and open). Where a row gives release
+1.2's layout, the figure is route-21's final database (ECO code bb7e4b7
+to c92d15d); where it gives main's layout, it is clean-5's final
+database (18b1d75, make signoff on a clean clone). Sign-off passes
+neither; release 1.0's figures stay until a later layout passes.
 
 ## Targets and results
 
