@@ -762,6 +762,16 @@ is not edited by hand.
      - n/a
      - n/a
      - ci-35.rst
+   * - ci-36
+     - b9f2f03
+     - CI on a clean clone with the committed .ci/run: passed in 562 s on the idle machine
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci-36.rst
    * - clean-4
      - bedd502; 93e6654 from the split pass; bd0b914 from the shift pass
      - make signoff on a clean clone: every stage through detailed routing; split pass's held retry stopped (2,407 violations after 13 iterations); on 93e6654 the split, slow and FF passes routed with no violation and the shift pass stopped on its hold limit (629 of 600); on bd0b914 every later pass routed with no violation, GDS and views made; own clock report FAIL at SS (skew clk_core 84.1, clk_div4 92.3 ps); sign-off run not ended in the session

@@ -56,7 +56,7 @@ was kept. Its final
 database is route-14's, byte for byte. The table below gives release
 1.0's figures, from runs clean-1 and route-14 on the design and flow of
 commit ca6d30f, except where a row names a later run; the CI row's
-first figure is ci-35's (f272384). Main's RTL, clock windows and flow
+first figure is ci-36's (b9f2f03). Main's RTL, clock windows and flow
 have changed since (section Closed and open). Where a row gives release
 1.2's layout, the figure is route-21's final database (ECO code bb7e4b7
 to c92d15d); where it gives main's layout, it is clean-5's final
@@ -97,12 +97,12 @@ The table gives each target, its limit and the latest measured figure.
 | Hand-off views | arcs for every port, keep-out free | every port has arcs, keep-out free, abstract pins match the layout; every arc within 0.4 ps of flat timing at SS, TT and FF | clean-1 check-views |
 | Scan chains | 16, balanced, shift through each | 16 chains of 1,043 or 1,044 flops; shift check passes on clean-1's final netlist (1,244 cycles) | clean-1 |
 | Four-state simulation | no unknown control output after reset | RTL and clean-1's final netlist pass | clean-1 |
-| CI | about 20 minutes | 576 s on a clean clone of f272384 on the idle machine (ci-35); 1,045 s on a clean clone of 8183c71 beside clean-5's electrical pass route (ci-34); 1,020 s on a clean clone of 6235725 beside clean-4's sign-off run (ci-33); 1,234 s on a clean clone of 259da30 beside clean-4's electrical pass route (ci-32); 1,281 s on a clean clone of bd0b914 beside clean-4's shift pass (ci-31); 1,436 s on a clean clone of 93e6654 beside clean-4's split pass route (ci-30); 840 s on a clean clone of c998809 beside clean-4's placement (ci-29); 436 s on a clean clone of 1000a7a on the idle machine (ci-28); 436 s on 1739d28 (ci-27); 812 s on c9cd08d beside a route trial (ci-26); 512 s on c92d15d beside an ECO route (ci-25); 405 s on a clean clone of e109f0d and 409 s on 80319ed (ci-24); 403 s on e191bf6 beside an ECO pass (ci-23); 489 s on a clean clone of addf16b on the idle machine (ci-22); 700 s on dea70c1 on three cores (ci-21); 1,015 s on 92aa229 beside a flow run (ci-20); release 1.0: 891 s on e5beacb (ci-17) | ci-35, ci-34, ci-33, ci-32, ci-31, ci-30, ci-29, ci-28, ci-27, ci-26, ci-25, ci-24, ci-23, ci-22, ci-21, ci-20, ci-17 |
+| CI | about 20 minutes | 562 s on a clean clone of b9f2f03 on the idle machine (ci-36); 576 s on a clean clone of f272384 on the idle machine (ci-35); 1,045 s on a clean clone of 8183c71 beside clean-5's electrical pass route (ci-34); 1,020 s on a clean clone of 6235725 beside clean-4's sign-off run (ci-33); 1,234 s on a clean clone of 259da30 beside clean-4's electrical pass route (ci-32); 1,281 s on a clean clone of bd0b914 beside clean-4's shift pass (ci-31); 1,436 s on a clean clone of 93e6654 beside clean-4's split pass route (ci-30); 840 s on a clean clone of c998809 beside clean-4's placement (ci-29); 436 s on a clean clone of 1000a7a on the idle machine (ci-28); 436 s on 1739d28 (ci-27); 812 s on c9cd08d beside a route trial (ci-26); 512 s on c92d15d beside an ECO route (ci-25); 405 s on a clean clone of e109f0d and 409 s on 80319ed (ci-24); 403 s on e191bf6 beside an ECO pass (ci-23); 489 s on a clean clone of addf16b on the idle machine (ci-22); 700 s on dea70c1 on three cores (ci-21); 1,015 s on 92aa229 beside a flow run (ci-20); release 1.0: 891 s on e5beacb (ci-17) | ci-36, ci-35, ci-34, ci-33, ci-32, ci-31, ci-30, ci-29, ci-28, ci-27, ci-26, ci-25, ci-24, ci-23, ci-22, ci-21, ci-20, ci-17 |
 
 ## Closed and open
 
 Figures below name their runs: clean-5 (18b1d75, a clean clone with
-bd0b914's design and flow), ci-34 (8183c71), ci-35 (f272384), clean-4 (bedd502 through the split
+bd0b914's design and flow), ci-34 (8183c71), ci-35 (f272384), ci-36 (b9f2f03), clean-4 (bedd502 through the split
 pass's held retry, 93e6654 from the split pass to the shift pass's
 stop, bd0b914 from the shift pass on), ci-31 (bd0b914), ci-32 (259da30), ci-33 (6235725), clean-2 (7b6437c), clean-3 (f71c1d3,
 resumed on 2ffe96b), route-17 (4ad9606 through detailed routing,
